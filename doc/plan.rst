@@ -1,0 +1,654 @@
+Davenport-MDP specification
+===========================
+
+Davenport-MDP is the ECC and metadata data path of one DDR5 sub-channel,
+placed between the memory controller's scheduler and the DFI PHY of one
+40-bit sub-channel. It is built in ASAP7 at ``mclk`` 1.067 GHz (0.937 ns),
+as one flat level ``mdp`` of about 50,000 cells and nine SRAM macros. The
+chip carries 24 copies, two per channel.
+
+A 64-byte line travels as one BL16 burst of 80 bytes. The 16 redundancy
+bytes are shared between Reed-Solomon checks and three metadata fields
+(memory tag, encryption key-ID, directory state), as a per-region layout
+descriptor decides. Each burst holds two interleaved codewords of 40 8-bit
+symbols with 8, 6 or 4 checks. The bit, symbol and byte mapping, the code,
+the port behaviour and every timing seen at the ports are stated in
+"Davenport-MDP interface". The registers are in "Davenport-MDP register
+map". This document gives the structure behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Job
+   * - codec
+     - ``mdp_codec``
+     - Syndromes of every read burst (640 bits, 2 x 8 syndromes) and encoding of every write burst, for each r
+   * - correction
+     - ``mdp_correct``
+     - Iterative errors-and-erasures decoder working from the syndromes, with a short erasure-only path. Off the no-error path
+   * - field crossbar
+     - ``mdp_fields``
+     - Extracts and packs the three fields under the eight descriptors
+   * - arbiter
+     - ``mdp_arbiter``
+     - Three client ports, the client queue and the done pulses
+   * - sweeper
+     - ``mdp_sweeper``
+     - Sweep pointer, sweep steps and the region table write at the end
+   * - capture
+     - ``mdp_capture``
+     - Capture log, freeze and read-out
+   * - request tracker
+     - ``mdp_tracker``
+     - Tracked-line table, one-cycle hazard check, slots, links and scheduler requests
+
+Around them sit the host and scheduler interfaces, the read and write
+pipelines, the buffer port control, the register file and its ``cfg_clk``
+bridge, and the lead-supplied wrappers for the SRAMs (``mdp_sram_*``),
+clock gates (``mdp_clock_gate``), synchronizers (``mdp_sync``) and reset
+synchronizers (``mdp_reset_sync``). Every module is in its own file under
+``rtl/`` with the module's name. The top is ``mdp``.
+
+Tracked line i owns slot i of the write buffer and of the read/merge
+buffer, and i is the tag that it uses on ``sch_req``. Writes into a buffer
+at a fixed time therefore always find their row free.
+
+Read pipeline
+-------------
+
+E0 is the cycle in which ``dfi_rddata_valid`` is high with beats 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Work
+   * - E0
+     - First half on the pins. The half counter pops the read-order FIFO (slot, kind, descriptor, attempt). First half captured in the DFI input register
+   * - E1
+     - Partial syndromes and poison symbol compare of the first half. Second half captured
+   * - E2
+     - Partial syndromes of the second half, summed with the first and registered. Poison compare of the second half, with the per-codeword difference counts registered. The whole raw burst is held in the burst register
+   * - E3
+     - Zero test of S_0 to S_(r-1) per codeword, poison verdict, status, field extraction from symbols (8, 0..7), route decision (bypass, or buffer and correction)
+   * - E4
+     - Host response register loads beat 0 (bypass). Otherwise the read/merge buffer slot is written (three macros) and the slot enters the correction queue when the syndromes are not zero. Capture entry for a final bypass result
+   * - E5
+     - Beat 0 on ``host_rrsp``
+   * - E6
+     - Beat 1 on ``host_rrsp``
+
+The no-error latency is 5 cycles against the limit of 7. The two spare
+cycles are held for the syndrome trees and the crossbar and are used only
+when a timing report shows the need. A line takes the bypass only when it
+is a host read, its syndromes are zero, it does not match the poison burst,
+it is not a retry candidate and the host port is free at E3. Every other
+line goes to the buffer.
+
+A buffered line leaves through the drain path. Drains are taken in the
+order that lines become ready, with host reads first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Work
+   * - D0
+     - Read/merge buffer read of the slot (three macros). For a partial write or a field merge, the write buffer slot is read too
+   * - D1
+     - Correction vector from the correction unit's result table applied. The result entry is freed
+   * - D2
+     - Fields extracted under the line's descriptor. A host read loads its response register. A partial write takes the host bytes under the stored mask and the host fields. A field merge takes its new field values. A sweep step repacks the fields under the new descriptor
+   * - D3
+     - Host read: beat 0 on ``host_rrsp``, beat 1 in D4. Otherwise the merged line is written to the write buffer slot (three macros) and the slot becomes ready for its DRAM write
+
+The bypass has priority on the host port. While a buffered host read waits
+for the port, the tracker holds back every new read request, so the issued
+reads run out and leave a gap. The bound that follows is stated in the
+interface, section "Buffered reads".
+
+Write pipeline
+--------------
+
+W0 is the cycle in which ``sch_cmd_valid`` is high for a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Work
+   * - W0
+     - Command registered (tag, descriptor and r looked up by slot)
+   * - W1
+     - Write buffer read of the slot: two data halves and the metadata row. ``host_wrsp`` offered for a host write
+   * - W2
+     - Byte to symbol reordering, field pack into the metadata symbols, check symbols zero. Message registered
+   * - W3
+     - Encoder message syndromes, registered
+   * - W4
+     - Check symbols from the r x r map of the message syndromes, burst assembled, first half registered
+   * - W5
+     - ``dfi_wrdata_en`` high with beats 0 to 7. Second half registered
+   * - W6
+     - ``dfi_wrdata_en`` high with beats 8 to 15. The entry retires once its host response, if any, has been taken
+
+WRITE_LEAD is 5. A sweep step that writes poison skips the encoder, and
+the constant poison burst of the new r is selected at W4.
+
+Request tracking and ordering
+-----------------------------
+
+Allocation
+~~~~~~~~~~
+
+Every line request takes an entry: host reads, host writes, field merges
+and sweep steps. Allocation has two stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - T0
+     - Round robin between the four sources (host read, host write beat 0, client queue head, sweeper). The region table is read for the winner's region. The request is registered
+   * - T1
+     - The registered request is compared with every tracked line and with the sweep window. The descriptor is chosen: the new descriptor when the region is being swept and the offset is below P, else the table's. The new entry, its link, the tail-bit move, a fold, and the pointer advance for a sweep step are all written in this cycle
+
+Because T1 writes everything that it decides, the request registered in
+the next cycle compares against the updated table. A request that cannot
+be allocated in T1 (no free slot, or a folding target busy) stays in the
+T1 register and is compared again in the next cycle against the new state.
+The registered address is copied four times, each copy driving a quarter
+of the entries, to cut the fanout of the compare.
+
+Each entry holds its address, kind, descriptor, phase, attempt bit, host
+ID, a tail bit, a link to its successor and a release bit. An entry that
+retires in the compare cycle is left out of the hit vector. A new request
+that hits links behind the single hit entry with its tail bit set, takes
+the tail bit over and starts waiting. When an entry retires it sets the
+release bit of its successor. An entry asks the scheduler only when its
+release bit is set or it had no predecessor. It never reads the
+predecessor's slot, which may already hold a new entry.
+
+An entry retires when nothing of it remains:
+
+* host read: beat 1 of its response has been taken;
+* host write: its burst has left at W6 and its ``host_wrsp`` has been taken;
+* field merge, partial write and sweep step: as the host write, or when
+  dropped after an uncorrectable read;
+* an update dropped for an absent field takes no entry.
+
+Folding
+~~~~~~~
+
+A client update to line L is folded into L's tail entry when that entry is
+a field merge whose drain (D0) has not started. The update's value is then
+written into the merge's metadata row and the later value of one field
+replaces the earlier one. In every other case the update takes a new entry
+behind the tail. Folding into any other entry would let it overtake a
+younger host write or a sweep step. A drain waits while a fold into its
+slot is still being written.
+
+Sweep pointer and window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sweep pointer P has 25 bits, so that 0x1000000 means the whole region
+is done and P never wraps. It starts at the start offset from SWEEP_START.
+P advances in the T1 cycle that allocates the sweep step for line P, so
+every request allocated before it is ordered ahead of the step and keeps
+the old layout, and every later one sees the new layout and links behind
+the step. When P reaches 0x1000000 the sweeper writes the new descriptor
+into the region table. The window closes in the cycle after that write,
+when no lookup made before it is still in flight. The old and new
+descriptors stay in use until the last step retires.
+
+A descriptor is in use while a region table entry, a running sweep or a
+tracked line refers to it. A count of regions per descriptor is kept beside
+the table for this check.
+
+Scheduler requests
+~~~~~~~~~~~~~~~~~~
+
+Entries that are ready to ask the scheduler join one of two FIFOs of slot
+numbers, one for reads and one for writes, each TRACKED_LINES deep. Writes
+go first on ``sch_req``. Reads are held back while a buffered host read
+waits or a retry drain runs. Read commands push their slot into the
+read-order FIFO, which the half counter pops at E0.
+
+Read retry
+~~~~~~~~~~
+
+A first attempt that ends incomplete or uncorrectable sets its slot's
+retry bit instead of finishing. The tracker then holds back read requests
+and waits for the drain condition stated in the interface, section "Read
+retry". It then clears the half counter, marks every read-order FIFO entry
+still without data as incomplete, empties the FIFO, and queues every slot
+with its retry bit set for a second read. The attempt bit makes the second
+result final for every request kind.
+
+Ordering models
+~~~~~~~~~~~~~~~
+
+The ordering rules above are model-checked in Murphi before the tracker
+RTL is written: one model of the messages and one of the tracker pipeline,
+cycle by cycle, at the smallest size at which requests collide. They are
+described in "Davenport-MDP ordering models", which also says what each
+model leaves out. Its findings, the choices made while writing them, and
+the bench cases taken from their counterexamples are summarized here once
+the runs are complete.
+
+Correction unit
+---------------
+
+``mdp_correct`` takes the slot and the syndromes of a line from a queue of
+slots in E4 order, with the r code and the mark. Both codewords are decoded
+in parallel. An errors-and-erasures decode is iterative and planned at about
+12 cycles a line. With a marked device, codewords whose remaining
+syndromes are zero after the erasure solution take the short path planned
+at one line per 4 cycles. The erasure values come from a matrix that is
+fixed when the device is marked. The result, error positions and values per
+codeword, waits in a table of four entries tagged by slot until the line's
+drain applies it at D1. The unit waits while the table is full.
+
+An error position in 40 to 254, a decoder failure, or more than r
+syndromes' worth of errors makes the line uncorrectable. With a mark and
+r = 4 a solved line has status 2.
+
+Capture
+-------
+
+``mdp_capture`` receives one 128-bit entry per final read result, at E4
+for a line that needs no correction and at D1 for a line that went through
+the correction unit, into a queue of four entries that
+writes the log macro one entry per cycle. No stage of the data path waits
+for it. Logging stops at a freeze, and the entries still queued are
+discarded, except that a final status 3 with CAP_CTRL bit 1 set freezes the
+log only after its own entry has been written. While frozen the macro is
+read by the register file. The scheme is that of "Fast Monitoring of FPGA
+algorithms using SpyBuffers" (FPGA Developers' Forum 2024), sections
+"SpyBuffer: in detail" and "SpyBuffer: Memory I/O & Freeze mode", without
+its playback mode.
+
+Memories and port schedules
+---------------------------
+
+Every macro is single-port. Read data is valid in the cycle after the
+access and holds until the next access. A line's two data macros are read
+or written in the same cycle, so a line costs one cycle of each port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 40
+
+   * - Macro
+     - Count
+     - Contents
+     - Users in priority order
+   * - fakeram7_64x256 (write buffer)
+     - 3
+     - Bytes 0 to 31, bytes 32 to 63, metadata row (byte mask, field values, field valid bits)
+     - W1 read, drain write (D3) and drain read (D0), host beat writes, client value writes and folds
+   * - fakeram7_64x256 (read/merge buffer)
+     - 3
+     - Bytes 0 to 31, bytes 32 to 63, 128 raw redundancy bits and 128 syndrome bits
+     - E4 write, correction fetch (syndrome row only), drain read (D0)
+   * - fakeram7_256x32
+     - 1
+     - Region table, descriptor per region
+     - Initialization sequencer, sweeper write, register access, T0 lookup
+   * - fakeram7_128x64
+     - 1
+     - Client queue payloads (line address, value)
+     - Head prefetch read, intake write
+   * - fakeram_256x128
+     - 1
+     - Capture log
+     - Entry write while logging, register read while frozen
+
+On the write buffer the W1 read has fixed priority because ``sch_cmd`` has
+no ready. A host beat that loses drops ``host_wreq_ready`` for a cycle. A
+drain write that loses waits one cycle, which is enough because write
+commands are at least two cycles apart. On the read/merge buffer the E4
+write has fixed priority because DFI data cannot be stopped. A fold is a
+read and a write of the metadata row, since the wrapper has no bit mask.
+The client queue's port number is held in flops beside the macro.
+
+Resets
+------
+
+``mrst_n`` passes through ``mdp_reset_sync`` and then a two-stage
+distribution pipeline of replicated flops, so the internal reset takes hold
+at the 4th edge. Every ``mclk`` flop has a synchronous reset except the
+data-only registers of the register bridge (held request payload and
+result), which keep their value so that a transfer crossing at the moment
+of a reset never sees a changed payload. Every clock gate is enabled while
+its domain is in reset, so that gated flops clear too. After release the
+sequencer writes descriptor 0 into the 256 region table entries and sets
+``init_done``. ``cfg_rst_n`` passes through its own ``mdp_reset_sync`` and
+resets the ``cfg_clk`` half of the bridge and the ``reg_irq`` synchronizer.
+
+The minimum lengths, 48 ``mclk`` cycles for ``mrst_n`` and 4 ``cfg_clk``
+cycles for ``cfg_rst_n``, and the reason for the first are given in the
+interface, section "Resets". In short, 7 cycles clear the ``mclk``
+pipeline, and the rest lets a bridge acknowledge that crossed just before
+the reset settle on the ``cfg_clk`` side.
+
+Clocks and the register bridge
+------------------------------
+
+``mclk`` clocks everything except the ``cfg_clk`` half of the register
+bridge. The register file, descriptors, mark and capture read-out live in
+``mclk``.
+
+The bridge carries a four-phase handshake of its own:
+
+* The ``cfg_clk`` half registers ``reg_req`` and the payload. It raises an
+  internal request and holds the payload steady while the request is high.
+  It raises the request only when the synchronized acknowledge is low.
+* The ``mclk`` half synchronizes the request with ``mdp_sync``. On a high
+  request with its acknowledge low it executes the access once, holds the
+  result steady and raises its acknowledge. It lowers the acknowledge when
+  the request is low.
+* The ``cfg_clk`` half synchronizes the acknowledge, then latches the
+  result into ``reg_rdata`` and ``reg_err``, raises ``reg_ack`` and lowers
+  its internal request at once. It lowers ``reg_ack`` after ``reg_req`` has
+  fallen and the synchronized acknowledge is low.
+
+Dropping the internal request as soon as the acknowledge is seen means that
+a request still high after an ``mclk`` reset always belongs to a transfer
+that the ``cfg_clk`` side has not completed. ``reg_irq`` is the OR of the
+enabled IRQ bits, registered in ``mclk`` and synchronized into ``cfg_clk``.
+Clock-domain crossings are exactly these: the request, the acknowledge,
+``reg_irq`` (each through ``mdp_sync``), the held payload and result (data
+qualified by the request and the acknowledge), and the two resets.
+
+Test
+----
+
+Full scan with 16 chains. Chains 0 to 14 hold the ``mclk`` flops (about
+10,400, so about 690 per chain) and chain 15 holds the ``cfg_clk`` flops
+(about 120), so no chain mixes clocks. Shift runs at 100 MHz on both clock
+ports with ``test_mode`` high, which bypasses both reset synchronizers.
+Every clock gate is an ICG behind ``mdp_clock_gate`` with ``scan_en`` on its
+test enable, so all flops shift. Gates sit on the DFI input registers, the
+syndrome and encoder stages, the host output registers, the tracked-line
+entries and the capture registers. Timing has two modes, ``func`` and
+``shift``, and every port has a 3 ns budget in ``shift``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - In and out
+     - Note
+   * - DFI
+     - 375 ps
+     - Input and output registers placed by the south pins on each side of the keep-out
+   * - host
+     - 470 ps
+     - Registers by the north pins
+   * - clients
+     - 420 ps
+     - Registers by the north pins
+   * - scheduler
+     - 375 ps
+     - Registers by the west pins
+   * - register port
+     - 5 ns
+     - ``cfg_clk``
+   * - others, functional mode
+     - 470 ps
+     -
+   * - every port, shift
+     - 3 ns
+     - 100 MHz
+
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs load 10 fF. Setup
+uncertainty is 28 ps and hold uncertainty 8 ps, with 5% OCV, setup at SS
+0.63 V 100 C and hold at SS and FF. A cycle holds 12 to 14 levels of
+2-input logic after the SRAM clock-to-output of 218 ps where a macro
+starts the path. With 0 ps minimum input delay, every input register needs
+hold delay of about its clock insertion delay, so the port registers hang
+on short branches of the clock tree (planned insertion delay at most 80 ps)
+to keep hold buffering small. SLVT cells are held to at most 25% of cells.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 1.3:1 with the long side on the south (PHY) edge. Its size
+follows from 54% utilization, counted as standard-cell area over the core
+area less the macros with their halos and less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Quantity
+     - Planned value
+   * - Standard-cell area A (50,000 cells, 10,500 scan flops, hold buffers)
+     - 10,000 um^2
+   * - Macros: 6 x 33.25 x 46.8, 8.36 x 42.0, 16.72 x 21.6, 16.72 x 84.0 um
+     - 11,453 um^2
+   * - Macros with a 2 um halo, M
+     - 14,276 um^2
+   * - Core inset from the die edge, m
+     - 2.16 um (8 rows)
+   * - Keep-out, K = W/4 by W/4, less the inset
+     - W/4 x (W/4 - m)
+   * - Equation: A / ((W - 2m)(W/1.3 - 2m) - M - K) = 0.54
+     - W = 220.4 um
+   * - Die, snapped to the site and row grid
+     - 220.32 x 169.56 um (1.30:1)
+   * - Keep-out, centered on the south edge
+     - x 82.62 to 137.70, y 0 to 55.08 um
+   * - Area left for cells, and utilization
+     - 18,501 um^2, 54.1%
+
+The standard-cell area rests on the cell estimate below (x1 XOR2 0.175
+um^2, SDFHx1 0.365 um^2, other cells about 0.1 um^2) and is replaced by the
+measured area after the first synthesis. The flow's own script measures the
+utilization.
+
+Macros
+~~~~~~
+
+Each buffer column is three 33.25 x 46.8 um macros, stacked with 4 um
+between them (the halos), so 148.4 um tall against 165.2 um of core height.
+This leaves 8.4 um above and below. The macros' 521 signal pins lie on M4
+along one long side, which must face the core. The west column is mirrored
+(MY) and the east column is not rotated. A 20 um strip in front of each
+column's pin face is kept free of other macros for the fanout of those
+pins and their hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Macro
+     - Orientation
+     - Lower left (um)
+     - Reason
+   * - Write buffer, 3 macros
+     - MY
+     - x 2.16, y 10.58, 61.38, 112.18
+     - West column, next to the W1 read and encoder
+   * - Read/merge buffer, 3 macros
+     - R0
+     - x 184.91, y 10.58, 61.38, 112.18
+     - East column, next to the read pipeline's E4 write
+   * - Region table
+     - MY
+     - x 59.41, y 125.40
+     - North-west, beside the tracker, pins east
+   * - Client queue
+     - R0
+     - x 144.19, y 145.80
+     - North-east, under the client pins, pins west
+   * - Capture log
+     - R0
+     - x 144.19, y 57.80
+     - North-east, below the queue, pins west, clear of the east strip
+
+The codec sits in the center just north of the keep-out, where the two
+halves of the DFI buses meet, with the DFI input and output registers by
+their pins. The tracker, the host interfaces and the register file are
+north-center, the arbiter north-east beside the queue. Positions are
+planned. The placement script finds the macros by master name and places
+them from these rules. If the measured area moves the outline so that the
+columns no longer fit, the macro arrangement changes, not the utilization.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+   * - South
+     - DFI, devices 0 to 4 west of the keep-out and 5 to 9 east of it, each device's read and write bits side by side. ``mclk`` by the west corner of the keep-out, ``mrst_n`` by the east corner
+     - 644
+     - M5, M7
+   * - North
+     - Host read and write, clients
+     - 982
+     - M5, M7
+   * - West
+     - Scheduler, register port, ``cfg_clk``, ``cfg_rst_n``
+     - 131
+     - M6, over the write buffer column
+   * - East
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+     - M6, over the read/merge buffer column
+
+Each device owns 64 DFI pins (32 read, 32 write), so each side of the
+keep-out holds 320 pins in 80 um, one every 0.25 um, every fifth M5 track.
+The north edge holds one pin every 0.22 um across M5 and M7. West and east
+pins use M6 because the macros block M1 to M4.
+
+Power grid
+~~~~~~~~~~
+
+Standard cells get their power from M1 and M2 rails, and M8 and M9 carry
+the mesh. Via stacks join the mesh to the rails and to the macros' M4
+power pins. M3 to M7 carry no straps unless a drop analysis shows a need,
+and then only short connections. The keep-out holds no metal on any layer,
+the grid included.
+
+The drop is judged at SS with 3 mW for each SRAM, fed at modeled bump
+points on M9 with a 50 um pitch for each net. The budget is 3% of 0.63 V,
+18.9 mV per rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Quantity
+     - Planned value
+   * - Power: 9 SRAMs x 3 mW, logic about 15 mW
+     - 42 mW, 67 mA per net
+   * - VDD bump points (x = 25, 75, 125, 175; y = 25, 75, 125 um), less one in the keep-out
+     - 11
+   * - VSS bump points (x = 50, 100, 150, 200; same y), less one in the keep-out
+     - 11
+   * - Current per bump point
+     - about 6 mA
+   * - M8 (horizontal) and M9 (vertical) straps, each net
+     - 2.0 um wide (the M8 maximum), 10 um pitch, VDD and VSS 5 um apart
+   * - Effective mesh sheet resistance (0.4 ohm/sq assumed, as M7)
+     - 2 ohm/sq
+   * - Mesh drop around one bump, R I / 2 pi x ln(25 um / 2 um)
+     - 4.9 mV
+   * - Rail drop between M9 straps, M1 and M2 rails in parallel (28 ohm/um), load 0.7 uA/um
+     - 0.24 mV
+   * - Left for via stacks, macro pins and uneven load
+     - 13.8 mV
+
+The kit gives no resistance for M8 and M9, so the mesh figure assumes the
+M7 sheet resistance. The flow's drop analysis replaces these figures.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``mclk`` enters on the south edge by the west corner of the keep-out. Its
+trunk runs north along the keep-out's west side to the center of the core
+and branches from there to the quadrants. Clock gates stand by the
+register groups they gate. The SRAM clock pins hang on the register tree,
+not on a separate macro tree. The port registers take short branches (see
+`Timing budgets`_). ``cfg_clk`` enters on the west edge and drives a small
+tree for the ``cfg_clk`` half of the bridge, placed by the register pins.
+
+Sizing and cell estimate
+------------------------
+
+TRACKED_LINES is planned at 48 and allowed from 32 to 64. At one line per
+two cycles, 48 entries give each line a lifetime of 96 cycles from
+allocation to retirement, which covers the scheduler queue, up to 56 cycles
+from read command to data, the decode and the response. The parameter is
+set after the first synthesis to bring the cell count nearest 50,000. One
+tracked line costs about 150 cells, so the range moves the count by about
+2,500 either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - Before sharing
+     - Planned
+     - Measured
+   * - Read syndromes
+     - 17,600
+     - 12,500
+     -
+   * - Encoder message syndromes
+     - 14,900
+     - 10,500
+     -
+   * - Check maps for three r
+     - 7,300
+     - 5,000
+     -
+   * - Flops, all units
+     - 10,500
+     - 10,500
+     -
+   * - Tracker logic (48 lines)
+     - 5,000
+     - 5,000
+     -
+   * - Correction, fields, arbiter, sweeper, capture, registers, control
+     - 6,500
+     - 6,500
+     -
+   * - Total
+     - 61,800
+     - 50,000
+     -
+
+Synthesis must share XOR sub-terms between syndromes to come near 50,000.
+If the count with TRACKED_LINES set is still off, the planned size is
+corrected here, and the design is neither padded nor cut. Hold buffers on
+the SRAM inputs (about 5,000 cells for the kit's 50 ps hold) are counted
+apart. The measured column is filled from the first synthesis record.
