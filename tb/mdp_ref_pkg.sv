@@ -322,6 +322,8 @@ package mdp_ref_pkg;
   // ref_field_put(meta, offset, width, value)  width 0 leaves meta as it is
   // ref_tag(meta, desc), ref_key(meta, desc), ref_dir(meta, desc)
   // ref_fields_put(meta, desc, tag, key, dir)
+  // ref_relayout(meta, old_desc, new_desc)   sweep step, fields kept or truncated, other bits 0
+  // ref_host_field_drop(desc, tag, key, dir) a nonzero value for an absent field
 
   function automatic ref_desc_t ref_desc_from_regs(logic [31:0] stage0, logic [31:0] stage1);
     /*verilator no_inline_task*/
@@ -425,6 +427,17 @@ package mdp_ref_pkg;
     result = ref_field_put(result, int'(desc.key_offset), int'(desc.key_width), {16'h0, key});
     result = ref_field_put(result, int'(desc.dir_offset), int'(desc.dir_width), dir);
     return result;
+  endfunction
+
+  function automatic ref_meta_t ref_relayout(ref_meta_t meta, ref_desc_t old_desc, ref_desc_t new_desc);
+    /*verilator no_inline_task*/
+    return ref_fields_put('0, new_desc, ref_tag(meta, old_desc), ref_key(meta, old_desc), ref_dir(meta, old_desc));
+  endfunction
+
+  function automatic logic ref_host_field_drop(ref_desc_t desc, logic [15:0] tag, logic [15:0] key, logic [31:0] dir);
+    /*verilator no_inline_task*/
+    return (desc.tag_width == 0 && tag != '0) || (desc.key_width == 0 && key != '0) ||
+           (desc.dir_width == 0 && dir != '0);
   endfunction
 
   // SYNDROMES

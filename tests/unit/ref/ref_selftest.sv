@@ -536,6 +536,15 @@ module ref_selftest;
         ok = 1'b0;
     end
     check(ok, "random fields inserted and extracted, other bits kept");
+
+    // tag 0/8 and dir 8/32 at r = 4 to tag 0/4 and key 4/16 at r = 6
+    meta = 64'hAAAA_0123_4567_89A5;
+    updated = ref_relayout(meta, '{2'd2, 6'd0, 5'd8, 6'd0, 5'd0, 6'd8, 6'd32},
+                           '{2'd1, 6'd0, 5'd4, 6'd4, 5'd16, 6'd0, 6'd0});
+    check(updated == 64'h0000_0000_0000_0005, "relayout truncates the tag, zeroes the new key, loses dir");
+    check(!ref_host_field_drop('{2'd1, 6'd0, 5'd4, 6'd4, 5'd16, 6'd0, 6'd0}, 16'hFFFF, 16'h1, 32'h0) &&
+          ref_host_field_drop('{2'd1, 6'd0, 5'd4, 6'd4, 5'd16, 6'd0, 6'd0}, 16'h0, 16'h0, 32'h1),
+          "host field drop only for a nonzero value of an absent field");
   endtask
 
   // CAPTURE ENTRY
