@@ -1,0 +1,133 @@
+Davenport-MDP design review
+===========================
+
+The plan was reviewed before design work by readers who had no part in it
+and worked concrete cases through it. Each row gives the failing case, its
+severity, the fix made to the plan (or why there is none) and the bench
+case or run that covers it. Bench cases run as ``test=<name>``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The hazard check compared against a table one allocation old. A read of L right after a write to L missed the write and read stale data, two entries could hold the tail bit, and a request to line P in the step's cycle kept the old layout without being ordered behind the step
+     - serious
+     - Entry, link, tail move and pointer advance are written in the compare cycle. A request that is not allocated is compared again
+     - tracker model, ``r1_same_line``
+   * - R2
+     - A read retiring while a write linked to its slot let a later request reuse the slot, and the write and the later request waited for each other
+     - serious
+     - Retiring entries drop out of the hit vector. A waiting entry is released by a bit that its predecessor sets on retiring, never by looking at the slot
+     - tracker model, ``r2_retire_link``
+   * - R3
+     - Folding an update into any open merge let it overtake a younger host write (tag ended 2 instead of 3) or a sweep step
+     - serious
+     - Fold only into the line's tail entry, and only while it is a merge that has not taken its read data
+     - message model, ``r3_fold_order``
+   * - R4
+     - A 24-bit sweep pointer wrapped to 0 after the last line, so a write in that window was encoded with r = 8 and later read back check symbols as fields without error
+     - serious
+     - 25-bit pointer, a start offset register, and the window closes only after the table write is visible to lookups
+     - ``r4_sweep_wrap``
+   * - R5
+     - The in-use check looked only at the region table, so firmware could rewrite a sweep's other descriptor mid-sweep
+     - serious
+     - A descriptor is in use while a region, a running sweep or a tracked line refers to it, and a commit to it is refused
+     - ``r5_desc_in_use``
+   * - R6
+     - With a marked device and r = 4, an extra error was absorbed and reported as corrected. With a failed device every read needs the slow decoder, at a sixth of full rate
+     - serious
+     - Status "corrected without check", an erasure-only path planned at one line per 4 cycles, and a stated degraded rate
+     - ``r6_marked_device``
+   * - R7
+     - Under a full-rate read stream a buffered host read never found a free host cycle and every later request to its line stalled
+     - serious
+     - While a buffered host read waits, no new read is requested, so a gap appears. The wait bound is stated
+     - ``r7_buffered_wait``
+   * - R8
+     - The partial-write merge put host bytes into raw data, so the later correction corrupted a host byte and the encoder made it valid
+     - serious
+     - The corrected line leaves on the drain path, takes the host bytes and fields there, and goes to the write buffer
+     - ``r8_partial_merge``
+   * - R9
+     - A missing second DFI half left a tracked line without a response, and a late half shifted every later pairing
+     - serious
+     - Halves are paired by a counter, stray halves are dropped and counted, and an incomplete read is retried (see S4, S5)
+     - ``r9_dfi_gap``
+   * - R10
+     - The unit estimates came to about 57,500 cells before sharing, beyond what TRACKED_LINES (about 2,500 either way) can correct
+     - serious
+     - A per-unit estimate, XOR sharing in synthesis, and a corrected planned size if needed. No padding or cutting
+     - first synthesis record
+   * - R11
+     - The capture log beside a buffer column covered 84 um of its pin face and left only M6 for its nets
+     - serious
+     - Capture log north-east beside the client queue. Column pin faces kept clear of macros
+     - floorplan run, floorplan check
+   * - R12
+     - The read/merge buffer's third row needed 320 bits for raw redundancy, syndromes and fields
+     - minor
+     - The row holds raw redundancy and syndromes only. Fields are extracted again on the drain and correction results stay in the correction unit
+     - ``r8_partial_merge``
+   * - R13
+     - Repeated reads of a few lines wait a round trip each
+     - minor
+     - None. Strict per-line order keeps the tracker simple, and the rate applies to distinct lines, as the interface states
+     - sustained workload run
+   * - R14
+     - The locked cell ceiling is twice the estimate
+     - minor
+     - None. It is a ceiling, and the project's records hold the count against 50,000
+     - first synthesis record
+   * - R15
+     - The limits list no crossings for the resets
+     - minor
+     - None. The project's sign-off configuration names each asynchronous input
+     - crossing check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With r = 4 and a marked device, four syndromes always solve four erasures, so a poisoned line read back as corrected data
+     - serious
+     - Every read compares its raw burst with the poison burst on the unmarked devices. At most 2 differing symbols per codeword means uncorrectable
+     - ``s1_poison_marked``
+   * - S2
+     - Host requests overtook client updates waiting in the client queue, and no client could wait for its update
+     - serious
+     - Order is tracker allocation order, and each client port pulses a done output in queue order when its update is allocated or folded
+     - ``s2_client_order``
+   * - S3
+     - After a reset of ``mclk`` alone, an old scheduler command for tag 5 wrote a new entry's line to the old address
+     - serious
+     - The scheduler discards the block's requests while ``mrst_n`` is asserted, and ``mrst_n`` is held until issued reads have returned
+     - ``s3_reset_scheduler``, with a scheduler model that has its own reset
+   * - S4
+     - A missing DFI half discarded a field update although the line in memory was good
+     - serious
+     - Every request kind retries an incomplete or uncorrectable read once
+     - ``s4_retry_kinds``
+   * - S5
+     - One lost first half shifted the pairing of later bursts, and the sweeper poisoned good lines
+     - serious
+     - Before finalizing such a read the block stops issuing reads, drains, clears the half counter and reissues the read once
+     - ``s5_lost_half``
