@@ -434,7 +434,8 @@ Outline
 
 The outline is 1.3:1 with the long side on the south (PHY) edge. Its size
 follows from 54% utilization, counted as standard-cell area over the core
-area less the macros with their halos and less the keep-out.
+area less the macros and less the keep-out. The keep-out grows with the
+width, so the width is solved rather than read off.
 
 .. list-table::
    :header-rows: 1
@@ -445,107 +446,112 @@ area less the macros with their halos and less the keep-out.
    * - Standard-cell area A (50,000 cells, 10,500 scan flops, hold buffers)
      - 10,000 um^2
    * - Macros: 6 x 33.25 x 46.8, 8.36 x 42.0, 16.72 x 21.6, 16.72 x 84.0 um
-     - 11,453 um^2
-   * - Macros with a 2 um halo, M
-     - 14,276 um^2
-   * - Core inset from the die edge, m
-     - 2.16 um (8 rows)
-   * - Keep-out, K = W/4 by W/4, less the inset
+     - M = 11,453 um^2
+   * - Core inset from the die edge
+     - m = 1.08 um (4 rows)
+   * - Keep-out inside the core
      - W/4 x (W/4 - m)
-   * - Equation: A / ((W - 2m)(W/1.3 - 2m) - M - K) = 0.54
-     - W = 220.4 um
-   * - Die, snapped to the site and row grid
-     - 220.32 x 169.56 um (1.30:1)
+   * - Equation: A / ((W - 2m)(W/1.3 - 2m) - M - W/4 (W/4 - m)) = 0.54
+     - W = 208.4 um
+   * - Die, core snapped to the site width and to row pairs
+     - 208.49 x 160.38 um (1.30:1)
    * - Keep-out, centered on the south edge
-     - x 82.62 to 137.70, y 0 to 55.08 um
+     - x 78.14 to 130.36, y 0 to 52.38 um
    * - Area left for cells, and utilization
-     - 18,501 um^2, 54.1%
+     - 18,514 um^2, 54.0%
 
 The standard-cell area rests on the cell estimate below (x1 XOR2 0.175
-um^2, SDFHx1 0.365 um^2, other cells about 0.1 um^2) and is replaced by the
-measured area after the first synthesis. The flow's own script measures the
-utilization.
+um^2, SDFHx1 0.365 um^2, other cells about 0.1 um^2). The floorplan script
+solves the same equation with the synthesized area, so every figure in
+this table moves with it, and it reports the utilization it reached.
 
 Macros
 ~~~~~~
 
-Each buffer column is three 33.25 x 46.8 um macros, stacked with 4 um
-between them (the halos), so 148.4 um tall against 165.2 um of core height.
-This leaves 8.4 um above and below. The macros' 521 signal pins lie on M4
-along one long side, which must face the core. The west column is mirrored
-(MY) and the east column is not rotated. A 20 um strip in front of each
-column's pin face is kept free of other macros for the fanout of those
-pins and their hold buffers.
+Each buffer column is three 33.25 x 46.8 um macros stacked from the core's
+south edge, each starting on the next row, 140.8 um in all against 158.2 um
+of core height. The 17.5 um left at the north end of the columns is where
+the region table and the client queue sit. All signal pins of a macro lie
+on M4 along its west side, which must face the core, so the west column is
+mirrored (MY) and the east column is not (R0). The macros block M1 to M4
+over their area. A strip of 12 um in front of each column's pin face is
+kept free of other macros. It holds the hold buffers of the column's
+inputs (about 800 inputs, 2,100 buffers, 150 um^2) and the registers that
+feed the macros (about 770 flops, 280 um^2), 430 um^2 in 1,700 um^2 of
+strip, with the rest left for the fanout of about 1,560 nets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 30 28
+   :widths: 24 12 30 34
 
    * - Macro
      - Orientation
-     - Lower left (um)
+     - Place
      - Reason
    * - Write buffer, 3 macros
      - MY
-     - x 2.16, y 10.58, 61.38, 112.18
-     - West column, next to the W1 read and encoder
+     - West core edge, from the south
+     - Beside the W1 read and the encoder
    * - Read/merge buffer, 3 macros
      - R0
-     - x 184.91, y 10.58, 61.38, 112.18
-     - East column, next to the read pipeline's E4 write
+     - East core edge, from the south
+     - Beside the read pipeline's E4 write
    * - Region table
      - MY
-     - x 59.41, y 125.40
-     - North-west, beside the tracker, pins east
-   * - Client queue
-     - R0
-     - x 144.19, y 145.80
-     - North-east, under the client pins, pins west
+     - North edge, west, just past the west strip
+     - Beside the tracker's T0 lookup
    * - Capture log
      - R0
-     - x 144.19, y 57.80
-     - North-east, below the queue, pins west, clear of the east strip
+     - North edge, east, just past the east strip
+     - Clear of the read/merge buffer's pin face
+   * - Client queue
+     - R0
+     - North edge, 12 um west of the capture log
+     - Under the client pins, beside the arbiter
 
-The codec sits in the center just north of the keep-out, where the two
-halves of the DFI buses meet, with the DFI input and output registers by
-their pins. The tracker, the host interfaces and the register file are
-north-center, the arbiter north-east beside the queue. Positions are
-planned. The placement script finds the macros by master name and places
-them from these rules. If the measured area moves the outline so that the
-columns no longer fit, the macro arrangement changes, not the utilization.
+With the planned area the region table's lower left corner is at (46.3,
+117.3) um, the client queue's at (116.7, 137.7) and the capture log's at
+(145.4, 75.3). The codec sits in the center just north of the keep-out,
+where the two halves of the DFI buses meet, with the DFI input and output
+registers by their pins. The tracker, the host interfaces and the register
+file are north-center, the arbiter north-east beside the queue. The
+placement script finds each macro by its master and by its wrapper's
+instance name. If the measured area leaves the core lower than the columns,
+the macro arrangement changes, not the utilization.
 
 Pins
 ~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 14 26
+   :widths: 14 50 12 24
 
    * - Edge
      - Ports
      - Count
-     - Layers
+     - Layer
    * - South
      - DFI, devices 0 to 4 west of the keep-out and 5 to 9 east of it, each device's read and write bits side by side. ``mclk`` by the west corner of the keep-out, ``mrst_n`` by the east corner
      - 644
-     - M5, M7
+     - M5
    * - North
      - Host read and write, clients
      - 982
-     - M5, M7
+     - M5
    * - West
-     - Scheduler, register port, ``cfg_clk``, ``cfg_rst_n``
+     - Scheduler, register port, ``cfg_clk``, ``cfg_rst_n``, on the northern half
      - 131
-     - M6, over the write buffer column
+     - M4
    * - East
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, on the middle half
      - 34
-     - M6, over the read/merge buffer column
+     - M4
 
 Each device owns 64 DFI pins (32 read, 32 write), so each side of the
-keep-out holds 320 pins in 80 um, one every 0.25 um, every fifth M5 track.
-The north edge holds one pin every 0.22 um across M5 and M7. West and east
-pins use M6 because the macros block M1 to M4.
+keep-out holds 322 pins in 77 um, one every 0.24 um, every fifth M5 track.
+The north edge holds one pin every 0.21 um. The west and east pins stand
+beside the macro columns, so their nets leave M4 for M5 and M6 within the
+1.08 um core inset.
 
 Power grid
 ~~~~~~~~~~
@@ -568,22 +574,22 @@ points on M9 with a 50 um pitch for each net. The budget is 3% of 0.63 V,
      - Planned value
    * - Power: 9 SRAMs x 3 mW, logic about 15 mW
      - 42 mW, 67 mA per net
-   * - VDD bump points (x = 25, 75, 125, 175; y = 25, 75, 125 um), less one in the keep-out
+   * - VDD bump points (x = 25, 75, 125, 175; y = 25, 75, 125 um), less the one in the keep-out
      - 11
-   * - VSS bump points (x = 50, 100, 150, 200; same y), less one in the keep-out
+   * - VSS bump points (x = 50, 100, 150, 200; same y), less the one in the keep-out
      - 11
    * - Current per bump point
      - about 6 mA
    * - M8 (horizontal) and M9 (vertical) straps, each net
-     - 2.0 um wide (the M8 maximum), 10 um pitch, VDD and VSS 5 um apart
+     - 1.6 um wide, 10.8 um pitch, VDD and VSS offset by half a pitch
    * - Effective mesh sheet resistance (0.4 ohm/sq assumed, as M7)
-     - 2 ohm/sq
-   * - Mesh drop around one bump, R I / 2 pi x ln(25 um / 2 um)
-     - 4.9 mV
+     - 2.7 ohm/sq
+   * - Mesh drop around one bump, R I / 2 pi x ln(25 um / 1.6 um)
+     - 7.2 mV
    * - Rail drop between M9 straps, M1 and M2 rails in parallel (28 ohm/um), load 0.7 uA/um
-     - 0.24 mV
+     - 0.3 mV
    * - Left for via stacks, macro pins and uneven load
-     - 13.8 mV
+     - 11.4 mV
 
 The kit gives no resistance for M8 and M9, so the mesh figure assumes the
 M7 sheet resistance. The flow's drop analysis replaces these figures.
