@@ -470,8 +470,7 @@ Macros
 
 Each buffer column is three 33.25 x 46.8 um macros stacked from the core's
 south edge, each starting on the next row, 140.8 um in all against 158.2 um
-of core height. The 17.5 um left at the north end of the columns is where
-the region table and the client queue sit. All signal pins of a macro lie
+of core height, which leaves 17.5 um above them. All signal pins of a macro lie
 on M4 along its west side, which must face the core, so the west column is
 mirrored (MY) and the east column is not (R0). The macros block M1 to M4
 over their area. A strip of 12 um in front of each column's pin face is
