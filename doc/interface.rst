@@ -5,10 +5,9 @@ The block ``mdp`` sits between the memory controller's scheduler and the DFI
 PHY of one 40-bit DDR5 sub-channel. It encodes and decodes each 64-byte line
 as an 80-byte burst, packs the memory tag, key-ID and directory fields into
 the redundancy bytes, merges field updates from three clients, re-encodes
-regions whose layout changes and logs every decoded read. This document
-states what is seen at the ports, fully enough to write a testbench from.
-The register map is in "Davenport-MDP register map". Internal structure and
-timing budgets are in "Davenport-MDP specification".
+regions whose layout changes and logs every decoded read. The register map
+is in "Davenport-MDP register map", and the internal structure and timing
+budgets are in "Davenport-MDP specification".
 
 Every port except the register port is on ``mclk``. An input is sampled on
 the rising edge of its clock and is registered at the boundary, and every
@@ -738,6 +737,16 @@ table gives the outcome where two requests meet.
      - Each read is decoded with either the old or the new mark
    * - Register access during a reset
      - See `Resets`_
+   * - Updates offered on two or three client ports in one cycle
+     - All can be accepted. They enter the queue in the order tag, key, dir
+   * - Line on the bypass and buffered line, both ready for the host port
+     - The bypass line goes first
+   * - Host write beat and the buffer read of a DRAM write (W1)
+     - The W1 read goes first and ``host_wreq_ready`` is low for a cycle
+   * - ``sch_cmd`` with a tag that has no accepted request of that direction
+     - Ignored
+   * - DFI half with no issued read outstanding
+     - Dropped and counted in CNT_DFI_DROP
 
 A sweep step reads the line under the old descriptor and writes it under
 the new one. The data bytes are kept. Each field keeps its value, truncated
