@@ -16,6 +16,28 @@ the port behaviour and every timing seen at the ports are stated in
 "Davenport-MDP interface". The registers are in "Davenport-MDP register
 map". This document gives the structure behind them.
 
+Line, burst and code
+--------------------
+
+At the 1:4 DFI ratio one ``mclk`` cycle carries 8 beats of 40 bits, so a
+burst takes two cycles and a line arrives at most every two cycles. Ten x4
+devices share the burst, devices 0 to 7 for the data and 8 and 9 for the
+redundancy. A symbol is one device's nibbles on two neighbouring beats, and
+the symbols of a device alternate between the two codewords. Each device
+therefore holds exactly 4 symbols of each codeword, and a failed device is
+4 erasures in each.
+
+The code is a shortened Reed-Solomon code with generator roots alpha^0 to
+alpha^(r-1), so the same syndrome engine serves every r by testing only the
+first r syndromes. The checks take the top positions of each codeword,
+device 9 first, and the redundancy symbols that are not checks carry the
+metadata word: none at r = 8, 32 bits at r = 6 and 64 bits at r = 4. Note
+that a codeword with 8 checks also has zero syndromes under r = 6 or 4, so
+a line written under one layout and read under another is not detected.
+The sweep rules below exist to keep that from happening. The exact mapping
+of bits, symbols, bytes and fields is in the interface, section "Lines,
+bursts and symbols".
+
 Units
 -----
 
