@@ -33,7 +33,8 @@ first r syndromes. The checks take the top positions of each codeword,
 device 9 first, and the redundancy symbols that are not checks carry the
 metadata word: none at r = 8, 32 bits at r = 6 and 64 bits at r = 4. Note
 that a codeword with 8 checks also has zero syndromes under r = 6 or 4, so
-a line written under one layout and read under another is not detected.
+a line written with more checks and read with fewer is not detected, and
+its check symbols are read as fields.
 The sweep rules below exist to keep that from happening. The exact mapping
 of bits, symbols, bytes and fields is in the interface, section "Lines,
 bursts and symbols".
