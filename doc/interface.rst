@@ -778,10 +778,11 @@ Read retry
 ~~~~~~~~~~
 
 DFI halves are paired by a half counter. A half that arrives while the
-counter is 0 pops the oldest issued read and is its first half. If no read
-is outstanding, the half is dropped and counted. The next cycle's half is
-the second half. When ``dfi_rddata_valid`` is low in that cycle the burst
-is incomplete. CNT_DFI_DROP counts every dropped half and every incomplete
+counter is 0 pops the oldest issued read and is its first half, and the
+half in the next cycle is its second half. When ``dfi_rddata_valid`` is low
+in that next cycle the burst is incomplete. A half that arrives while the
+counter is 0 and no read is outstanding is dropped, and the counter stays
+at 0. CNT_DFI_DROP counts every dropped half and every incomplete
 burst, and each sets IRQ bit ``dfi_drop``.
 
 A read whose burst is incomplete, or that decodes as uncorrectable, is not
