@@ -431,7 +431,8 @@ Each input port of the block has a skid register, so its ready is a
 register output and one more transfer can land in the cycle after ready
 falls. Each output port of the block drives valid and payload from
 registers, and valid never depends on ready in the same cycle. The block
-never withdraws an offer either.
+never withdraws an offer either. A payload output is undefined while its
+valid is low.
 
 Register port
 ~~~~~~~~~~~~~
@@ -870,7 +871,7 @@ synchronized into its own domain and used synchronously. With
      - Effect
    * - ``mrst_n``
      - 48 ``mclk`` cycles
-     - Every ``mclk`` register: tracker, queues, pipelines, descriptors, mark, sweep, capture state, counters, registers and the ``mclk`` half of the register bridge. Memory contents are not cleared. After release a sequencer writes descriptor 0 into all 256 region table entries
+     - Every ``mclk`` control register: tracker, queues, pipeline valid bits, descriptors, mark, sweep, capture state, counters, registers and the ``mclk`` half of the register bridge. Data registers behind a cleared valid bit and memory contents are not cleared. After release a sequencer writes descriptor 0 into all 256 region table entries
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Only the ``cfg_clk`` half of the register bridge and the ``reg_irq`` synchronizer

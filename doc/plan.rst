@@ -351,10 +351,14 @@ Resets
 
 ``mrst_n`` passes through ``mdp_reset_sync`` and then a two-stage
 distribution pipeline of replicated flops, so the internal reset takes hold
-at the 4th edge. Every ``mclk`` flop has a synchronous reset except the
-data-only registers of the register bridge (held request payload and
-result), which keep their value so that a transfer crossing at the moment
-of a reset never sees a changed payload. Every clock gate is enabled while
+at the 4th edge. Every control flop (valid bits, states, counters, pointers,
+registers, descriptors) has a synchronous reset. Data registers that are
+qualified by a valid bit (DFI and host payloads, syndromes, the burst,
+message and response registers) have none, because their contents are
+never used while the valid bit is low, and an AND gate on each of their
+flops would cost about 4,000 cells. The bridge's held request payload and
+result are also left without reset, so that a transfer crossing at the
+moment of a reset never sees a changed payload. Every clock gate is enabled while
 its domain is in reset, so that gated flops clear too. After release the
 sequencer writes descriptor 0 into the 256 region table entries and sets
 ``init_done``. ``cfg_rst_n`` passes through its own ``mdp_reset_sync`` and
