@@ -263,12 +263,46 @@ Ordering models
 ~~~~~~~~~~~~~~~
 
 The ordering rules above are model-checked in Murphi before the tracker
-RTL is written: one model of the messages and one of the tracker pipeline,
-cycle by cycle, at the smallest size at which requests collide. They are
-described in "Davenport-MDP ordering models", which also says what each
-model leaves out. Its findings, the choices made while writing them, and
-the bench cases taken from their counterexamples are summarized here once
-the runs are complete.
+RTL is written (``make model``, outside CI): one model of the messages and
+one of the tracker pipeline, cycle by cycle, at the smallest size at which
+requests collide. "Davenport-MDP ordering models" describes them, what each
+leaves out and what their writer had to decide. Each model also builds in
+broken variants, one per fault found in the plan, and each must be caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Variant
+     - Model
+     - Fault put back
+   * - ``r1_same_line``
+     - tracker
+     - Entry written a cycle after its compare
+   * - ``r1_sweep_line``
+     - tracker
+     - The same, with a request to the sweep line in the step's cycle
+   * - ``r2_slot_read``
+     - tracker
+     - Release by reading the predecessor's slot
+   * - ``r2_retire_link``
+     - tracker
+     - Retiring entry kept in the hit vector
+   * - ``r3_fold_order``
+     - messages
+     - Fold into any open merge
+   * - ``r3_fold_merge``
+     - tracker
+     - Fold in the cycle the merge takes its read data
+   * - ``r4_sweep_wrap``
+     - messages
+     - Pointer that wraps at the end of the region
+   * - ``r4_window_close``
+     - messages
+     - Window closed at the table write
+
+Every counterexample becomes a bench case of the same name on the RTL. The
+findings of the model runs are summarized in this section.
 
 Correction unit
 ---------------
