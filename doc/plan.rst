@@ -302,7 +302,7 @@ broken variants, one per fault found in the plan, and each must be caught.
      - Window closed at the table write
 
 Every counterexample becomes a bench case of the same name on the RTL. The
-findings of the model runs are summarized in this section.
+findings of the model runs are added to this section when they have run.
 
 Correction unit
 ---------------
