@@ -73,7 +73,7 @@ Units
 
 Around them sit the host and scheduler interfaces, the read and write
 pipelines, the buffer port control, the register file and its ``cfg_clk``
-bridge, and the lead-supplied wrappers for the SRAMs (``mdp_sram_*``),
+bridge, and the wrappers for the SRAMs (``mdp_sram_*``),
 clock gates (``mdp_clock_gate``), synchronizers (``mdp_sync``) and reset
 synchronizers (``mdp_reset_sync``). Every module is in its own file under
 ``rtl/`` with the module's name. The top is ``mdp``.
