@@ -1,0 +1,97 @@
+// Reformulated inversionless Berlekamp-Massey for one codeword, one iteration a cycle.
+module mdp_correct_bm
+  import mdp_gf_pkg::*;
+(
+  input  logic        clk,
+  input  logic        load,
+  input  logic [63:0] syn,             // S7..S0
+  input  logic [3:0]  checks,          // r
+  input  logic        iterate,
+  input  logic [3:0]  step,            // iteration k, 0..r-1
+  input  logic        erasures,        // marked device: four forced steps first
+  input  logic        forced,          // this step multiplies by (1 + erasure x)
+  input  logic [7:0]  erasure,
+  output logic [55:0] locator,         // Lambda_0..6 of the reversed syndromes
+  output logic [47:0] evaluator,       // high-order Omega_0..5
+  output logic [3:0]  length           // L
+);
+
+  // The array runs on the reversed syndromes S_(r-1)..S_0, whose locator has
+  // its roots at alpha^position and whose Forney factor does not depend on r.
+  // Cells 0..5 end with the evaluator and cells 6..12 with the locator, which
+  // starts at cell r+6 and moves down one cell per iteration.
+  localparam int CELLS = 15;
+
+  logic [7:0] delta [CELLS];
+  logic [7:0] theta [CELLS];
+  logic [7:0] gamma;
+
+  logic [7:0] multiplier;
+  logic [7:0] delta_next [CELLS];
+  logic [7:0] theta_next [CELLS];
+  logic [7:0] upper [CELLS];
+  logic       exchange;
+  logic [4:0] margin;
+
+  // ITERATION
+  assign multiplier = forced ? erasure : delta[0];
+  assign margin = {1'b0, step} + (erasures ? 5'd4 : 5'd0);
+  assign exchange = !forced && (delta[0] != 8'h00) && ({length, 1'b0} <= margin);
+
+  for (genvar i = 0; i < CELLS; i++) begin : g_cell
+    logic [7:0] operand;
+
+    if (i + 1 < CELLS) begin : g_upper
+      assign upper[i] = delta[i+1];
+    end else begin : g_top
+      assign upper[i] = 8'h00;
+    end
+
+    assign operand = forced ? delta[i] : theta[i];
+    assign delta_next[i] = gf_mul(gamma, upper[i]) ^ gf_mul(multiplier, operand);
+    assign theta_next[i] = forced ? delta_next[i] : (exchange ? upper[i] : theta[i]);
+  end
+
+  // STATE
+  always_ff @(posedge clk) begin
+    if (load) begin
+      for (int i = 0; i < CELLS; i++) begin
+        if (i < 32'(checks))
+          delta[i] <= syn[8*(32'(checks)-1-i) +: 8];
+        else if (i == 32'(checks) + 6)
+          delta[i] <= 8'h01;
+        else
+          delta[i] <= 8'h00;
+      end
+      for (int i = 0; i < CELLS; i++) begin
+        if (i < 32'(checks))
+          theta[i] <= syn[8*(32'(checks)-1-i) +: 8];
+        else if (i == 32'(checks) + 6)
+          theta[i] <= 8'h01;
+        else
+          theta[i] <= 8'h00;
+      end
+      gamma <= 8'h01;
+      length <= 4'd0;
+    end else if (iterate) begin
+      delta <= delta_next;
+      theta <= theta_next;
+      if (exchange) begin
+        gamma <= delta[0];
+        length <= margin[3:0] + 4'd1 - length;
+      end else if (forced) begin
+        length <= length + 4'd1;
+      end
+    end
+  end
+
+  // RESULT
+  for (genvar m = 0; m < 7; m++) begin : g_locator
+    assign locator[8*m +: 8] = delta[6+m];
+  end
+
+  for (genvar m = 0; m < 6; m++) begin : g_evaluator
+    assign evaluator[8*m +: 8] = delta[m];
+  end
+
+endmodule
