@@ -1,0 +1,561 @@
+// Drain path: buffered lines leave corrected, to the host or merged into the write buffer.
+module mdp_drain
+  import mdp_pkg::*;
+#(
+  parameter int TRACKED_LINES = 48
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // CONFIGURATION
+  input  desc_t [7:0]              descriptors,
+  input  logic                     mark_valid,
+  input  logic [3:0]               mark_device,
+  input  logic [TRACKED_LINES-1:0] retried,      // the slot's read is a second attempt
+
+  // LINES FROM E4
+  input  logic                     buffered_valid,
+  input  logic [5:0]               buffered_slot,
+  input  logic [1:0]               buffered_source,
+  input  logic                     buffered_correct,
+  input  logic                     buffered_failed,
+
+  // CORRECTION UNIT
+  output logic                     feed_read,          // syndrome row read for the correction unit
+  output logic [5:0]               feed_slot,
+  input  logic                     feed_ready,         // an input offered in the next cycle is taken
+  output logic                     feed_valid,
+  output logic [5:0]               feed_line,
+  output logic [1:0]               feed_rcode,
+  output logic [127:0]             feed_syndromes,
+  input  logic                     result_done,        // a slot's result is in the table
+  input  logic [5:0]               result_done_slot,
+  output logic                     result_take,        // D1: the result of result_slot is applied
+  output logic [5:0]               result_slot,
+  input  logic [1:0]               result_status,
+  input  logic [511:0]             result_fix_data,    // XOR per line bit
+  input  logic [63:0]              result_fix_meta,    // XOR per metadata word bit
+
+  // READ/MERGE BUFFER
+  input  logic                     buffer_busy,        // E2 or E3 uses the macros this cycle
+  output logic                     buffer_read,        // D0, three macros
+  output logic [5:0]               buffer_slot,
+  input  logic [255:0]             buffer_half0_rdata,
+  input  logic [255:0]             buffer_half1_rdata,
+  input  rmbuf_meta_t              buffer_meta_rdata,
+
+  // WRITE BUFFER
+  input  logic                     wbuf_busy,          // W1 or the line info read uses it this cycle
+  input  logic                     fold_busy,          // a merge value write is pending
+  output logic                     wbuf_read,          // D0
+  output logic                     wbuf_read_data,     // D0, the two data macros too
+  output logic                     wbuf_write,         // three macros
+  output logic [5:0]               wbuf_slot,
+  input  logic [255:0]             wbuf_half0_rdata,
+  input  logic [255:0]             wbuf_half1_rdata,
+  input  wbuf_meta_t               wbuf_meta_rdata,
+  output logic [255:0]             wbuf_half0_wdata,
+  output logic [255:0]             wbuf_half1_wdata,
+  output wbuf_meta_t               wbuf_meta_wdata,
+
+  // HOST RESPONSE
+  input  logic                     response_free,
+  output logic                     response_load,
+  output logic [255:0]             response_beat0,
+  output logic [255:0]             response_beat1,
+  output logic [7:0]               response_id,
+  output logic [31:0]              response_addr,
+  output logic [15:0]              response_tag,
+  output logic [15:0]              response_key,
+  output logic [31:0]              response_dir,
+  output logic [1:0]               response_status,
+
+  // TRACKER EVENTS
+  output logic [TRACKED_LINES-1:0] write_ready,
+  output logic [TRACKED_LINES-1:0] retire,
+  output logic [TRACKED_LINES-1:0] retry,
+  output logic [TRACKED_LINES-1:0] drain_start,
+  output logic                     host_waiting,
+
+  // HOST WRITE RESPONSE OF A DROPPED PARTIAL WRITE
+  output logic                     dropped,
+  output logic [5:0]               dropped_slot,
+  output logic [7:0]               dropped_id,
+
+  // CAPTURE AND EVENTS
+  output logic                     capture_valid,
+  output logic [127:0]             capture_entry,
+  output logic                     event_corrected,
+  output logic                     event_uncorrectable,
+  output logic                     event_merge_drop,
+  output logic                     event_field_drop,
+  output logic                     event_poisoned
+);
+
+  localparam int SLOT_BITS = 6;
+
+  typedef enum logic [1:0] {
+    STAGE_EMPTY,
+    STAGE_HOLD,                       // D2
+    STAGE_WRITE                       // D3
+  } stage_t;
+
+  // Line info kept from the write buffer's metadata row
+  typedef struct packed {
+    logic [1:0]  source;
+    logic [2:0]  rdesc;
+    logic [2:0]  wdesc;
+    logic [7:0]  host_id;
+    logic [31:0] addr;
+  } line_info_t;
+
+  logic                     push_host;
+  logic                     push_other;
+  logic                     push_feed;
+  logic                     pop_host;
+  logic                     pop_feed;
+  logic                     start;
+  logic                     host_pick;
+  logic                     other_ready;
+  logic [5:0]               other_slot;
+  logic                     d1_valid;
+  logic                     d1_host;
+  logic [5:0]               d1_slot;
+  logic                     d1_take;
+  stage_t                   stage;
+  logic                     stage_host;
+  logic                     host_done;
+
+  // SLOT STATE
+  logic [TRACKED_LINES-1:0] waiting;          // merge, partial write or sweep step in the buffer
+  logic [TRACKED_LINES-1:0] correcting;       // result not yet in the correction table
+  logic [TRACKED_LINES-1:0] corrected;        // result in the table, not yet applied
+  logic [TRACKED_LINES-1:0] failed;
+
+  // HOST READ ORDER AND CORRECTION QUEUE
+  logic [5:0] host_fifo [TRACKED_LINES];
+  logic [5:0] host_head;
+  logic [5:0] host_tail;
+  logic [6:0] host_count;
+  logic [5:0] host_slot;
+  logic       host_ready;
+  logic [5:0] feed_fifo [TRACKED_LINES];
+  logic [5:0] feed_head;
+  logic [5:0] feed_tail;
+  logic [6:0] feed_count;
+
+  function automatic logic [5:0] advance(input logic [5:0] pointer);
+    return pointer == 6'(TRACKED_LINES - 1) ? '0 : pointer + 6'd1;
+  endfunction
+
+  assign push_host = buffered_valid && buffered_source == SOURCE_HOST_READ;
+  assign push_other = buffered_valid && buffered_source != SOURCE_HOST_READ;
+  assign push_feed = buffered_valid && buffered_correct;
+
+  always_ff @(posedge clk) begin
+    if (push_host)
+      host_fifo[host_tail] <= buffered_slot;
+    if (push_feed)
+      feed_fifo[feed_tail] <= buffered_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_head <= '0;
+      host_tail <= '0;
+      host_count <= '0;
+      feed_head <= '0;
+      feed_tail <= '0;
+      feed_count <= '0;
+    end else begin
+      if (push_host)
+        host_tail <= advance(host_tail);
+      if (pop_host)
+        host_head <= advance(host_head);
+      host_count <= host_count + 7'(push_host) - 7'(pop_host);
+      if (push_feed)
+        feed_tail <= advance(feed_tail);
+      if (pop_feed)
+        feed_head <= advance(feed_head);
+      feed_count <= feed_count + 7'(push_feed) - 7'(pop_feed);
+    end
+  end
+
+  assign host_slot = host_fifo[host_head];
+  assign host_waiting = host_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      correcting <= '0;
+      corrected <= '0;
+      failed <= '0;
+    end else begin
+      if (result_done) begin
+        correcting[result_done_slot] <= 1'b0;
+        corrected[result_done_slot] <= 1'b1;
+      end
+      if (result_take)
+        corrected[result_slot] <= 1'b0;
+      if (d1_take && !d1_host)
+        waiting[d1_slot] <= 1'b0;
+      if (buffered_valid) begin
+        waiting[buffered_slot] <= push_other;
+        correcting[buffered_slot] <= buffered_correct;
+        failed[buffered_slot] <= buffered_failed;
+      end
+    end
+  end
+
+  // CORRECTION FEED
+  // The syndrome row is read when the unit can take a line in the next cycle; the drain
+  // read has the macros first.
+  logic feed_loaded;
+
+  assign feed_read = feed_count != '0 && feed_ready && !buffer_busy && !start && !feed_loaded;
+  assign feed_slot = feed_fifo[feed_head];
+  assign pop_feed = feed_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      feed_loaded <= 1'b0;
+    else
+      feed_loaded <= feed_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_read)
+      feed_line <= feed_slot;
+  end
+
+  assign feed_valid = feed_loaded;
+  assign feed_rcode = buffer_meta_rdata.rcode;
+  assign feed_syndromes = buffer_meta_rdata.syndromes;
+
+  // D0 SELECTION
+  // Host reads leave in E4 order ahead of the others, which go lowest slot first. A host
+  // read may start while the one before it waits for the port in D2; if that one is
+  // still waiting in D1, the new one is dropped there and starts again later.
+  logic [TRACKED_LINES-1:0] other_candidates;
+
+  assign host_ready = host_waiting && !correcting[host_slot];
+  assign other_candidates = waiting & ~correcting;
+
+  always_comb begin
+    other_ready = 1'b0;
+    other_slot = '0;
+    for (int s = TRACKED_LINES - 1; s >= 0; s--) begin
+      if (other_candidates[s]) begin
+        other_ready = 1'b1;
+        other_slot = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  assign host_pick = host_ready;
+  assign start = !buffer_busy && !wbuf_busy && !d1_valid
+              && ((host_ready && (stage == STAGE_EMPTY || (stage == STAGE_HOLD && stage_host)))
+               || (!host_ready && other_ready && !fold_busy && stage == STAGE_EMPTY));
+  assign buffer_read = start;
+  assign buffer_slot = host_pick ? host_slot : other_slot;
+
+  always_comb begin
+    drain_start = '0;
+    if (start && !host_pick)
+      drain_start[other_slot] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d1_valid <= 1'b0;
+      d1_host <= 1'b0;
+    end else begin
+      d1_valid <= start;
+      d1_host <= start && host_pick;
+    end
+    if (start)
+      d1_slot <= buffer_slot;
+  end
+
+  // D1 CORRECTION
+  logic         d1_used;
+  logic         d1_fix;
+  logic         d1_retry;
+  logic [1:0]   d1_status;
+  logic [1:0]   d1_rcode;
+  logic [63:0]  d1_meta_mask;
+  logic [63:0]  d1_meta;
+  logic [255:0] d1_half0;
+  logic [255:0] d1_half1;
+
+  assign d1_take = d1_valid && (stage == STAGE_EMPTY || host_done);
+  assign pop_host = d1_take && d1_host;
+  assign d1_used = corrected[d1_slot];
+  assign result_take = d1_take && d1_used;
+  assign result_slot = d1_slot;
+  assign d1_rcode = descriptors[wbuf_meta_rdata.rdesc].rcode;
+
+  always_comb begin
+    if (failed[d1_slot] || (d1_used && result_status == STATUS_UNCORRECTABLE))
+      d1_status = STATUS_UNCORRECTABLE;
+    else if (d1_used)
+      d1_status = result_status;
+    else if (mark_valid && d1_rcode == RCODE_R4)
+      d1_status = STATUS_NO_CHECK;
+    else
+      d1_status = STATUS_CLEAN;
+  end
+
+  assign d1_fix = d1_used && (d1_status == STATUS_CORRECTED || d1_status == STATUS_NO_CHECK);
+  assign d1_retry = d1_take && d1_status == STATUS_UNCORRECTABLE && !retried[d1_slot];
+
+  always_comb begin
+    case (d1_rcode)
+      RCODE_R4: d1_meta_mask = '1;
+      RCODE_R6: d1_meta_mask = {32'd0, 32'hFFFF_FFFF};
+      default:  d1_meta_mask = '0;
+    endcase
+  end
+
+  // A failed line is kept as read; a partial write takes the host bytes under its mask.
+  always_comb begin
+    d1_meta = buffer_meta_rdata.meta_raw;
+    d1_half0 = buffer_half0_rdata;
+    d1_half1 = buffer_half1_rdata;
+    if (d1_fix) begin
+      d1_meta = d1_meta ^ result_fix_meta;
+      d1_half0 = d1_half0 ^ result_fix_data[255:0];
+      d1_half1 = d1_half1 ^ result_fix_data[511:256];
+    end
+    if (!d1_host && wbuf_meta_rdata.source == SOURCE_HOST_WRITE) begin
+      for (int b = 0; b < 32; b++) begin
+        if (wbuf_meta_rdata.mask[b])
+          d1_half0[8*b +: 8] = wbuf_half0_rdata[8*b +: 8];
+        if (wbuf_meta_rdata.mask[32 + b])
+          d1_half1[8*b +: 8] = wbuf_half1_rdata[8*b +: 8];
+      end
+    end
+  end
+
+  // D1 REGISTERS
+  logic [255:0] line_half0;
+  logic [255:0] line_half1;
+  logic [63:0]  meta_word;           // metadata as read, corrected, masked to its r
+  logic [63:0]  update_word;         // host fields or merge values as stored
+  logic [2:0]   update_valid;
+  line_info_t   info;
+  logic [1:0]   status;
+  logic         line_failed;
+  logic         hold_load;
+  logic         hold_clk;
+
+  assign hold_load = d1_take && !d1_retry;
+
+  mdp_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    line_half0 <= d1_half0;
+    line_half1 <= d1_half1;
+    meta_word <= d1_meta & d1_meta_mask;
+    update_word <= wbuf_meta_rdata.source == SOURCE_MERGE ? wbuf_half0_rdata[63:0] : wbuf_meta_rdata.word;
+    update_valid <= wbuf_meta_rdata.source == SOURCE_MERGE ? wbuf_half0_rdata[66:64] : 3'b111;
+    info <= '{source: wbuf_meta_rdata.source,
+              rdesc: wbuf_meta_rdata.rdesc,
+              wdesc: wbuf_meta_rdata.wdesc,
+              host_id: wbuf_meta_rdata.host_id,
+              addr: wbuf_meta_rdata.addr};
+    status <= d1_status;
+    line_failed <= d1_status == STATUS_UNCORRECTABLE;
+    stage_host <= d1_host;
+  end
+
+  // D1 RESULT
+  // Every final result is logged and counted here, where its status is first known.
+  assign capture_valid = d1_take && !d1_retry;
+  assign capture_entry = {buffer_meta_rdata.syndromes[64 +: 32],
+                          buffer_meta_rdata.syndromes[0 +: 32],
+                          6'd0,
+                          d1_slot,
+                          mark_device,
+                          mark_valid,
+                          wbuf_meta_rdata.rdesc,
+                          wbuf_meta_rdata.source,
+                          d1_status,
+                          wbuf_meta_rdata.host_id,
+                          wbuf_meta_rdata.addr};
+  assign event_corrected = capture_valid && (d1_status == STATUS_CORRECTED || d1_status == STATUS_NO_CHECK);
+  assign event_uncorrectable = capture_valid && d1_status == STATUS_UNCORRECTABLE;
+
+  always_comb begin
+    retry = '0;
+    if (d1_retry)
+      retry[d1_slot] = 1'b1;
+  end
+
+  // D2 AND D3
+  // A host read waits in D2 for the response port. The others extract the old fields in
+  // D2 and write the repacked line in D3, waiting while W1 holds the write buffer.
+  layout_t     rdesc;
+  layout_t     wdesc;
+  logic [15:0] old_tag;
+  logic [15:0] old_key;
+  logic [31:0] old_dir;
+  logic [15:0] new_tag;
+  logic [15:0] new_key;
+  logic [31:0] new_dir;
+  logic [63:0] packed_word;
+  logic [63:0] field_mask;
+  layout_t     pack_layout;
+  logic [63:0] final_word;
+  logic        is_partial;
+  logic        is_sweep;
+  logic        drop;
+  logic        write_done;
+  logic        lost_fields;
+
+  assign rdesc = descriptors[info.rdesc].layout;
+  assign wdesc = descriptors[info.wdesc].layout;
+  assign is_partial = info.source == SOURCE_HOST_WRITE;
+  assign is_sweep = info.source == SOURCE_SWEEP;
+  assign drop = line_failed && !is_sweep;
+
+  mdp_fields u_extract (
+    .desc       (rdesc),
+    .word_in    (meta_word),
+    .tag_out    (old_tag),
+    .key_out    (old_key),
+    .dir_out    (old_dir),
+    .tag_in     ('0),
+    .key_in     ('0),
+    .dir_in     ('0),
+    .word_out   (),
+    .field_mask ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (stage == STAGE_HOLD && !stage_host) begin
+      new_tag <= is_sweep || !update_valid[0] ? old_tag : update_word[15:0];
+      new_key <= is_sweep || !update_valid[1] ? old_key : update_word[31:16];
+      new_dir <= is_sweep || !update_valid[2] ? old_dir : update_word[63:32];
+    end
+  end
+
+  // A sweep step packs under the new layout and clears the other bits; a partial write
+  // and a merge keep the bits outside the fields as read.
+  assign pack_layout = is_sweep ? wdesc : rdesc;
+
+  mdp_fields u_pack (
+    .desc       (pack_layout),
+    .word_in    ('0),
+    .tag_out    (),
+    .key_out    (),
+    .dir_out    (),
+    .tag_in     (new_tag),
+    .key_in     (new_key),
+    .dir_in     (new_dir),
+    .word_out   (packed_word),
+    .field_mask (field_mask)
+  );
+
+  assign final_word = is_sweep ? packed_word : (meta_word & ~field_mask) | packed_word;
+
+  // Host fields that the layout leaves out are counted once per partial write.
+  assign lost_fields = (rdesc.tag_width == '0 && update_word[15:0] != '0)
+                    || (rdesc.key_width == '0 && update_word[31:16] != '0)
+                    || (rdesc.dir_width == '0 && update_word[63:32] != '0);
+
+  assign host_done = stage == STAGE_HOLD && stage_host && response_free;
+  assign write_done = stage == STAGE_WRITE && !wbuf_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stage <= STAGE_EMPTY;
+    else begin
+      case (stage)
+        STAGE_EMPTY: begin
+          if (hold_load)
+            stage <= STAGE_HOLD;
+        end
+        STAGE_HOLD: begin
+          if (stage_host) begin
+            if (hold_load)
+              stage <= STAGE_HOLD;
+            else if (response_free)
+              stage <= STAGE_EMPTY;
+          end else if (drop)
+            stage <= STAGE_EMPTY;
+          else
+            stage <= STAGE_WRITE;
+        end
+        default: begin
+          if (!wbuf_busy)
+            stage <= STAGE_EMPTY;
+        end
+      endcase
+    end
+  end
+
+  // HOST RESPONSE
+  assign response_load = host_done;
+  assign response_beat0 = line_half0;
+  assign response_beat1 = line_half1;
+  assign response_id = info.host_id;
+  assign response_addr = info.addr;
+  assign response_tag = old_tag;
+  assign response_key = old_key;
+  assign response_dir = old_dir;
+  assign response_status = status;
+
+  // WRITE BUFFER
+  assign wbuf_read = start;
+  assign wbuf_read_data = start && !host_pick;
+  assign wbuf_write = write_done;
+  assign wbuf_slot = start ? buffer_slot : write_slot;
+  assign wbuf_half0_wdata = line_half0;
+  assign wbuf_half1_wdata = line_half1;
+  assign wbuf_meta_wdata = '{spare: '0,
+                             poison: line_failed,
+                             packed_word: 1'b1,
+                             full: 1'b1,
+                             wdesc: info.wdesc,
+                             rdesc: info.rdesc,
+                             source: info.source,
+                             host_id: info.host_id,
+                             addr: info.addr,
+                             word: final_word,
+                             mask: '0};
+
+  // The slot of the line in D2 and D3, kept apart from d1_slot, which moves on.
+  logic [5:0] write_slot;
+
+  always_ff @(posedge clk) begin
+    if (hold_load)
+      write_slot <= d1_slot;
+  end
+
+  // TRACKER EVENTS AND COUNTS
+  always_comb begin
+    write_ready = '0;
+    retire = '0;
+    if (write_done)
+      write_ready[write_slot] = 1'b1;
+    if (host_done)
+      retire[write_slot] = 1'b1;
+    if (stage == STAGE_HOLD && !stage_host && drop && !is_partial)
+      retire[write_slot] = 1'b1;
+  end
+
+  assign dropped = stage == STAGE_HOLD && !stage_host && drop && is_partial;
+  assign dropped_slot = write_slot;
+  assign dropped_id = info.host_id;
+  assign event_merge_drop = stage == STAGE_HOLD && !stage_host && drop;
+  assign event_field_drop = stage == STAGE_HOLD && !stage_host && !drop && is_partial && lost_fields;
+  assign event_poisoned = write_done && is_sweep && line_failed;
+
+endmodule
