@@ -30,7 +30,7 @@ type
     line         : Line;
     kind         : Kind;
     tail         : boolean;
-    next         : Slot;        -- entry linked behind this one
+    next         : Slot;        -- successor, linked behind this entry
     layout       : Layout;      -- descriptor fixed at allocation
     data         : LineData;
     field        : Value;
@@ -525,10 +525,12 @@ invariant "tracked line has a tail"
     LineTracked(l) -> exists s : Slot do Tracked(s, l) & entry[s].tail end
   end;
 
-invariant "waiting entry is linked"
+invariant "waiting entry is linked to an older entry of its line"
   forall s : Slot do
     entry[s].phase = WAITING
-      -> exists t : Slot do entry[t].phase != IDLE & !isundefined(entry[t].next) & entry[t].next = s end
+      -> exists t : Slot do
+           Tracked(t, entry[s].line) & !isundefined(entry[t].next) & entry[t].next = s & older[t][s]
+         end
   end;
 
 invariant "settled line holds the last update"

@@ -1,9 +1,9 @@
 const
-  SLOTS  : 3;
-  LINES  : 2;         -- line offsets 0 .. LINES-1, all in the swept region
+  SLOTS : 3;
+  LINES : 2;          -- line offsets 0 .. LINES-1, all in the swept region
   BROKEN : 0;         -- 1 entry written a cycle after its compare, 2 release by reading the
                       -- predecessor slot, 6 retiring entry kept in the hit vector,
-                      -- 7 fold decided on the registered merged bit alone
+                      -- 7 drain starts in the cycle a fold into its slot is written
   SWEEPER : true;     -- false leaves the region table alone
 
 type
@@ -22,10 +22,11 @@ type
     line     : Line;
     kind     : Kind;
     tail     : boolean;
-    link     : Slot;          -- predecessor, until released
+    next     : Slot;          -- successor
     released : boolean;
+    link     : Slot;          -- predecessor, kept only by the slot-reading variant
     layout   : Layout;
-    phase    : Phase;
+    phase    : Phase;         -- MERGED once the drain of a merge has started
   end;
 
   Request : record
@@ -80,11 +81,11 @@ begin
   end;
 end;
 
-procedure CheckOrder(s : Slot; what : boolean);
+procedure CheckOrder(s : Slot; sending : boolean);
 begin
   for o : Slot do
     if older[o][s] then
-      if what then
+      if sending then
         error "entry sent to the scheduler ahead of an older entry of its line";
       else
         error "entry retired ahead of an older entry of its line";
@@ -95,8 +96,8 @@ end;
 
 -- ONE MCLK CYCLE
 
--- Every choice below is an input of the cycle: the request offered to the register, the
--- entry that sch_req accepts, and the entry whose read merges or which retires.
+-- Every choice below is an input of the cycle: the request offered to T0, the entry that
+-- sch_req takes, and the entry whose drain wants to start or which retires.
 ruleset offer : Offer; offerLine : Line; grant : Choice; done : Choice; sweeper : boolean do
   rule "mclk"
     (offer != NO_OFFER & offer != OFFER_SWEEP | offerLine = 0)
@@ -111,16 +112,17 @@ ruleset offer : Offer; offerLine : Line; grant : Choice; done : Choice; sweeper 
        | (sweep = SWEEP_RUNNING & finished)
        | (sweep = TABLE_WRITTEN & !(request.valid & request.beforeTableWrite)))
   ==>
-  var now          : array [Slot] of Entry;
-      late         : Pending;
-      pointerNow   : Pointer;
-      retiring     : boolean;
-      merging      : boolean;
-      hit          : Choice;
-      free         : Choice;
-      consumed     : boolean;
-      fresh        : Entry;
-      l            : Line;
+  var now        : array [Slot] of Entry;
+      late       : Pending;
+      pointerNow : Pointer;
+      retiring   : boolean;
+      draining   : boolean;
+      hit        : Choice;
+      fold       : boolean;
+      free       : Choice;
+      consumed   : boolean;
+      fresh      : Entry;
+      l          : Line;
   begin
     now := entry;
     late := pending;
@@ -129,11 +131,43 @@ ruleset offer : Offer; offerLine : Line; grant : Choice; done : Choice; sweeper 
       pointerNow := pointer;
     end;
     retiring := done != SLOTS & (now[done].phase = MERGED | now[done].kind != FIELD_MERGE);
-    merging := done != SLOTS & now[done].phase = SENT & now[done].kind = FIELD_MERGE;
+    draining := done != SLOTS & now[done].phase = SENT & now[done].kind = FIELD_MERGE;
 
-    -- READ DATA MERGED OR ENTRY RETIRED
-    if merging then
-      entry[done].phase := MERGED;
+    -- T1 COMPARE
+    hit := SLOTS;
+    fold := false;
+    free := SLOTS;
+    if request.valid then
+      l := request.line;
+      for s : Slot do
+        if now[s].valid & now[s].line = l & now[s].tail & !(retiring & s = done & BROKEN != 6) then
+          if hit != SLOTS then
+            error "request hits two tail entries";
+          end;
+          hit := s;
+        end;
+      end;
+
+      fold := request.kind = FIELD_MERGE & hit != SLOTS
+              & now[hit].kind = FIELD_MERGE & now[hit].phase != MERGED;
+
+      for s : Slot do
+        if free = SLOTS & !now[s].valid & !(late.valid & late.slot = s) then
+          free := s;
+        end;
+      end;
+    end;
+
+    -- DRAIN START OR RETIRE
+    if draining then
+      if fold & hit = done then
+        -- the drain waits while the fold is written into the metadata row
+        if BROKEN = 7 then
+          error "drain started in the cycle a fold into its slot was written";
+        end;
+      else
+        entry[done].phase := MERGED;
+      end;
     end;
 
     if retiring then
@@ -141,18 +175,11 @@ ruleset offer : Offer; offerLine : Line; grant : Choice; done : Choice; sweeper 
       for s : Slot do
         older[done][s] := false;
       end;
+      if !isundefined(now[done].next) then
+        entry[now[done].next].released := true;
+      end;
       undefine entry[done];
       entry[done].valid := false;
-
-      -- release bit of the successor
-      for s : Slot do
-        if now[s].valid & !now[s].released & now[s].link = done then
-          entry[s].released := true;
-          if BROKEN != 2 then
-            undefine entry[s].link;
-          end;
-        end;
-      end;
     end;
 
     -- SCHEDULER REQUEST
@@ -170,6 +197,7 @@ ruleset offer : Offer; offerLine : Line; grant : Choice; done : Choice; sweeper 
       if !isundefined(pending.predecessor) then
         if entry[pending.predecessor].valid then
           entry[pending.predecessor].tail := false;
+          entry[pending.predecessor].next := pending.slot;
         end;
       end;
       if pending.entry.kind = SWEEP_STEP then
@@ -180,107 +208,73 @@ ruleset offer : Offer; offerLine : Line; grant : Choice; done : Choice; sweeper 
       pending.valid := false;
     end;
 
-    -- COMPARE CYCLE
-    consumed := false;
-    if request.valid then
-      l := request.line;
+    -- T1 ALLOCATION
+    consumed := fold;
+    if request.valid & !fold & free != SLOTS then
+      consumed := true;
 
-      hit := SLOTS;
-      for s : Slot do
-        if now[s].valid & now[s].line = l & now[s].tail & !(retiring & s = done & BROKEN != 6) then
-          if hit != SLOTS then
-            error "request hits two tail entries";
-          end;
-          hit := s;
-        end;
+      undefine fresh;
+      fresh.valid := true;
+      fresh.line := l;
+      fresh.kind := request.kind;
+      fresh.tail := true;
+      fresh.phase := QUEUED;
+      fresh.released := hit = SLOTS;
+      if BROKEN = 2 & hit != SLOTS then
+        fresh.link := hit;
       end;
 
-      -- fold into the tail merge
-      if request.kind = FIELD_MERGE & hit != SLOTS
-         & now[hit].kind = FIELD_MERGE & now[hit].phase != MERGED
-         & !(merging & hit = done & BROKEN != 7) then
-        if merging & hit = done then
-          error "update folded into a merge in the cycle its read data merged";
+      if request.kind = SWEEP_STEP then
+        fresh.layout := OLD;
+      elsif WindowOpen() then
+        if l < pointerNow then
+          fresh.layout := NEW;
+        else
+          fresh.layout := OLD;
         end;
-        consumed := true;
       else
-        free := SLOTS;
-        for s : Slot do
-          if free = SLOTS & !now[s].valid & !(late.valid & late.slot = s) then
-            free := s;
-          end;
+        fresh.layout := request.lookup;
+      end;
+
+      -- ghost order and layout
+      for o : Slot do
+        older[o][free] := (now[o].valid & now[o].line = l & !(retiring & o = done))
+                          | (late.valid & late.slot = o & late.entry.line = l);
+      end;
+      if request.kind = SWEEP_STEP then
+        swept[l] := true;
+      elsif fresh.layout != (swept[l] ? NEW : OLD) then
+        error "request takes a layout other than its order against the sweep step";
+      end;
+
+      if entry[free].valid then
+        error "slot owned twice";
+      end;
+      if BROKEN = 1 then
+        pending.valid := true;
+        pending.slot := free;
+        pending.entry := fresh;
+        if hit != SLOTS then
+          pending.predecessor := hit;
+        end;
+      else
+        entry[free] := fresh;
+
+        -- a retiring predecessor is already cleared, so its link is lost
+        if hit != SLOTS & entry[hit].valid then
+          entry[hit].tail := false;
+          entry[hit].next := free;
         end;
 
-        -- no free slot: the request stays and is compared again
-        if free != SLOTS then
-          consumed := true;
-
-          undefine fresh;
-          fresh.valid := true;
-          fresh.line := l;
-          fresh.kind := request.kind;
-          fresh.tail := true;
-          fresh.phase := QUEUED;
-          if hit = SLOTS then
-            fresh.released := true;
-          else
-            fresh.released := false;
-            fresh.link := hit;
-          end;
-
-          if request.kind = SWEEP_STEP then
-            fresh.layout := OLD;
-          elsif WindowOpen() then
-            if l < pointerNow then
-              fresh.layout := NEW;
-            else
-              fresh.layout := OLD;
-            end;
-          else
-            fresh.layout := request.lookup;
-          end;
-
-          -- ghost order and layout
-          for o : Slot do
-            older[o][free] := false;
-            if (now[o].valid & now[o].line = l & !(retiring & o = done))
-               | (late.valid & late.slot = o & late.entry.line = l) then
-              older[o][free] := true;
-            end;
-          end;
-          if request.kind = SWEEP_STEP then
-            swept[l] := true;
-          elsif fresh.layout != (swept[l] ? NEW : OLD) then
-            error "request takes a layout other than its order against the sweep step";
-          end;
-
-          if entry[free].valid then
-            error "slot owned twice";
-          end;
-          if BROKEN = 1 then
-            pending.valid := true;
-            pending.slot := free;
-            pending.entry := fresh;
-            if hit != SLOTS then
-              pending.predecessor := hit;
-            end;
-          else
-            entry[free] := fresh;
-            if hit != SLOTS then
-              entry[hit].tail := false;
-            end;
-
-            -- P moves in the compare cycle of the step
-            if request.kind = SWEEP_STEP then
-              pointer := pointerNow + 1;
-              finished := pointer = LINES;
-            end;
-          end;
+        -- P moves in the compare cycle of the step
+        if request.kind = SWEEP_STEP then
+          pointer := pointerNow + 1;
+          finished := pointer = LINES;
         end;
       end;
     end;
 
-    -- REQUEST REGISTER
+    -- T0 REQUEST REGISTER
     if offer != NO_OFFER & (!request.valid | consumed) then
       request.valid := true;
       request.kind := KindOf(offer);
@@ -355,10 +349,10 @@ invariant "tracked line has a tail"
 invariant "waiting entry is linked to an older entry of its line"
   forall s : Slot do
     (entry[s].valid & !entry[s].released)
-      -> (!isundefined(entry[s].link)
-          & entry[entry[s].link].valid
-          & entry[entry[s].link].line = entry[s].line
-          & older[entry[s].link][s])
+      -> exists t : Slot do
+           entry[t].valid & entry[t].line = entry[s].line
+           & !isundefined(entry[t].next) & entry[t].next = s & older[t][s]
+         end
   end;
 
 liveness "tracker drains"

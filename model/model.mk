@@ -13,7 +13,7 @@ MODEL_r1_sweep_line   := mdp_tracker  1 true  request takes a layout other than 
 MODEL_r2_slot_read    := mdp_tracker  2 true  deadlock
 MODEL_r2_retire_link  := mdp_tracker  6 true  waiting entry is linked to an older entry of its line
 MODEL_r3_fold_order   := mdp_messages 3 true  settled line holds the last update
-MODEL_r3_fold_merge   := mdp_tracker  7 true  update folded into a merge in the cycle its read data merged
+MODEL_r3_fold_merge   := mdp_tracker  7 true  drain started in the cycle a fold into its slot was written
 MODEL_r4_sweep_wrap   := mdp_messages 4 true  settled line is under the layout a lookup gives
 MODEL_r4_window_close := mdp_messages 5 true  settled line is under the layout a lookup gives
 
