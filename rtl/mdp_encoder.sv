@@ -13,9 +13,9 @@ module mdp_encoder
 
   localparam int MESSAGE_POSITIONS = 36;    // positions 36..39 are checks for every r
 
-  // Message bits with equal exponent j*position+bit are summed before they are
-  // spread over alpha^exponent. Positions 36..39 are left out, and positions
-  // 32..35 must be zero in the message wherever they hold checks.
+  // Message bits of equal exponent j*position+bit are summed before the
+  // reduction to a symbol. Positions 36..39 are left out, and positions 32..35
+  // must be zero in the message wherever they hold checks.
   function automatic logic [639:0] group_mask(input int codeword, input int j, input int exponent);
     logic [639:0] mask;
     int d;
@@ -30,17 +30,6 @@ module mdp_encoder
       end
     end
     return mask;
-  endfunction
-
-  function automatic logic [254:0] power_row(input int b);
-    logic [254:0] row;
-    logic [7:0] power;
-    power = 8'h01;
-    for (int e = 0; e < 255; e++) begin
-      row[e] = power[b];
-      power = gf_mul(power, 8'h02);
-    end
-    return row;
   endfunction
 
   logic [127:0] msg_syn;          // {cw1 S7..S0, cw0 S7..S0}
@@ -63,10 +52,10 @@ module mdp_encoder
         end
       end
 
-      for (genvar b = 0; b < 8; b++) begin : g_bit
-        localparam logic [254:0] ROW = power_row(b);
-        assign msg_syn[64*c + 8*j + b] = ^(group & ROW);
-      end
+      mdp_codec_reduce u_reduce (
+        .terms (group),
+        .value (msg_syn[64*c + 8*j +: 8])
+      );
     end
   end
 

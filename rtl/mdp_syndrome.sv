@@ -11,10 +11,11 @@ module mdp_syndrome
   output logic [127:0] syn
 );
 
-  // Input bits with equal exponent j*position+bit are summed first and then
-  // spread over the eight bits of alpha^exponent, so both codewords and all
-  // syndromes share those sums. The matrix is that of the first half
-  // (positions 4d and 4d+1); the second half lies two positions higher.
+  // Bit i of the symbol at position n adds alpha^(j*n+i) to S_j, so bits of
+  // equal exponent are summed before the reduction to a symbol. One engine
+  // serves both halves. It has the positions of the first half (4d and 4d+1),
+  // and the sums of the second half, two positions higher, are raised by
+  // alpha^(2j).
   function automatic logic [319:0] group_mask(input int codeword, input int j, input int exponent);
     logic [319:0] mask;
     int half_position;
@@ -31,17 +32,6 @@ module mdp_syndrome
       end
     end
     return mask;
-  endfunction
-
-  function automatic logic [254:0] power_row(input int b);
-    logic [254:0] row;
-    logic [7:0] power;
-    power = 8'h01;
-    for (int e = 0; e < 255; e++) begin
-      row[e] = power[b];
-      power = gf_mul(power, 8'h02);
-    end
-    return row;
   endfunction
 
   logic [127:0] partial;    // one half, positions 4d and 4d+1
@@ -63,10 +53,10 @@ module mdp_syndrome
         end
       end
 
-      for (genvar b = 0; b < 8; b++) begin : g_bit
-        localparam logic [254:0] ROW = power_row(b);
-        assign partial[64*c + 8*j + b] = ^(group & ROW);
-      end
+      mdp_codec_reduce u_reduce (
+        .terms (group),
+        .value (partial[64*c + 8*j +: 8])
+      );
 
       assign raised[64*c + 8*j +: 8] = gf_mul(partial[64*c + 8*j +: 8], gf_pow(2 * j));
     end
