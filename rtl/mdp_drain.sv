@@ -24,18 +24,17 @@ module mdp_drain
   // CORRECTION UNIT
   output logic                     feed_read,          // syndrome row read for the correction unit
   output logic [5:0]               feed_slot,
-  input  logic                     feed_ready,         // an input offered in the next cycle is taken
-  output logic                     feed_valid,
-  output logic [5:0]               feed_line,
-  output logic [1:0]               feed_rcode,
-  output logic [127:0]             feed_syndromes,
-  input  logic                     result_done,        // a slot's result is in the table
-  input  logic [5:0]               result_done_slot,
-  output logic                     result_take,        // D1: the result of result_slot is applied
-  output logic [5:0]               result_slot,
-  input  logic [1:0]               result_status,
-  input  logic [511:0]             result_fix_data,    // XOR per line bit
-  input  logic [63:0]              result_fix_meta,    // XOR per metadata word bit
+  output logic                     req_valid,
+  input  logic                     req_ready,
+  output logic [5:0]               req_tag,
+  output logic [127:0]             req_syn,
+  output logic [1:0]               req_r,
+  input  logic                     rsp_valid,
+  output logic                     rsp_ready,
+  input  logic [5:0]               rsp_tag,
+  input  logic [3:0]               rsp_status,         // codeword c at [2c +: 2]
+  input  logic [71:0]              rsp_position,       // codeword c, entry e at [36c + 6e +: 6]
+  input  logic [95:0]              rsp_value,          // codeword c, entry e at [48c + 8e +: 8]
 
   // READ/MERGE BUFFER
   input  logic                     buffer_busy,        // E2 or E3 uses the macros this cycle
@@ -81,7 +80,6 @@ module mdp_drain
   // HOST WRITE RESPONSE OF A DROPPED PARTIAL WRITE
   output logic                     dropped,
   output logic [5:0]               dropped_slot,
-  output logic [7:0]               dropped_id,
 
   // CAPTURE AND EVENTS
   output logic                     capture_valid,
@@ -129,8 +127,7 @@ module mdp_drain
 
   // SLOT STATE
   logic [TRACKED_LINES-1:0] waiting;          // merge, partial write or sweep step in the buffer
-  logic [TRACKED_LINES-1:0] correcting;       // result not yet in the correction table
-  logic [TRACKED_LINES-1:0] corrected;        // result in the table, not yet applied
+  logic [TRACKED_LINES-1:0] pending;          // sent to the correction unit, result not applied
   logic [TRACKED_LINES-1:0] failed;
 
   // HOST READ ORDER AND CORRECTION QUEUE
@@ -188,50 +185,94 @@ module mdp_drain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting <= '0;
-      correcting <= '0;
-      corrected <= '0;
+      pending <= '0;
       failed <= '0;
     end else begin
-      if (result_done) begin
-        correcting[result_done_slot] <= 1'b0;
-        corrected[result_done_slot] <= 1'b1;
-      end
-      if (result_take)
-        corrected[result_slot] <= 1'b0;
-      if (d1_take && !d1_host)
+      if (d1_take) begin
         waiting[d1_slot] <= 1'b0;
+        pending[d1_slot] <= 1'b0;
+      end
       if (buffered_valid) begin
         waiting[buffered_slot] <= push_other;
-        correcting[buffered_slot] <= buffered_correct;
+        pending[buffered_slot] <= buffered_correct;
         failed[buffered_slot] <= buffered_failed;
       end
     end
   end
 
   // CORRECTION FEED
-  // The syndrome row is read when the unit can take a line in the next cycle; the drain
-  // read has the macros first.
-  logic feed_loaded;
+  // The syndrome row goes to the unit straight from the macro and is read again if the
+  // unit does not take it. At most two lines are in the unit or waiting with a result, so
+  // that the oldest host read always finds room for its result.
+  logic       feed_loaded;
+  logic [1:0] in_unit;
+  logic       result_apply;
 
-  assign feed_read = feed_count != '0 && feed_ready && !buffer_busy && !start && !feed_loaded;
+  assign feed_read = feed_count != '0 && in_unit != 2'd2 && !buffer_busy && !start && !feed_loaded;
   assign feed_slot = feed_fifo[feed_head];
-  assign pop_feed = feed_read;
+  assign pop_feed = feed_loaded && req_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       feed_loaded <= 1'b0;
-    else
+      in_unit <= '0;
+    end else begin
       feed_loaded <= feed_read;
+      in_unit <= in_unit + 2'(pop_feed) - 2'(result_apply);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (feed_read)
-      feed_line <= feed_slot;
+      req_tag <= feed_slot;
   end
 
-  assign feed_valid = feed_loaded;
-  assign feed_rcode = buffer_meta_rdata.rcode;
-  assign feed_syndromes = buffer_meta_rdata.syndromes;
+  assign req_valid = feed_loaded;
+  assign req_syn = buffer_meta_rdata.syndromes;
+  assign req_r = buffer_meta_rdata.rcode;
+
+  // RESULTS
+  // A result waits in the unit's output register or in one spare entry until its line
+  // drains; results may come back out of order.
+  logic        spare_valid;
+  logic [5:0]  spare_tag;
+  logic [3:0]  spare_status;
+  logic [71:0] spare_position;
+  logic [95:0] spare_value;
+  logic        from_output;
+  logic        from_spare;
+  logic [TRACKED_LINES-1:0] resolved;
+
+  always_comb begin
+    resolved = ~pending;
+    if (rsp_valid)
+      resolved[rsp_tag] = 1'b1;
+    if (spare_valid)
+      resolved[spare_tag] = 1'b1;
+  end
+
+  assign from_output = rsp_valid && rsp_tag == d1_slot;
+  assign from_spare = spare_valid && spare_tag == d1_slot;
+  assign result_apply = d1_take && pending[d1_slot];
+  assign rsp_ready = (result_apply && from_output) || (rsp_valid && (!spare_valid || (result_apply && from_spare)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      spare_valid <= 1'b0;
+    else if (rsp_valid && rsp_ready && !(result_apply && from_output))
+      spare_valid <= 1'b1;
+    else if (result_apply && from_spare)
+      spare_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rsp_valid && rsp_ready && !(result_apply && from_output)) begin
+      spare_tag <= rsp_tag;
+      spare_status <= rsp_status;
+      spare_position <= rsp_position;
+      spare_value <= rsp_value;
+    end
+  end
 
   // D0 SELECTION
   // Host reads leave in E4 order ahead of the others, which go lowest slot first. A host
@@ -239,8 +280,8 @@ module mdp_drain
   // still waiting in D1, the new one is dropped there and starts again later.
   logic [TRACKED_LINES-1:0] other_candidates;
 
-  assign host_ready = host_waiting && !correcting[host_slot];
-  assign other_candidates = waiting & ~correcting;
+  assign host_ready = host_waiting && resolved[host_slot];
+  assign other_candidates = waiting & resolved;
 
   always_comb begin
     other_ready = 1'b0;
@@ -284,31 +325,57 @@ module mdp_drain
   logic         d1_retry;
   logic [1:0]   d1_status;
   logic [1:0]   d1_rcode;
+  logic [3:0]   unit_status;
+  logic [71:0]  unit_position;
+  logic [95:0]  unit_value;
   logic [63:0]  d1_meta_mask;
   logic [63:0]  d1_meta;
   logic [255:0] d1_half0;
   logic [255:0] d1_half1;
+  logic [511:0] fix_data;
+  logic [63:0]  fix_meta;
 
   assign d1_take = d1_valid && (stage == STAGE_EMPTY || host_done);
   assign pop_host = d1_take && d1_host;
-  assign d1_used = corrected[d1_slot];
-  assign result_take = d1_take && d1_used;
-  assign result_slot = d1_slot;
-  assign d1_rcode = descriptors[wbuf_meta_rdata.rdesc].rcode;
+  assign d1_used = pending[d1_slot];
+  assign d1_rcode = buffer_meta_rdata.rcode;
+  assign unit_status = from_spare ? spare_status : rsp_status;
+  assign unit_position = from_spare ? spare_position : rsp_position;
+  assign unit_value = from_spare ? spare_value : rsp_value;
 
   always_comb begin
-    if (failed[d1_slot] || (d1_used && result_status == STATUS_UNCORRECTABLE))
+    if (failed[d1_slot] || (d1_used && (unit_status[1:0] == STATUS_UNCORRECTABLE || unit_status[3:2] == STATUS_UNCORRECTABLE)))
       d1_status = STATUS_UNCORRECTABLE;
-    else if (d1_used)
-      d1_status = result_status;
+    else if (d1_used && (unit_status[1:0] == STATUS_NO_CHECK || unit_status[3:2] == STATUS_NO_CHECK))
+      d1_status = STATUS_NO_CHECK;
+    else if (d1_used && (unit_status[1:0] == STATUS_CORRECTED || unit_status[3:2] == STATUS_CORRECTED))
+      d1_status = STATUS_CORRECTED;
     else if (mark_valid && d1_rcode == RCODE_R4)
       d1_status = STATUS_NO_CHECK;
     else
       d1_status = STATUS_CLEAN;
   end
 
-  assign d1_fix = d1_used && (d1_status == STATUS_CORRECTED || d1_status == STATUS_NO_CHECK);
+  assign d1_fix = d1_used && d1_status != STATUS_UNCORRECTABLE;
   assign d1_retry = d1_take && d1_status == STATUS_UNCORRECTABLE && !retried[d1_slot];
+
+  // Symbol (d, p) is position 4d + p/2 of codeword p mod 2; an entry with value 0 changes
+  // nothing, so unused entries need no valid bit.
+  always_comb begin
+    for (int d = 0; d < 9; d++) begin
+      for (int p = 0; p < 8; p++) begin
+        logic [7:0] value;
+        value = '0;
+        for (int e = 0; e < 6; e++)
+          if (unit_position[36*(p%2) + 6*e +: 6] == 6'(4*d + p/2))
+            value = value | unit_value[48*(p%2) + 8*e +: 8];
+        if (d < 8)
+          fix_data[8*(8*d + p) +: 8] = value;
+        else
+          fix_meta[8*p +: 8] = value;
+      end
+    end
+  end
 
   always_comb begin
     case (d1_rcode)
@@ -324,9 +391,9 @@ module mdp_drain
     d1_half0 = buffer_half0_rdata;
     d1_half1 = buffer_half1_rdata;
     if (d1_fix) begin
-      d1_meta = d1_meta ^ result_fix_meta;
-      d1_half0 = d1_half0 ^ result_fix_data[255:0];
-      d1_half1 = d1_half1 ^ result_fix_data[511:256];
+      d1_meta = d1_meta ^ fix_meta;
+      d1_half0 = d1_half0 ^ fix_data[255:0];
+      d1_half1 = d1_half1 ^ fix_data[511:256];
     end
     if (!d1_host && wbuf_meta_rdata.source == SOURCE_HOST_WRITE) begin
       for (int b = 0; b < 32; b++) begin
@@ -366,8 +433,8 @@ module mdp_drain
     update_word <= wbuf_meta_rdata.source == SOURCE_MERGE ? wbuf_half0_rdata[63:0] : wbuf_meta_rdata.word;
     update_valid <= wbuf_meta_rdata.source == SOURCE_MERGE ? wbuf_half0_rdata[66:64] : 3'b111;
     info <= '{source: wbuf_meta_rdata.source,
-              rdesc: wbuf_meta_rdata.rdesc,
-              wdesc: wbuf_meta_rdata.wdesc,
+              rdesc: buffer_meta_rdata.desc,
+              wdesc: wbuf_meta_rdata.source == SOURCE_SWEEP ? wbuf_meta_rdata.wdesc : buffer_meta_rdata.desc,
               host_id: wbuf_meta_rdata.host_id,
               addr: wbuf_meta_rdata.addr};
     status <= d1_status;
@@ -384,7 +451,7 @@ module mdp_drain
                           d1_slot,
                           mark_device,
                           mark_valid,
-                          wbuf_meta_rdata.rdesc,
+                          buffer_meta_rdata.desc,
                           wbuf_meta_rdata.source,
                           d1_status,
                           wbuf_meta_rdata.host_id,
@@ -553,7 +620,6 @@ module mdp_drain
 
   assign dropped = stage == STAGE_HOLD && !stage_host && drop && is_partial;
   assign dropped_slot = write_slot;
-  assign dropped_id = info.host_id;
   assign event_merge_drop = stage == STAGE_HOLD && !stage_host && drop;
   assign event_field_drop = stage == STAGE_HOLD && !stage_host && !drop && is_partial && lost_fields;
   assign event_poisoned = write_done && is_sweep && line_failed;

@@ -34,7 +34,7 @@ package mdp_pkg;
 
   // WRITE BUFFER METADATA ROW
   typedef struct packed {
-    logic [77:0]  spare;
+    logic [76:0]  spare;
     logic         poison;         // send the poison burst of wdesc's r
     logic         packed_word;    // word holds the final metadata word
     logic         full;
@@ -49,7 +49,8 @@ package mdp_pkg;
 
   // READ/MERGE BUFFER THIRD ROW
   typedef struct packed {
-    logic [61:0]  spare;
+    logic [58:0]  spare;
+    logic [2:0]   desc;           // descriptor of the read
     logic [1:0]   rcode;          // for the correction unit
     logic [63:0]  meta_raw;       // device 8 as read, metadata byte m at 8m+7..8m
     logic [127:0] syndromes;      // {cw1 S7..S0, cw0 S7..S0}

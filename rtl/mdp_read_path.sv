@@ -62,10 +62,8 @@ module mdp_read_path
   output logic [5:0]         e4_slot,
   output logic               buffered_valid,
   output logic [1:0]         buffered_source,
-  output logic [2:0]         buffered_desc,
   output logic               buffered_correct,     // syndromes go to the correction unit
   output logic               buffered_failed,      // final, uncorrectable
-  output logic               buffered_incomplete,
   output logic               retry_valid,
 
   // RETRY DRAIN
@@ -285,6 +283,7 @@ module mdp_read_path
   assign buffer_meta_we = e3_valid;
   assign buffer_meta_slot = e3_read.slot;
   assign buffer_meta_wdata = '{spare: '0,
+                               desc: e3_read.desc,
                                rcode: e3_desc.rcode,
                                meta_raw: meta_raw,
                                syndromes: rd_syn_valid && !e3_incomplete ? rd_syn : '0};
@@ -439,10 +438,8 @@ module mdp_read_path
   assign retry_valid = e4_valid && failed && !e4_read.attempt;
   assign buffered_valid = e4_valid && !bypass_load && !retry_valid;
   assign buffered_source = e4_read.source;
-  assign buffered_desc = e4_read.desc;
   assign buffered_correct = !e4_zero && !failed;
   assign buffered_failed = failed;
-  assign buffered_incomplete = e4_incomplete;
 
   assign bypass_capture = bypass_load;
   assign bypass_entry = {64'd0,
