@@ -1,4 +1,4 @@
-// Reformulated inversionless Berlekamp-Massey for one codeword, one iteration a cycle.
+// Reformulated Berlekamp-Massey for one codeword, one iteration a cycle.
 module mdp_correct_bm
   import mdp_gf_pkg::*;
 (
@@ -19,12 +19,24 @@ module mdp_correct_bm
   // The array runs on the reversed syndromes S_(r-1)..S_0, whose locator has
   // its roots at alpha^position and whose Forney factor does not depend on r.
   // Cells 0..5 end with the evaluator and cells 6..12 with the locator, which
-  // starts at cell r+6 and moves down one cell per iteration.
+  // starts at cell r+6 and moves down one cell per iteration. The auxiliary
+  // polynomial is scaled by the inverse of its discrepancy, kept from the last
+  // exchange, so each cell needs one product instead of two.
   localparam int CELLS = 15;
+
+  function automatic logic [2047:0] inverse_table();
+    logic [2047:0] table_bits;
+    table_bits = '0;
+    for (int a = 1; a < 256; a++)
+      table_bits[8*a +: 8] = gf_inv(8'(a));
+    return table_bits;
+  endfunction
+
+  localparam logic [2047:0] INVERSE = inverse_table();
 
   logic [7:0] delta [CELLS];
   logic [7:0] theta [CELLS];
-  logic [7:0] gamma;
+  logic [7:0] scale;           // inverse of the discrepancy at the last exchange
 
   logic [7:0] multiplier;
   logic [7:0] delta_next [CELLS];
@@ -34,21 +46,20 @@ module mdp_correct_bm
   logic [4:0] margin;
 
   // ITERATION
-  assign multiplier = forced ? erasure : delta[0];
+  assign multiplier = forced ? erasure : gf_mul(scale, delta[0]);
   assign margin = {1'b0, step} + (erasures ? 5'd4 : 5'd0);
   assign exchange = !forced && (delta[0] != 8'h00) && ({length, 1'b0} <= margin);
 
+  // Forced steps keep theta equal to delta, so theta is the operand of both
+  // kinds of step.
   for (genvar i = 0; i < CELLS; i++) begin : g_cell
-    logic [7:0] operand;
-
     if (i + 1 < CELLS) begin : g_upper
       assign upper[i] = delta[i+1];
     end else begin : g_top
       assign upper[i] = 8'h00;
     end
 
-    assign operand = forced ? delta[i] : theta[i];
-    assign delta_next[i] = gf_mul(gamma, upper[i]) ^ gf_mul(multiplier, operand);
+    assign delta_next[i] = upper[i] ^ gf_mul(multiplier, theta[i]);
     assign theta_next[i] = forced ? delta_next[i] : (exchange ? upper[i] : theta[i]);
   end
 
@@ -71,13 +82,13 @@ module mdp_correct_bm
         else
           theta[i] <= 8'h00;
       end
-      gamma <= 8'h01;
+      scale <= 8'h01;
       length <= 4'd0;
     end else if (iterate) begin
       delta <= delta_next;
       theta <= theta_next;
       if (exchange) begin
-        gamma <= delta[0];
+        scale <= INVERSE[8*delta[0] +: 8];
         length <= margin[3:0] + 4'd1 - length;
       end else if (forced) begin
         length <= length + 4'd1;

@@ -104,6 +104,11 @@ module mdp_correct_chien
   logic [2:0] slot_count;
   logic [5:0] slot_position [SLOTS];
   logic [7:0] slot_value [SLOTS];
+  logic [7:0] product;
+  logic       writing;
+
+  assign product = gf_mul(second_inverse, second_numerator);
+  assign writing = second_valid && slot_count != 3'(SLOTS);
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -163,11 +168,6 @@ module mdp_correct_chien
   // RESULT
   // The last value is passed on in the cycle it is written, which saves a
   // cycle a line.
-  logic [7:0] product;
-  logic       writing;
-
-  assign product = gf_mul(second_inverse, second_numerator);
-  assign writing = second_valid && slot_count != 3'(SLOTS);
   assign done = !searching && !first_valid;
   assign decoded = {1'b0, found} == expected;
 
