@@ -304,12 +304,13 @@ module codec_tb;
     logic [3:0]   device;
     word_t        error [2];
     bit           beyond;         // pattern beyond the capability of the code
+    bit           stray_mark;     // mark valid with a device above 9, to be ignored
   } line_t;
 
   line_t lines [$];
-  int    outcome_miscorrected = 0;
-  int    outcome_uncorrectable = 0;
-  int    outcome_right = 0;
+  int    outcome_miscorrected [3][2];
+  int    outcome_uncorrectable [3][2];
+  int    outcome_right [3][2];
   int    unchecked_lines = 0;
   int    unchecked_wrong = 0;
   int    first_accept;
@@ -340,6 +341,7 @@ module codec_tb;
     line.marked = marked;
     line.device = 4'(device);
     line.beyond = beyond;
+    line.stray_mark = 1'b0;
     for (int c = 0; c < 2; c++) begin
       line.error[c] = random_errors(errors[c], marked, device);
       line.syn[64*c +: 64] = syndromes(line.error[c]);
@@ -388,7 +390,11 @@ module codec_tb;
       for (int i = 0; i < 40; i++)
         same = same && (fix[i] == line.error[c][i]);
 
-      if (line.marked && line.r_code == 2) begin
+      if (line.r_code == 3) begin
+        check(status[2*c +: 2] == 2'd3, "r code 3 reported uncorrectable");
+        for (int i = 0; i < 40; i++)
+          check(fix[i] == 8'h00, "no correction for r code 3");
+      end else if (line.marked && line.r_code == 2) begin
         check(status[2*c +: 2] == 2'd2, "marked device at r = 4 reports corrected without check");
         if (line.beyond) begin
           unchecked_lines++;
@@ -404,16 +410,16 @@ module codec_tb;
       end else begin
         check(status[2*c +: 2] == 2'd1 || status[2*c +: 2] == 2'd3, "status beyond capability");
         if (status[2*c +: 2] == 2'd3) begin
-          outcome_uncorrectable++;
+          outcome_uncorrectable[line.r_code][line.marked]++;
           weight = 0;
           for (int i = 0; i < 40; i++)
             weight += (fix[i] != 8'h00) ? 1 : 0;
           check(weight == 0, "uncorrectable codeword carries no correction");
         end else if (same) begin
-          outcome_right++;
+          outcome_right[line.r_code][line.marked]++;
         end else begin
           // A miscorrection must still land on a codeword within the decoding radius.
-          outcome_miscorrected++;
+          outcome_miscorrected[line.r_code][line.marked]++;
           for (int i = 0; i < 40; i++)
             rest[i] = fix[i] ^ line.error[c][i];
           codeword = zero_syndromes(syndromes(rest), checks_of(line.r_code));
@@ -455,8 +461,8 @@ module codec_tb;
         req_tag = 6'(next % 64);
         req_syn = lines[next].syn;
         req_r = lines[next].r_code;
-        req_mark_valid = lines[next].marked;
-        req_mark_device = lines[next].device;
+        req_mark_valid = lines[next].marked || lines[next].stray_mark;
+        req_mark_device = lines[next].stray_mark ? 4'(10 + next % 6) : lines[next].device;
       end
       rsp_ready = ($urandom() % 100) < ready_percent;
 
@@ -504,6 +510,35 @@ module codec_tb;
       lines.push_back(make_line(r_code, marked, $urandom() % 10, errors, 1'b0));
     end
     run_lines(70);
+  endtask
+
+  // Clean lines, r code 3 and a mark of a device above 9.
+  task automatic test_special(input int count);
+    int errors [2];
+    line_t line;
+    for (int n = 0; n < count; n++) begin
+      errors[0] = 0;
+      errors[1] = 0;
+      line = make_line(2'(n % 3), 1'b0, 0, errors, 1'b0);
+      lines.push_back(line);
+      line = make_line(2'(n % 3), 1'b1, n % 10, errors, 1'b0);
+      for (int c = 0; c < 2; c++) begin
+        for (int q = 0; q < 4; q++)
+          line.error[c][4 * (n % 10) + q] = 8'h00;
+        line.syn[64*c +: 64] = '0;
+      end
+      lines.push_back(line);
+      errors[0] = $urandom() % 3;
+      errors[1] = $urandom() % 3;
+      line = make_line(2'd3, 1'b0, 0, errors, 1'b0);
+      lines.push_back(line);
+      errors[0] = 1 + $urandom() % 4;
+      errors[1] = $urandom() % 5;
+      line = make_line(2'd0, 1'b0, 0, errors, 1'b0);
+      line.stray_mark = 1'b1;
+      lines.push_back(line);
+    end
+    run_lines(60);
   endtask
 
   task automatic test_beyond(input int count);
@@ -642,6 +677,13 @@ module codec_tb;
       seed = 1;
     void'($urandom(seed));
     build_tables();
+    for (int r = 0; r < 3; r++) begin
+      for (int m = 0; m < 2; m++) begin
+        outcome_miscorrected[r][m] = 0;
+        outcome_uncorrectable[r][m] = 0;
+        outcome_right[r][m] = 0;
+      end
+    end
 
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -649,10 +691,16 @@ module codec_tb;
 
     test_syndromes(300);
     test_encoder(300);
+    test_special(60);
     test_correctable(1800);
-    test_beyond(1800);
-    $display("beyond capability, r = 8 and 6 and unmarked r = 4: %0d uncorrectable, %0d miscorrected, %0d right",
-             outcome_uncorrectable, outcome_miscorrected, outcome_right);
+    test_beyond(3000);
+    for (int r = 0; r < 3; r++) begin
+      for (int m = 0; m < 2; m++) begin
+        if (r != 2 || m == 0)
+          $display("beyond capability, r = %0d, marked %0d: %0d uncorrectable, %0d miscorrected, %0d right",
+                   checks_of(2'(r)), m, outcome_uncorrectable[r][m], outcome_miscorrected[r][m], outcome_right[r][m]);
+      end
+    end
     $display("marked device at r = 4 with extra errors: %0d of %0d codewords wrong, all reported without check",
              unchecked_wrong, unchecked_lines);
     test_rates(200);
