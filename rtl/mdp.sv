@@ -564,6 +564,7 @@ module mdp
   info_t      info_new;
   logic       info_request;
   logic       info_grant;
+  logic [5:0] info_slot;
 
   assign info_push = alloc_valid && alloc_source != SOURCE_HOST_WRITE;
 
@@ -903,8 +904,6 @@ module mdp
     .retry_hold          (retry_hold),
     .dfi_drop            (event_dfi_drop)
   );
-
-  logic [5:0] info_slot;
 
   // DRAIN PATH AND CORRECTION
   logic         feed_read;

@@ -123,6 +123,7 @@ module mdp_drain
   logic                     d1_take;
   stage_t                   stage;
   logic                     stage_host;
+  logic [5:0]               write_slot;
   logic                     host_done;
 
   // SLOT STATE
@@ -599,8 +600,6 @@ module mdp_drain
                              mask: '0};
 
   // The slot of the line in D2 and D3, kept apart from d1_slot, which moves on.
-  logic [5:0] write_slot;
-
   always_ff @(posedge clk) begin
     if (hold_load)
       write_slot <= d1_slot;
