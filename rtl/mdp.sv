@@ -691,7 +691,7 @@ module mdp
       alloc_ready <= 1'b0;
     else
       alloc_ready <= active
-                  && info_count + 2'(info_push) - 2'(info_write) == '0
+                  && info_count + 2'(info_push) - 2'(info_write) != 2'd2
                   && value_state == VALUE_IDLE && !fold_valid && !(alloc_valid && alloc_source == SOURCE_MERGE);
   end
 
@@ -1375,6 +1375,20 @@ module mdp
     .wdata (capture_wdata),
     .rdata (capture_rdata)
   );
+
+  // CHECKS
+  // The response port, the capture log and W1 each rely on an exclusivity argued above.
+  logic w1_before;
+
+  always_ff @(posedge mclk) begin
+    w1_before <= w1;
+    if (rst_n) begin
+      assert (!(bypass_load && drain_load));
+      assert (!(bypass_capture && drain_capture));
+      assert (!(w1 && w1_before));
+      assert (!(read_data_we && read_data_re));
+    end
+  end
 
   // EVENTS
   assign event_corrected = (bypass_load && bypass_status == STATUS_NO_CHECK) || drain_corrected;

@@ -378,15 +378,25 @@ module mdp_read_path
       second_differs <= differs;
   end
 
-  // Count of set flags in one codeword, saturated at 3.
+  // Count of set flags in one codeword, saturated at 3, summed as a balanced tree.
   function automatic logic [1:0] count_codeword(input logic [39:0] flags, input int codeword);
-    logic [2:0] count;
-    count = '0;
+    logic [1:0] count [20];
+    logic [2:0] sum;
+    int         width;
     for (int d = 0; d < 10; d++)
-      for (int p = codeword; p < 4; p += 2)
-        if (flags[4*d + p] && count != 3'd3)
-          count = count + 3'd1;
-    return count[1:0];
+      for (int k = 0; k < 2; k++)
+        count[2*d + k] = {1'b0, flags[4*d + codeword + 2*k]};
+    width = 20;
+    while (width > 1) begin
+      for (int i = 0; i < width / 2; i++) begin
+        sum = 3'(count[2*i]) + 3'(count[2*i + 1]);
+        count[i] = sum > 3'd3 ? 2'd3 : sum[1:0];
+      end
+      if (width % 2 == 1)
+        count[width / 2] = count[width - 1];
+      width = (width + 1) / 2;
+    end
+    return count[0];
   endfunction
 
   always_ff @(posedge clk) begin
