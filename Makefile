@@ -1,0 +1,30 @@
+# Davenport-MDP block build: RTL checks, flow and sign-off.
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/mdp.toml
+
+.PHONY: all test model signoff clean-build lock design-bench
+
+all: place
+
+# FRAGMENTS
+include flow/flow.mk
+include model/model.mk
+include tests/unit/codec/codec.mk
+include tests/unit/ref/ref.mk
+include tests/xprop/xprop.mk
+
+# CI ENTRY
+test:
+	scripts/run_tests.sh
+
+lock:
+	signoff lock
+
+design-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+clean-build:
+	rm -rf build/flow build/signoff
