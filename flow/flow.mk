@@ -1,0 +1,54 @@
+FLOW_BUILD := build/flow
+FLOW_THREADS := $(or $(THREADS),8)
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(FLOW_RTL)),)
+FLOW_RTL := $(wildcard rtl/*.sv)
+endif
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/macro_groups.tcl
+FLOW_SDC := constraints/mdp_common.sdc constraints/mdp_func.sdc constraints/mdp_shift.sdc
+export FLOW_THREADS
+
+# Run one stage into its log, and show the log's end if it fails.
+define flow_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	  echo "   $(1) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(FLOW_BUILD)/logs/$(1).log; echo "   $(1) FAILED, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: synth floorplan pdn place flow-ci check-floorplan slvt-share
+
+synth: $(FLOW_BUILD)/synth/mdp.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+place: $(FLOW_BUILD)/4_place.odb
+
+# SYNTHESIS
+$(FLOW_BUILD)/synth/mdp.v: $(FLOW_RTL) flow/synth.tcl flow/settings.tcl design.json
+	$(call flow_stage,1_synth,env MDP_RTL="$(FLOW_RTL)" yosys -c flow/synth.tcl)
+	ln -sf synth/mdp.v $(FLOW_BUILD)/1_synth.v
+	tclsh scripts/slvt_share.tcl $@
+
+slvt-share: $(FLOW_BUILD)/synth/mdp.v
+	tclsh scripts/slvt_share.tcl $<
+
+# FLOORPLAN, POWER GRID, PLACEMENT
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/synth/mdp.v flow/floorplan.tcl flow/scan.tcl flow/pins.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(call flow_stage,2_floorplan,openroad -no_init -exit flow/floorplan.tcl)
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call flow_stage,3_pdn,openroad -no_init -exit flow/pdn.tcl)
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+	$(call flow_stage,4_place,openroad -no_init -exit flow/place.tcl)
+
+# CHECKS
+check-floorplan: $(FLOW_BUILD)/4_place.odb
+	$(call flow_stage,check_floorplan,openroad -no_init -exit scripts/check_floorplan.tcl)
+	@grep -E '^(FAIL|NOTE)' $(FLOW_BUILD)/logs/check_floorplan.log || true
+
+flow-ci: place check-floorplan

@@ -1,0 +1,41 @@
+source flow/setup.tcl
+read_db $build_dir/2_floorplan.odb
+apply_layer_rc
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# RAILS AND MESH
+# Cells are fed by M1 and M2 rails, joined by via stacks wherever an M9 strap crosses a rail.
+# M3 to M7 carry only the stacks' landing pads. M8 runs parallel to the rails, so a wide M8
+# strap would cut off every rail of the other net beneath it. Narrow M8 straps therefore sit
+# between each pair of rails, clear of the stacks' pads, and join the M9 straps as the mesh.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {2 * $row_height}] \
+  -spacing [expr {$row_height - $m8_width}] -offset [expr {($row_height - $m8_width) / 2}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_cuts
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
+
+# MACROS
+# The SRAMs have their supply stripes on M4 under the mesh, which reaches them by via stacks.
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts
+
+# Rows that no M9 strap of a net crosses are only reported here, since the stock repair would
+# add straps. check_power_grid below fails the stage on any rail left unconnected.
+pdn::allow_repair_channels 1
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/reports/3_pdn_$net.txt
+}
+
+save_stage 3_pdn

@@ -1,0 +1,33 @@
+source flow/setup.tcl
+read_db $build_dir/3_pdn.odb
+apply_dont_use
+apply_layer_rc
+read_constraints constraints/mdp_func.sdc
+
+# The platform's clock wire estimate is 51 ohm/um, so clock nets are estimated on M5 (19).
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -timing_driven
+save_stage 4_1_global_place
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+report_worst_slack -max > $build_dir/reports/4_slack.txt
+report_tns >> $build_dir/reports/4_slack.txt
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose -report_file_name $build_dir/reports/4_check_placement.txt
+optimize_mirroring
+
+# SUPPLIES OF NEW CELLS
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $build_dir/reports/4_place_$net.txt
+}
+
+check_constraints $build_dir/reports/4_check_setup.txt
+save_stage 4_place

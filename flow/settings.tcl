@@ -1,0 +1,56 @@
+set top mdp
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/flow
+
+# SYNTHESIS
+set vt_flavors {L SL}                      ;# the first gives flops and clock buffers
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set abc_delay_ps 850
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+set slvt_share_max 0.25
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# MACROS
+# Each group is found by master and by the wrapper instance name in the macro's path.
+set macro_groups {
+  wbuf    {master fakeram7_64x256 count 3 match *wbuf*}
+  rmbuf   {master fakeram7_64x256 count 3 match *rmbuf*}
+  region  {master fakeram7_256x32 count 1 match *region*}
+  clientq {master fakeram7_128x64 count 1 match *clientq*}
+  capture {master fakeram_256x128 count 1 match *capture*}
+}
+
+# FLOORPLAN
+set utilization 0.54
+set aspect_ratio 1.3                       ;# die width over height
+set core_margin 1.08                       ;# die edge to core, four rows
+set keepout_fraction 0.25                  ;# of the south edge, width and depth
+set pin_face_clearance 12.0                ;# free strip in front of a macro's pins
+set macro_halo 2.0                         ;# rows cut around macros
+set site_width 0.054
+set row_height 0.27
+set scan_flop_map {DFFHQNx1 SDFHx1}
+
+# PINS
+set pin_layer_horizontal M4                ;# west and east edges
+set pin_layer_vertical M5                  ;# south and north edges
+set pin_length 0.2
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set all_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+
+# POWER GRID
+set rail_width 0.018
+set m8_width 0.08                          ;# one strap between each pair of rails
+set m9_width 0.8
+set m9_pitch 5.4                         ;# each net
+set m9_offset 1.35
+set mesh_cut_pitch 0.114
+set stack_cuts 2                           ;# cut columns of a via stack, to keep M3 to M7 open
+
+# PLACEMENT
+set threads 8
+set place_density 0.62
+set tap_distance 25
