@@ -87,33 +87,40 @@ module mdp_correct
   logic [31:0]  table_locator;
   logic [127:0] table_solver;
 
-  logic [1:0]   a_clean;
-  logic [63:0]  a_used;
-  logic         a_invalid;
-  logic         a_short;
-  logic         a_hit;
-  logic         a_immediate;
-  logic         a_direct;
+  logic [1:0]   a_clean;          // all r syndromes zero, per codeword
+  logic         a_invalid;        // r code 3
+  logic         a_short;          // marked device: erasure short path first
+  logic         a_immediate;      // result without decoding
+  logic         a_direct;         // no marked device: straight to stage B
+
+  logic [63:0]  req_used;
+  logic [1:0]   req_clean;
+  logic         req_marked;
+  logic         req_invalid;
+  logic         req_short;
+
+  logic         a_hit;            // table holds the marked device
   logic         a_short_done;
   logic         a_want_bm;
   logic         a_leave;
   logic [31:0]  erasure_result;
 
+  // The request is classified as it is taken, so that the hand-over
+  // conditions below start from registers.
   always_comb begin
-    case (a_r)
-      2'd0:    a_used = '1;
-      2'd1:    a_used = 64'h0000_FFFF_FFFF_FFFF;
-      default: a_used = 64'h0000_0000_FFFF_FFFF;
+    case (req_r)
+      2'd0:    req_used = '1;
+      2'd1:    req_used = 64'h0000_FFFF_FFFF_FFFF;
+      default: req_used = 64'h0000_0000_FFFF_FFFF;
     endcase
   end
 
-  assign a_clean[0] = (a_syn[63:0] & a_used) == '0;
-  assign a_clean[1] = (a_syn[127:64] & a_used) == '0;
-  assign a_invalid = a_r == 2'd3;
-  assign a_short = a_marked && !a_invalid && (a_r == 2'd2 || a_clean != 2'b11);
-  assign a_immediate = a_invalid || (!a_short && a_clean == 2'b11);
-  assign a_direct = !a_invalid && !a_marked && a_clean != 2'b11;
-  assign a_hit = table_valid && table_device == a_device;
+  assign req_clean[0] = (req_syn[63:0] & req_used) == '0;
+  assign req_clean[1] = (req_syn[127:64] & req_used) == '0;
+  assign req_marked = req_mark_valid && req_mark_device <= 4'd9;
+  assign req_invalid = req_r == 2'd3;
+  assign req_short = req_marked && !req_invalid && (req_r == 2'd2 || req_clean != 2'b11);
+
   assign a_short_done = a_short && a_hit && a_phase == 2'd3;
 
   assign a_take_rsp = a_valid && rsp_free && (a_immediate || (a_short_done && !a_fail));
@@ -140,7 +147,13 @@ module mdp_correct
         a_fail <= 1'b0;
         a_tag <= req_tag;
         a_r <= req_r;
-        a_marked <= req_mark_valid && req_mark_device <= 4'd9;
+        a_marked <= req_marked;
+        a_hit <= table_valid && table_device == req_mark_device;
+        a_clean <= req_clean;
+        a_invalid <= req_invalid;
+        a_short <= req_short;
+        a_immediate <= req_invalid || (!req_short && req_clean == 2'b11);
+        a_direct <= !req_invalid && !req_marked && req_clean != 2'b11;
         a_device <= req_mark_device;
         a_syn <= req_syn;
       end else begin
@@ -150,6 +163,7 @@ module mdp_correct
         // The table is loaded only for the line in this stage, so a line
         // already in the short path never sees it change.
         if (a_valid && a_short && !a_hit) begin
+          a_hit <= 1'b1;
           table_valid <= 1'b1;
           table_device <= a_device;
           table_locator <= ERASURE_TABLE[160*a_device +: 32];

@@ -1,4 +1,4 @@
-// Reformulated Berlekamp-Massey for one codeword, one iteration a cycle.
+// Berlekamp-Massey over a discrepancy array for one codeword, one iteration a cycle.
 module mdp_correct_bm
   import mdp_gf_pkg::*;
 (
@@ -23,30 +23,52 @@ module mdp_correct_bm
   // polynomial is scaled by the inverse of its discrepancy, kept from the last
   // exchange, so each cell needs one product instead of two.
   localparam int CELLS = 15;
-
-  function automatic logic [2047:0] inverse_table();
-    logic [2047:0] table_bits;
-    table_bits = '0;
-    for (int a = 1; a < 256; a++)
-      table_bits[8*a +: 8] = gf_inv(8'(a));
-    return table_bits;
-  endfunction
-
-  localparam logic [2047:0] INVERSE = inverse_table();
+  localparam logic [2047:0] INVERSE = gf_inverse_table();
 
   logic [7:0] delta [CELLS];
   logic [7:0] theta [CELLS];
-  logic [7:0] scale;           // inverse of the discrepancy at the last exchange
+  logic [7:0] scale;                   // inverse of the discrepancy at the last exchange
+  logic [7:0] scale_multiple [15];     // scale times alpha^n
+  logic [7:0] erasure_multiple [8];
 
-  logic [7:0] multiplier;
+  logic [7:0] inverse;
+  logic [7:0] column [8];              // multiplier times alpha^j
   logic [7:0] delta_next [CELLS];
   logic [7:0] theta_next [CELLS];
   logic [7:0] upper [CELLS];
+  logic [7:0] initial_cell [CELLS];
   logic       exchange;
   logic [4:0] margin;
 
   // ITERATION
-  assign multiplier = forced ? erasure : gf_mul(scale, delta[0]);
+  // The multiplier, delta_0 times the scale, is formed directly as the columns
+  // of its product matrix from multiples of the scale register. This keeps one
+  // product off the path into every cell.
+  for (genvar j = 0; j < 8; j++) begin : g_erasure
+    localparam logic [7:0] POWER = gf_pow(j);
+    assign erasure_multiple[j] = gf_mul(erasure, POWER);
+  end
+
+  for (genvar n = 0; n < 15; n++) begin : g_multiple
+    localparam logic [7:0] POWER = gf_pow(n);
+    assign scale_multiple[n] = gf_mul(scale, POWER);
+  end
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      if (forced) begin
+        column[j] = erasure_multiple[j];
+      end else begin
+        column[j] = 8'h00;
+        for (int i = 0; i < 8; i++) begin
+          if (delta[0][i])
+            column[j] = column[j] ^ scale_multiple[i+j];
+        end
+      end
+    end
+  end
+
+  assign inverse = INVERSE[8*delta[0] +: 8];
   assign margin = {1'b0, step} + (erasures ? 5'd4 : 5'd0);
   assign exchange = !forced && (delta[0] != 8'h00) && ({length, 1'b0} <= margin);
 
@@ -59,36 +81,40 @@ module mdp_correct_bm
       assign upper[i] = 8'h00;
     end
 
-    assign delta_next[i] = upper[i] ^ gf_mul(multiplier, theta[i]);
+    always_comb begin
+      delta_next[i] = upper[i];
+      for (int j = 0; j < 8; j++) begin
+        if (theta[i][j])
+          delta_next[i] = delta_next[i] ^ column[j];
+      end
+    end
+
     assign theta_next[i] = forced ? delta_next[i] : (exchange ? upper[i] : theta[i]);
   end
 
   // STATE
+  always_comb begin
+    for (int i = 0; i < CELLS; i++) begin
+      if (i < 32'(checks))
+        initial_cell[i] = syn[8*(32'(checks)-1-i) +: 8];
+      else if (i == 32'(checks) + 6)
+        initial_cell[i] = 8'h01;
+      else
+        initial_cell[i] = 8'h00;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      for (int i = 0; i < CELLS; i++) begin
-        if (i < 32'(checks))
-          delta[i] <= syn[8*(32'(checks)-1-i) +: 8];
-        else if (i == 32'(checks) + 6)
-          delta[i] <= 8'h01;
-        else
-          delta[i] <= 8'h00;
-      end
-      for (int i = 0; i < CELLS; i++) begin
-        if (i < 32'(checks))
-          theta[i] <= syn[8*(32'(checks)-1-i) +: 8];
-        else if (i == 32'(checks) + 6)
-          theta[i] <= 8'h01;
-        else
-          theta[i] <= 8'h00;
-      end
+      delta <= initial_cell;
+      theta <= initial_cell;
       scale <= 8'h01;
       length <= 4'd0;
     end else if (iterate) begin
       delta <= delta_next;
       theta <= theta_next;
       if (exchange) begin
-        scale <= INVERSE[8*delta[0] +: 8];
+        scale <= inverse;
         length <= margin[3:0] + 4'd1 - length;
       end else if (forced) begin
         length <= length + 4'd1;

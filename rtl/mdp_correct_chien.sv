@@ -23,15 +23,7 @@ module mdp_correct_chien
   localparam int GROUPS = 8;
   localparam int SLOTS = 6;
 
-  function automatic logic [2047:0] inverse_table();
-    logic [2047:0] table_bits;
-    table_bits = '0;
-    for (int a = 1; a < 256; a++)
-      table_bits[8*a +: 8] = gf_inv(8'(a));
-    return table_bits;
-  endfunction
-
-  localparam logic [2047:0] INVERSE = inverse_table();
+  localparam logic [2047:0] INVERSE = gf_inverse_table();
 
   logic [7:0] lambda [7];       // Lambda_n alpha^(g n)
   logic [7:0] omega [6];        // Omega_m alpha^(g (m+1))
@@ -42,6 +34,7 @@ module mdp_correct_chien
   logic [3:0] expected;
 
   // EVALUATION
+  // Error value at X = alpha^position: X Omega(X) / (odd part of Lambda at X).
   logic [LANES-1:0] root;
   logic [7:0] numerator [LANES];
   logic [7:0] denominator [LANES];

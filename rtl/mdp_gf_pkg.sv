@@ -45,6 +45,15 @@ package mdp_gf_pkg;
     return gf_exp(a, 254);
   endfunction
 
+  // Inverse of every element, a at [8a +: 8], for use as a table.
+  function automatic logic [2047:0] gf_inverse_table();
+    logic [2047:0] table_bits;
+    table_bits = '0;
+    for (int a = 1; a < 256; a++)
+      table_bits[8*a +: 8] = gf_inv(8'(a));
+    return table_bits;
+  endfunction
+
   // ERASURE LOCATOR
   // Gamma(x) = prod (1 + alpha^(first+q) x) for q < count, coefficient m at [8m +: 8].
   function automatic logic [71:0] erasure_locator(input int first, input int count);
