@@ -162,7 +162,7 @@ module mdp_host_write
   // Beat 0 of a line waits for a reserved slot and for the previous line to be complete.
   assign write_zero = beat_count != '0 && !head_second && half0_free && slot_valid && !line_open;
   assign one_with_zero = write_zero && beat_count >= 2'd2;
-  assign one_ready = !request_valid;
+  assign one_ready = request_count != 2'd2;
   assign write_one = one_ready && half1_free
                   && ((beat_count != '0 && head_second) || one_with_zero);
   assign taken = 2'(write_zero) + 2'(write_one);
@@ -208,23 +208,45 @@ module mdp_host_write
     end
   end
 
-  // LINE REQUEST
+  // LINE REQUESTS
+  // Two requests may wait for allocation, so that the next line completes meanwhile.
+  typedef struct packed {
+    logic [31:0] addr;
+    logic [5:0]  slot;
+    logic        full;
+  } request_t;
+
+  request_t   requests [2];
+  logic       request_head;
+  logic       request_tail;
+  logic [1:0] request_count;
+  logic       request_pop;
+
+  assign request_pop = request_valid && request_ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      request_valid <= 1'b0;
-    else if (write_one)
-      request_valid <= 1'b1;
-    else if (request_ready)
-      request_valid <= 1'b0;
+    if (write_one)
+      requests[request_tail] <= '{addr: one_header.addr, slot: one_slot, full: &{one.strb, one_strb0}};
   end
 
   always_ff @(posedge clk) begin
-    if (write_one) begin
-      request_addr <= one_header.addr;
-      request_slot <= one_slot;
-      request_full <= &{one.strb, one_strb0};
+    if (!rst_n) begin
+      request_head <= 1'b0;
+      request_tail <= 1'b0;
+      request_count <= '0;
+    end else begin
+      if (write_one)
+        request_tail <= !request_tail;
+      if (request_pop)
+        request_head <= !request_head;
+      request_count <= request_count + 2'(write_one) - 2'(request_pop);
     end
   end
+
+  assign request_valid = request_count != '0;
+  assign request_addr = requests[request_head].addr;
+  assign request_slot = requests[request_head].slot;
+  assign request_full = requests[request_head].full;
 
   // RESPONSES
   // A response goes out when the line's write has been read in W2. If both response
