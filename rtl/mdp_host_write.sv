@@ -155,6 +155,7 @@ module mdp_host_write
   logic [31:0] one_strb0;
   logic [5:0] one_slot;
   logic    one_ready;
+  logic [1:0] request_count;
 
   assign first = beats[beat_head];
   assign second = beats[next(beat_head)];
@@ -219,7 +220,6 @@ module mdp_host_write
   request_t   requests [2];
   logic       request_head;
   logic       request_tail;
-  logic [1:0] request_count;
   logic       request_pop;
 
   assign request_pop = request_valid && request_ready;
