@@ -76,28 +76,595 @@ module mdp_tracker #(
   output logic [7:0]               desc_in_use
 );
 
-  // Placeholder until the tracker is written: accepts nothing
-  assign hr_ready = 1'b0;
-  assign hw_slot_valid = 1'b0;
-  assign hw_slot = '0;
-  assign hw_ready = 1'b0;
-  assign mg_ready = 1'b0;
-  assign sw_ready = 1'b0;
-  assign lookup_valid = 1'b0;
-  assign lookup_region = '0;
-  assign alloc_valid = 1'b0;
-  assign alloc_source = '0;
-  assign alloc_slot = '0;
-  assign alloc_desc = '0;
-  assign fold_valid = 1'b0;
-  assign fold_slot = '0;
-  assign field_drop = 1'b0;
-  assign issue_valid = 1'b0;
-  assign issue_write = 1'b0;
-  assign issue_addr = '0;
-  assign issue_slot = '0;
-  assign cmd_desc = '0;
-  assign cmd_source = '0;
-  assign desc_in_use = '0;
+  localparam int N = TRACKED_LINES;
+  localparam int COPIES = 4;
+  localparam int QUARTER = (N + COPIES - 1) / COPIES;
+
+  localparam logic [1:0] HOST_READ = 2'd0;
+  localparam logic [1:0] HOST_WRITE = 2'd1;
+  localparam logic [1:0] MERGE = 2'd2;
+  localparam logic [1:0] SWEEP = 2'd3;
+
+  localparam int GROUPS = (N + 7) / 8;
+
+  // Bit i is the OR of bits i-1 .. 0, in groups of eight and then across groups.
+  function automatic logic [N-1:0] below(input logic [N-1:0] vector);
+    logic [GROUPS*8-1:0] padded;
+    logic [GROUPS-1:0]   group_any;
+    logic [N-1:0]        result;
+    padded = (GROUPS * 8)'(vector);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |padded[8*g +: 8];
+    end
+    for (int i = 0; i < N; i++) begin
+      result[i] = |(padded[8*(i/8) +: 8] & ((8'd1 << (i % 8)) - 8'd1))
+                  | |(group_any & ((GROUPS'(1) << (i / 8)) - GROUPS'(1)));
+    end
+    return result;
+  endfunction
+
+  // Bit b of row i is bit b of i, for encoding one-hot vectors.
+  function automatic logic [5:0][N-1:0] slot_bits();
+    logic [5:0][N-1:0] bits;
+    for (int b = 0; b < 6; b++) begin
+      for (int i = 0; i < N; i++) begin
+        bits[b][i] = 1'((i >> b) & 1);
+      end
+    end
+    return bits;
+  endfunction
+
+  localparam logic [5:0][N-1:0] SLOT_BITS = slot_bits();
+
+  function automatic logic [5:0] encode(input logic [N-1:0] onehot);
+    logic [5:0] slot;
+    for (int b = 0; b < 6; b++) begin
+      slot[b] = |(onehot & SLOT_BITS[b]);
+    end
+    return slot;
+  endfunction
+
+  function automatic logic [N-1:0] decode(input logic [5:0] slot);
+    logic [N-1:0] onehot;
+    for (int i = 0; i < N; i++) begin
+      onehot[i] = slot == 6'(i);
+    end
+    return onehot;
+  endfunction
+
+  // REQUEST REGISTER
+  logic         request_valid;
+  logic [1:0]   request_source;
+  logic [31:0]  request_address;
+  logic [1:0]   request_field;
+  logic         request_full;
+  logic         request_fresh;          // lookup_desc belongs to this request
+  logic         request_stale;          // held descriptor needs a new lookup
+  logic [2:0]   request_held_desc;
+  logic         window_was_active;
+
+  // Four more copies of the address, each comparing a quarter of the entries. Each copy
+  // has a clock gate of its own, which also keeps synthesis from merging the copies.
+  logic [COPIES-1:0][31:0] compare_address;
+
+  // ENTRIES
+  logic [N-1:0] entry_valid;
+  logic [N-1:0] entry_tail;             // youngest entry of its line
+  logic [N-1:0] entry_open;             // merge that can take a fold
+  logic [N-1:0] entry_waiting;          // behind an entry that has not retired
+  logic [N-1:0] entry_held;             // host write beats in the slot, not yet allocated
+  logic [N-1:0] entry_due;              // retired, successor not yet released
+  logic [N-1:0] read_pending;
+  logic [N-1:0] write_pending;
+  logic [N-1:0] entry_full;
+  logic [31:0]  entry_address [N];
+  logic [1:0]   entry_source [N];
+
+  // Payload fields by bit, one column across the entries, for one-hot selection
+  logic [31:0][N-1:0] address_column;
+  logic [1:0][N-1:0]  source_column;
+  logic [2:0][N-1:0]  desc_column;      // read descriptor
+  logic [7:0][N-1:0]  use_column;       // read descriptor, and write descriptor of a step
+  logic [5:0][N-1:0]  next_column;      // successor, valid once the tail bit has moved on
+
+  // FREE SLOTS
+  logic         slot_ready;             // alloc_slot may be written
+  logic         next_slot_valid;
+
+  // Yosys takes next_slot for a state machine and stalls extracting it.
+  (* fsm_encoding = "none" *) logic [5:0] next_slot;
+
+  // RELEASE
+  logic         release_valid;
+  logic [5:0]   release_slot;
+
+  // ISSUE REGISTER
+  logic         issue_loaded;
+  logic [N-1:0] issue_onehot;
+  logic [N-1:0] issue_above;            // slots above the one loaded before
+
+  // SOURCE PICK
+  logic [3:0]   source_valid;
+  logic [3:0]   source_open;
+  logic [1:0]   source_last;
+  logic [1:0]   pick;
+  logic         pick_valid;
+  logic [31:0]  pick_address;
+  logic         need_refresh;
+  logic         window_fell;
+  logic         load;
+
+  assign source_valid = {sw_valid, mg_valid, hw_valid, hr_valid};
+
+  always_comb begin
+    source_open = source_valid;
+    if (request_valid)
+      source_open[request_source] = 1'b0;
+    pick = source_last;
+    pick_valid = 1'b0;
+    for (int k = 4; k >= 1; k--) begin
+      if (source_open[2'(source_last + 2'(k))]) begin
+        pick = 2'(source_last + 2'(k));
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (pick)
+      HOST_READ:  pick_address = hr_addr;
+      HOST_WRITE: pick_address = hw_addr;
+      MERGE:      pick_address = mg_addr;
+      default:    pick_address = {window_region, window_pointer[23:0]};
+    endcase
+  end
+
+  // A request held across the close of a sweep window may carry a descriptor read
+  // before the table write, so it is looked up again before it is placed.
+  assign window_fell = window_was_active && !window_active;
+  assign need_refresh = request_valid && !request_fresh && (request_stale || window_fell);
+
+  // COMPARE
+  logic [N-1:0] payload_write;
+  logic [N-1:0] target;
+  logic [N-1:0] address_hit;
+  logic [N-1:0] tail_hit;
+  logic [N-1:0] fold_hit;
+  logic [N-1:0] tail_link;
+  logic         any_tail;
+  logic         fold;
+  logic         request_merge;
+
+  for (genvar i = 0; i < N; i++) begin : g_compare
+    assign address_hit[i] = entry_address[i] == compare_address[i / QUARTER];
+  end
+
+  assign request_merge = request_source == MERGE;
+  assign tail_hit = address_hit & entry_tail & ~retire;
+  assign fold_hit = tail_hit & entry_open & ~drain_start;
+  assign any_tail = |tail_hit;
+  assign fold = request_merge && |fold_hit;
+  assign fold_slot = encode(tail_hit);
+
+  // DESCRIPTOR
+  logic [2:0] table_desc;
+  logic       offset_below;
+  logic       in_window;
+  logic       drop;
+  logic       drop_table;
+  logic       drop_new;
+  logic [7:0] use_mask;
+
+  assign table_desc = request_fresh ? lookup_desc : request_held_desc;
+  assign offset_below = {1'b0, request_address[23:0]} < window_pointer;
+  assign in_window = window_active && request_source != SWEEP
+                     && request_address[31:24] == window_region && offset_below;
+  assign alloc_desc = in_window ? window_new_desc : table_desc;
+  assign drop_table = !desc_fields[table_desc][request_field];
+  assign drop_new = !desc_fields[window_new_desc][request_field];
+  assign drop = request_merge && (in_window ? drop_new : drop_table);
+
+  always_comb begin
+    use_mask = 8'(1) << alloc_desc;
+    if (request_source == SWEEP)
+      use_mask[window_new_desc] = 1'b1;
+  end
+
+  // PLACEMENT
+  logic         placed;
+  logic         alloc;
+  logic [N-1:0] alloc_here;
+  logic         request_read_first;
+  logic         request_full_write;
+
+  assign target = decode(alloc_slot);
+  assign placed = request_valid && alloc_ready && slot_ready && !need_refresh;
+  assign alloc = placed && !(request_merge && (drop || fold));
+  assign alloc_here = alloc ? target : '0;
+
+  // Fold and link are decided per entry, since at most one entry hits with its tail bit.
+  assign tail_link = placed ? tail_hit & ~({N{request_merge}} & ({N{drop}} | (entry_open & ~drain_start)))
+                            : '0;
+
+  assign alloc_valid = alloc;
+  assign alloc_source = request_source;
+  assign fold_valid = placed && request_merge && !drop && fold;
+  assign field_drop = placed && drop;
+
+  assign hr_ready = placed && request_source == HOST_READ;
+  assign hw_ready = placed && request_source == HOST_WRITE;
+  assign mg_ready = placed && request_source == MERGE;
+  assign sw_ready = placed && request_source == SWEEP;
+
+  assign request_full_write = request_source == HOST_WRITE && request_full;
+  assign request_read_first = !request_full_write;
+
+  // LOOKUP AND LOAD
+  logic request_empties;
+
+  assign request_empties = !request_valid || placed;
+  assign load = pick_valid && lookup_grant && request_empties;
+  assign lookup_valid = need_refresh || (pick_valid && request_empties);
+  assign lookup_region = need_refresh ? request_address[31:24] : pick_address[31:24];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_fresh <= 1'b0;
+      request_stale <= 1'b0;
+      source_last <= '0;
+      window_was_active <= 1'b0;
+    end else begin
+      window_was_active <= window_active;
+      request_fresh <= load || (need_refresh && lookup_grant);
+      if (load) begin
+        request_valid <= 1'b1;
+        request_stale <= 1'b0;
+        source_last <= pick;
+      end else if (placed) begin
+        request_valid <= 1'b0;
+      end else if (need_refresh) begin
+        request_stale <= !lookup_grant;
+      end
+    end
+  end
+
+  logic request_clk;
+
+  mdp_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= pick_address;
+    request_source <= pick;
+    request_field <= mg_field;
+    request_full <= hw_full;
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic copy_clk;
+
+    mdp_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      compare_address[c] <= pick_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_fresh)
+      request_held_desc <= lookup_desc;
+  end
+
+  // FREE SLOTS AND RESERVATION
+  logic [N-1:0] free;
+  logic [N-1:0] free_first;
+  logic         free_any;
+  logic [5:0]   free_slot;
+  logic         hw_need;
+  logic         next_need;
+  logic [5:0]   next_slot_new;
+  logic         next_slot_valid_new;
+  logic         next_hw;
+
+  assign free = ~entry_valid & ~entry_held & ~entry_due
+                & ~(next_slot_valid ? decode(next_slot) : '0)
+                & ~(hw_slot_valid ? decode(hw_slot) : '0);
+  assign free_first = free & ~below(free);
+  assign free_any = |free;
+  assign free_slot = encode(free_first);
+
+  // The reservation is refilled first. Allocation waits a cycle when both need a slot.
+  assign hw_need = !hw_slot_valid || hw_take;
+  assign next_need = !next_slot_valid || (alloc && request_source != HOST_WRITE);
+
+  always_comb begin
+    next_slot_new = next_slot;
+    next_slot_valid_new = next_slot_valid;
+    if (next_need) begin
+      next_slot_new = free_slot;
+      next_slot_valid_new = free_any && !hw_need;
+    end
+  end
+
+  assign next_hw = load ? pick == HOST_WRITE : request_valid && !placed && request_source == HOST_WRITE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hw_slot_valid <= 1'b0;
+      next_slot_valid <= 1'b0;
+      slot_ready <= 1'b0;
+    end else begin
+      if (hw_need)
+        hw_slot_valid <= free_any;
+      next_slot_valid <= next_slot_valid_new;
+      if (load && pick == HOST_WRITE)
+        slot_ready <= 1'b1;
+      else if (!next_hw)
+        slot_ready <= next_slot_valid_new;
+    end
+  end
+
+  // alloc_slot is the write-buffer address of the allocation, so it comes from a flop.
+  always_ff @(posedge clk) begin
+    if (hw_need)
+      hw_slot <= free_slot;
+    next_slot <= next_slot_new;
+    if (load && pick == HOST_WRITE)
+      alloc_slot <= hw_held_slot;
+    else if (!next_hw)
+      alloc_slot <= next_slot_new;
+  end
+
+  // RELEASE
+  // A retiring entry with a successor stays out of the free list until it is picked
+  // here. Its link is read in the next cycle and the successor released in the one
+  // after. The slot cannot be allocated and linked again before its link is read.
+  logic [N-1:0] due_first;
+  logic         due_pick_valid;
+  logic [5:0]   due_pick;
+  logic [N-1:0] due_select;
+  logic [5:0]   due_next;
+  logic [N-1:0] release_match;
+
+  assign due_first = entry_due & ~below(entry_due);
+  assign due_select = decode(due_pick);
+
+  for (genvar b = 0; b < 6; b++) begin : g_due_next
+    assign due_next[b] = |(due_select & next_column[b]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      due_pick_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      due_pick_valid <= |entry_due;
+      release_valid <= due_pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    due_pick <= encode(due_first);
+    release_slot <= due_next;
+  end
+
+  assign release_match = release_valid ? decode(release_slot) & entry_waiting : '0;
+
+  // SCHEDULER REQUESTS
+  // The candidates are registered a cycle ahead of the pick. A slot sent meanwhile is
+  // still in the issue register and is left out there.
+  logic [N-1:0] exclude;
+  logic [N-1:0] write_candidates;
+  logic [N-1:0] read_candidates;
+  logic [N-1:0] candidates;
+  logic         candidates_write;
+  logic [N-1:0] open_candidates;
+  logic [N-1:0] masked;
+  logic [N-1:0] issue_pick;
+  logic         issue_any;
+  logic         sent;
+  logic         issue_load;
+  logic [N-1:0] sent_read;
+  logic [N-1:0] sent_write;
+
+  assign exclude = issue_loaded ? issue_onehot : '0;
+  assign write_candidates = write_pending & ~exclude;
+  assign read_candidates = read_hold ? '0 : read_pending & ~exclude;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidates <= '0;
+      candidates_write <= 1'b0;
+    end else begin
+      candidates <= |write_candidates ? write_candidates : read_candidates;
+      candidates_write <= |write_candidates;
+    end
+  end
+
+  // Round robin from the slot above the one loaded last, taken a cycle late for timing.
+  // Writes go first.
+  assign open_candidates = candidates & ~exclude;
+  assign masked = open_candidates & issue_above;
+  assign issue_pick = |masked ? masked & ~below(masked) : open_candidates & ~below(open_candidates);
+  assign issue_any = |open_candidates;
+
+  // A read waiting in the issue register steps aside while read_hold is high, so that writes go on.
+  assign issue_valid = issue_loaded && (issue_write || !read_hold);
+  assign sent = issue_valid && issue_ready;
+  assign issue_load = !issue_loaded || sent || (!issue_write && read_hold);
+  assign sent_read = sent && !issue_write ? issue_onehot : '0;
+  assign sent_write = sent && issue_write ? issue_onehot : '0;
+  assign issue_slot = encode(issue_onehot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_loaded <= 1'b0;
+      issue_onehot <= '0;
+    end else if (issue_load) begin
+      issue_loaded <= issue_any;
+      if (issue_any)
+        issue_onehot <= issue_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load)
+      issue_write <= candidates_write;
+    issue_above <= below(issue_onehot);
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_issue_addr
+    assign issue_addr[b] = |(issue_onehot & address_column[b]);
+  end
+
+  // ENTRY CONTROL
+  logic [N-1:0] entry_read_first;
+  logic [N-1:0] entry_full_write;
+
+  for (genvar i = 0; i < N; i++) begin : g_kind
+    assign entry_full_write[i] = entry_source[i] == HOST_WRITE && entry_full[i];
+    assign entry_read_first[i] = !entry_full_write[i];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_tail <= '0;
+      entry_open <= '0;
+      entry_waiting <= '0;
+      entry_held <= '0;
+      entry_due <= '0;
+      read_pending <= '0;
+      write_pending <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~retire) | alloc_here;
+      entry_tail <= (entry_tail & ~retire & ~tail_link) | alloc_here;
+      entry_open <= (entry_open & ~retire & ~drain_start) | (request_merge ? alloc_here : '0);
+      entry_waiting <= (entry_waiting & ~release_match) | (any_tail ? alloc_here : '0);
+      entry_held <= (entry_held & ~alloc_here) | (hw_take && hw_slot_valid ? decode(hw_slot) : '0);
+      entry_due <= (entry_due & ~due_first) | (retire & entry_valid & ~entry_tail);
+      read_pending <= (read_pending & ~sent_read & ~retire)
+                      | (!any_tail && request_read_first ? alloc_here : '0)
+                      | (release_match & entry_read_first)
+                      | retry;
+      write_pending <= (write_pending & ~sent_write & ~retire)
+                       | (!any_tail && request_full_write ? alloc_here : '0)
+                       | (release_match & entry_full_write)
+                       | write_ready;
+    end
+  end
+
+  // ENTRY PAYLOAD
+  // Written whenever the request targets the slot, allocated or not. A slot that is not
+  // allocated stays invalid, so the copy is harmless and the gate enable stays off the
+  // compare. Likewise every tail entry takes alloc_slot as its link in each cycle of a
+  // request, and keeps it from the cycle in which its tail bit moves on.
+  logic [N-1:0] link_write;
+
+  assign payload_write = request_valid && slot_ready ? target : '0;
+  assign link_write = request_valid && slot_ready ? entry_tail : '0;
+
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    logic        entry_clk;
+    logic        link_clk;
+    logic [31:0] address;
+    logic [1:0]  source;
+    logic        full;
+    logic [2:0]  desc;
+    logic [7:0]  use_bits;
+    logic [5:0]  next;
+
+    mdp_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (payload_write[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    mdp_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (link_write[i]),
+      .test_enable (scan_en),
+      .gclk        (link_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      address <= request_address;
+      source <= request_source;
+      full <= request_full;
+      desc <= alloc_desc;
+      use_bits <= use_mask;
+    end
+
+    always_ff @(posedge link_clk) begin
+      next <= alloc_slot;
+    end
+
+    assign entry_address[i] = address;
+    assign entry_source[i] = source;
+    assign entry_full[i] = full;
+
+    for (genvar b = 0; b < 32; b++) begin : g_address
+      assign address_column[b][i] = address[b];
+    end
+    for (genvar b = 0; b < 8; b++) begin : g_use
+      assign use_column[b][i] = use_bits[b];
+    end
+    for (genvar b = 0; b < 6; b++) begin : g_next
+      assign next_column[b][i] = next[b];
+    end
+    for (genvar b = 0; b < 3; b++) begin : g_desc
+      assign desc_column[b][i] = desc[b];
+    end
+    for (genvar b = 0; b < 2; b++) begin : g_source
+      assign source_column[b][i] = source[b];
+    end
+  end
+
+  // SLOT LOOKUP
+  logic [N-1:0] cmd_select;
+
+  assign cmd_select = decode(cmd_slot);
+
+  for (genvar b = 0; b < 3; b++) begin : g_cmd_desc
+    assign cmd_desc[b] = |(cmd_select & desc_column[b]);
+  end
+  for (genvar b = 0; b < 2; b++) begin : g_cmd_source
+    assign cmd_source[b] = |(cmd_select & source_column[b]);
+  end
+  for (genvar b = 0; b < 8; b++) begin : g_in_use
+    assign desc_in_use[b] = |(entry_valid & use_column[b]);
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (request_valid)
+        assert ($onehot0(tail_hit));
+      if (alloc)
+        assert (!entry_valid[alloc_slot] && !entry_due[alloc_slot]);
+      if (alloc && request_source == HOST_WRITE)
+        assert (entry_held[alloc_slot]);
+      if (alloc && request_source != HOST_WRITE)
+        assert (!entry_held[alloc_slot] && !(hw_slot_valid && hw_slot == alloc_slot));
+      if (hw_take)
+        assert (hw_slot_valid);
+      assert ((retire & ~entry_valid) == '0);
+      assert ((retire & entry_waiting) == '0);
+      assert ((retire & (read_pending | write_pending)) == '0);
+      assert (!release_valid || (decode(release_slot) & entry_waiting) != '0);
+      assert ((entry_valid & entry_held) == '0);
+    end
+  end
 
 endmodule
