@@ -650,7 +650,7 @@ module mdp_tracker #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       if (request_valid)
-        assert ($onehot0(tail_hit));
+        assert ((tail_hit & (tail_hit - 1'b1)) == '0);
       if (alloc)
         assert (!entry_valid[alloc_slot] && !entry_due[alloc_slot]);
       if (alloc && request_source == HOST_WRITE)
