@@ -43,8 +43,8 @@ module mdp_arbiter (
   // PORTS
   logic [2:0]  port_valid;
   logic [2:0]  port_ready;
-  logic [31:0] port_addr [3];
-  logic [31:0] port_value [3];
+  logic [2:0][31:0] port_addr;
+  logic [2:0][31:0] port_value;
   logic [2:0]  accept;
 
   assign port_valid = {clt_dir_valid, clt_key_valid, clt_tag_valid};
@@ -59,8 +59,8 @@ module mdp_arbiter (
 
   // SKID REGISTERS
   logic [2:0]  staged;
-  logic [31:0] staged_addr [3];
-  logic [31:0] staged_value [3];
+  logic [2:0][31:0] staged_addr;
+  logic [2:0][31:0] staged_value;
   logic [2:0]  staged_next;
   logic [2:0]  ahead;             // tag ahead of key, tag ahead of dir, key ahead of dir
   logic [2:0]  oldest;
@@ -114,16 +114,18 @@ module mdp_arbiter (
   logic         read_dir;
 
   always_ff @(posedge clk) begin
-    if (queue_write)
-      row_dir[write_pointer[6:0]] <= write_pick[DIR];
+    for (int r = 0; r < 128; r++) begin
+      if (queue_write && write_pointer[6:0] == 7'(r))
+        row_dir[r] <= write_pick[DIR];
+    end
     if (queue_read)
       read_dir <= row_dir[read_pointer[6:0]];
   end
 
   // OUTPUT BUFFER
-  logic [31:0] out_addr [2];
-  logic [31:0] out_value [2];
-  logic [1:0]  out_field [2];
+  logic [1:0][31:0] out_addr;
+  logic [1:0][31:0] out_value;
+  logic [1:0][1:0]  out_field;
   logic        consume;
   logic [1:0]  kept;
   logic [31:0] row_value;
@@ -135,15 +137,19 @@ module mdp_arbiter (
   assign row_value = read_dir ? queue_rdata[31:0] : {16'd0, queue_rdata[15:0]};
 
   always_ff @(posedge clk) begin
-    if (consume) begin
+    if (read_pending && kept == 2'd0) begin
+      out_addr[0] <= queue_rdata[63:32];
+      out_value[0] <= row_value;
+      out_field[0] <= row_field;
+    end else if (consume) begin
       out_addr[0] <= out_addr[1];
       out_value[0] <= out_value[1];
       out_field[0] <= out_field[1];
     end
-    if (read_pending) begin
-      out_addr[kept[0]] <= queue_rdata[63:32];
-      out_value[kept[0]] <= row_value;
-      out_field[kept[0]] <= row_field;
+    if (read_pending && kept == 2'd1) begin
+      out_addr[1] <= queue_rdata[63:32];
+      out_value[1] <= row_value;
+      out_field[1] <= row_field;
     end
   end
 
