@@ -184,9 +184,15 @@ module mdp_tracker #(
   logic [N-1:0] issue_above;            // slots above the one loaded before
 
   // SOURCE PICK
+  // Round robin from the source above the one loaded last. The pick has registers of its
+  // own, apart from the widely loaded request_source, since lookup_region addresses the
+  // table macro.
   logic [3:0]   source_valid;
   logic [3:0]   source_open;
-  logic [1:0]   source_last;
+  logic [3:0]   request_onehot;         // source in the request register
+  logic [3:0]   source_above;           // sources above the one loaded last
+  logic [3:0]   source_masked;
+  logic [3:0]   pick_onehot;
   logic [1:0]   pick;
   logic         pick_valid;
   logic [31:0]  pick_address;
@@ -195,29 +201,22 @@ module mdp_tracker #(
   logic         load;
 
   assign source_valid = {sw_valid, mg_valid, hw_valid, hr_valid};
+  assign source_open = source_valid & ~(request_valid ? request_onehot : 4'b0000);
+  assign source_masked = source_open & source_above;
 
-  always_comb begin
-    source_open = source_valid;
-    if (request_valid)
-      source_open[request_source] = 1'b0;
-    pick = source_last;
-    pick_valid = 1'b0;
-    for (int k = 4; k >= 1; k--) begin
-      if (source_open[2'(source_last + 2'(k))]) begin
-        pick = 2'(source_last + 2'(k));
-        pick_valid = 1'b1;
-      end
-    end
-  end
+  function automatic logic [3:0] sources_below(input logic [2:0] sources);
+    return {|sources[2:0], |sources[1:0], sources[0], 1'b0};
+  endfunction
 
-  always_comb begin
-    case (pick)
-      HOST_READ:  pick_address = hr_addr;
-      HOST_WRITE: pick_address = hw_addr;
-      MERGE:      pick_address = mg_addr;
-      default:    pick_address = {window_region, window_pointer[23:0]};
-    endcase
-  end
+  assign pick_onehot = source_masked != '0 ? source_masked & ~sources_below(source_masked[2:0])
+                                           : source_open & ~sources_below(source_open[2:0]);
+
+  assign pick_valid = source_open != '0;
+  assign pick = {pick_onehot[3] | pick_onehot[2], pick_onehot[3] | pick_onehot[1]};
+  assign pick_address = ({32{pick_onehot[0]}} & hr_addr)
+                      | ({32{pick_onehot[1]}} & hw_addr)
+                      | ({32{pick_onehot[2]}} & mg_addr)
+                      | ({32{pick_onehot[3]}} & {window_region, window_pointer[23:0]});
 
   // A request held across the close of a sweep window may carry a descriptor read
   // before the table write, so it is looked up again before it is placed.
@@ -312,7 +311,8 @@ module mdp_tracker #(
       request_valid <= 1'b0;
       request_fresh <= 1'b0;
       request_stale <= 1'b0;
-      source_last <= '0;
+      request_onehot <= '0;
+      source_above <= '0;
       window_was_active <= 1'b0;
     end else begin
       window_was_active <= window_active;
@@ -320,7 +320,8 @@ module mdp_tracker #(
       if (load) begin
         request_valid <= 1'b1;
         request_stale <= 1'b0;
-        source_last <= pick;
+        request_onehot <= pick_onehot;
+        source_above <= ~sources_below(pick_onehot[2:0]) & ~pick_onehot;
       end else if (placed) begin
         request_valid <= 1'b0;
       end else if (need_refresh) begin
