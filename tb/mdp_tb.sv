@@ -254,6 +254,7 @@ module mdp_tb;
   mdp_tb_host u_host (
     .mclk             (mclk),
     .in_reset         (in_reset),
+    .mrst_n           (mrst_n),
     .host_wreq_valid  (host_wreq_valid),
     .host_wreq_ready  (host_wreq_ready),
     .host_wreq_addr   (host_wreq_addr),
@@ -301,6 +302,7 @@ module mdp_tb;
 
   mdp_tb_regs u_regs (
     .cfg_clk      (cfg_clk),
+    .cfg_rst_n    (cfg_rst_n),
     .cfg_in_reset (cfg_in_reset),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
@@ -383,1679 +385,1721 @@ module mdp_tb;
     $finish;
   end
 
-  // SMALL HELPERS
-  task automatic clocks(int count);
-    repeat (count) @(posedge mclk);
-  endtask
-
-  function automatic ref_line_t random_line();
-    ref_line_t line;
-    for (int i = 0; i < 16; i++)
-      line[32*i +: 32] = $urandom();
-    return line;
-  endfunction
-
-  function automatic logic [63:0] random_strobe();
-    logic [63:0] strobe = {$urandom(), $urandom()};
-    case ($urandom_range(5))
-      0: strobe = '0;
-      1: strobe = 64'h0000_0000_FFFF_FFFF;
-      2: strobe = 64'h00FF_0000_0000_FF00;
-      default: ;
-    endcase
-    if (strobe == '1)
-      strobe[0] = 0;
-    return strobe;
-  endfunction
-
-  function automatic logic [31:0] line_addr(int region, int offset);
-    return {8'(region), 24'(offset)};
-  endfunction
-
-  // REGISTER ACCESS
-  task automatic write_reg(logic [11:0] addr, logic [31:0] data, output bit err);
-    logic [31:0] rdata;
-    u_regs.access(1, addr, data, rdata, err);
-  endtask
-
-  task automatic read_reg(logic [11:0] addr, output logic [31:0] data, output bit err);
-    u_regs.access(0, addr, 0, data, err);
-  endtask
-
-  task automatic write_ok(logic [11:0] addr, logic [31:0] data);
-    bit err;
-    write_reg(addr, data, err);
-    if (err)
-      tb_fail($sformatf("reg_err on a write of 0x%08h to 0x%03h", data, addr));
-  endtask
-
-  task automatic read_ok(logic [11:0] addr, output logic [31:0] data);
-    bit err;
-    read_reg(addr, data, err);
-    if (err)
-      tb_fail($sformatf("reg_err on a read of 0x%03h", addr));
-  endtask
-
-  task automatic expect_reg(logic [11:0] addr, logic [31:0] want, logic [31:0] mask, string what);
-    logic [31:0] data;
-    read_ok(addr, data);
-    if ((data & mask) != (want & mask))
-      tb_fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr,
-                        data, want, mask));
-  endtask
-
-  // BLOCK CONTROL
-  task automatic wait_init();
-    logic [31:0] status;
-    bit err;
-    for (int tries = 0; tries < 40; tries++) begin
-      read_reg(REG_STATUS, status, err);
-      if (!err && status[0])
-        return;
-    end
-    tb_fail("STATUS init_done never set after mrst_n");
-  endtask
-
-  task automatic power_up();
-    mrst_n = 0;
-    cfg_rst_n = 0;
-    clocks(MRST_MIN_CYCLES + 4);
-    @(posedge cfg_clk);
-    #1.7;
-    cfg_rst_n = 1;
-    #0.31;
-    mrst_n = 1;
-    release_cycle = cycle;
-    ready_seen_after_release = 0;
-    wait_init();
-    expect_reg(REG_ID, 32'h4D44_5031, '1, "ID");
-    begin
-      logic [31:0] params;
-      read_ok(REG_PARAMS, params);
-      u_dram.tracked_lines = int'(params[7:0]);
-      if (params[7:0] != 8'd48)
-        tb_fail($sformatf("PARAMS reads TRACKED_LINES = %0d, the default is 48", params[7:0]));
-    end
-  endtask
-
-  // Wait until every request has its outcome, then take the final orders.
-  task automatic wait_idle(int limit = 30000);
-    int calm = 0;
-    int waited = 0;
-    while (calm < 24) begin
-      @(posedge mclk);
-      waited++;
-      if (u_host.idle() && u_tag.idle() && u_key.idle() && u_dir.idle() && u_dram.idle() &&
-          (waited % 8 != 0 || board.all_final()))
-        calm++;
-      else
-        calm = 0;
-      if (waited > limit) begin
-        tb_fail($sformatf("traffic did not drain in %0d cycles:%s scheduler %0d held, %0d reads in flight",
-                          limit, board.open_summary(), u_dram.held.size(), u_dram.reads_in_flight));
-        break;
-      end
-    end
-    board.settle();
-  endtask
-
-  // DESCRIPTORS AND REGIONS
-  function automatic ref_desc_t make_desc(int rcode, int tag_offset, int tag_width, int key_offset, int key_width,
-                                          int dir_offset, int dir_width);
-    ref_desc_t desc;
-    desc.rcode = 2'(rcode);
-    desc.tag_offset = 6'(tag_offset);
-    desc.tag_width = 5'(tag_width);
-    desc.key_offset = 6'(key_offset);
-    desc.key_width = 5'(key_width);
-    desc.dir_offset = 6'(dir_offset);
-    desc.dir_width = 6'(dir_width);
-    return desc;
-  endfunction
-
-  task automatic commit_desc(int index, ref_desc_t desc, output bit err, output logic [31:0] result);
-    write_ok(REG_DESC_STAGE0, ref_desc_stage0(desc));
-    write_ok(REG_DESC_STAGE1, ref_desc_stage1(desc));
-    write_reg(REG_DESC_COMMIT, index, err);
-    read_ok(REG_DESC_RESULT, result);
-    if (!err)
-      board.descs[index] = desc;
-  endtask
-
-  task automatic program_desc(int index, ref_desc_t desc);
-    bit err;
-    logic [31:0] result;
-    commit_desc(index, desc, err, result);
-    if (err || result != 0)
-      tb_fail($sformatf("descriptor %0d commit refused, DESC_RESULT 0x%0h", index, result));
-  endtask
-
-  task automatic wait_sweep_done(int limit = 400);
-    logic [31:0] status;
-    logic [31:0] pointer;
-    for (int tries = 0; tries < limit; tries++) begin
-      read_ok(REG_SWEEP_POINTER, pointer);
-      board.sweep_pointer_seen(int'(pointer[24:0]), cycle);
-      read_ok(REG_SWEEP_STATUS, status);
-      if (status[1] && !status[0]) begin
-        board.sweep_pointer_seen(END_OFFSET, cycle);
-        board.sweep_active = 0;
-        return;
-      end
-    end
-    tb_fail("sweep never reported done");
-  endtask
-
-  task automatic start_sweep(int region, int desc, int start, output bit err);
-    write_ok(REG_SWEEP_REGION, region);
-    write_ok(REG_SWEEP_DESC, desc);
-    write_ok(REG_SWEEP_START, start);
-    if (start < END_OFFSET)
-      board.sweep_begin(region, start, board.region_desc[region], desc);
-    else
-      board.region_desc[region] = desc;
-    write_reg(REG_SWEEP_CMD, 1, err);
-  endtask
-
-  task automatic switch_region(int region, int desc);
-    bit err;
-    start_sweep(region, desc, END_OFFSET, err);
-    if (err)
-      tb_fail($sformatf("switch of region %0d refused", region));
-    wait_sweep_done();
-  endtask
-
-  // Layouts used by the runs.
+  // BENCH VARIABLES
   ref_desc_t layout [8];
-
-  task automatic program_layouts();
-    layout[1] = make_desc(2, 0, 16, 16, 16, 32, 32);
-    layout[2] = make_desc(1, 0, 8, 8, 8, 16, 16);
-    layout[3] = make_desc(2, 48, 16, 32, 12, 4, 20);
-    layout[4] = make_desc(1, 16, 16, 0, 0, 0, 16);
-    layout[5] = make_desc(2, 8, 12, 24, 16, 40, 24);
-    layout[6] = make_desc(1, 20, 12, 0, 8, 0, 0);
-    layout[7] = make_desc(2, 0, 16, 0, 0, 16, 32);
-    for (int i = 1; i < 5; i++)
-      program_desc(i, layout[i]);
-    for (int i = 1; i < 5; i++)
-      switch_region(i, i);
-  endtask
-
-  // TRAFFIC
-  task automatic preload_lines(logic [31:0] lines[$]);
-    foreach (lines[i])
-      board.preload(lines[i], random_line(), $urandom(), $urandom(), $urandom());
-  endtask
-
-  task automatic push_full_write(logic [31:0] addr);
-    u_host.push_write(addr, random_line(), '1, $urandom(), $urandom(), $urandom());
-  endtask
-
-  task automatic push_partial_write(logic [31:0] addr);
-    u_host.push_write(addr, random_line(), random_strobe(), $urandom(), $urandom(), $urandom());
-  endtask
-
-  task automatic push_update(int port, logic [31:0] addr, logic [31:0] value);
-    case (port)
-      0: u_tag.push(addr, value);
-      1: u_key.push(addr, value);
-      default: u_dir.push(addr, value);
-    endcase
-  endtask
-
-  // One random request to a line; weights in percent of reads, full writes, partial writes.
-  task automatic push_random(logic [31:0] addr, int read_percent, int full_percent, int partial_percent);
-    int pick = $urandom_range(99);
-    if (pick < read_percent)
-      u_host.push_read(addr);
-    else if (pick < read_percent + full_percent)
-      push_full_write(addr);
-    else if (pick < read_percent + full_percent + partial_percent)
-      push_partial_write(addr);
-    else
-      push_update($urandom_range(2), addr, $urandom());
-  endtask
-
-  task automatic read_back(logic [31:0] lines[$]);
-    foreach (lines[i])
-      u_host.push_read(lines[i]);
-    wait_idle();
-  endtask
-
-  function automatic int done_count(int port);
-    case (port)
-      0: return u_tag.done_count;
-      1: return u_key.done_count;
-      default: return u_dir.done_count;
-    endcase
-  endfunction
-
-  task automatic wait_done(int port, int count, int limit = 3000);
-    for (int waited = 0; done_count(port) < count; waited++) begin
-      if (waited > limit) begin
-        tb_fail("client done pulse never came");
-        return;
-      end
-      @(posedge mclk);
-    end
-  endtask
-
-  task automatic wait_read_accepted(int count, int limit = 3000);
-    for (int waited = 0; u_host.reads_accepted < count; waited++) begin
-      if (waited > limit) begin
-        tb_fail("host read never accepted");
-        return;
-      end
-      @(posedge mclk);
-    end
-  endtask
-
-  task automatic wait_write_accepted(int count, int limit = 3000);
-    for (int waited = 0; u_host.writes_accepted < count; waited++) begin
-      if (waited > limit) begin
-        tb_fail("host write never accepted");
-        return;
-      end
-      @(posedge mclk);
-    end
-  endtask
-
-  task automatic expect_read(logic [31:0] addr, logic [1:0] status, string what);
-    if (!board.last_read.exists(addr))
-      tb_fail($sformatf("%s: no read response for line %h", what, addr));
-    else if (board.last_read[addr].status != status)
-      tb_fail($sformatf("%s: line %h read with status %0d, expected %0d", what, addr,
-                        board.last_read[addr].status, status));
-  endtask
-
-  task automatic expect_tag(logic [31:0] addr, logic [15:0] tag, string what);
-    if (!board.last_read.exists(addr))
-      tb_fail($sformatf("%s: no read response for line %h", what, addr));
-    else if (board.last_read[addr].tag != tag)
-      tb_fail($sformatf("%s: line %h has tag %h, expected %h", what, addr, board.last_read[addr].tag, tag));
-  endtask
-
-  // Counters and IRQ bits against the scoreboard, then cleared.
-  task automatic check_counters(string what);
-    logic [31:0] value;
-    int want [5];
-    logic [11:0] addr [5];
-    string name [5];
-    want = '{board.cnt_corrected, board.cnt_uncorrectable, board.cnt_field_drop, board.cnt_dfi_drop,
-             board.cnt_merge_drop};
-    addr = '{REG_CNT_CORRECTED, REG_CNT_UNCORR, REG_CNT_FIELD, REG_CNT_DFI, REG_CNT_MERGE};
-    name = '{"CNT_CORRECTED", "CNT_UNCORRECTABLE", "CNT_FIELD_DROP", "CNT_DFI_DROP", "CNT_MERGE_DROP"};
-    for (int i = 0; i < 5; i++) begin
-      int limited = want[i] > 16'hFFFF ? 16'hFFFF : want[i];
-      read_ok(addr[i], value);
-      if (value != 32'(limited))
-        tb_fail($sformatf("%s: %s reads %0d, expected %0d", what, name[i], value, limited));
-      write_ok(addr[i], 0);
-    end
-    read_ok(REG_IRQ_STATUS, value);
-    if (value[IRQ_UNCORRECTABLE] != (board.cnt_uncorrectable != 0) ||
-        value[IRQ_FIELD_DROP] != (board.cnt_field_drop != 0) ||
-        value[IRQ_DFI_DROP] != (board.cnt_dfi_drop != 0) ||
-        value[IRQ_MERGE_DROP] != (board.cnt_merge_drop != 0))
-      tb_fail($sformatf("%s: IRQ_STATUS 0x%02h disagrees with the counts %0d/%0d/%0d/%0d", what, value,
-                        board.cnt_uncorrectable, board.cnt_field_drop, board.cnt_dfi_drop, board.cnt_merge_drop));
-    write_ok(REG_IRQ_STATUS, 32'h7F);
-    board.clear_counts();
-  endtask
-
-  // Traffic settings back to their plain values.
-  task automatic plain_settings();
-    u_dram.ready_percent = 100;
-    u_dram.gap_min = 2;
-    u_dram.gap_max = 2;
-    u_dram.latency_min = 20;
-    u_dram.latency_max = 20;
-    u_dram.hold_requests = 0;
-    u_dram.oldest_first = 0;
-    u_host.read_valid_percent = 100;
-    u_host.write_valid_percent = 100;
-    u_host.beat_gap_max = 0;
-    u_host.rrsp_ready_percent = 100;
-    u_host.wrsp_ready_percent = 100;
-    u_tag.valid_percent = 100;
-    u_key.valid_percent = 100;
-    u_dir.valid_percent = 100;
-  endtask
-
-  task automatic random_settings();
-    u_dram.ready_percent = 40 + $urandom_range(60);
-    u_dram.gap_min = 2;
-    u_dram.gap_max = 2 + $urandom_range(4);
-    u_dram.latency_min = 8 + $urandom_range(10);
-    u_dram.latency_max = u_dram.latency_min + $urandom_range(30);
-    u_host.read_valid_percent = 30 + $urandom_range(70);
-    u_host.write_valid_percent = 30 + $urandom_range(70);
-    u_host.beat_gap_max = $urandom_range(3);
-    u_host.rrsp_ready_percent = 50 + $urandom_range(50);
-    u_host.wrsp_ready_percent = 50 + $urandom_range(50);
-    u_tag.valid_percent = 20 + $urandom_range(80);
-    u_key.valid_percent = 20 + $urandom_range(80);
-    u_dir.valid_percent = 20 + $urandom_range(80);
-  endtask
-
-  // Steady-state cycles per item over the middle 80% of a list of times.
-  function automatic real steady_rate(longint times[$]);
-    longint sorted[$] = times;
-    int low;
-    int high;
-    sorted.sort();
-    if (sorted.size() < 10)
-      return -1.0;
-    low = sorted.size() / 10;
-    high = sorted.size() - 1 - sorted.size() / 10;
-    return real'(sorted[high] - sorted[low]) / real'(high - low);
-  endfunction
-
-  // WORKLOAD
-  task automatic run_workload();
-    logic [31:0] reads[$];
-    logic [31:0] writes[$];
-    logic [31:0] mixed[$];
-    real rate;
-
-    case_begin("workload");
-    program_layouts();
-    for (int i = 0; i < 320; i++)
-      reads.push_back(line_addr(1, 16'h100 + i));
-    for (int i = 0; i < 160; i++)
-      writes.push_back(line_addr(2, 16'h200 + i));
-    preload_lines(reads);
-    preload_lines(writes);
-
-    // sustained reads of distinct lines and full writes at full rate
-    u_dram.oldest_first = 1;
-    u_dram.burst_times.delete();
-    u_dram.count_bursts = 1;
-    for (int i = 0; i < 320; i++) begin
-      u_host.push_read(reads[i]);
-      if (i % 2 == 0)
-        push_full_write(writes[i / 2]);
-    end
-    wait_idle();
-    u_dram.count_bursts = 0;
-    rate = steady_rate(u_dram.burst_times);
-    $display("FIGURE cycles_per_line %0.3f", rate);
-    if (rate > 2.0 || rate < 0.0)
-      tb_fail($sformatf("steady rate %0.3f cycles per line, the target is 2.0", rate));
-
-    // mixed traffic with merges and partial writes
-    for (int i = 0; i < 64; i++)
-      mixed.push_back(line_addr(1 + i % 2, 16'h100 + 3 * i));
-    for (int i = 0; i < 400; i++)
-      push_random(mixed[$urandom_range(mixed.size() - 1)], 50, 15, 15);
-    wait_idle();
-    read_back(mixed);
-    check_counters("workload");
-    case_end();
-  endtask
-
-  // ORDERING
-  task automatic same_line_group(logic [31:0] addr, int count);
-    for (int i = 0; i < count; i++) begin
-      case ($urandom_range(5))
-        0, 1: u_host.push_read(addr);
-        2: push_full_write(addr);
-        3: push_partial_write(addr);
-        default: push_update($urandom_range(2), addr, $urandom());
-      endcase
-      if ($urandom_range(1))
-        @(posedge mclk);
-    end
-  endtask
-
-  task automatic run_ordering();
-    logic [31:0] lines[$];
-    logic [31:0] sweep_lines[$];
-    bit err;
-
-    program_layouts();
-    program_desc(5, layout[5]);
-    switch_region(7, 1);
-
-    // R1: two and three requests to one line in consecutive cycles
-    case_begin("r1_same_line");
-    for (int i = 0; i < 48; i++)
-      lines.push_back(line_addr(1, 16'h400 + i));
-    preload_lines(lines);
-    for (int i = 0; i < 48; i++) begin
-      same_line_group(lines[i], 2 + i % 2);
-      clocks($urandom_range(6));
-    end
-    wait_idle();
-    read_back(lines);
-
-    // requests to the line of each sweep step, in the cycles around it
-    for (int i = 0; i < 48; i++)
-      sweep_lines.push_back(line_addr(7, END_OFFSET - 48 + i));
-    preload_lines(sweep_lines);
-    start_sweep(7, 5, END_OFFSET - 48, err);
-    if (err)
-      tb_fail("sweep of region 7 refused");
-    for (int step = 0; step < 300; step++) begin
-      push_random(sweep_lines[$urandom_range(47)], 40, 20, 20);
-      @(posedge mclk);
-    end
-    wait_sweep_done();
-    wait_idle();
-    read_back(sweep_lines);
-    case_end();
-
-    // R2: tracker full, retires meeting new requests to the same lines
-    case_begin("r2_retire_link");
-    lines.delete();
-    for (int i = 0; i < 14; i++)
-      lines.push_back(line_addr(1, 16'h500 + i));
-    preload_lines(lines);
-    for (int round = 0; round < 3; round++) begin
-      int stalled = 0;
-      u_dram.ready_percent = 0;
-      for (int i = 0; i < 70; i++)
-        push_random(lines[i % lines.size()], 45, 20, 15);
-      for (int waited = 0; waited < 300; waited++) begin
-        @(posedge mclk);
-        if (!host_rreq_ready && !host_wreq_ready)
-          stalled++;
-      end
-      if (stalled < 100)
-        tb_fail($sformatf("round %0d: the ports never stalled, so the tracker did not fill", round));
-      u_dram.ready_percent = round == 1 ? 100 : 30 + 20 * round;
-      u_dram.latency_min = 8;
-      u_dram.latency_max = 30;
-      for (int i = 0; i < 40; i++) begin
-        push_random(lines[$urandom_range(lines.size() - 1)], 50, 20, 10);
-        clocks($urandom_range(2));
-      end
-      wait_idle();
-    end
-    plain_settings();
-    read_back(lines);
-    case_end();
-
-    // R3: update U1, host write W, update U2 to one line; tag ends as U2's
-    case_begin("r3_fold_order");
-    begin
-      logic [31:0] line = line_addr(1, 16'h600);
-      ref_line_t data = random_line();
-      int tags = u_tag.done_count;
-      board.preload(line, random_line(), 16'h0001, 16'h0002, 32'h3);
-      u_dram.hold_requests = 1;
-      u_tag.push(line, 32'h1111);
-      wait_done(0, tags + 1);
-      u_host.push_write(line, data, '1, 16'h2222, 16'h0022, 32'h22);
-      wait_write_accepted(u_host.writes_accepted + 1);
-      clocks(30);
-      u_tag.push(line, 32'h3333);
-      wait_done(0, tags + 2);
-      clocks(10);
-      u_dram.hold_requests = 0;
-      wait_idle();
-      u_host.push_read(line);
-      wait_idle();
-      expect_tag(line, 16'h3333, "U1, W, U2");
-      if (board.last_read.exists(line) && board.last_read[line].line != data)
-        tb_fail("U1, W, U2: data is not the host write's");
-
-      // the same with a partial write
-      line = line_addr(1, 16'h601);
-      board.preload(line, random_line(), 16'h0001, 16'h0002, 32'h3);
-      u_dram.hold_requests = 1;
-      u_tag.push(line, 32'h4444);
-      wait_done(0, tags + 3);
-      u_host.push_write(line, data, 64'h0000_FFFF_0000_FFFF, 16'h5555, 16'h0055, 32'h55);
-      wait_write_accepted(u_host.writes_accepted + 1);
-      clocks(30);
-      u_tag.push(line, 32'h6666);
-      wait_done(0, tags + 4);
-      clocks(10);
-      u_dram.hold_requests = 0;
-      wait_idle();
-      u_host.push_read(line);
-      wait_idle();
-      expect_tag(line, 16'h6666, "U1, partial W, U2");
-    end
-
-    // the same around the sweep step of the line
-    begin
-      logic [31:0] line = line_addr(8, END_OFFSET - 16);
-      ref_line_t data = random_line();
-      logic [31:0] pointer;
-      logic [31:0] region_lines[$];
-      int tags = u_tag.done_count;
-      switch_region(8, 1);
-      for (int i = 0; i < 16; i++)
-        region_lines.push_back(line_addr(8, END_OFFSET - 16 + i));
-      preload_lines(region_lines);
-      u_dram.hold_requests = 1;
-      u_tag.push(line, 32'h7777);
-      wait_done(0, tags + 1);
-      u_host.push_write(line, data, '1, 16'h8888, 16'h0088, 32'h88);
-      wait_write_accepted(u_host.writes_accepted + 1);
-      start_sweep(8, 3, END_OFFSET - 16, err);
-      if (err)
-        tb_fail("sweep of region 8 refused");
-      for (int tries = 0; tries < 50; tries++) begin
-        read_ok(REG_SWEEP_POINTER, pointer);
-        board.sweep_pointer_seen(int'(pointer[24:0]), cycle);
-        if (pointer[24:0] > 25'(END_OFFSET - 16))
-          break;
-      end
-      if (pointer[24:0] <= 25'(END_OFFSET - 16))
-        tb_fail("the sweep step of the held line was never allocated");
-      u_tag.push(line, 32'h9999);
-      wait_done(0, tags + 2);
-      clocks(10);
-      u_dram.hold_requests = 0;
-      wait_sweep_done();
-      wait_idle();
-      u_host.push_read(line);
-      wait_idle();
-      expect_tag(line, 16'h9999, "U1, W, sweep step, U2");
-      if (board.last_read.exists(line) && board.last_read[line].line != data)
-        tb_fail("U1, W, sweep step, U2: data is not the host write's");
-      read_back(region_lines);
-    end
-    case_end();
-
-    // C2: client update and host write to one line follow allocation order
-    case_begin("c2_client_order");
-    begin
-      logic [31:0] line = line_addr(1, 16'h700);
-      ref_line_t data = random_line();
-      int done_before;
-      board.preload(line, random_line(), 16'h0101, 16'h0202, 32'h303);
-
-      // update, its done pulse, then the write
-      done_before = u_tag.done_count;
-      u_tag.push(line, 32'h0505);
-      wait_done(0, done_before + 1);
-      u_host.push_write(line, data, '1, 16'h0606, 16'h0066, 32'h66);
-      wait_idle();
-      u_host.push_read(line);
-      wait_idle();
-      expect_tag(line, 16'h0606, "update then write");
-
-      // write, its response, then the update
-      u_host.push_write(line, data, '1, 16'h0707, 16'h0077, 32'h77);
-      wait_write_accepted(u_host.writes_accepted + 1);
-      for (int waited = 0; board.writes_open.size() != 0 && waited < 2000; waited++)
-        @(posedge mclk);
-      u_key.push(line, 32'h0808);
-      u_tag.push(line, 32'h0909);
-      wait_idle();
-      u_host.push_read(line);
-      wait_idle();
-      expect_tag(line, 16'h0909, "write then update");
-      if (board.last_read.exists(line) && board.last_read[line].key != 16'h0808)
-        tb_fail("write then key update: key is not the update's");
-
-      // both in one cycle: either order, checked by the scoreboard
-      lines.delete();
-      for (int i = 0; i < 32; i++)
-        lines.push_back(line_addr(1, 16'h710 + i));
-      preload_lines(lines);
-      for (int i = 0; i < 32; i++) begin
-        push_update(i % 3, lines[i], $urandom());
-        push_full_write(lines[i]);
-        if (i % 4 == 0)
-          u_host.push_read(lines[i]);
-        clocks(1 + $urandom_range(3));
-      end
-      wait_idle();
-      read_back(lines);
-      if (u_tag.done_count != u_tag.accepted || u_key.done_count != u_key.accepted ||
-          u_dir.done_count != u_dir.accepted)
-        tb_fail("a client update has no done pulse");
-    end
-    check_counters("ordering");
-    case_end();
-  endtask
-  // ERROR PATTERNS
-  function automatic ref_burst_t error_pattern(int per_codeword, int avoid_device = -1);
-    ref_burst_t pattern = '0;
-    for (int c = 0; c < 2; c++) begin
-      bit [39:0] used = '0;
-      for (int n = 0; n < per_codeword; n++) begin
-        int position;
-        do
-          position = $urandom_range(39);
-        while (used[position] || position / 4 == avoid_device);
-        used[position] = 1;
-        pattern = ref_codeword_xor(pattern, c, position, 8'(1 + $urandom_range(254)));
-      end
-    end
-    return pattern;
-  endfunction
-
-  // A pattern that the reference decodes as uncorrectable on this line.
-  function automatic ref_burst_t uncorrectable_pattern(logic [31:0] addr);
-    ref_desc_t desc = board.descs[board.desc_of(addr)];
-    ref_burst_t stored = board.dram.exists(addr) ? board.dram[addr] : '0;
-    int checks = ref_checks(desc.rcode);
-    for (int tries = 0; tries < 50; tries++) begin
-      ref_burst_t pattern = error_pattern(checks / 2 + 1 + $urandom_range(1));
-      ref_read_t rd = ref_read(stored ^ pattern, desc.rcode, board.mark_valid, board.mark_device);
-      if (rd.status == REF_STATUS_UNCORRECTABLE)
-        return pattern;
-    end
-    return error_pattern(checks + 2);
-  endfunction
-
-  function automatic ref_burst_t correctable_pattern(logic [31:0] addr);
-    ref_desc_t desc = board.descs[board.desc_of(addr)];
-    return error_pattern(1 + $urandom_range(ref_checks(desc.rcode) / 2 - 1));
-  endfunction
-
-  // SWEEPS
-  task automatic run_sweep();
-    logic [31:0] low[$];
-    logic [31:0] high[$];
-    logic [31:0] both[$];
-    logic [31:0] value;
-    bit err;
-
-    program_layouts();
-
-    // R4: a sweep that ends at the top of the region, with traffic at both ends
-    case_begin("r4_sweep_wrap");
-    switch_region(9, 1);
-    for (int i = 0; i < 32; i++)
-      low.push_back(line_addr(9, i));
-    for (int i = 0; i < 64; i++)
-      high.push_back(line_addr(9, END_OFFSET - 64 + i));
-    preload_lines(high);
-    // lines below the start offset are taken to be in the new layout already
-    board.region_desc[9] = 3;
-    preload_lines(low);
-    board.region_desc[9] = 1;
-    both = low;
-    foreach (high[i])
-      both.push_back(high[i]);
-    start_sweep(9, 3, END_OFFSET - 64, err);
-    if (err)
-      tb_fail("sweep of region 9 refused");
-    fork
-      for (int step = 0; step < 500; step++) begin
-        if (step % 2 == 0)
-          push_random(low[$urandom_range(low.size() - 1)], 40, 30, 15);
-        else
-          push_random(high[$urandom_range(high.size() - 1)], 40, 30, 15);
-        @(posedge mclk);
-      end
-      wait_sweep_done();
-    join
-    // a write to a low offset right after the last step, then reads at both ends
-    push_full_write(line_addr(9, 16'h10));
-    for (int i = 0; i < 40; i++)
-      push_random(both[$urandom_range(both.size() - 1)], 50, 30, 10);
-    wait_idle();
-    write_ok(REG_REGION_SEL, 9);
-    expect_reg(REG_REGION_DESC, 3, 32'h7, "region 9 after the sweep");
-    expect_reg(REG_SWEEP_POINTER, END_OFFSET, 32'h1FF_FFFF, "pointer after a complete sweep");
-    expect_reg(REG_SWEEP_STATUS, 32'h2, 32'h7, "sweep status after a clean sweep");
-    read_back(both);
-    check_counters("sweep wrap");
-    case_end();
-
-    // R5: the old and new descriptors are in use during a sweep and until its last step retires
-    case_begin("r5_desc_in_use");
-    begin
-      logic [31:0] lines[$];
-      logic [31:0] result;
-      logic [31:0] before0;
-      logic [31:0] before1;
-      ref_desc_t other = make_desc(2, 0, 8, 8, 8, 16, 8);
-      program_desc(5, layout[5]);
-      program_desc(6, layout[6]);
-      switch_region(10, 5);
-      for (int i = 0; i < 8; i++)
-        lines.push_back(line_addr(10, END_OFFSET - 8 + i));
-      preload_lines(lines);
-      write_ok(REG_IRQ_STATUS, 32'h7F);
-      u_dram.hold_requests = 1;
-      start_sweep(10, 6, END_OFFSET - 8, err);
-      if (err)
-        tb_fail("sweep of region 10 refused");
-      for (int n = 5; n <= 6; n++) begin
-        read_ok(REG_DESC_BASE + 12'(8 * n), before0);
-        read_ok(REG_DESC_BASE + 12'(8 * n + 4), before1);
-        commit_desc(n, other, err, result);
-        if (!err || result != 32'h4)
-          tb_fail($sformatf("commit of descriptor %0d during the sweep: reg_err %0d, DESC_RESULT 0x%0h", n, err, result));
-        expect_reg(REG_DESC_BASE + 12'(8 * n), before0, '1, "descriptor kept after a refused commit");
-        expect_reg(REG_DESC_BASE + 12'(8 * n + 4), before1, '1, "descriptor kept after a refused commit");
-      end
-      expect_reg(REG_IRQ_STATUS, 32'h40, 32'h40, "desc_refused interrupt");
-      write_ok(REG_IRQ_STATUS, 32'h40);
-      for (int tries = 0; tries < 40; tries++) begin
-        read_ok(REG_SWEEP_POINTER, value);
-        if (value[24:0] == 25'(END_OFFSET))
-          break;
-      end
-      if (value[24:0] != 25'(END_OFFSET))
-        tb_fail("the sweep did not allocate its last step while the scheduler held its reads");
-      board.sweep_pointer_seen(END_OFFSET, cycle);
-      // every step is allocated but none has retired
-      commit_desc(5, other, err, result);
-      if (!err || result[2] != 1)
-        tb_fail($sformatf("old descriptor accepted after the last step was allocated, before it retired (0x%0h)", result));
-      u_dram.hold_requests = 0;
-      wait_sweep_done();
-      wait_idle();
-      commit_desc(5, other, err, result);
-      if (err || result != 0)
-        tb_fail($sformatf("old descriptor refused after the sweep ended (DESC_RESULT 0x%0h)", result));
-      expect_reg(REG_DESC_BASE + 12'(8 * 5), ref_desc_stage0(other), '1, "descriptor 5 after the commit");
-      expect_reg(REG_DESC_BASE + 12'(8 * 5 + 4), ref_desc_stage1(other), '1, "descriptor 5 after the commit");
-      commit_desc(6, other, err, result);
-      if (!err || result != 32'h4)
-        tb_fail($sformatf("new descriptor of region 10 not refused after the sweep (0x%0h)", result));
-      read_back(lines);
-      write_ok(REG_IRQ_STATUS, 32'h7F);
-      check_counters("descriptor in use");
-    end
-    case_end();
-  endtask
-
-  // MARKED DEVICE
-  task automatic marked_stream(int region, int device, output real rate);
-    logic [31:0] lines[$];
-    for (int i = 0; i < 80; i++)
-      lines.push_back(line_addr(region, 16'h800 + i));
-    preload_lines(lines);
-    write_ok(REG_MARK, 32'h10 | device);
-    board.mark_valid = 1;
-    board.mark_device = 4'(device);
-    u_dram.failed_valid = 1;
-    u_dram.failed_device = device;
-    u_host.response_times.delete();
-    u_host.record_responses = 1;
-    foreach (lines[i])
-      u_host.push_read(lines[i]);
-    wait_idle();
-    u_host.record_responses = 0;
-    rate = steady_rate(u_host.response_times);
-    foreach (lines[i])
-      expect_read(lines[i], board.descs[board.desc_of(lines[i])].rcode == REF_RCODE_R4 ? 2'd2 : 2'd1,
-                  "marked failed device");
-  endtask
-
-  task automatic run_marked();
-    int regions [3] = '{0, 2, 1};
-    real rate;
-    real worst = 0.0;
-    bit err;
-
-    program_layouts();
-
-    // R6: marked failed device at r = 8, 6 and 4, then an extra error
-    case_begin("r6_marked_device");
-    foreach (regions[k]) begin
-      int region = regions[k];
-      int device = 3 + k;
-      logic [31:0] lines[$];
-      marked_stream(region, device, rate);
-      $display("marked device %0d, r code %0d: %0.2f cycles per line", device,
-               board.descs[board.desc_of(line_addr(region, 0))].rcode, rate);
-      if (rate > worst)
-        worst = rate;
-      for (int i = 0; i < 24; i++)
-        lines.push_back(line_addr(region, 16'h900 + i));
-      preload_lines(lines);
-      foreach (lines[i]) begin
-        // one or two further errors on other devices in each codeword
-        u_dram.flip[lines[i]].push_back(error_pattern(1 + i % 2, device));
-        u_host.push_read(lines[i]);
-      end
-      wait_idle();
-      for (int i = 0; i < 24; i += 2)
-        case (board.descs[board.desc_of(lines[i])].rcode)
-          REF_RCODE_R8, REF_RCODE_R6: expect_read(lines[i], 2'd1, "marked device and one error");
-          default: expect_read(lines[i], 2'd2, "marked device and one error at r = 4");
-        endcase
-      for (int i = 1; i < 24; i += 2)
-        case (board.descs[board.desc_of(lines[i])].rcode)
-          REF_RCODE_R8: expect_read(lines[i], 2'd1, "marked device and two errors at r = 8");
-          REF_RCODE_R6: expect_read(lines[i], 2'd3, "marked device and two errors at r = 6");
-          default: expect_read(lines[i], 2'd2, "marked device and two errors at r = 4");
-        endcase
-      write_ok(REG_MARK, 0);
-      board.mark_valid = 0;
-      u_dram.failed_valid = 0;
-    end
-    $display("FIGURE degraded_cycles_per_line %0.2f", worst);
-    write_ok(REG_CAP_CMD, 2);
-    check_counters("marked device");
-    case_end();
-
-    // C1: a poisoned line stays uncorrectable with a marked device at r = 4
-    case_begin("c1_poison_marked");
-    begin
-      logic [31:0] lines[$];
-      logic [31:0] bad = line_addr(11, END_OFFSET - 6);
-      int devices [5] = '{0, 2, 5, 8, 9};
-      switch_region(11, 1);
-      for (int i = 0; i < 8; i++)
-        lines.push_back(line_addr(11, END_OFFSET - 8 + i));
-      preload_lines(lines);
-      board.corrupt(bad, uncorrectable_pattern(bad));
-      start_sweep(11, 3, END_OFFSET - 8, err);
-      if (err)
-        tb_fail("sweep of region 11 refused");
-      wait_sweep_done();
-      wait_idle();
-      expect_reg(REG_SWEEP_STATUS, 32'h6, 32'h7, "sweep status after poisoning a line");
-      if (board.dram[bad] != ref_poison(REF_RCODE_R4))
-        tb_fail("the uncorrectable line does not hold the r = 4 poison burst");
-      foreach (devices[k]) begin
-        write_ok(REG_MARK, 32'h10 | devices[k]);
-        board.mark_valid = 1;
-        board.mark_device = 4'(devices[k]);
-        u_dram.failed_valid = (k % 2 == 0);
-        u_dram.failed_device = devices[k];
-        u_host.push_read(bad);
-        wait_idle();
-        expect_read(bad, 2'd3, $sformatf("poisoned line with device %0d marked", devices[k]));
-      end
-      write_ok(REG_MARK, 0);
-      board.mark_valid = 0;
-      u_dram.failed_valid = 0;
-      read_back(lines);
-      expect_read(bad, 2'd3, "poisoned line without a mark");
-      write_ok(REG_CAP_CMD, 2);
-      check_counters("poison");
-    end
-    case_end();
-  endtask
-
-  // ERRORS
-  task automatic run_errors();
-    logic [31:0] lines[$];
-    bit err;
-
-    program_layouts();
-
-    case_begin("errors");
-    for (int region = 0; region < 4; region++)
-      for (int i = 0; i < 24; i++)
-        lines.push_back(line_addr(region, 16'hA00 + i));
-    preload_lines(lines);
-    write_ok(REG_CAP_CTRL, 32'h1);
-
-    // host reads: correctable, transient uncorrectable on the first attempt, and uncorrectable
-    foreach (lines[i]) begin
-      case (i % 6)
-        0, 1: u_dram.flip[lines[i]].push_back(correctable_pattern(lines[i]));
-        2: board.corrupt(lines[i], correctable_pattern(lines[i]));
-        3: u_dram.flip[lines[i]].push_back(uncorrectable_pattern(lines[i]));
-        4: board.corrupt(lines[i], uncorrectable_pattern(lines[i]));
-        default: ;
-      endcase
-      u_host.push_read(lines[i]);
-    end
-    wait_idle();
-    foreach (lines[i])
-      case (i % 6)
-        0, 1, 2: expect_read(lines[i], 2'd1, "correctable error");
-        3: expect_read(lines[i], 2'd0, "uncorrectable on the first attempt only");
-        4: expect_read(lines[i], 2'd3, "uncorrectable line");
-        default: expect_read(lines[i], 2'd0, "clean line");
-      endcase
-
-    // partial writes and merges over corrected and uncorrectable lines
-    foreach (lines[i]) begin
-      if (i % 6 == 4)
-        continue;
-      if (i % 3 == 0)
-        u_dram.flip[lines[i]].push_back(correctable_pattern(lines[i]));
-      if (i % 2 == 0)
-        push_partial_write(lines[i]);
-      else
-        push_update(i % 3, lines[i], $urandom());
-    end
-    foreach (lines[i])
-      if (i % 6 == 4) begin
-        push_partial_write(lines[i]);
-        push_update(i % 3, lines[i], $urandom());
-      end
-    wait_idle();
-    read_back(lines);
-
-    // a sweep over corrected and uncorrectable lines
-    begin
-      logic [31:0] swept[$];
-      switch_region(12, 2);
-      for (int i = 0; i < 16; i++)
-        swept.push_back(line_addr(12, END_OFFSET - 16 + i));
-      preload_lines(swept);
-      for (int i = 0; i < 16; i += 4)
-        u_dram.flip[swept[i]].push_back(correctable_pattern(swept[i]));
-      board.corrupt(swept[5], uncorrectable_pattern(swept[5]));
-      u_dram.flip[swept[9]].push_back(uncorrectable_pattern(swept[9]));
-      start_sweep(12, 1, END_OFFSET - 16, err);
-      wait_sweep_done();
-      wait_idle();
-      expect_reg(REG_SWEEP_STATUS, 32'h6, 32'h7, "sweep over one uncorrectable line");
-      read_back(swept);
-      expect_read(swept[5], 2'd3, "poisoned by the sweep");
-      expect_read(swept[9], 2'd0, "uncorrectable on the sweep's first attempt only");
-    end
-    write_ok(REG_CAP_CTRL, 32'h3);
-    check_counters("errors");
-    case_end();
-
-    // R7: buffered reads under a full-rate stream stay within the bound
-    case_begin("r7_buffered_wait");
-    lines.delete();
-    for (int i = 0; i < 240; i++)
-      lines.push_back(line_addr(1 + i % 2, 16'hB00 + i));
-    preload_lines(lines);
-    u_host.rrsp_ready_percent = 85;
-    foreach (lines[i]) begin
-      if ($urandom_range(4) == 0)
-        u_dram.flip[lines[i]].push_back(correctable_pattern(lines[i]));
-      u_host.push_read(lines[i]);
-    end
-    wait_idle();
-    u_host.rrsp_ready_percent = 100;
-    foreach (lines[i]) begin
-      if ($urandom_range(3) == 0)
-        u_dram.flip[lines[i]].push_back(correctable_pattern(lines[i]));
-      u_host.push_read(lines[i]);
-    end
-    wait_idle();
-    check_counters("buffered reads");
-    case_end();
-
-    // R8: partial writes over a corrected read, inside and outside the written bytes
-    case_begin("r8_partial_merge");
-    lines.delete();
-    for (int i = 0; i < 32; i++)
-      lines.push_back(line_addr(1 + i % 2, 16'hC00 + i));
-    preload_lines(lines);
-    foreach (lines[i]) begin
-      int byte_index = $urandom_range(63);
-      logic [63:0] strobe = random_strobe();
-      ref_burst_t pattern = ref_symbol_xor('0, byte_index / 8, byte_index % 8, 8'(1 + $urandom_range(254)));
-      strobe[byte_index] = (i % 2 == 0);
-      if (i % 4 == 3)
-        pattern = ref_symbol_xor(pattern, 8, $urandom_range(7), 8'h5A);
-      board.corrupt(lines[i], pattern);
-      u_host.push_write(lines[i], random_line(), strobe, $urandom(), $urandom(), $urandom());
-    end
-    wait_idle();
-    read_back(lines);
-    foreach (lines[i])
-      expect_read(lines[i], 2'd0, "line after a partial write over a corrected read");
-    check_counters("partial merge");
-    case_end();
-  endtask
-
-  // DFI FAULTS
-  task automatic run_dfi();
-    logic [31:0] lines[$];
-    logic [31:0] swept[$];
-    logic [31:0] status;
-    bit err;
-
-    program_layouts();
-
-    case_begin("r9_dfi_gap");
-    for (int i = 0; i < 64; i++)
-      lines.push_back(line_addr(1, 16'hD00 + i));
-    preload_lines(lines);
-
-    // a gap between the halves, in a stream of reads
-    u_dram.fault_line[lines[3]].push_back(FAULT_DROP_SECOND);
-    u_dram.fault_line_late[lines[3]].push_back(0);
-    for (int i = 0; i < 12; i++)
-      u_host.push_read(lines[i]);
-    wait_idle();
-    expect_read(lines[3], 2'd0, "read whose first burst lost its second half");
-
-    // a late second half followed by more reads
-    u_dram.fault_line[lines[14]].push_back(FAULT_LATE_SECOND);
-    u_dram.fault_line_late[lines[14]].push_back(3);
-    for (int i = 12; i < 28; i++)
-      u_host.push_read(lines[i]);
-    wait_idle();
-
-    // halves with no outstanding read
-    u_dram.stray_requests = 3;
-    for (int waited = 0; u_dram.stray_requests != 0 && waited < 500; waited++)
-      @(posedge mclk);
-    clocks(20);
-
-    // normal traffic
-    random_settings();
-    for (int i = 0; i < 150; i++)
-      push_random(lines[$urandom_range(lines.size() - 1)], 50, 20, 15);
-    wait_idle();
-    plain_settings();
-    read_back(lines);
-    check_counters("DFI faults");
-    case_end();
-
-    // C4: a missing second half during a merge; the update survives the retry
-    case_begin("c4_half_merge");
-    begin
-      logic [31:0] line = line_addr(1, 16'hE00);
-      board.preload(line, random_line(), 16'h1234, 16'h5678, 32'h9ABC);
-      u_dram.fault_line[line].push_back(FAULT_DROP_SECOND);
-      u_dram.fault_line_late[line].push_back(0);
-      u_tag.push(line, 32'hC4C4);
-      wait_idle();
-      u_host.push_read(line);
-      wait_idle();
-      expect_tag(line, 16'hC4C4, "update over an incomplete first read");
-      line = line_addr(2, 16'hE01);
-      board.preload(line, random_line(), 16'h12, 16'h34, 32'h56);
-      u_dram.fault_line[line].push_back(FAULT_DROP_SECOND);
-      u_dram.fault_line_late[line].push_back(0);
-      push_partial_write(line);
-      u_dir.push(line, 32'hC4);
-      wait_idle();
-      u_host.push_read(line);
-      wait_idle();
-      if (board.last_read.exists(line) && board.last_read[line].dir != 32'hC4)
-        tb_fail("dir update lost over an incomplete first read");
-    end
-    check_counters("half merge");
-    case_end();
-
-    // C5: a lost first half in back-to-back sweep reads poisons no good line
-    case_begin("c5_lost_first_half");
-    switch_region(13, 1);
-    for (int i = 0; i < 16; i++)
-      swept.push_back(line_addr(13, END_OFFSET - 16 + i));
-    preload_lines(swept);
-    u_dram.latency_min = 12;
-    u_dram.latency_max = 12;
-    u_dram.oldest_first = 1;
-    for (int i = 0; i < 3; i++) begin
-      u_dram.fault_q.push_back(FAULT_NONE);
-      u_dram.fault_late_q.push_back(0);
-    end
-    u_dram.fault_q.push_back(FAULT_DROP_FIRST);
-    u_dram.fault_late_q.push_back(0);
-    start_sweep(13, 1, END_OFFSET - 16, err);
-    wait_sweep_done();
-    wait_idle();
-    if (u_dram.fault_q.size() != 0)
-      tb_fail("the lost half was never injected");
-    read_ok(REG_SWEEP_STATUS, status);
-    if (status[2])
-      tb_fail("the sweep poisoned a line after a lost first half");
-    plain_settings();
-    read_back(swept);
-    foreach (swept[i])
-      expect_read(swept[i], 2'd0, "line swept across a lost first half");
-    check_counters("lost first half");
-    case_end();
-  endtask
-  // REGISTERS
-  task automatic run_registers();
-    logic [31:0] value;
-    logic [31:0] result;
-    logic [31:0] lines[$];
-    bit err;
-    ref_desc_t bad;
-
-    case_begin("registers");
-    program_layouts();
-
-    // identification and plain access rules
-    expect_reg(REG_STATUS, 32'h1, 32'h7, "STATUS after initialization");
-    begin
-      logic [11:0] unmapped [6] = '{12'h018, 12'h030, 12'h048, 12'h0FC, 12'h140, 12'hFFC};
-      foreach (unmapped[i]) begin
-        read_reg(unmapped[i], value, err);
-        if (!err)
-          tb_fail($sformatf("read of unmapped 0x%03h without reg_err", unmapped[i]));
-        write_reg(unmapped[i], 32'hFFFF_FFFF, err);
-        if (!err)
-          tb_fail($sformatf("write of unmapped 0x%03h without reg_err", unmapped[i]));
-      end
-    end
-    read_reg(12'h012, value, err);
-    if (!err)
-      tb_fail("unaligned read without reg_err");
-    write_reg(REG_ID, 0, err);
-    if (!err)
-      tb_fail("write to ID without reg_err");
-    write_reg(REG_SWEEP_POINTER, 0, err);
-    if (!err)
-      tb_fail("write to SWEEP_POINTER without reg_err");
-    expect_reg(REG_ID, 32'h4D44_5031, '1, "ID after a refused write");
-    begin
-      logic [11:0] write_only [3] = '{REG_DESC_COMMIT, REG_SWEEP_CMD, REG_CAP_CMD};
-      foreach (write_only[i]) begin
-        read_reg(write_only[i], value, err);
-        if (err || value != 0)
-          tb_fail($sformatf("read of write-only 0x%03h gave 0x%0h, reg_err %0d", write_only[i], value, err));
-      end
-    end
-
-    // read and write registers
-    write_ok(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    expect_reg(REG_IRQ_ENABLE, 32'h7F, '1, "IRQ_ENABLE keeps its seven bits");
-    write_ok(REG_IRQ_ENABLE, 0);
-    write_ok(REG_REGION_SEL, 32'h1FF);
-    expect_reg(REG_REGION_SEL, 32'hFF, '1, "REGION_SEL");
-    expect_reg(REG_REGION_DESC, 0, '1, "region 255 after reset");
-    write_ok(REG_REGION_SEL, 3);
-    expect_reg(REG_REGION_DESC, 3, '1, "region 3 after its switch");
-    expect_reg(REG_CAP_CTRL, 32'h3, '1, "CAP_CTRL reset value");
-    write_ok(REG_CAP_INDEX, 32'hFFFF_FFFF);
-    expect_reg(REG_CAP_INDEX, 32'h3FF, '1, "CAP_INDEX");
-    write_ok(REG_SWEEP_START, 32'hFFFF_FFFF);
-    expect_reg(REG_SWEEP_START, 32'h1FF_FFFF, '1, "SWEEP_START");
-
-    // mark
-    write_ok(REG_MARK, 32'h13);
-    expect_reg(REG_MARK, 32'h13, '1, "MARK");
-    write_reg(REG_MARK, 32'h1A, err);
-    if (!err)
-      tb_fail("MARK with device 10 accepted");
-    expect_reg(REG_MARK, 32'h13, '1, "MARK after a refused write");
-    write_ok(REG_MARK, 0);
-    expect_reg(REG_MARK, 0, '1, "MARK cleared");
-
-    // descriptor checks
-    write_ok(REG_IRQ_STATUS, 32'h7F);
-    program_desc(7, layout[7]);
-    expect_reg(REG_DESC_BASE + 12'h38, ref_desc_stage0(layout[7]), '1, "DESC_7_0");
-    expect_reg(REG_DESC_BASE + 12'h3C, ref_desc_stage1(layout[7]), '1, "DESC_7_1");
-    expect_reg(REG_IRQ_STATUS, 0, 32'h40, "no desc_refused after an accepted commit");
-    begin
-      ref_desc_t cases [6];
-      logic [31:0] want [6];
-      cases[0] = make_desc(2, 0, 16, 8, 16, 32, 32);   want[0] = 32'h1;
-      cases[1] = make_desc(3, 0, 8, 8, 8, 16, 8);      want[1] = 32'h2;
-      cases[2] = make_desc(2, 0, 17, 20, 8, 32, 8);    want[2] = 32'h2;
-      cases[3] = make_desc(1, 0, 8, 8, 8, 16, 17);     want[3] = 32'h2;
-      cases[4] = make_desc(0, 0, 1, 0, 0, 0, 0);       want[4] = 32'h2;
-      cases[5] = make_desc(2, 60, 8, 0, 0, 0, 0);      want[5] = 32'h2;
-      foreach (cases[i]) begin
-        if (ref_desc_result(cases[i], 0) != want[i][2:0])
-          tb_fail($sformatf("bench: descriptor case %0d expectation disagrees with the reference", i));
-        commit_desc(6, cases[i], err, result);
-        if (!err || result != want[i])
-          tb_fail($sformatf("descriptor case %0d: reg_err %0d, DESC_RESULT 0x%0h, expected 0x%0h", i, err, result, want[i]));
-      end
-      commit_desc(0, cases[0], err, result);
-      if (!err || result != 32'h5)
-        tb_fail($sformatf("overlapping commit to descriptor 0 in use: DESC_RESULT 0x%0h, expected 0x5", result));
-      commit_desc(6, make_desc(2, 0, 0, 0, 0, 0, 32), err, result);
-      if (err || result != 0)
-        tb_fail("a descriptor with only a directory field refused");
-    end
-    expect_reg(REG_DESC_BASE + 12'h38, ref_desc_stage0(layout[7]), '1, "DESC_7_0 untouched by other commits");
-
-    // interrupt line
-    expect_reg(REG_IRQ_STATUS, 32'h40, 32'h40, "desc_refused set");
-    clocks(60);
-    if (reg_irq)
-      tb_fail("reg_irq high with IRQ_ENABLE clear");
-    write_ok(REG_IRQ_ENABLE, 32'h40);
-    repeat (4) @(posedge cfg_clk);
-    if (!reg_irq)
-      tb_fail("reg_irq low with desc_refused set and enabled");
-    write_ok(REG_IRQ_STATUS, 32'h40);
-    repeat (4) @(posedge cfg_clk);
-    if (reg_irq)
-      tb_fail("reg_irq still high after the W1C write");
-    expect_reg(REG_IRQ_STATUS, 0, 32'h40, "desc_refused cleared");
-    write_ok(REG_IRQ_ENABLE, 0);
-
-    // sweep commands
-    write_ok(REG_SWEEP_REGION, 14);
-    write_ok(REG_SWEEP_DESC, 7);
-    write_ok(REG_SWEEP_START, END_OFFSET + 1);
-    write_reg(REG_SWEEP_CMD, 1, err);
-    if (!err)
-      tb_fail("sweep with a start offset above 0x1000000 accepted");
-    switch_region(14, 7);
-    write_ok(REG_REGION_SEL, 14);
-    expect_reg(REG_REGION_DESC, 7, '1, "region 14 switched at once");
-    expect_reg(REG_SWEEP_POINTER, END_OFFSET, 32'h1FF_FFFF, "pointer after a switch at once");
-    expect_reg(REG_STATUS, 0, 32'h2, "sweep_busy after the switch");
-    begin
-      logic [31:0] held[$];
-      for (int i = 0; i < 4; i++)
-        held.push_back(line_addr(14, END_OFFSET - 4 + i));
-      preload_lines(held);
-      u_dram.hold_requests = 1;
-      start_sweep(14, 7, END_OFFSET - 4, err);
-      expect_reg(REG_STATUS, 32'h2, 32'h2, "sweep_busy during a sweep");
-      expect_reg(REG_SWEEP_STATUS, 32'h1, 32'h3, "SWEEP_STATUS during a sweep");
-      write_reg(REG_SWEEP_CMD, 1, err);
-      if (!err)
-        tb_fail("second sweep accepted while one runs");
-      u_dram.hold_requests = 0;
-      wait_sweep_done();
-      wait_idle();
-      read_back(held);
-      expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "sweep_done interrupt");
-    end
-
-    // capture log: entries against the scoreboard, freeze on an uncorrectable read
-    write_ok(REG_CAP_CMD, 2);
-    write_ok(REG_IRQ_STATUS, 32'h7F);
-    check_counters("before the capture");
-    write_ok(REG_CAP_CTRL, 32'h3);
-    for (int i = 0; i < 10; i++)
-      lines.push_back(line_addr(1 + i % 3, 16'hF00 + i));
-    preload_lines(lines);
-    for (int i = 0; i < 10; i++) begin
-      if (i % 3 == 1)
-        u_dram.flip[lines[i]].push_back(correctable_pattern(lines[i]));
-      if (i == 7)
-        push_partial_write(lines[i]);
-      else if (i == 8)
-        u_key.push(lines[i], 32'h77);
-      else
-        u_host.push_read(lines[i]);
-    end
-    wait_idle();
-    board.corrupt(lines[9], uncorrectable_pattern(lines[9]));
-    u_host.push_read(lines[9]);
-    wait_idle();
-    expect_reg(REG_STATUS, 32'h4, 32'h4, "capture_frozen in STATUS");
-    expect_reg(REG_IRQ_STATUS, 32'h3, 32'h3, "uncorrectable and capture_frozen interrupts");
-    read_ok(REG_CAP_STATUS, value);
-    if (!value[0] || value[16] || int'(value[15:8]) != board.captures.size())
-      tb_fail($sformatf("CAP_STATUS 0x%0h after %0d logged reads", value, board.captures.size()));
-    else begin
-      logic [127:0] expected[$] = board.captures;
-      for (int entry = 0; entry < int'(value[15:8]); entry++) begin
-        logic [127:0] got;
-        int found = -1;
-        for (int word = 0; word < 4; word++) begin
-          write_ok(REG_CAP_INDEX, (word << 8) | entry);
-          read_ok(REG_CAP_DATA, got[32*word +: 32]);
-        end
-        foreach (expected[k])
-          if (found < 0 && expected[k] == got)
-            found = k;
-        if (found < 0)
-          tb_fail($sformatf("capture entry %0d 0x%032h matches no logged result", entry, got));
-        else
-          expected.delete(found);
-      end
-      if (expected.size() != 0)
-        tb_fail($sformatf("capture log misses %0d results, the first 0x%032h", expected.size(), expected[0]));
-    end
-    // the data path runs on while frozen
-    u_host.push_read(lines[0]);
-    wait_idle();
-    read_ok(REG_CAP_STATUS, value);
-    if (int'(value[15:8]) != board.captures.size() - 1)
-      tb_fail("the frozen capture log took another entry");
-    write_ok(REG_CAP_CMD, 2);
-    expect_reg(REG_CAP_STATUS, 0, 32'h1_FF01, "CAP_STATUS after unfreeze");
-    read_reg(REG_CAP_DATA, value, err);
-    if (!err)
-      tb_fail("CAP_DATA read without reg_err while not frozen");
-    write_ok(REG_CAP_CMD, 1);
-    expect_reg(REG_CAP_STATUS, 1, 32'h1_FF01, "CAP_STATUS after freeze by command");
-    write_ok(REG_CAP_CMD, 3);
-    expect_reg(REG_CAP_STATUS, 0, 32'h1, "both command bits unfreeze");
-    write_ok(REG_CAP_CTRL, 0);
-    u_host.push_read(lines[1]);
-    wait_idle();
-    expect_reg(REG_CAP_STATUS, 0, 32'h1_FF01, "nothing logged with logging off");
-    write_ok(REG_CAP_CTRL, 32'h3);
-    board.captures.delete();
-
-    // counters clear on any write
-    u_dram.flip[lines[2]].push_back(correctable_pattern(lines[2]));
-    u_host.push_read(lines[2]);
-    wait_idle();
-    read_ok(REG_CNT_CORRECTED, value);
-    if (value != board.cnt_corrected)
-      tb_fail($sformatf("CNT_CORRECTED %0d, expected %0d", value, board.cnt_corrected));
-    write_ok(REG_CNT_CORRECTED, 32'h1234);
-    expect_reg(REG_CNT_CORRECTED, 0, '1, "CNT_CORRECTED after a write");
-    board.cnt_corrected = 0;
-    write_ok(REG_IRQ_STATUS, 32'h7F);
-    check_counters("registers");
-    case_end();
-  endtask
-  // RESETS
   logic [31:0] reset_lines[$];
-
-  // Requests not yet taken are dropped, as a host and clients do at a reset.
-  task automatic drop_pending_requests();
-    u_host.flush();
-    u_tag.flush();
-    u_key.flush();
-    u_dir.flush();
-  endtask
-
-  // mrst_n at a random point of the mclk period; the scheduler holds it
-  // until the reads it has issued have returned.
-  task automatic mclk_reset(int length);
-    logic [31:0] undefined[$];
-    #(period_ns * real'($urandom_range(90)) / 100.0);
-    mrst_n = 0;
-    drop_pending_requests();
-    clocks(4);
-    board.reset_flush(undefined);
-    u_host.flush_responses();
-    clocks(length - 4);
-    for (int waited = 0; u_dram.reads_in_flight != 0 && waited < 200; waited++)
-      @(posedge mclk);
-    #(period_ns * real'($urandom_range(90)) / 100.0);
-    mrst_n = 1;
-    release_cycle = cycle;
-    ready_seen_after_release = 0;
-    foreach (undefined[i])
-      board.preload(undefined[i], random_line(), 0, 0, 0);
-  endtask
-
-  task automatic cfg_reset(int length);
-    #(cfg_period_ns * real'($urandom_range(90)) / 100.0);
-    cfg_rst_n = 0;
-    u_regs.abandon();
-    repeat (length) @(posedge cfg_clk);
-    #(cfg_period_ns * real'($urandom_range(90)) / 100.0);
-    cfg_rst_n = 1;
-  endtask
-
-  task automatic reset_traffic(int count);
-    for (int i = 0; i < count; i++)
-      push_random(reset_lines[$urandom_range(reset_lines.size() - 1)], 40, 25, 15);
-  endtask
-
-  // A register write met by a reset in a given cfg_clk cycle of its transfer.
-  // The master side keeps the four phases going on its own: it lowers reg_req
-  // when it sees reg_ack, and it drops the transfer at its own reset.
   longint bridge_ack_cycle;
   bit     bridge_done;
 
-  task automatic bridge_master(int limit);
-    int edges = 0;
-    while (!bridge_done && edges < limit) begin
-      @(posedge cfg_clk);
-      edges++;
-      if (!cfg_rst_n)
-        break;
-      if (reg_req && reg_ack) begin
-        if (bridge_ack_cycle < 0)
-          bridge_ack_cycle = cycle;
-        u_regs.drop();
-      end else if (!reg_req && !reg_ack && bridge_ack_cycle >= 0) begin
-        u_regs.abandon();
-        bridge_done = 1;
-      end
-    end
-  endtask
+  // DRAIN WAIT
+  // One process waits until every request has its outcome and then takes the
+  // final orders, for every caller.
+  int           idle_requests;
+  int           idle_served;
+  int           idle_limit;
 
-  task automatic bridge_reset(int kind, int edges);
-    logic [31:0] value;
-    bit acked;
-    bit err;
-    bit fell;
-
-    write_ok(REG_IRQ_ENABLE, 32'h15);
-    bridge_ack_cycle = -1;
-    bridge_done = 0;
-    u_regs.raise(1, REG_IRQ_ENABLE, 32'h2A);
-    bridge_master(edges);
-    case (kind)
-      0: begin
-        // mrst_n alone: the transfer completes and is executed once
-        fork
-          mclk_reset(MRST_MIN_CYCLES);
-          bridge_master(600);
-        join
-        if (!bridge_done)
-          bridge_master(600);
-        if (!bridge_done)
-          tb_fail($sformatf("register write met by mrst_n at edge %0d never completed", edges));
-        wait_init();
-        read_ok(REG_IRQ_ENABLE, value);
-        if (bridge_ack_cycle >= 0 && bridge_ack_cycle < release_cycle) begin
-          if (value != 0)
-            tb_fail($sformatf("write acknowledged before or during mrst_n (edge %0d) executed after it: 0x%0h",
-                              edges, value));
-        end else if (value != 32'h2A) begin
-          tb_fail($sformatf("write waiting across mrst_n (edge %0d) not executed after it: 0x%0h", edges, value));
+  initial
+    forever begin
+      automatic int calm = 0;
+      automatic int waited = 0;
+      wait (idle_requests != idle_served);
+      while (calm < 24) begin
+        @(posedge mclk);
+        waited++;
+        if (u_host.idle() && u_tag.idle() && u_key.idle() && u_dir.idle() && u_dram.idle() &&
+            (waited % 8 != 0 || board.all_final()))
+          calm++;
+        else
+          calm = 0;
+        if (waited > idle_limit) begin
+          tb_fail($sformatf("traffic did not drain in %0d cycles:%s scheduler %0d held, %0d reads in flight",
+                            idle_limit, board.open_summary(), u_dram.held.size(), u_dram.reads_in_flight));
+          break;
         end
       end
-      1: begin
-        // cfg_rst_n alone: abandoned, executed or not, and the next access works
-        if (!bridge_done)
-          cfg_reset(CFG_RST_MIN);
-        u_regs.raise(0, REG_IRQ_ENABLE, 0);
-        u_regs.wait_ack(30, acked, value, err);
-        if (!acked)
-          tb_fail($sformatf("first register access after cfg_rst_n (edge %0d) not acknowledged", edges));
-        else if (err || (value != 32'h15 && value != 32'h2A))
-          tb_fail($sformatf("IRQ_ENABLE reads 0x%0h after cfg_rst_n at edge %0d of a write", value, edges));
-        else if (bridge_done && value != 32'h2A)
-          tb_fail($sformatf("completed write lost (edge %0d): 0x%0h", edges, value));
-        u_regs.lower(10, fell);
-        if (!fell)
-          tb_fail("reg_ack did not fall after the first access past cfg_rst_n");
+      board.settle();
+      idle_served++;
+    end
+
+  // TEST PROCEDURES
+  // Static tasks of a class stay out of line, so that the bench builds quickly.
+  class bench;
+
+    // SMALL HELPERS
+    // Loops here carry unroll_disable: Verilator would otherwise copy every
+    // constant-bound loop body in place, and the bench would take minutes to build.
+    static task automatic clocks(int count);
+      repeat (count) @(posedge mclk);
+    endtask
+
+    static function automatic logic [31:0] line_addr(int region, int offset);
+      return {8'(region), 24'(offset)};
+    endfunction
+
+    // REGISTER ACCESS
+    static task automatic write_reg(logic [11:0] addr, logic [31:0] data, output bit err);
+      int ticket = u_regs.submit(1, addr, data);
+      wait (u_regs.completed > ticket);
+      err = u_regs.job_err[ticket];
+    endtask
+
+    static task automatic read_reg(logic [11:0] addr, output logic [31:0] data, output bit err);
+      int ticket = u_regs.submit(0, addr, 0);
+      wait (u_regs.completed > ticket);
+      data = u_regs.job_rdata[ticket];
+      err = u_regs.job_err[ticket];
+    endtask
+
+    static task automatic write_ok(logic [11:0] addr, logic [31:0] data);
+      bit err;
+      write_reg(addr, data, err);
+      if (err)
+        tb_fail($sformatf("reg_err on a write of 0x%08h to 0x%03h", data, addr));
+    endtask
+
+    static task automatic read_ok(logic [11:0] addr, output logic [31:0] data);
+      bit err;
+      read_reg(addr, data, err);
+      if (err)
+        tb_fail($sformatf("reg_err on a read of 0x%03h", addr));
+    endtask
+
+    static task automatic expect_reg(logic [11:0] addr, logic [31:0] want, logic [31:0] mask, string what);
+      logic [31:0] data;
+      read_ok(addr, data);
+      if ((data & mask) != (want & mask))
+        tb_fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr,
+                          data, want, mask));
+    endtask
+
+    // BLOCK CONTROL
+    static task automatic wait_init();
+      logic [31:0] status;
+      bit err;
+      /* verilator unroll_disable */
+      for (int tries = 0; tries < 40; tries++) begin
+        read_reg(REG_STATUS, status, err);
+        if (!err && status[0])
+          return;
       end
-      default: begin
-        // both together: both halves start idle and nothing is executed
-        fork
-          mclk_reset(MRST_MIN_CYCLES);
-          cfg_reset(CFG_RST_MIN);
-        join
-        if (!bridge_done)
-          u_regs.abandon();
-        wait_init();
-        read_ok(REG_IRQ_ENABLE, value);
-        if (value != 0)
-          tb_fail($sformatf("IRQ_ENABLE 0x%0h after both resets at edge %0d of a write", value, edges));
-      end
-    endcase
-    write_ok(REG_IRQ_ENABLE, 0);
-  endtask
+      tb_fail("STATUS init_done never set after mrst_n");
+    endtask
 
-  task automatic run_resets();
-    logic [31:0] value;
-    bit err;
-    bit acked;
-    bit fell;
-
-    case_begin("resets");
-    for (int i = 0; i < 64; i++)
-      reset_lines.push_back(line_addr(0, 16'h40 * i + 5));
-    preload_lines(reset_lines);
-    random_settings();
-
-    // mrst_n alone in mid-traffic, an access in the first cycle after
-    write_ok(REG_IRQ_ENABLE, 32'h11);
-    reset_traffic(200);
-    clocks(150 + $urandom_range(100));
-    fork
-      mclk_reset(MRST_MIN_CYCLES);
-      begin
-        // requests and a register transfer raised right after the release
-        wait (mrst_n === 1'b0);
-        wait (mrst_n === 1'b1);
-        u_host.push_read(reset_lines[0]);
-        u_tag.push(reset_lines[1], 32'hABCD);
-        u_regs.access(0, REG_ID, 0, value, err);
-        if (err || value != 32'h4D44_5031)
-          tb_fail("register read right after mrst_n failed");
-      end
-    join
-    wait_init();
-    wait_idle();
-    read_back(reset_lines);
-    expect_reg(REG_IRQ_ENABLE, 0, '1, "IRQ_ENABLE after mrst_n");
-
-    // cfg_rst_n alone in mid-traffic
-    write_ok(REG_IRQ_ENABLE, 32'h21);
-    reset_traffic(200);
-    clocks(100);
-    u_regs.raise(0, REG_PARAMS, 0);
-    repeat (2) @(posedge cfg_clk);
-    cfg_reset(CFG_RST_MIN);
-    u_regs.raise(0, REG_ID, 0);
-    u_regs.wait_ack(30, acked, value, err);
-    if (!acked || err || value != 32'h4D44_5031)
-      tb_fail("register read in the first cycle after cfg_rst_n failed");
-    u_regs.lower(10, fell);
-    wait_idle();
-    expect_reg(REG_IRQ_ENABLE, 32'h21, '1, "IRQ_ENABLE kept across cfg_rst_n");
-    write_ok(REG_IRQ_ENABLE, 0);
-
-    // both at their minimum lengths, together
-    reset_traffic(100);
-    clocks(80);
-    fork
-      mclk_reset(MRST_MIN_CYCLES);
-      cfg_reset(CFG_RST_MIN);
-    join
-    wait_init();
-    u_host.push_read(reset_lines[2]);
-    wait_idle();
-
-    // from random states
-    for (int round = 0; round < 4; round++) begin
-      random_settings();
-      write_ok(REG_CAP_INDEX, $urandom_range(1023));
-      reset_traffic(120);
-      clocks(20 + $urandom_range(300));
-      case (round % 3)
-        0: mclk_reset(MRST_MIN_CYCLES + $urandom_range(20));
-        1: cfg_reset(CFG_RST_MIN);
-        default: fork
-          mclk_reset(MRST_MIN_CYCLES);
-          cfg_reset(CFG_RST_MIN + $urandom_range(2));
-        join
-      endcase
+    static task automatic power_up();
+      mrst_n = 0;
+      cfg_rst_n = 0;
+      clocks(MRST_MIN_CYCLES + 4);
+      @(posedge cfg_clk);
+      #1.7;
+      cfg_rst_n = 1;
+      #0.31;
+      mrst_n = 1;
+      release_cycle = cycle;
+      ready_seen_after_release = 0;
       wait_init();
-      wait_idle();
-      if (round % 3 != 1)
-        expect_reg(REG_CAP_INDEX, 0, '1, "CAP_INDEX after mrst_n");
-    end
-    plain_settings();
-    read_back(reset_lines);
-
-    // in each cfg_clk cycle of a register transfer
-    for (int edges = 0; edges < 9; edges++)
-      for (int kind = 0; kind < 3; kind++)
-        bridge_reset(kind, edges);
-    read_back(reset_lines);
-    check_counters("resets");
-    case_end();
-
-    // C3: mrst_n with requests held at the scheduler
-    case_begin("c3_sched_reset");
-    u_dram.latency_min = 40;
-    u_dram.latency_max = 50;
-    reset_traffic(40);
-    clocks(60);
-    u_dram.hold_requests = 1;
-    reset_traffic(60);
-    clocks(200);
-    if (u_dram.held.size() == 0)
-      tb_fail("the scheduler holds no request before the reset");
-    mclk_reset(MRST_MIN_CYCLES);
-    if (u_dram.held.size() != 0)
-      tb_fail("the scheduler kept requests across mrst_n");
-    u_dram.hold_requests = 0;
-    wait_init();
-    plain_settings();
-    reset_traffic(150);
-    wait_idle();
-    read_back(reset_lines);
-    check_counters("scheduler reset");
-    case_end();
-  endtask
-
-  // CLIENTS
-  task automatic run_clients();
-    logic [31:0] lines[$];
-    case_begin("clients");
-    program_layouts();
-    for (int i = 0; i < 24; i++)
-      lines.push_back(line_addr(i % 2 == 0 ? 1 : 4, 16'h1000 + i));
-    preload_lines(lines);
-    for (int round = 0; round < 4; round++) begin
-      random_settings();
-      u_dram.hold_requests = (round % 2 == 1);
-      for (int i = 0; i < 120; i++) begin
-        logic [31:0] line = lines[$urandom_range(lines.size() - 1)];
-        if ($urandom_range(4) == 0)
-          push_random(line, 50, 30, 20);
-        else
-          push_update($urandom_range(2), line, $urandom());
-        if ($urandom_range(2) == 0)
-          @(posedge mclk);
+      expect_reg(REG_ID, 32'h4D44_5031, '1, "ID");
+      begin
+        logic [31:0] params;
+        read_ok(REG_PARAMS, params);
+        u_dram.tracked_lines = int'(params[7:0]);
+        if (params[7:0] != 8'd48)
+          tb_fail($sformatf("PARAMS reads TRACKED_LINES = %0d, the default is 48", params[7:0]));
       end
-      clocks(200);
+    endtask
+
+    // Wait until every request has its outcome, then take the final orders.
+    static task automatic wait_idle(int limit = 30000);
+      idle_limit = limit;
+      idle_requests++;
+      wait (idle_served == idle_requests);
+    endtask
+
+    // DESCRIPTORS AND REGIONS
+    static function automatic ref_desc_t make_desc(int rcode, int tag_offset, int tag_width, int key_offset, int key_width,
+                                            int dir_offset, int dir_width);
+      ref_desc_t desc;
+      desc.rcode = 2'(rcode);
+      desc.tag_offset = 6'(tag_offset);
+      desc.tag_width = 5'(tag_width);
+      desc.key_offset = 6'(key_offset);
+      desc.key_width = 5'(key_width);
+      desc.dir_offset = 6'(dir_offset);
+      desc.dir_width = 6'(dir_width);
+      return desc;
+    endfunction
+
+    static task automatic commit_desc(int index, ref_desc_t desc, output bit err, output logic [31:0] result);
+      write_ok(REG_DESC_STAGE0, ref_desc_stage0(desc));
+      write_ok(REG_DESC_STAGE1, ref_desc_stage1(desc));
+      write_reg(REG_DESC_COMMIT, index, err);
+      read_ok(REG_DESC_RESULT, result);
+      if (!err)
+        board.descs[index] = desc;
+    endtask
+
+    static task automatic program_desc(int index, ref_desc_t desc);
+      bit err;
+      logic [31:0] result;
+      commit_desc(index, desc, err, result);
+      if (err || result != 0)
+        tb_fail($sformatf("descriptor %0d commit refused, DESC_RESULT 0x%0h", index, result));
+    endtask
+
+    static task automatic wait_sweep_done(int limit = 400);
+      logic [31:0] status;
+      logic [31:0] pointer;
+      /* verilator unroll_disable */
+      for (int tries = 0; tries < limit; tries++) begin
+        read_ok(REG_SWEEP_POINTER, pointer);
+        board.sweep_pointer_seen(int'(pointer[24:0]), cycle);
+        read_ok(REG_SWEEP_STATUS, status);
+        if (status[1] && !status[0]) begin
+          board.sweep_pointer_seen(END_OFFSET, cycle);
+          board.sweep_active = 0;
+          return;
+        end
+      end
+      tb_fail("sweep never reported done");
+    endtask
+
+    static task automatic start_sweep(int region, int desc, int start, output bit err);
+      write_ok(REG_SWEEP_REGION, region);
+      write_ok(REG_SWEEP_DESC, desc);
+      write_ok(REG_SWEEP_START, start);
+      if (start < END_OFFSET)
+        board.sweep_begin(region, start, board.region_desc[region], desc);
+      else
+        board.region_desc[region] = desc;
+      write_reg(REG_SWEEP_CMD, 1, err);
+    endtask
+
+    static task automatic switch_region(int region, int desc);
+      bit err;
+      start_sweep(region, desc, END_OFFSET, err);
+      if (err)
+        tb_fail($sformatf("switch of region %0d refused", region));
+      wait_sweep_done();
+    endtask
+
+    // Layouts used by the runs.
+
+    static task automatic program_layouts();
+      layout[1] = make_desc(2, 0, 16, 16, 16, 32, 32);
+      layout[2] = make_desc(1, 0, 8, 8, 8, 16, 16);
+      layout[3] = make_desc(2, 48, 16, 32, 12, 4, 20);
+      layout[4] = make_desc(1, 16, 16, 0, 0, 0, 16);
+      layout[5] = make_desc(2, 8, 12, 24, 16, 40, 24);
+      layout[6] = make_desc(1, 20, 12, 0, 8, 0, 0);
+      layout[7] = make_desc(2, 0, 16, 0, 0, 16, 32);
+      /* verilator unroll_disable */
+      for (int i = 1; i < 5; i++)
+        program_desc(i, layout[i]);
+      /* verilator unroll_disable */
+      for (int i = 1; i < 5; i++)
+        switch_region(i, i);
+    endtask
+
+    // TRAFFIC
+    static task automatic preload_lines(logic [31:0] lines[$]);
+      foreach (lines[i])
+        board.preload(lines[i], board.random_line(), $urandom(), $urandom(), $urandom());
+    endtask
+
+    static task automatic push_full_write(logic [31:0] addr);
+      u_host.push_write(addr, board.random_line(), '1, $urandom(), $urandom(), $urandom());
+    endtask
+
+    static task automatic push_partial_write(logic [31:0] addr);
+      u_host.push_write(addr, board.random_line(), board.random_strobe(), $urandom(), $urandom(), $urandom());
+    endtask
+
+    static task automatic push_update(int port, logic [31:0] addr, logic [31:0] value);
+      case (port)
+        0: u_tag.push(addr, value);
+        1: u_key.push(addr, value);
+        default: u_dir.push(addr, value);
+      endcase
+    endtask
+
+    // One random request to a line; weights in percent of reads, full writes, partial writes.
+    static task automatic push_random(logic [31:0] addr, int read_percent, int full_percent, int partial_percent);
+      int pick = $urandom_range(99);
+      if (pick < read_percent)
+        u_host.push_read(addr);
+      else if (pick < read_percent + full_percent)
+        push_full_write(addr);
+      else if (pick < read_percent + full_percent + partial_percent)
+        push_partial_write(addr);
+      else
+        push_update($urandom_range(2), addr, $urandom());
+    endtask
+
+    static task automatic read_back(logic [31:0] lines[$]);
+      foreach (lines[i])
+        u_host.push_read(lines[i]);
+      wait_idle();
+    endtask
+
+    static function automatic int done_count(int port);
+      case (port)
+        0: return u_tag.done_count;
+        1: return u_key.done_count;
+        default: return u_dir.done_count;
+      endcase
+    endfunction
+
+    static task automatic wait_done(int port, int count, int limit = 3000);
+      /* verilator unroll_disable */
+      for (int waited = 0; done_count(port) < count; waited++) begin
+        if (waited > limit) begin
+          tb_fail("client done pulse never came");
+          return;
+        end
+        @(posedge mclk);
+      end
+    endtask
+
+    static task automatic wait_read_accepted(int count, int limit = 3000);
+      /* verilator unroll_disable */
+      for (int waited = 0; u_host.reads_accepted < count; waited++) begin
+        if (waited > limit) begin
+          tb_fail("host read never accepted");
+          return;
+        end
+        @(posedge mclk);
+      end
+    endtask
+
+    static task automatic wait_write_accepted(int count, int limit = 3000);
+      /* verilator unroll_disable */
+      for (int waited = 0; u_host.writes_accepted < count; waited++) begin
+        if (waited > limit) begin
+          tb_fail("host write never accepted");
+          return;
+        end
+        @(posedge mclk);
+      end
+    endtask
+
+    static task automatic expect_read(logic [31:0] addr, logic [1:0] status, string what);
+      if (!board.last_read.exists(addr))
+        tb_fail($sformatf("%s: no read response for line %h", what, addr));
+      else if (board.last_read[addr].status != status)
+        tb_fail($sformatf("%s: line %h read with status %0d, expected %0d", what, addr,
+                          board.last_read[addr].status, status));
+    endtask
+
+    static task automatic expect_tag(logic [31:0] addr, logic [15:0] tag, string what);
+      if (!board.last_read.exists(addr))
+        tb_fail($sformatf("%s: no read response for line %h", what, addr));
+      else if (board.last_read[addr].tag != tag)
+        tb_fail($sformatf("%s: line %h has tag %h, expected %h", what, addr, board.last_read[addr].tag, tag));
+    endtask
+
+    // Counters and IRQ bits against the scoreboard, then cleared.
+    static task automatic check_counters(string what);
+      logic [31:0] value;
+      int want [5];
+      logic [11:0] addr [5];
+      string name [5];
+      want = '{board.cnt_corrected, board.cnt_uncorrectable, board.cnt_field_drop, board.cnt_dfi_drop,
+               board.cnt_merge_drop};
+      addr = '{REG_CNT_CORRECTED, REG_CNT_UNCORR, REG_CNT_FIELD, REG_CNT_DFI, REG_CNT_MERGE};
+      name = '{"CNT_CORRECTED", "CNT_UNCORRECTABLE", "CNT_FIELD_DROP", "CNT_DFI_DROP", "CNT_MERGE_DROP"};
+      /* verilator unroll_disable */
+      for (int i = 0; i < 5; i++) begin
+        int limited = want[i] > 16'hFFFF ? 16'hFFFF : want[i];
+        read_ok(addr[i], value);
+        if (value != 32'(limited))
+          tb_fail($sformatf("%s: %s reads %0d, expected %0d", what, name[i], value, limited));
+        write_ok(addr[i], 0);
+      end
+      read_ok(REG_IRQ_STATUS, value);
+      if ((value & 32'h39) != (32'(board.irq_expect) & 32'h39))
+        tb_fail($sformatf("%s: IRQ_STATUS 0x%02h, expected 0x%02h in bits 0, 3, 4 and 5", what, value,
+                          board.irq_expect & 7'h39));
+      clear_irq(32'h7F);
+      board.clear_counts();
+    endtask
+
+    static task automatic clear_irq(logic [31:0] bits);
+      write_ok(REG_IRQ_STATUS, bits);
+      board.irq_expect &= ~bits[6:0];
+    endtask
+
+    // Traffic settings back to their plain values.
+    static task automatic plain_settings();
+      u_dram.ready_percent = 100;
+      u_dram.gap_min = 2;
+      u_dram.gap_max = 2;
+      u_dram.latency_min = 20;
+      u_dram.latency_max = 20;
       u_dram.hold_requests = 0;
-      wait_idle();
-    end
-    plain_settings();
-    read_back(lines);
-    if (u_tag.done_count != u_tag.accepted || u_key.done_count != u_key.accepted ||
-        u_dir.done_count != u_dir.accepted)
-      tb_fail("done pulses and accepted updates differ in number");
-    check_counters("clients");
-    case_end();
-  endtask
+      u_dram.oldest_first = 0;
+      u_host.read_valid_percent = 100;
+      u_host.write_valid_percent = 100;
+      u_host.beat_gap_max = 0;
+      u_host.rrsp_ready_percent = 100;
+      u_host.wrsp_ready_percent = 100;
+      u_tag.valid_percent = 100;
+      u_key.valid_percent = 100;
+      u_dir.valid_percent = 100;
+    endtask
 
-  // RANDOM
-  task automatic run_random(int seed);
-    logic [31:0] lines[$];
-    bit err;
-    case_begin("random");
-    program_layouts();
-    for (int i = 0; i < 160; i++)
-      lines.push_back(line_addr($urandom_range(4), 16'h2000 + $urandom_range(400)));
-    preload_lines(lines);
-    for (int round = 0; round < 6; round++) begin
-      random_settings();
-      for (int i = 0; i < 150; i++) begin
-        logic [31:0] line = lines[$urandom_range(lines.size() - 1)];
-        if ($urandom_range(9) == 0)
-          u_dram.flip[line].push_back($urandom_range(5) == 0 ? uncorrectable_pattern(line) : correctable_pattern(line));
-        push_random(line, 45, 20, 15);
-        if ($urandom_range(3) == 0)
+    static task automatic random_settings();
+      u_dram.ready_percent = 40 + $urandom_range(60);
+      u_dram.gap_min = 2;
+      u_dram.gap_max = 2 + $urandom_range(4);
+      u_dram.latency_min = 8 + $urandom_range(10);
+      u_dram.latency_max = u_dram.latency_min + $urandom_range(30);
+      u_host.read_valid_percent = 30 + $urandom_range(70);
+      u_host.write_valid_percent = 30 + $urandom_range(70);
+      u_host.beat_gap_max = $urandom_range(3);
+      u_host.rrsp_ready_percent = 50 + $urandom_range(50);
+      u_host.wrsp_ready_percent = 50 + $urandom_range(50);
+      u_tag.valid_percent = 20 + $urandom_range(80);
+      u_key.valid_percent = 20 + $urandom_range(80);
+      u_dir.valid_percent = 20 + $urandom_range(80);
+    endtask
+
+    // Steady-state cycles per item over the middle 80% of a list of times.
+    static function automatic real steady_rate(longint times[$]);
+      longint sorted[$] = times;
+      int low;
+      int high;
+      sorted.sort();
+      if (sorted.size() < 10)
+        return -1.0;
+      low = sorted.size() / 10;
+      high = sorted.size() - 1 - sorted.size() / 10;
+      return real'(sorted[high] - sorted[low]) / real'(high - low);
+    endfunction
+
+    // WORKLOAD
+    static task automatic run_workload();
+      logic [31:0] reads[$];
+      logic [31:0] writes[$];
+      logic [31:0] mixed[$];
+      real rate;
+
+      case_begin("workload");
+      program_layouts();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 320; i++)
+        reads.push_back(line_addr(1, 16'h100 + i));
+      /* verilator unroll_disable */
+      for (int i = 0; i < 160; i++)
+        writes.push_back(line_addr(2, 16'h200 + i));
+      preload_lines(reads);
+      preload_lines(writes);
+
+      // sustained reads of distinct lines and full writes at full rate
+      u_dram.oldest_first = 1;
+      u_dram.burst_times.delete();
+      u_dram.count_bursts = 1;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 320; i++) begin
+        u_host.push_read(reads[i]);
+        if (i % 2 == 0)
+          push_full_write(writes[i / 2]);
+      end
+      wait_idle();
+      u_dram.count_bursts = 0;
+      rate = steady_rate(u_dram.burst_times);
+      $display("FIGURE cycles_per_line %0.3f", rate);
+      if (rate > 2.0 || rate < 0.0)
+        tb_fail($sformatf("steady rate %0.3f cycles per line, the target is 2.0", rate));
+
+      // mixed traffic with merges and partial writes
+      /* verilator unroll_disable */
+      for (int i = 0; i < 64; i++)
+        mixed.push_back(line_addr(1 + i % 2, 16'h100 + 3 * i));
+      /* verilator unroll_disable */
+      for (int i = 0; i < 400; i++)
+        push_random(mixed[$urandom_range(mixed.size() - 1)], 50, 15, 15);
+      wait_idle();
+      read_back(mixed);
+      check_counters("workload");
+      case_end();
+    endtask
+
+    // ORDERING
+    static task automatic same_line_group(logic [31:0] addr, int count);
+      /* verilator unroll_disable */
+      for (int i = 0; i < count; i++) begin
+        case ($urandom_range(5))
+          0, 1: u_host.push_read(addr);
+          2: push_full_write(addr);
+          3: push_partial_write(addr);
+          default: push_update($urandom_range(2), addr, $urandom());
+        endcase
+        if ($urandom_range(1))
           @(posedge mclk);
       end
-      if (round == 2) begin
-        u_dram.fault_q.push_back(FAULT_DROP_SECOND);
-        u_dram.fault_late_q.push_back(0);
+    endtask
+
+    static task automatic run_ordering();
+      logic [31:0] lines[$];
+      logic [31:0] sweep_lines[$];
+      bit err;
+
+      program_layouts();
+      program_desc(5, layout[5]);
+      switch_region(7, 1);
+
+      // R1: two and three requests to one line in consecutive cycles
+      case_begin("r1_same_line");
+      /* verilator unroll_disable */
+      for (int i = 0; i < 48; i++)
+        lines.push_back(line_addr(1, 16'h400 + i));
+      preload_lines(lines);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 48; i++) begin
+        same_line_group(lines[i], 2 + i % 2);
+        clocks($urandom_range(6));
       end
-      if (round == 4) begin
-        logic [31:0] swept[$];
-        switch_region(15, 1 + $urandom_range(3));
-        for (int i = 0; i < 24; i++)
-          swept.push_back(line_addr(15, END_OFFSET - 24 + i));
-        preload_lines(swept);
-        start_sweep(15, 1 + $urandom_range(3), END_OFFSET - 24, err);
-        for (int i = 0; i < 100; i++) begin
-          push_random(swept[$urandom_range(23)], 40, 20, 20);
+      wait_idle();
+      read_back(lines);
+
+      // requests to the line of each sweep step, in the cycles around it
+      /* verilator unroll_disable */
+      for (int i = 0; i < 48; i++)
+        sweep_lines.push_back(line_addr(7, END_OFFSET - 48 + i));
+      preload_lines(sweep_lines);
+      start_sweep(7, 5, END_OFFSET - 48, err);
+      if (err)
+        tb_fail("sweep of region 7 refused");
+      /* verilator unroll_disable */
+      for (int step = 0; step < 300; step++) begin
+        push_random(sweep_lines[$urandom_range(47)], 40, 20, 20);
+        @(posedge mclk);
+      end
+      wait_sweep_done();
+      wait_idle();
+      read_back(sweep_lines);
+      case_end();
+
+      // R2: tracker full, retires meeting new requests to the same lines
+      case_begin("r2_retire_link");
+      lines.delete();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 14; i++)
+        lines.push_back(line_addr(1, 16'h500 + i));
+      preload_lines(lines);
+      /* verilator unroll_disable */
+      for (int round = 0; round < 3; round++) begin
+        int stalled = 0;
+        u_dram.ready_percent = 0;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 70; i++)
+          push_random(lines[i % lines.size()], 45, 20, 15);
+        /* verilator unroll_disable */
+        for (int waited = 0; waited < 300; waited++) begin
+          @(posedge mclk);
+          if (!host_rreq_ready && !host_wreq_ready)
+            stalled++;
+        end
+        if (stalled < 100)
+          tb_fail($sformatf("round %0d: the ports never stalled, so the tracker did not fill", round));
+        u_dram.ready_percent = round == 1 ? 100 : 30 + 20 * round;
+        u_dram.latency_min = 8;
+        u_dram.latency_max = 30;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40; i++) begin
+          push_random(lines[$urandom_range(lines.size() - 1)], 50, 20, 10);
+          clocks($urandom_range(2));
+        end
+        wait_idle();
+      end
+      plain_settings();
+      read_back(lines);
+      case_end();
+
+      // R3: update U1, host write W, update U2 to one line; tag ends as U2's
+      case_begin("r3_fold_order");
+      begin
+        logic [31:0] line = line_addr(1, 16'h600);
+        ref_line_t data = board.random_line();
+        int tags = u_tag.done_count;
+        board.preload(line, board.random_line(), 16'h0001, 16'h0002, 32'h3);
+        u_dram.hold_requests = 1;
+        u_tag.push(line, 32'h1111);
+        wait_done(0, tags + 1);
+        u_host.push_write(line, data, '1, 16'h2222, 16'h0022, 32'h22);
+        wait_write_accepted(u_host.writes_accepted + 1);
+        clocks(30);
+        u_tag.push(line, 32'h3333);
+        wait_done(0, tags + 2);
+        clocks(10);
+        u_dram.hold_requests = 0;
+        wait_idle();
+        u_host.push_read(line);
+        wait_idle();
+        expect_tag(line, 16'h3333, "U1, W, U2");
+        if (board.last_read.exists(line) && board.last_read[line].line != data)
+          tb_fail("U1, W, U2: data is not the host write's");
+
+        // the same with a partial write
+        line = line_addr(1, 16'h601);
+        board.preload(line, board.random_line(), 16'h0001, 16'h0002, 32'h3);
+        u_dram.hold_requests = 1;
+        u_tag.push(line, 32'h4444);
+        wait_done(0, tags + 3);
+        u_host.push_write(line, data, 64'h0000_FFFF_0000_FFFF, 16'h5555, 16'h0055, 32'h55);
+        wait_write_accepted(u_host.writes_accepted + 1);
+        clocks(30);
+        u_tag.push(line, 32'h6666);
+        wait_done(0, tags + 4);
+        clocks(10);
+        u_dram.hold_requests = 0;
+        wait_idle();
+        u_host.push_read(line);
+        wait_idle();
+        expect_tag(line, 16'h6666, "U1, partial W, U2");
+      end
+
+      // the same around the sweep step of the line
+      begin
+        logic [31:0] line = line_addr(8, END_OFFSET - 16);
+        ref_line_t data = board.random_line();
+        logic [31:0] pointer;
+        logic [31:0] region_lines[$];
+        int tags = u_tag.done_count;
+        switch_region(8, 1);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 16; i++)
+          region_lines.push_back(line_addr(8, END_OFFSET - 16 + i));
+        preload_lines(region_lines);
+        u_dram.hold_requests = 1;
+        u_tag.push(line, 32'h7777);
+        wait_done(0, tags + 1);
+        u_host.push_write(line, data, '1, 16'h8888, 16'h0088, 32'h88);
+        wait_write_accepted(u_host.writes_accepted + 1);
+        start_sweep(8, 3, END_OFFSET - 16, err);
+        if (err)
+          tb_fail("sweep of region 8 refused");
+        /* verilator unroll_disable */
+        for (int tries = 0; tries < 50; tries++) begin
+          read_ok(REG_SWEEP_POINTER, pointer);
+          board.sweep_pointer_seen(int'(pointer[24:0]), cycle);
+          if (pointer[24:0] > 25'(END_OFFSET - 16))
+            break;
+        end
+        if (pointer[24:0] <= 25'(END_OFFSET - 16))
+          tb_fail("the sweep step of the held line was never allocated");
+        u_tag.push(line, 32'h9999);
+        wait_done(0, tags + 2);
+        clocks(10);
+        u_dram.hold_requests = 0;
+        wait_sweep_done();
+        wait_idle();
+        u_host.push_read(line);
+        wait_idle();
+        expect_tag(line, 16'h9999, "U1, W, sweep step, U2");
+        if (board.last_read.exists(line) && board.last_read[line].line != data)
+          tb_fail("U1, W, sweep step, U2: data is not the host write's");
+        read_back(region_lines);
+      end
+      case_end();
+
+      // C2: client update and host write to one line follow allocation order
+      case_begin("c2_client_order");
+      begin
+        logic [31:0] line = line_addr(1, 16'h700);
+        ref_line_t data = board.random_line();
+        int done_before;
+        board.preload(line, board.random_line(), 16'h0101, 16'h0202, 32'h303);
+
+        // update, its done pulse, then the write
+        done_before = u_tag.done_count;
+        u_tag.push(line, 32'h0505);
+        wait_done(0, done_before + 1);
+        u_host.push_write(line, data, '1, 16'h0606, 16'h0066, 32'h66);
+        wait_idle();
+        u_host.push_read(line);
+        wait_idle();
+        expect_tag(line, 16'h0606, "update then write");
+
+        // write, its response, then the update
+        u_host.push_write(line, data, '1, 16'h0707, 16'h0077, 32'h77);
+        wait_write_accepted(u_host.writes_accepted + 1);
+        /* verilator unroll_disable */
+        for (int waited = 0; board.writes_open.size() != 0 && waited < 2000; waited++)
+          @(posedge mclk);
+        u_key.push(line, 32'h0808);
+        u_tag.push(line, 32'h0909);
+        wait_idle();
+        u_host.push_read(line);
+        wait_idle();
+        expect_tag(line, 16'h0909, "write then update");
+        if (board.last_read.exists(line) && board.last_read[line].key != 16'h0808)
+          tb_fail("write then key update: key is not the update's");
+
+        // both in one cycle: either order, checked by the scoreboard
+        lines.delete();
+        /* verilator unroll_disable */
+        for (int i = 0; i < 32; i++)
+          lines.push_back(line_addr(1, 16'h710 + i));
+        preload_lines(lines);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 32; i++) begin
+          push_update(i % 3, lines[i], $urandom());
+          push_full_write(lines[i]);
+          if (i % 4 == 0)
+            u_host.push_read(lines[i]);
+          clocks(1 + $urandom_range(3));
+        end
+        wait_idle();
+        read_back(lines);
+        if (u_tag.done_count != u_tag.accepted || u_key.done_count != u_key.accepted ||
+            u_dir.done_count != u_dir.accepted)
+          tb_fail("a client update has no done pulse");
+      end
+      check_counters("ordering");
+      case_end();
+    endtask
+    // SWEEPS
+    static task automatic run_sweep();
+      logic [31:0] low[$];
+      logic [31:0] high[$];
+      logic [31:0] both[$];
+      logic [31:0] value;
+      bit err;
+
+      program_layouts();
+
+      // R4: a sweep that ends at the top of the region, with traffic at both ends
+      case_begin("r4_sweep_wrap");
+      switch_region(9, 1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 32; i++)
+        low.push_back(line_addr(9, i));
+      /* verilator unroll_disable */
+      for (int i = 0; i < 64; i++)
+        high.push_back(line_addr(9, END_OFFSET - 64 + i));
+      preload_lines(high);
+      // lines below the start offset are taken to be in the new layout already
+      board.region_desc[9] = 3;
+      preload_lines(low);
+      board.region_desc[9] = 1;
+      both = low;
+      foreach (high[i])
+        both.push_back(high[i]);
+      start_sweep(9, 3, END_OFFSET - 64, err);
+      if (err)
+        tb_fail("sweep of region 9 refused");
+      fork
+        /* verilator unroll_disable */
+        for (int step = 0; step < 500; step++) begin
+          if (step % 2 == 0)
+            push_random(low[$urandom_range(low.size() - 1)], 40, 30, 15);
+          else
+            push_random(high[$urandom_range(high.size() - 1)], 40, 30, 15);
           @(posedge mclk);
         end
         wait_sweep_done();
-        foreach (swept[i])
-          lines.push_back(swept[i]);
+      join
+      // a write to a low offset right after the last step, then reads at both ends
+      push_full_write(line_addr(9, 16'h10));
+      /* verilator unroll_disable */
+      for (int i = 0; i < 40; i++)
+        push_random(both[$urandom_range(both.size() - 1)], 50, 30, 10);
+      wait_idle();
+      write_ok(REG_REGION_SEL, 9);
+      expect_reg(REG_REGION_DESC, 3, 32'h7, "region 9 after the sweep");
+      expect_reg(REG_SWEEP_POINTER, END_OFFSET, 32'h1FF_FFFF, "pointer after a complete sweep");
+      expect_reg(REG_SWEEP_STATUS, 32'h2, 32'h7, "sweep status after a clean sweep");
+      read_back(both);
+      check_counters("sweep wrap");
+      case_end();
+
+      // R5: the old and new descriptors are in use during a sweep and until its last step retires
+      case_begin("r5_desc_in_use");
+      begin
+        logic [31:0] lines[$];
+        logic [31:0] result;
+        logic [31:0] before0;
+        logic [31:0] before1;
+        ref_desc_t other = make_desc(2, 0, 8, 8, 8, 16, 8);
+        program_desc(5, layout[5]);
+        program_desc(6, layout[6]);
+        switch_region(10, 5);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 8; i++)
+          lines.push_back(line_addr(10, END_OFFSET - 8 + i));
+        preload_lines(lines);
+        clear_irq(32'h7F);
+        u_dram.hold_requests = 1;
+        start_sweep(10, 6, END_OFFSET - 8, err);
+        if (err)
+          tb_fail("sweep of region 10 refused");
+        /* verilator unroll_disable */
+        for (int n = 5; n <= 6; n++) begin
+          read_ok(REG_DESC_BASE + 12'(8 * n), before0);
+          read_ok(REG_DESC_BASE + 12'(8 * n + 4), before1);
+          commit_desc(n, other, err, result);
+          if (!err || result != 32'h4)
+            tb_fail($sformatf("commit of descriptor %0d during the sweep: reg_err %0d, DESC_RESULT 0x%0h", n, err, result));
+          expect_reg(REG_DESC_BASE + 12'(8 * n), before0, '1, "descriptor kept after a refused commit");
+          expect_reg(REG_DESC_BASE + 12'(8 * n + 4), before1, '1, "descriptor kept after a refused commit");
+        end
+        expect_reg(REG_IRQ_STATUS, 32'h40, 32'h40, "desc_refused interrupt");
+        clear_irq(32'h40);
+        /* verilator unroll_disable */
+        for (int tries = 0; tries < 40; tries++) begin
+          read_ok(REG_SWEEP_POINTER, value);
+          if (value[24:0] == 25'(END_OFFSET))
+            break;
+        end
+        if (value[24:0] != 25'(END_OFFSET))
+          tb_fail("the sweep did not allocate its last step while the scheduler held its reads");
+        board.sweep_pointer_seen(END_OFFSET, cycle);
+        // every step is allocated but none has retired
+        commit_desc(5, other, err, result);
+        if (!err || result[2] != 1)
+          tb_fail($sformatf("old descriptor accepted after the last step was allocated, before it retired (0x%0h)", result));
+        u_dram.hold_requests = 0;
+        wait_sweep_done();
+        wait_idle();
+        commit_desc(5, other, err, result);
+        if (err || result != 0)
+          tb_fail($sformatf("old descriptor refused after the sweep ended (DESC_RESULT 0x%0h)", result));
+        expect_reg(REG_DESC_BASE + 12'(8 * 5), ref_desc_stage0(other), '1, "descriptor 5 after the commit");
+        expect_reg(REG_DESC_BASE + 12'(8 * 5 + 4), ref_desc_stage1(other), '1, "descriptor 5 after the commit");
+        commit_desc(6, other, err, result);
+        if (!err || result != 32'h4)
+          tb_fail($sformatf("new descriptor of region 10 not refused after the sweep (0x%0h)", result));
+        read_back(lines);
+        clear_irq(32'h7F);
+        check_counters("descriptor in use");
+      end
+      case_end();
+    endtask
+
+    // MARKED DEVICE
+    static task automatic marked_stream(int region, int device, output real rate);
+      logic [31:0] lines[$];
+      /* verilator unroll_disable */
+      for (int i = 0; i < 80; i++)
+        lines.push_back(line_addr(region, 16'h800 + i));
+      preload_lines(lines);
+      write_ok(REG_MARK, 32'h10 | device);
+      board.mark_valid = 1;
+      board.mark_device = 4'(device);
+      u_dram.failed_valid = 1;
+      u_dram.failed_device = device;
+      u_host.response_times.delete();
+      u_host.record_responses = 1;
+      foreach (lines[i])
+        u_host.push_read(lines[i]);
+      wait_idle();
+      u_host.record_responses = 0;
+      rate = steady_rate(u_host.response_times);
+      foreach (lines[i])
+        expect_read(lines[i], board.descs[board.desc_of(lines[i])].rcode == REF_RCODE_R4 ? 2'd2 : 2'd1,
+                    "marked failed device");
+    endtask
+
+    static task automatic run_marked();
+      int regions [3] = '{0, 2, 1};
+      real rate;
+      real worst = 0.0;
+      bit err;
+
+      program_layouts();
+
+      // R6: marked failed device at r = 8, 6 and 4, then an extra error
+      case_begin("r6_marked_device");
+      foreach (regions[k]) begin
+        int region = regions[k];
+        int device = 3 + k;
+        logic [31:0] lines[$];
+        lines.delete();
+        marked_stream(region, device, rate);
+        $display("marked device %0d, r code %0d: %0.2f cycles per line", device,
+                 board.descs[board.desc_of(line_addr(region, 0))].rcode, rate);
+        if (rate > worst)
+          worst = rate;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 24; i++)
+          lines.push_back(line_addr(region, 16'h900 + i));
+        preload_lines(lines);
+        foreach (lines[i]) begin
+          // one or two further errors on other devices in each codeword, stored so that the retry sees them too
+          if (i % 2 == 1 && board.descs[board.desc_of(lines[i])].rcode == REF_RCODE_R6)
+            board.corrupt(lines[i], board.uncorrectable_pattern(lines[i], 2, device));
+          else
+            board.corrupt(lines[i], board.error_pattern(1 + i % 2, device));
+          u_host.push_read(lines[i]);
+        end
+        wait_idle();
+        /* verilator unroll_disable */
+        for (int i = 0; i < 24; i += 2)
+          case (board.descs[board.desc_of(lines[i])].rcode)
+            REF_RCODE_R8, REF_RCODE_R6: expect_read(lines[i], 2'd1, "marked device and one error");
+            default: expect_read(lines[i], 2'd2, "marked device and one error at r = 4");
+          endcase
+        /* verilator unroll_disable */
+        for (int i = 1; i < 24; i += 2)
+          case (board.descs[board.desc_of(lines[i])].rcode)
+            REF_RCODE_R8: expect_read(lines[i], 2'd1, "marked device and two errors at r = 8");
+            REF_RCODE_R6: expect_read(lines[i], 2'd3, "marked device and two errors at r = 6");
+            default: expect_read(lines[i], 2'd2, "marked device and two errors at r = 4");
+          endcase
+        write_ok(REG_MARK, 0);
+        board.mark_valid = 0;
+        u_dram.failed_valid = 0;
+      end
+      $display("FIGURE degraded_cycles_per_line %0.2f", worst);
+      write_ok(REG_CAP_CMD, 2);
+      check_counters("marked device");
+      case_end();
+
+      // C1: a poisoned line stays uncorrectable with a marked device at r = 4
+      case_begin("c1_poison_marked");
+      begin
+        logic [31:0] lines[$];
+        logic [31:0] bad = line_addr(11, END_OFFSET - 6);
+        int devices [5] = '{0, 2, 5, 8, 9};
+        switch_region(11, 1);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 8; i++)
+          lines.push_back(line_addr(11, END_OFFSET - 8 + i));
+        preload_lines(lines);
+        board.corrupt(bad, board.uncorrectable_pattern(bad));
+        start_sweep(11, 3, END_OFFSET - 8, err);
+        if (err)
+          tb_fail("sweep of region 11 refused");
+        wait_sweep_done();
+        wait_idle();
+        expect_reg(REG_SWEEP_STATUS, 32'h6, 32'h7, "sweep status after poisoning a line");
+        if (board.dram[bad] != ref_poison(REF_RCODE_R4))
+          tb_fail("the uncorrectable line does not hold the r = 4 poison burst");
+        foreach (devices[k]) begin
+          write_ok(REG_MARK, 32'h10 | devices[k]);
+          board.mark_valid = 1;
+          board.mark_device = 4'(devices[k]);
+          u_dram.failed_valid = (k % 2 == 0);
+          u_dram.failed_device = devices[k];
+          u_host.push_read(bad);
+          wait_idle();
+          expect_read(bad, 2'd3, $sformatf("poisoned line with device %0d marked", devices[k]));
+        end
+        write_ok(REG_MARK, 0);
+        board.mark_valid = 0;
+        u_dram.failed_valid = 0;
+        read_back(lines);
+        expect_read(bad, 2'd3, "poisoned line without a mark");
+        write_ok(REG_CAP_CMD, 2);
+        check_counters("poison");
+      end
+      case_end();
+    endtask
+
+    // ERRORS
+    static task automatic run_errors();
+      logic [31:0] lines[$];
+      bit err;
+
+      program_layouts();
+
+      case_begin("errors");
+      /* verilator unroll_disable */
+      for (int i = 0; i < 96; i++)
+        lines.push_back(line_addr(i / 24, 16'hA00 + i % 24));
+      preload_lines(lines);
+      write_ok(REG_CAP_CTRL, 32'h1);
+
+      // host reads: correctable, transient uncorrectable on the first attempt, and uncorrectable
+      foreach (lines[i]) begin
+        case (i % 6)
+          0, 1: u_dram.add_flip(lines[i], board.correctable_pattern(lines[i]));
+          2: board.corrupt(lines[i], board.correctable_pattern(lines[i]));
+          3: u_dram.add_flip(lines[i], board.uncorrectable_pattern(lines[i]));
+          4: board.corrupt(lines[i], board.uncorrectable_pattern(lines[i]));
+          default: ;
+        endcase
+        u_host.push_read(lines[i]);
       end
       wait_idle();
-    end
-    plain_settings();
-    read_back(lines);
-    write_ok(REG_CAP_CMD, 2);
-    check_counters("random");
-    case_end();
-  endtask
+      foreach (lines[i])
+        case (i % 6)
+          0, 1, 2: expect_read(lines[i], 2'd1, "correctable error");
+          3: expect_read(lines[i], 2'd0, "uncorrectable on the first attempt only");
+          4: expect_read(lines[i], 2'd3, "uncorrectable line");
+          default: expect_read(lines[i], 2'd0, "clean line");
+        endcase
+
+      // partial writes and merges over corrected and uncorrectable lines
+      foreach (lines[i]) begin
+        if (i % 6 == 4)
+          continue;
+        if (i % 3 == 0)
+          u_dram.add_flip(lines[i], board.correctable_pattern(lines[i]));
+        if (i % 2 == 0)
+          push_partial_write(lines[i]);
+        else
+          push_update(i % 3, lines[i], $urandom());
+      end
+      foreach (lines[i])
+        if (i % 6 == 4) begin
+          push_partial_write(lines[i]);
+          push_update(i % 3, lines[i], $urandom());
+        end
+      wait_idle();
+      read_back(lines);
+
+      // a sweep over corrected and uncorrectable lines
+      begin
+        logic [31:0] swept[$];
+        switch_region(12, 2);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 16; i++)
+          swept.push_back(line_addr(12, END_OFFSET - 16 + i));
+        preload_lines(swept);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 16; i += 4)
+          u_dram.add_flip(swept[i], board.correctable_pattern(swept[i]));
+        board.corrupt(swept[5], board.uncorrectable_pattern(swept[5]));
+        u_dram.add_flip(swept[9], board.uncorrectable_pattern(swept[9]));
+        start_sweep(12, 1, END_OFFSET - 16, err);
+        wait_sweep_done();
+        wait_idle();
+        expect_reg(REG_SWEEP_STATUS, 32'h6, 32'h7, "sweep over one uncorrectable line");
+        read_back(swept);
+        expect_read(swept[5], 2'd3, "poisoned by the sweep");
+        expect_read(swept[9], 2'd0, "uncorrectable on the sweep's first attempt only");
+      end
+      write_ok(REG_CAP_CTRL, 32'h3);
+      check_counters("errors");
+      case_end();
+
+      // R7: buffered reads under a full-rate stream stay within the bound
+      case_begin("r7_buffered_wait");
+      lines.delete();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 240; i++)
+        lines.push_back(line_addr(1 + i % 2, 16'hB00 + i));
+      preload_lines(lines);
+      u_host.rrsp_ready_percent = 85;
+      foreach (lines[i]) begin
+        if ($urandom_range(4) == 0)
+          u_dram.add_flip(lines[i], board.correctable_pattern(lines[i]));
+        u_host.push_read(lines[i]);
+      end
+      wait_idle();
+      u_host.rrsp_ready_percent = 100;
+      foreach (lines[i]) begin
+        if ($urandom_range(3) == 0)
+          u_dram.add_flip(lines[i], board.correctable_pattern(lines[i]));
+        u_host.push_read(lines[i]);
+      end
+      wait_idle();
+      check_counters("buffered reads");
+      case_end();
+
+      // R8: partial writes over a corrected read, inside and outside the written bytes
+      case_begin("r8_partial_merge");
+      lines.delete();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 32; i++)
+        lines.push_back(line_addr(1 + i % 2, 16'hC00 + i));
+      preload_lines(lines);
+      foreach (lines[i]) begin
+        int byte_index = $urandom_range(63);
+        logic [63:0] strobe = board.random_strobe();
+        ref_burst_t pattern = board.symbol_error(byte_index / 8, byte_index % 8);
+        strobe[byte_index] = (i % 2 == 0);
+        if (i % 4 == 3)
+          pattern ^= board.symbol_error(8, $urandom_range(7));
+        board.corrupt(lines[i], pattern);
+        u_host.push_write(lines[i], board.random_line(), strobe, $urandom(), $urandom(), $urandom());
+      end
+      wait_idle();
+      read_back(lines);
+      foreach (lines[i])
+        expect_read(lines[i], 2'd0, "line after a partial write over a corrected read");
+      check_counters("partial merge");
+      case_end();
+    endtask
+
+    // DFI FAULTS
+    static task automatic run_dfi();
+      logic [31:0] lines[$];
+      logic [31:0] swept[$];
+      logic [31:0] status;
+      bit err;
+
+      program_layouts();
+
+      case_begin("r9_dfi_gap");
+      /* verilator unroll_disable */
+      for (int i = 0; i < 64; i++)
+        lines.push_back(line_addr(1, 16'hD00 + i));
+      preload_lines(lines);
+
+      // a gap between the halves, in a stream of reads
+      u_dram.add_fault(lines[3], FAULT_DROP_SECOND, 0);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 12; i++)
+        u_host.push_read(lines[i]);
+      wait_idle();
+      expect_read(lines[3], 2'd0, "read whose first burst lost its second half");
+
+      // a late second half followed by more reads
+      u_dram.add_fault(lines[14], FAULT_LATE_SECOND, 3);
+      /* verilator unroll_disable */
+      for (int i = 12; i < 28; i++)
+        u_host.push_read(lines[i]);
+      wait_idle();
+
+      // halves with no outstanding read
+      u_dram.stray_requests = 3;
+      /* verilator unroll_disable */
+      for (int waited = 0; u_dram.stray_requests != 0 && waited < 500; waited++)
+        @(posedge mclk);
+      clocks(20);
+
+      // normal traffic
+      random_settings();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 150; i++)
+        push_random(lines[$urandom_range(lines.size() - 1)], 50, 20, 15);
+      wait_idle();
+      plain_settings();
+      read_back(lines);
+      check_counters("DFI faults");
+      case_end();
+
+      // C4: a missing second half during a merge; the update survives the retry
+      case_begin("c4_half_merge");
+      begin
+        logic [31:0] line = line_addr(1, 16'hE00);
+        board.preload(line, board.random_line(), 16'h1234, 16'h5678, 32'h9ABC);
+        u_dram.add_fault(line, FAULT_DROP_SECOND, 0);
+        u_tag.push(line, 32'hC4C4);
+        wait_idle();
+        u_host.push_read(line);
+        wait_idle();
+        expect_tag(line, 16'hC4C4, "update over an incomplete first read");
+        line = line_addr(2, 16'hE01);
+        board.preload(line, board.random_line(), 16'h12, 16'h34, 32'h56);
+        u_dram.add_fault(line, FAULT_DROP_SECOND, 0);
+        u_dir.push(line, 32'hC4);
+        u_key.push(line, 32'h4C);
+        wait_idle();
+        u_host.push_read(line);
+        wait_idle();
+        if (board.last_read.exists(line) && (board.last_read[line].dir != 32'hC4 || board.last_read[line].key != 16'h4C))
+          tb_fail("dir or key update lost over an incomplete first read");
+      end
+      check_counters("half merge");
+      case_end();
+
+      // C5: a lost first half in back-to-back sweep reads poisons no good line
+      case_begin("c5_lost_first_half");
+      switch_region(13, 1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++)
+        swept.push_back(line_addr(13, END_OFFSET - 16 + i));
+      preload_lines(swept);
+      u_dram.latency_min = 12;
+      u_dram.latency_max = 12;
+      u_dram.oldest_first = 1;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 3; i++) begin
+        u_dram.add_next_fault(FAULT_NONE, 0);
+      end
+      u_dram.add_next_fault(FAULT_DROP_FIRST, 0);
+      start_sweep(13, 1, END_OFFSET - 16, err);
+      wait_sweep_done();
+      wait_idle();
+      if (u_dram.fault_q.size() != 0)
+        tb_fail("the lost half was never injected");
+      read_ok(REG_SWEEP_STATUS, status);
+      if (status[2])
+        tb_fail("the sweep poisoned a line after a lost first half");
+      plain_settings();
+      read_back(swept);
+      foreach (swept[i])
+        expect_read(swept[i], 2'd0, "line swept across a lost first half");
+      check_counters("lost first half");
+      case_end();
+    endtask
+    // REGISTERS
+    static task automatic run_registers();
+      logic [31:0] value;
+      logic [31:0] result;
+      logic [31:0] lines[$];
+      bit err;
+      ref_desc_t bad;
+
+      case_begin("registers");
+      program_layouts();
+
+      // identification and plain access rules
+      expect_reg(REG_STATUS, 32'h1, 32'h7, "STATUS after initialization");
+      begin
+        logic [11:0] unmapped [6] = '{12'h018, 12'h030, 12'h048, 12'h0FC, 12'h140, 12'hFFC};
+        foreach (unmapped[i]) begin
+          read_reg(unmapped[i], value, err);
+          if (!err)
+            tb_fail($sformatf("read of unmapped 0x%03h without reg_err", unmapped[i]));
+          write_reg(unmapped[i], 32'hFFFF_FFFF, err);
+          if (!err)
+            tb_fail($sformatf("write of unmapped 0x%03h without reg_err", unmapped[i]));
+        end
+      end
+      read_reg(12'h012, value, err);
+      if (!err)
+        tb_fail("unaligned read without reg_err");
+      write_reg(REG_ID, 0, err);
+      if (!err)
+        tb_fail("write to ID without reg_err");
+      write_reg(REG_SWEEP_POINTER, 0, err);
+      if (!err)
+        tb_fail("write to SWEEP_POINTER without reg_err");
+      expect_reg(REG_ID, 32'h4D44_5031, '1, "ID after a refused write");
+      begin
+        logic [11:0] write_only [3] = '{REG_DESC_COMMIT, REG_SWEEP_CMD, REG_CAP_CMD};
+        foreach (write_only[i]) begin
+          read_reg(write_only[i], value, err);
+          if (err || value != 0)
+            tb_fail($sformatf("read of write-only 0x%03h gave 0x%0h, reg_err %0d", write_only[i], value, err));
+        end
+      end
+
+      // read and write registers
+      write_ok(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+      expect_reg(REG_IRQ_ENABLE, 32'h7F, '1, "IRQ_ENABLE keeps its seven bits");
+      write_ok(REG_IRQ_ENABLE, 0);
+      write_ok(REG_REGION_SEL, 32'h1FF);
+      expect_reg(REG_REGION_SEL, 32'hFF, '1, "REGION_SEL");
+      expect_reg(REG_REGION_DESC, 0, '1, "region 255 after reset");
+      write_ok(REG_REGION_SEL, 3);
+      expect_reg(REG_REGION_DESC, 3, '1, "region 3 after its switch");
+      expect_reg(REG_CAP_CTRL, 32'h3, '1, "CAP_CTRL reset value");
+      write_ok(REG_CAP_INDEX, 32'hFFFF_FFFF);
+      expect_reg(REG_CAP_INDEX, 32'h3FF, '1, "CAP_INDEX");
+      write_ok(REG_SWEEP_START, 32'hFFFF_FFFF);
+      expect_reg(REG_SWEEP_START, 32'h1FF_FFFF, '1, "SWEEP_START");
+
+      // mark
+      write_ok(REG_MARK, 32'h13);
+      expect_reg(REG_MARK, 32'h13, '1, "MARK");
+      write_reg(REG_MARK, 32'h1A, err);
+      if (!err)
+        tb_fail("MARK with device 10 accepted");
+      expect_reg(REG_MARK, 32'h13, '1, "MARK after a refused write");
+      write_ok(REG_MARK, 0);
+      expect_reg(REG_MARK, 0, '1, "MARK cleared");
+
+      // descriptor checks
+      clear_irq(32'h7F);
+      program_desc(7, layout[7]);
+      expect_reg(REG_DESC_BASE + 12'h38, ref_desc_stage0(layout[7]), '1, "DESC_7_0");
+      expect_reg(REG_DESC_BASE + 12'h3C, ref_desc_stage1(layout[7]), '1, "DESC_7_1");
+      expect_reg(REG_IRQ_STATUS, 0, 32'h40, "no desc_refused after an accepted commit");
+      begin
+        ref_desc_t cases [6];
+        logic [31:0] want [6];
+        cases[0] = make_desc(2, 0, 16, 8, 16, 32, 32);   want[0] = 32'h1;
+        cases[1] = make_desc(3, 0, 8, 8, 8, 16, 8);      want[1] = 32'h2;
+        cases[2] = make_desc(2, 0, 17, 20, 8, 32, 8);    want[2] = 32'h2;
+        cases[3] = make_desc(1, 0, 8, 8, 8, 16, 17);     want[3] = 32'h2;
+        cases[4] = make_desc(0, 0, 1, 0, 0, 0, 0);       want[4] = 32'h2;
+        cases[5] = make_desc(2, 60, 8, 0, 0, 0, 0);      want[5] = 32'h2;
+        foreach (cases[i]) begin
+          if (ref_desc_result(cases[i], 0) != want[i][2:0])
+            tb_fail($sformatf("bench: descriptor case %0d expectation disagrees with the reference", i));
+          commit_desc(6, cases[i], err, result);
+          if (!err || result != want[i])
+            tb_fail($sformatf("descriptor case %0d: reg_err %0d, DESC_RESULT 0x%0h, expected 0x%0h", i, err, result, want[i]));
+        end
+        commit_desc(0, cases[0], err, result);
+        if (!err || result != 32'h5)
+          tb_fail($sformatf("overlapping commit to descriptor 0 in use: DESC_RESULT 0x%0h, expected 0x5", result));
+        commit_desc(6, make_desc(2, 0, 0, 0, 0, 0, 32), err, result);
+        if (err || result != 0)
+          tb_fail("a descriptor with only a directory field refused");
+      end
+      expect_reg(REG_DESC_BASE + 12'h38, ref_desc_stage0(layout[7]), '1, "DESC_7_0 untouched by other commits");
+
+      // interrupt line
+      expect_reg(REG_IRQ_STATUS, 32'h40, 32'h40, "desc_refused set");
+      clocks(60);
+      if (reg_irq)
+        tb_fail("reg_irq high with IRQ_ENABLE clear");
+      write_ok(REG_IRQ_ENABLE, 32'h40);
+      repeat (4) @(posedge cfg_clk);
+      if (!reg_irq)
+        tb_fail("reg_irq low with desc_refused set and enabled");
+      clear_irq(32'h40);
+      repeat (4) @(posedge cfg_clk);
+      if (reg_irq)
+        tb_fail("reg_irq still high after the W1C write");
+      expect_reg(REG_IRQ_STATUS, 0, 32'h40, "desc_refused cleared");
+      write_ok(REG_IRQ_ENABLE, 0);
+
+      // sweep commands
+      write_ok(REG_SWEEP_REGION, 14);
+      write_ok(REG_SWEEP_DESC, 7);
+      write_ok(REG_SWEEP_START, END_OFFSET + 1);
+      write_reg(REG_SWEEP_CMD, 1, err);
+      if (!err)
+        tb_fail("sweep with a start offset above 0x1000000 accepted");
+      switch_region(14, 7);
+      write_ok(REG_REGION_SEL, 14);
+      expect_reg(REG_REGION_DESC, 7, '1, "region 14 switched at once");
+      expect_reg(REG_SWEEP_POINTER, END_OFFSET, 32'h1FF_FFFF, "pointer after a switch at once");
+      expect_reg(REG_STATUS, 0, 32'h2, "sweep_busy after the switch");
+      begin
+        logic [31:0] held[$];
+        /* verilator unroll_disable */
+        for (int i = 0; i < 4; i++)
+          held.push_back(line_addr(14, END_OFFSET - 4 + i));
+        preload_lines(held);
+        u_dram.hold_requests = 1;
+        start_sweep(14, 7, END_OFFSET - 4, err);
+        expect_reg(REG_STATUS, 32'h2, 32'h2, "sweep_busy during a sweep");
+        expect_reg(REG_SWEEP_STATUS, 32'h1, 32'h3, "SWEEP_STATUS during a sweep");
+        write_reg(REG_SWEEP_CMD, 1, err);
+        if (!err)
+          tb_fail("second sweep accepted while one runs");
+        u_dram.hold_requests = 0;
+        wait_sweep_done();
+        wait_idle();
+        read_back(held);
+        expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "sweep_done interrupt");
+      end
+
+      // capture log: entries against the scoreboard, freeze on an uncorrectable read
+      write_ok(REG_CAP_CMD, 2);
+      clear_irq(32'h7F);
+      check_counters("before the capture");
+      write_ok(REG_CAP_CTRL, 32'h3);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 10; i++)
+        lines.push_back(line_addr(1 + i % 3, 16'hF00 + i));
+      preload_lines(lines);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 10; i++) begin
+        if (i % 3 == 1)
+          u_dram.add_flip(lines[i], board.correctable_pattern(lines[i]));
+        if (i == 7)
+          push_partial_write(lines[i]);
+        else if (i == 8)
+          u_key.push(lines[i], 32'h77);
+        else
+          u_host.push_read(lines[i]);
+      end
+      wait_idle();
+      board.corrupt(lines[9], board.uncorrectable_pattern(lines[9]));
+      u_host.push_read(lines[9]);
+      wait_idle();
+      expect_reg(REG_STATUS, 32'h4, 32'h4, "capture_frozen in STATUS");
+      expect_reg(REG_IRQ_STATUS, 32'h3, 32'h3, "uncorrectable and capture_frozen interrupts");
+      read_ok(REG_CAP_STATUS, value);
+      if (!value[0] || value[16] || int'(value[15:8]) != board.captures.size())
+        tb_fail($sformatf("CAP_STATUS 0x%0h after %0d logged reads", value, board.captures.size()));
+      else begin
+        logic [127:0] expected[$] = board.captures;
+        /* verilator unroll_disable */
+        for (int entry = 0; entry < int'(value[15:8]); entry++) begin
+          logic [127:0] got;
+          int found = -1;
+          /* verilator unroll_disable */
+          for (int word = 0; word < 4; word++) begin
+            write_ok(REG_CAP_INDEX, (word << 8) | entry);
+            read_ok(REG_CAP_DATA, got[32*word +: 32]);
+          end
+          foreach (expected[k])
+            if (found < 0 && expected[k] == got)
+              found = k;
+          if (found < 0)
+            tb_fail($sformatf("capture entry %0d 0x%032h matches no logged result", entry, got));
+          else
+            expected.delete(found);
+        end
+        if (expected.size() != 0)
+          tb_fail($sformatf("capture log misses %0d results, the first 0x%032h", expected.size(), expected[0]));
+      end
+      // the data path runs on while frozen
+      u_host.push_read(lines[0]);
+      wait_idle();
+      read_ok(REG_CAP_STATUS, value);
+      if (int'(value[15:8]) != board.captures.size() - 1)
+        tb_fail("the frozen capture log took another entry");
+      write_ok(REG_CAP_CMD, 2);
+      expect_reg(REG_CAP_STATUS, 0, 32'h1_FF01, "CAP_STATUS after unfreeze");
+      read_reg(REG_CAP_DATA, value, err);
+      if (!err)
+        tb_fail("CAP_DATA read without reg_err while not frozen");
+      write_ok(REG_CAP_CMD, 1);
+      expect_reg(REG_CAP_STATUS, 1, 32'h1_FF01, "CAP_STATUS after freeze by command");
+      write_ok(REG_CAP_CMD, 3);
+      expect_reg(REG_CAP_STATUS, 0, 32'h1, "both command bits unfreeze");
+      write_ok(REG_CAP_CTRL, 0);
+      u_host.push_read(lines[1]);
+      wait_idle();
+      expect_reg(REG_CAP_STATUS, 0, 32'h1_FF01, "nothing logged with logging off");
+      write_ok(REG_CAP_CTRL, 32'h3);
+      board.captures.delete();
+
+      // counters clear on any write
+      u_dram.add_flip(lines[2], board.correctable_pattern(lines[2]));
+      u_host.push_read(lines[2]);
+      wait_idle();
+      read_ok(REG_CNT_CORRECTED, value);
+      if (value != board.cnt_corrected)
+        tb_fail($sformatf("CNT_CORRECTED %0d, expected %0d", value, board.cnt_corrected));
+      write_ok(REG_CNT_CORRECTED, 32'h1234);
+      expect_reg(REG_CNT_CORRECTED, 0, '1, "CNT_CORRECTED after a write");
+      board.cnt_corrected = 0;
+      clear_irq(32'h7F);
+      check_counters("registers");
+      case_end();
+    endtask
+    // RESETS
+
+    // Requests not yet taken are dropped, as a host and clients do at a reset.
+    static task automatic drop_pending_requests();
+      u_host.flush();
+      u_tag.flush();
+      u_key.flush();
+      u_dir.flush();
+    endtask
+
+    // mrst_n at a random point of the mclk period; the scheduler holds it
+    // until the reads it has issued have returned.
+    static task automatic mclk_reset(int length);
+      logic [31:0] undefined[$];
+      #(period_ns * real'($urandom_range(90)) / 100.0);
+      mrst_n = 0;
+      drop_pending_requests();
+      // the block may answer up to the 4th edge; from the 5th on the monitors ignore it
+      clocks(5);
+      board.reset_flush(undefined);
+      u_host.flush_responses();
+      clocks(length - 5);
+      /* verilator unroll_disable */
+      for (int waited = 0; u_dram.reads_in_flight != 0 && waited < 200; waited++)
+        @(posedge mclk);
+      #(period_ns * real'($urandom_range(90)) / 100.0);
+      mrst_n = 1;
+      release_cycle = cycle;
+      ready_seen_after_release = 0;
+      foreach (undefined[i])
+        board.preload(undefined[i], board.random_line(), 0, 0, 0);
+    endtask
+
+    static task automatic cfg_reset(int length);
+      #(cfg_period_ns * real'($urandom_range(90)) / 100.0);
+      cfg_rst_n = 0;
+      u_regs.abandon();
+      repeat (length) @(posedge cfg_clk);
+      #(cfg_period_ns * real'($urandom_range(90)) / 100.0);
+      cfg_rst_n = 1;
+    endtask
+
+    static task automatic reset_traffic(int count);
+      /* verilator unroll_disable */
+      for (int i = 0; i < count; i++)
+        push_random(reset_lines[$urandom_range(reset_lines.size() - 1)], 40, 25, 15);
+    endtask
+
+    // A register write met by a reset in a given cfg_clk cycle of its transfer.
+    // The master side keeps the four phases going on its own: it lowers reg_req
+    // when it sees reg_ack, and it drops the transfer at its own reset.
+
+    static task automatic bridge_master(int limit);
+      int edges = 0;
+      while (!bridge_done && edges < limit) begin
+        @(posedge cfg_clk);
+        edges++;
+        if (!cfg_rst_n)
+          break;
+        if (reg_req && reg_ack) begin
+          if (bridge_ack_cycle < 0)
+            bridge_ack_cycle = cycle;
+          u_regs.drop();
+        end else if (!reg_req && !reg_ack && bridge_ack_cycle >= 0) begin
+          u_regs.abandon();
+          bridge_done = 1;
+        end
+      end
+    endtask
+
+    static task automatic bridge_reset(int kind, int edges);
+      logic [31:0] value;
+      bit acked;
+      bit err;
+      bit fell;
+
+      write_ok(REG_IRQ_ENABLE, 32'h15);
+      bridge_ack_cycle = -1;
+      bridge_done = 0;
+      u_regs.raise(1, REG_IRQ_ENABLE, 32'h2A);
+      bridge_master(edges);
+      case (kind)
+        0: begin
+          // mrst_n alone: the transfer completes and is executed once
+          fork
+            mclk_reset(MRST_MIN_CYCLES);
+            bridge_master(600);
+          join
+          if (!bridge_done)
+            bridge_master(600);
+          if (!bridge_done)
+            tb_fail($sformatf("register write met by mrst_n at edge %0d never completed", edges));
+          wait_init();
+          read_ok(REG_IRQ_ENABLE, value);
+          if (bridge_ack_cycle >= 0 && bridge_ack_cycle < release_cycle) begin
+            if (value != 0)
+              tb_fail($sformatf("write acknowledged before or during mrst_n (edge %0d) executed after it: 0x%0h",
+                                edges, value));
+          end else if (value != 32'h2A) begin
+            tb_fail($sformatf("write waiting across mrst_n (edge %0d) not executed after it: 0x%0h", edges, value));
+          end
+        end
+        1: begin
+          // cfg_rst_n alone: abandoned, executed or not, and the next access works
+          if (!bridge_done)
+            cfg_reset(CFG_RST_MIN);
+          u_regs.raise(0, REG_IRQ_ENABLE, 0);
+          u_regs.wait_ack(30, acked, value, err);
+          if (!acked)
+            tb_fail($sformatf("first register access after cfg_rst_n (edge %0d) not acknowledged", edges));
+          else if (err || (value != 32'h15 && value != 32'h2A))
+            tb_fail($sformatf("IRQ_ENABLE reads 0x%0h after cfg_rst_n at edge %0d of a write", value, edges));
+          else if (bridge_done && value != 32'h2A)
+            tb_fail($sformatf("completed write lost (edge %0d): 0x%0h", edges, value));
+          u_regs.lower(10, fell);
+          if (!fell)
+            tb_fail("reg_ack did not fall after the first access past cfg_rst_n");
+        end
+        default: begin
+          // both together: both halves start idle and nothing is executed
+          fork
+            mclk_reset(MRST_MIN_CYCLES);
+            cfg_reset(CFG_RST_MIN);
+          join
+          if (!bridge_done)
+            u_regs.abandon();
+          wait_init();
+          read_ok(REG_IRQ_ENABLE, value);
+          if (value != 0)
+            tb_fail($sformatf("IRQ_ENABLE 0x%0h after both resets at edge %0d of a write", value, edges));
+        end
+      endcase
+      write_ok(REG_IRQ_ENABLE, 0);
+    endtask
+
+    static task automatic run_resets();
+      logic [31:0] value;
+      bit err;
+      bit acked;
+      bit fell;
+
+      case_begin("resets");
+      /* verilator unroll_disable */
+      for (int i = 0; i < 64; i++)
+        reset_lines.push_back(line_addr(0, 16'h40 * i + 5));
+      preload_lines(reset_lines);
+      random_settings();
+
+      // mrst_n alone in mid-traffic, an access in the first cycle after
+      write_ok(REG_IRQ_ENABLE, 32'h11);
+      reset_traffic(200);
+      clocks(150 + $urandom_range(100));
+      fork
+        mclk_reset(MRST_MIN_CYCLES);
+        begin
+          // requests and a register transfer raised right after the release
+          wait (mrst_n === 1'b0);
+          wait (mrst_n === 1'b1);
+          u_host.push_read(reset_lines[0]);
+          u_tag.push(reset_lines[1], 32'hABCD);
+          u_regs.access(0, REG_ID, 0, value, err);
+          if (err || value != 32'h4D44_5031)
+            tb_fail("register read right after mrst_n failed");
+        end
+      join
+      wait_init();
+      wait_idle();
+      read_back(reset_lines);
+      expect_reg(REG_IRQ_ENABLE, 0, '1, "IRQ_ENABLE after mrst_n");
+
+      // cfg_rst_n alone in mid-traffic
+      write_ok(REG_IRQ_ENABLE, 32'h21);
+      reset_traffic(200);
+      clocks(100);
+      u_regs.raise(0, REG_PARAMS, 0);
+      repeat (2) @(posedge cfg_clk);
+      cfg_reset(CFG_RST_MIN);
+      u_regs.raise(0, REG_ID, 0);
+      u_regs.wait_ack(30, acked, value, err);
+      if (!acked || err || value != 32'h4D44_5031)
+        tb_fail("register read in the first cycle after cfg_rst_n failed");
+      u_regs.lower(10, fell);
+      wait_idle();
+      expect_reg(REG_IRQ_ENABLE, 32'h21, '1, "IRQ_ENABLE kept across cfg_rst_n");
+      write_ok(REG_IRQ_ENABLE, 0);
+
+      // both at their minimum lengths, together
+      reset_traffic(100);
+      clocks(80);
+      fork
+        mclk_reset(MRST_MIN_CYCLES);
+        cfg_reset(CFG_RST_MIN);
+      join
+      wait_init();
+      u_host.push_read(reset_lines[2]);
+      wait_idle();
+
+      // from random states
+      /* verilator unroll_disable */
+      for (int round = 0; round < 4; round++) begin
+        random_settings();
+        write_ok(REG_CAP_INDEX, $urandom_range(1023));
+        reset_traffic(120);
+        clocks(20 + $urandom_range(300));
+        case (round % 3)
+          0: mclk_reset(MRST_MIN_CYCLES + $urandom_range(20));
+          1: cfg_reset(CFG_RST_MIN);
+          default: fork
+            mclk_reset(MRST_MIN_CYCLES);
+            cfg_reset(CFG_RST_MIN + $urandom_range(2));
+          join
+        endcase
+        wait_init();
+        wait_idle();
+        if (round % 3 != 1)
+          expect_reg(REG_CAP_INDEX, 0, '1, "CAP_INDEX after mrst_n");
+      end
+      plain_settings();
+      read_back(reset_lines);
+
+      // in each cfg_clk cycle of a register transfer
+      /* verilator unroll_disable */
+      for (int step = 0; step < 27; step++)
+        bridge_reset(step % 3, step / 3);
+      read_back(reset_lines);
+      check_counters("resets");
+      case_end();
+
+      // C3: mrst_n with requests held at the scheduler
+      case_begin("c3_sched_reset");
+      u_dram.latency_min = 40;
+      u_dram.latency_max = 50;
+      reset_traffic(40);
+      clocks(60);
+      u_dram.hold_requests = 1;
+      reset_traffic(60);
+      clocks(200);
+      if (u_dram.held.size() == 0)
+        tb_fail("the scheduler holds no request before the reset");
+      mclk_reset(MRST_MIN_CYCLES);
+      if (u_dram.held.size() != 0)
+        tb_fail("the scheduler kept requests across mrst_n");
+      u_dram.hold_requests = 0;
+      wait_init();
+      plain_settings();
+      reset_traffic(150);
+      wait_idle();
+      read_back(reset_lines);
+      check_counters("scheduler reset");
+      case_end();
+    endtask
+
+    // CLIENTS
+    static task automatic run_clients();
+      logic [31:0] lines[$];
+      case_begin("clients");
+      program_layouts();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 24; i++)
+        lines.push_back(line_addr(i % 2 == 0 ? 1 : 4, 16'h1000 + i));
+      preload_lines(lines);
+      /* verilator unroll_disable */
+      for (int round = 0; round < 4; round++) begin
+        random_settings();
+        u_dram.hold_requests = (round % 2 == 1);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 120; i++) begin
+          logic [31:0] line = lines[$urandom_range(lines.size() - 1)];
+          if ($urandom_range(4) == 0)
+            push_random(line, 50, 30, 20);
+          else
+            push_update($urandom_range(2), line, $urandom());
+          if ($urandom_range(2) == 0)
+            @(posedge mclk);
+        end
+        clocks(200);
+        u_dram.hold_requests = 0;
+        wait_idle();
+      end
+      plain_settings();
+      read_back(lines);
+      if (u_tag.done_count != u_tag.accepted || u_key.done_count != u_key.accepted ||
+          u_dir.done_count != u_dir.accepted)
+        tb_fail("done pulses and accepted updates differ in number");
+      check_counters("clients");
+      case_end();
+    endtask
+
+    // RANDOM
+    static task automatic run_random(int seed);
+      logic [31:0] lines[$];
+      bit err;
+      case_begin("random");
+      program_layouts();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 160; i++)
+        lines.push_back(line_addr($urandom_range(4), 16'h2000 + $urandom_range(400)));
+      preload_lines(lines);
+      /* verilator unroll_disable */
+      for (int round = 0; round < 6; round++) begin
+        random_settings();
+        /* verilator unroll_disable */
+        for (int i = 0; i < 150; i++) begin
+          logic [31:0] line = lines[$urandom_range(lines.size() - 1)];
+          if ($urandom_range(9) == 0)
+            u_dram.add_flip(line, $urandom_range(5) == 0 ? board.uncorrectable_pattern(line) : board.correctable_pattern(line));
+          push_random(line, 45, 20, 15);
+          if ($urandom_range(3) == 0)
+            @(posedge mclk);
+        end
+        if (round == 2) begin
+          u_dram.add_next_fault(FAULT_DROP_SECOND, 0);
+        end
+        if (round == 4) begin
+          logic [31:0] swept[$];
+          switch_region(15, 1 + $urandom_range(3));
+          /* verilator unroll_disable */
+          for (int i = 0; i < 24; i++)
+            swept.push_back(line_addr(15, END_OFFSET - 24 + i));
+          preload_lines(swept);
+          start_sweep(15, 1 + $urandom_range(3), END_OFFSET - 24, err);
+          /* verilator unroll_disable */
+          for (int i = 0; i < 100; i++) begin
+            push_random(swept[$urandom_range(23)], 40, 20, 20);
+            @(posedge mclk);
+          end
+          wait_sweep_done();
+          foreach (swept[i])
+            lines.push_back(swept[i]);
+        end
+        wait_idle();
+      end
+      plain_settings();
+      read_back(lines);
+      write_ok(REG_CAP_CMD, 2);
+      check_counters("random");
+      case_end();
+    endtask
+
+  endclass
 
   // RUN SELECTION
   initial begin
@@ -2063,20 +2107,21 @@ module mdp_tb;
     automatic int seed = 1;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
-    plain_settings();
-    power_up();
+    bench::plain_settings();
+    bench::power_up();
     case (test)
-      "workload":  run_workload();
-      "ordering":  run_ordering();
-      "sweep":     run_sweep();
-      "marked":    run_marked();
-      "errors":    run_errors();
-      "dfi":       run_dfi();
-      "registers": run_registers();
-      "resets":    run_resets();
-      "clients":   run_clients();
-      "random":    run_random(seed);
+      "workload":  bench::run_workload();
+      "ordering":  bench::run_ordering();
+      "sweep":     bench::run_sweep();
+      "marked":    bench::run_marked();
+      "errors":    bench::run_errors();
+      "dfi":       bench::run_dfi();
+      "registers": bench::run_registers();
+      "resets":    bench::run_resets();
+      "clients":   bench::run_clients();
+      "random":    bench::run_random(seed);
       default:     tb_fail($sformatf("unknown +test=%s", test));
     endcase
     finish_bench();

@@ -81,7 +81,7 @@ module mdp_tb_dram
   int          reads_in_flight;
   int          bursts_delivered;
   int          write_bursts;
-  longint      burst_times[$];
+  longint      burst_times[$];          // command cycles while counting
   bit          count_bursts = 0;
 
   // pairing
@@ -112,6 +112,20 @@ module mdp_tb_dram
            !half_open && read_order.size() == 0 && stray_requests == 0;
   endfunction
 
+  function automatic void add_flip(logic [31:0] addr, ref_burst_t pattern);
+    flip[addr].push_back(pattern);
+  endfunction
+
+  function automatic void add_fault(logic [31:0] addr, fault_t fault, int late);
+    fault_line[addr].push_back(fault);
+    fault_line_late[addr].push_back(late);
+  endfunction
+
+  function automatic void add_next_fault(fault_t fault, int late);
+    fault_q.push_back(fault);
+    fault_late_q.push_back(late);
+  endfunction
+
   task automatic discard_requests();
     held.delete();
   endtask
@@ -138,7 +152,7 @@ module mdp_tb_dram
       if (board.mark_valid || !ref_syndromes_zero(ref_syndromes(burst), board.descs[desc].rcode))
         board.correction_arrival(e0);
     end else begin
-      board.cnt_dfi_drop++;
+      board.dfi_drop();
     end
     board.line_event(read.addr, e);
   endfunction
@@ -203,8 +217,6 @@ module mdp_tb_dram
           e.burst = ref_burst_from_halves(done.first, dfi_wrdata);
           board.dram[done.addr] = e.burst;
           write_bursts++;
-          if (count_bursts)
-            burst_times.push_back(now - 1);
           board.line_event(done.addr, e);
         end
       end
@@ -221,7 +233,7 @@ module mdp_tb_dram
         finish_read(open_read, open_first, dfi_rddata, dfi_rddata_valid, open_e0);
       end else if (dfi_rddata_valid) begin
         if (read_order.size() == 0) begin
-          board.cnt_dfi_drop++;
+          board.dfi_drop();
         end else begin
           open_read = read_order.pop_front();
           open_first = dfi_rddata;
@@ -257,6 +269,8 @@ module mdp_tb_dram
       sch_cmd_write <= request.write;
       sch_cmd_tag <= request.tag;
       last_command = next;
+      if (count_bursts)
+        burst_times.push_back(next);
       if (request.write) begin
         automatic tb_event e = new;
         write_t pending;
@@ -299,8 +313,11 @@ module mdp_tb_dram
     if (bursts.size() != 0 && bursts[0].e0 == next) begin
       automatic burst_t burst = bursts.pop_front();
       automatic ref_burst_t data = board.dram.exists(burst.addr) ? board.dram[burst.addr] : '0;
-      if (flip.exists(burst.addr) && flip[burst.addr].size() != 0)
+      if (flip.exists(burst.addr) && flip[burst.addr].size() != 0) begin
         data ^= flip[burst.addr].pop_front();
+        if (trace)
+          $display("TRACE %0d line %h read with an injected error", next, burst.addr);
+      end
       if (failed_valid)
         data = ref_corrupt_device(data, failed_device);
       if (burst.fault != FAULT_DROP_FIRST) begin
@@ -315,8 +332,6 @@ module mdp_tb_dram
         drive_data[next + 1 + burst.late] = ref_dfi_half(data, 1);
       end
       bursts_delivered++;
-      if (count_bursts)
-        burst_times.push_back(next);
     end
     if (stray_requests != 0 && reads_in_flight == 0 && read_order.size() == 0 && !half_open &&
         next - last_command > 3 && bursts.size() == 0) begin

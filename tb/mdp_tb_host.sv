@@ -4,6 +4,7 @@ module mdp_tb_host
 (
   input  logic         mclk,
   input  logic         in_reset,
+  input  logic         mrst_n,
 
   output logic         host_wreq_valid,
   input  logic         host_wreq_ready,
@@ -211,11 +212,11 @@ module mdp_tb_host
     end
 
     // READ RESPONSES
-    if (last_rrsp_stalled && !in_reset && (!host_rrsp_valid || rrsp_payload != last_rrsp_payload))
+    if (last_rrsp_stalled && mrst_n && (!host_rrsp_valid || rrsp_payload != last_rrsp_payload))
       tb_fail("host_rrsp offer withdrawn or changed before its transfer");
     rrsp_ready_hist[int'(cycle % longint'(HISTORY))] = host_rrsp_ready;
     rrsp_beat_hist[int'(cycle % longint'(HISTORY))] = host_rrsp_valid && host_rrsp_ready;
-    if (beat1_due && !host_rrsp_valid)
+    if (beat1_due && !host_rrsp_valid && mrst_n)
       tb_fail($sformatf("beat 1 of the read of line %h not offered in the cycle after beat 0", rsp_addr));
     beat1_due = 0;
     if (host_rrsp_valid && !beat0_seen && !offered) begin
@@ -265,7 +266,7 @@ module mdp_tb_host
     host_rrsp_ready <= ($urandom_range(99) < rrsp_ready_percent);
 
     // WRITE RESPONSES
-    if (last_wrsp_stalled && !in_reset && (!host_wrsp_valid || wrsp_payload != last_wrsp_payload))
+    if (last_wrsp_stalled && mrst_n && (!host_wrsp_valid || wrsp_payload != last_wrsp_payload))
       tb_fail("host_wrsp offer withdrawn or changed before its transfer");
     if (host_wrsp_valid && host_wrsp_ready)
       board.write_response(host_wrsp_id, host_wrsp_err);

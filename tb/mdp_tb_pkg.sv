@@ -21,21 +21,29 @@ package mdp_tb_pkg;
   bit rrsp_beat_hist [HISTORY];
 
   // REPORTING
+  bit    trace;
   string case_name = "setup";
   string case_first;
   int case_errors;
   int total_errors;
   int printed_errors;
 
+  // Kept in a class so that each call stays a call and is not expanded in place.
+  class tb_report;
+    static function void fail(string message);
+      if (case_errors == 0)
+        case_first = message;
+      case_errors++;
+      total_errors++;
+      if (printed_errors < 60) begin
+        printed_errors++;
+        $display("ERROR cycle %0d [%s] %s", cycle, case_name, message);
+      end
+    endfunction
+  endclass
+
   function automatic void tb_fail(string message);
-    if (case_errors == 0)
-      case_first = message;
-    case_errors++;
-    total_errors++;
-    if (printed_errors < 60) begin
-      printed_errors++;
-      $display("ERROR cycle %0d [%s] %s", cycle, case_name, message);
-    end
+    tb_report::fail(message);
   endfunction
 
   function automatic string source_name(source_t source);
@@ -83,7 +91,7 @@ package mdp_tb_pkg;
     int          new_desc;
 
     function string name();
-      return $sformatf("%s #%0d (id %h)", source_name(source), serial, id);
+      return $sformatf("%s #%0d (id %h, accepted %0d)", source_name(source), serial, id, accept);
     endfunction
   endclass
 
@@ -195,12 +203,10 @@ package mdp_tb_pkg;
     endfunction
 
     function string describe();
-      string text;
-      if (active == null)
-        text = "idle";
-      else
-        text = $sformatf("%s in phase %0d attempt %0d", active.name(), phase, attempt);
-      return $sformatf("%s, %0d waiting", text, pending.size());
+      tb_op op = active;
+      if (op == null)
+        return $sformatf("idle, %0d waiting", pending.size());
+      return $sformatf("%s in phase %0d attempt %0d, %0d waiting", op.name(), phase, attempt, pending.size());
     endfunction
   endclass
 
@@ -233,6 +239,7 @@ package mdp_tb_pkg;
     int          cnt_dfi_drop;
     int          cnt_merge_drop;
     int          cnt_poison;
+    logic [6:0]  irq_expect;           // bits set by counted events since their last clear
     logic [127:0] captures[$];
 
     // latency figures and the buffered-read bound
@@ -296,6 +303,70 @@ package mdp_tb_pkg;
         if (!line.hyps[i].final_state())
           return 0;
       return line.reads_open.size() == 0;
+    endfunction
+
+    // STIMULUS
+    function ref_line_t random_line();
+      ref_line_t line;
+      for (int i = 0; i < 16; i++)
+        line[32*i +: 32] = $urandom();
+      return line;
+    endfunction
+
+    function logic [63:0] random_strobe();
+      logic [63:0] strobe = {$urandom(), $urandom()};
+      case ($urandom_range(5))
+        0: strobe = '0;
+        1: strobe = 64'h0000_0000_FFFF_FFFF;
+        2: strobe = 64'h00FF_0000_0000_FF00;
+        default: ;
+      endcase
+      if (strobe == '1)
+        strobe[0] = 0;
+      return strobe;
+    endfunction
+
+    function ref_burst_t symbol_error(int d, int p);
+      return ref_symbol_xor('0, d, p, 8'(1 + $urandom_range(254)));
+    endfunction
+
+    // Random symbol errors in each codeword, none on one device if asked.
+    function ref_burst_t error_pattern(int per_codeword, int avoid_device = -1);
+      ref_burst_t pattern = '0;
+      for (int c = 0; c < 2; c++) begin
+        bit [39:0] used = '0;
+        for (int n = 0; n < per_codeword; n++) begin
+          int position;
+          do
+            position = $urandom_range(39);
+          while (used[position] || position / 4 == avoid_device);
+          used[position] = 1;
+          pattern = ref_codeword_xor(pattern, c, position, 8'(1 + $urandom_range(254)));
+        end
+      end
+      return pattern;
+    endfunction
+
+    // A pattern that the reference decodes as uncorrectable on this line, with
+    // a given number of errors per codeword and none on one device if asked.
+    function ref_burst_t uncorrectable_pattern(logic [31:0] addr, int per_codeword = -1, int avoid_device = -1);
+      ref_desc_t desc = descs[desc_of(addr)];
+      ref_burst_t stored = dram.exists(addr) ? dram[addr] : '0;
+      int checks = ref_checks(desc.rcode);
+      for (int tries = 0; tries < 100; tries++) begin
+        int count = per_codeword > 0 ? per_codeword : checks / 2 + 1 + $urandom_range(1);
+        ref_burst_t pattern = error_pattern(count, avoid_device);
+        ref_read_t rd = ref_read(stored ^ pattern, desc.rcode, mark_valid, mark_device);
+        if (rd.status == REF_STATUS_UNCORRECTABLE)
+          return pattern;
+      end
+      tb_fail($sformatf("bench: no uncorrectable pattern found for line %h", addr));
+      return error_pattern(checks + 2);
+    endfunction
+
+    function ref_burst_t correctable_pattern(logic [31:0] addr);
+      ref_desc_t desc = descs[desc_of(addr)];
+      return error_pattern(1 + $urandom_range(ref_checks(desc.rcode) / 2 - 1));
     endfunction
 
     // BACKDOOR
@@ -395,12 +466,13 @@ package mdp_tb_pkg;
     // wait for the new layout, which the deferred list keeps apart.
     function void expand(tb_hyp start, ref tb_hyp result[$]);
       tb_hyp work[$];
+      result.delete();
       work.push_back(start);
       while (work.size() != 0) begin
         tb_hyp h = work.pop_front();
         tb_op list[$];
-        tb_op silent;
-        tb_op foldable;
+        tb_op silent = null;
+        tb_op foldable = null;
         int desc = layout(h, h.addr);
         candidates(h, list);
         foreach (list[i])
@@ -555,7 +627,9 @@ package mdp_tb_pkg;
           if (h.wdata_q.size() == 0) begin
             reason = "write data with no write command";
           end else if (e.burst != h.wdata_q[0]) begin
-            reason = $sformatf("write burst differs from the reference:%s", burst_difference(e.burst, h.wdata_q[0]));
+            reason = $sformatf("write burst differs from the reference:%s (metadata %h, expected %h)",
+                               burst_difference(e.burst, h.wdata_q[0]), ref_burst_meta(e.burst, REF_RCODE_R4),
+                               ref_burst_meta(h.wdata_q[0], REF_RCODE_R4));
           end else begin
             tb_hyp n = h.clone();
             void'(n.wdata_q.pop_front());
@@ -612,7 +686,8 @@ package mdp_tb_pkg;
       tb_hyp n = h.clone();
       forever begin
         tb_op list[$];
-        tb_op fold;
+        tb_op fold = null;
+        tb_op silent = null;
         tb_hyp written = n.clone();
         ref_desc_t d = descs[written.active_desc];
         ref_meta_t meta = ref_burst_meta(written.want_write, d.rcode);
@@ -622,8 +697,21 @@ package mdp_tb_pkg;
         written.want_write = ref_encode(ref_burst_line(written.want_write), meta, d.rcode);
         written.phase = PH_WRITE_CMD;
         next.push_back(written);
+        if (trace)
+          $display("TRACE %0d line %h merge #%0d with %0d folded, metadata %h", cycle, written.addr,
+                   written.active.serial, written.folded.size(), meta);
 
         candidates(n, list);
+        foreach (list[i])
+          if (silent == null && is_client(list[i].source) && !is_deferred(n, list[i]) &&
+              !field_present(list[i].source, n.active_desc))
+            silent = list[i];
+        if (silent != null) begin
+          // dropped at the tracker, so it does not stop the folds behind it
+          remove_pending(n, silent);
+          n.cnt_field_drop++;
+          continue;
+        end
         foreach (list[i])
           if (fold == null && is_client(list[i].source) && list[i].accept < cycle &&
               !is_deferred(n, list[i]) && field_present(list[i].source, n.active_desc))
@@ -740,6 +828,9 @@ package mdp_tb_pkg;
       string seen[string];
       tb_hyp kept[$];
 
+      if (trace)
+        $display("TRACE %0d line %h %s slot %0d complete %0d id %h hypotheses %0d", cycle, addr, e.kind.name(), e.slot,
+                 e.complete, e.id, line.hyps.size());
       if (line.broken)
         return;
       foreach (line.hyps[i]) begin
@@ -1041,6 +1132,12 @@ package mdp_tb_pkg;
         end
         if (kept.size() == 0)
           continue;
+        if (kept[0].cnt_uncorrectable != 0)
+          irq_expect[0] = 1;
+        if (kept[0].cnt_field_drop != 0)
+          irq_expect[3] = 1;
+        if (kept[0].cnt_merge_drop != 0)
+          irq_expect[5] = 1;
         cnt_corrected += kept[0].cnt_corrected;
         cnt_uncorrectable += kept[0].cnt_uncorrectable;
         cnt_field_drop += kept[0].cnt_field_drop;
@@ -1096,6 +1193,12 @@ package mdp_tb_pkg;
       correction_finishes.delete();
       reset_state();
       clear_counts();
+      irq_expect = '0;
+    endfunction
+
+    function void dfi_drop();
+      cnt_dfi_drop++;
+      irq_expect[4] = 1;
     endfunction
   endclass
 

@@ -2,6 +2,7 @@ module mdp_tb_regs
   import mdp_tb_pkg::*;
 (
   input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
   input  logic        cfg_in_reset,      // the block's cfg_clk reset has taken hold
   output logic        reg_req,
   output logic        reg_write,
@@ -27,7 +28,8 @@ module mdp_tb_regs
     cfg_cycle <= cfg_cycle + 1;
 
   always @(posedge cfg_clk) begin
-    if (reg_ack && !open)
+    // reg_ack may still rise while the cfg_clk reset goes through its synchronizer
+    if (reg_ack && !open && cfg_rst_n)
       tb_fail("reg_ack high with no transfer open");
     if (cfg_in_reset && (reg_ack || reg_err || reg_rdata != 0 || reg_irq))
       tb_fail("register port outputs not low while cfg_rst_n holds the cfg_clk domain in reset");
@@ -92,7 +94,46 @@ module mdp_tb_regs
       lower(2000, fell);
     end
     accesses++;
+    if (trace)
+      $display("TRACE %0d register %0s 0x%03h data 0x%08h err %0d", cycle, write ? "write" : "read", addr,
+               write ? wdata : rdata, err);
   endtask
+
+  // ACCESS SERVER
+  // Accesses are queued and run by one process, so that a caller holds only a
+  // ticket and a wait.
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+  } job_t;
+
+  job_t        jobs[$];
+  int          submitted;
+  int          completed;
+  logic [31:0] job_rdata [int];
+  bit          job_err [int];
+
+  function automatic int submit(bit write, logic [11:0] addr, logic [31:0] wdata);
+    job_t job;
+    job.write = write;
+    job.addr = addr;
+    job.wdata = wdata;
+    jobs.push_back(job);
+    return submitted++;
+  endfunction
+
+  initial
+    forever begin
+      logic [31:0] rdata;
+      bit err;
+      wait (jobs.size() != 0);
+      access(jobs[0].write, jobs[0].addr, jobs[0].wdata, rdata, err);
+      job_rdata[completed] = rdata;
+      job_err[completed] = err;
+      void'(jobs.pop_front());
+      completed++;
+    end
 
   // A transfer abandoned by a reset leaves nothing open.
   function automatic void abandon();
