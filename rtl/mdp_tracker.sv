@@ -428,34 +428,26 @@ module mdp_tracker #(
 
   // RELEASE
   // A retiring entry with a successor stays out of the free list until it is picked
-  // here. Its link is read in the next cycle and the successor released in the one
-  // after. The slot cannot be allocated and linked again before its link is read.
+  // here, one per cycle. Its link is read as it is picked, and the successor is
+  // released in the next cycle.
   logic [N-1:0] due_first;
-  logic         due_pick_valid;
-  logic [5:0]   due_pick;
-  logic [N-1:0] due_select;
   logic [5:0]   due_next;
   logic [N-1:0] release_match;
 
   assign due_first = entry_due & ~below(entry_due);
-  assign due_select = decode(due_pick);
 
   for (genvar b = 0; b < 6; b++) begin : g_due_next
-    assign due_next[b] = |(due_select & next_column[b]);
+    assign due_next[b] = |(due_first & next_column[b]);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      due_pick_valid <= 1'b0;
+    if (!rst_n)
       release_valid <= 1'b0;
-    end else begin
-      due_pick_valid <= |entry_due;
-      release_valid <= due_pick_valid;
-    end
+    else
+      release_valid <= |entry_due;
   end
 
   always_ff @(posedge clk) begin
-    due_pick <= encode(due_first);
     release_slot <= due_next;
   end
 
