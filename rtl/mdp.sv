@@ -544,8 +544,8 @@ module mdp
 
   // ALLOCATION INFO QUEUE
   // Every allocation except a host write leaves its line info for the write buffer's
-  // metadata row here. Reads are held while the queue is not empty, so the row is
-  // written before any read of the slot can return.
+  // metadata row here. A host read's info read in E1 or E2 takes an entry still queued
+  // for its slot directly; the drain starts only with the queue empty.
   typedef struct packed {
     logic [5:0]  slot;
     logic [1:0]  source;
@@ -586,6 +586,26 @@ module mdp
   always_ff @(posedge mclk) begin
     if (info_push)
       info_queue[info_tail] <= info_new;
+  end
+
+  logic        forward;
+  logic        forward_head;
+  logic        forward_other;
+  logic [7:0]  forward_id;
+  logic [31:0] forward_addr;
+
+  assign forward_head = info_count != '0 && info_queue[info_head].slot == info_slot;
+  assign forward_other = info_count == 2'd2 && info_queue[!info_head].slot == info_slot;
+
+  always_ff @(posedge mclk) begin
+    if (!rst_n)
+      forward <= 1'b0;
+    else
+      forward <= info_request && info_grant && (forward_head || forward_other);
+    if (info_request && info_grant) begin
+      forward_id <= forward_head ? info_queue[info_head].host_id : info_queue[!info_head].host_id;
+      forward_addr <= forward_head ? info_queue[info_head].addr : info_queue[!info_head].addr;
+    end
   end
 
   always_ff @(posedge mclk) begin
@@ -882,8 +902,8 @@ module mdp
     .info_request        (info_request),
     .info_slot           (info_slot),
     .info_grant          (info_grant),
-    .info_id             (wbuf_meta_rdata.host_id),
-    .info_addr           (wbuf_meta_rdata.addr),
+    .info_id             (forward ? forward_id : wbuf_meta_rdata.host_id),
+    .info_addr           (forward ? forward_addr : wbuf_meta_rdata.addr),
     .response_free       (response_free),
     .bypass_load         (bypass_load),
     .bypass_id           (bypass_id),
@@ -1040,7 +1060,7 @@ module mdp
 
   assign write_ready = drain_write_ready;
   assign late_retry = |drain_retry;
-  assign read_hold = retry_hold || host_waiting || info_count != '0;
+  assign read_hold = retry_hold || host_waiting;
 
   // HOST RESPONSE LOAD
   // The bypass and the drain never load in the same cycle: the drain's D1 follows a
