@@ -181,7 +181,6 @@ module mdp_tracker #(
   // ISSUE REGISTER
   logic         issue_loaded;
   logic [N-1:0] issue_onehot;
-  logic [N-1:0] issue_above;            // slots above the one loaded before
 
   // SOURCE PICK
   // Round robin from the source above the one loaded last. The pick has registers of its
@@ -245,6 +244,27 @@ module mdp_tracker #(
   assign fold = request_merge && |fold_hit;
   assign fold_slot = encode(tail_hit);
 
+  // WINDOW COMPARE AHEAD
+  // P moves only when a step is placed here, or when the window opens. The request of
+  // the next cycle is therefore compared with P and P + 1 a cycle early, and nothing is
+  // placed in the cycle in which the window opens.
+  logic [31:0] next_address;
+  logic        request_in_region;
+  logic        request_below;            // offset below P
+  logic        request_below_next;       // offset below P + 1
+  logic        stepped;                  // P advanced at the last edge
+  logic        window_rose;
+
+  assign next_address = load ? pick_address : request_address;
+  assign window_rose = window_active && !window_was_active;
+
+  always_ff @(posedge clk) begin
+    request_in_region <= next_address[31:24] == window_region;
+    request_below <= {1'b0, next_address[23:0]} < window_pointer;
+    request_below_next <= {1'b0, next_address[23:0]} <= window_pointer;
+    stepped <= sw_ready;
+  end
+
   // DESCRIPTOR
   logic [2:0] table_desc;
   logic       offset_below;
@@ -255,9 +275,8 @@ module mdp_tracker #(
   logic [7:0] use_mask;
 
   assign table_desc = request_fresh ? lookup_desc : request_held_desc;
-  assign offset_below = {1'b0, request_address[23:0]} < window_pointer;
-  assign in_window = window_active && request_source != SWEEP
-                     && request_address[31:24] == window_region && offset_below;
+  assign offset_below = stepped ? request_below_next : request_below;
+  assign in_window = window_active && request_source != SWEEP && request_in_region && offset_below;
   assign alloc_desc = in_window ? window_new_desc : table_desc;
   assign drop_table = !desc_fields[table_desc][request_field];
   assign drop_new = !desc_fields[window_new_desc][request_field];
@@ -277,7 +296,7 @@ module mdp_tracker #(
   logic         request_full_write;
 
   assign target = decode(alloc_slot);
-  assign placed = request_valid && alloc_ready && slot_ready && !need_refresh;
+  assign placed = request_valid && alloc_ready && slot_ready && !need_refresh && !window_rose;
   assign alloc = placed && !(request_merge && (drop || fold));
   assign alloc_here = alloc ? target : '0;
 
@@ -431,10 +450,20 @@ module mdp_tracker #(
   // here, one per cycle. Its link is read as it is picked, and the successor is
   // released in the next cycle.
   logic [N-1:0] due_first;
+  logic         due_any;
   logic [5:0]   due_next;
   logic [N-1:0] release_match;
 
-  assign due_first = entry_due & ~below(entry_due);
+  mdp_tracker_pick #(
+    .WIDTH (N)
+  ) u_release_pick (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .requests (entry_due),
+    .advance  (1'b1),
+    .pick     (due_first),
+    .any      (due_any)
+  );
 
   for (genvar b = 0; b < 6; b++) begin : g_due_next
     assign due_next[b] = |(due_first & next_column[b]);
@@ -444,7 +473,7 @@ module mdp_tracker #(
     if (!rst_n)
       release_valid <= 1'b0;
     else
-      release_valid <= |entry_due;
+      release_valid <= due_any;
   end
 
   always_ff @(posedge clk) begin
@@ -462,7 +491,6 @@ module mdp_tracker #(
   logic [N-1:0] candidates;
   logic         candidates_write;
   logic [N-1:0] open_candidates;
-  logic [N-1:0] masked;
   logic [N-1:0] issue_pick;
   logic         issue_any;
   logic         sent;
@@ -484,12 +512,19 @@ module mdp_tracker #(
     end
   end
 
-  // Round robin from the slot above the one loaded last, taken a cycle late for timing.
-  // Writes go first.
+  // Writes go first, then round robin.
   assign open_candidates = candidates & ~exclude;
-  assign masked = open_candidates & issue_above;
-  assign issue_pick = |masked ? masked & ~below(masked) : open_candidates & ~below(open_candidates);
-  assign issue_any = |open_candidates;
+
+  mdp_tracker_pick #(
+    .WIDTH (N)
+  ) u_issue_pick (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .requests (open_candidates),
+    .advance  (issue_load),
+    .pick     (issue_pick),
+    .any      (issue_any)
+  );
 
   // A read waiting in the issue register steps aside while read_hold is high, so that writes go on.
   assign issue_valid = issue_loaded && (issue_write || !read_hold);
@@ -513,7 +548,6 @@ module mdp_tracker #(
   always_ff @(posedge clk) begin
     if (issue_load)
       issue_write <= candidates_write;
-    issue_above <= below(issue_onehot);
   end
 
   for (genvar b = 0; b < 32; b++) begin : g_issue_addr

@@ -3,7 +3,8 @@ TRACKER_RTL ?= rtl
 TRACKER_SEED ?= 1
 TRACKER_LINES ?= 48
 TRACKER_SOURCES := $(TRACKER_RTL)/mdp_clock_gate.sv tests/unit/codec/icg_cell.sv \
-  $(TRACKER_RTL)/mdp_tracker.sv $(TRACKER_RTL)/mdp_sweeper.sv tests/unit/tracker/tracker_tb.sv
+  $(TRACKER_RTL)/mdp_tracker_pick.sv $(TRACKER_RTL)/mdp_tracker.sv $(TRACKER_RTL)/mdp_sweeper.sv \
+  tests/unit/tracker/tracker_tb.sv
 ARBITER_SOURCES := $(TRACKER_RTL)/mdp_arbiter.sv rtl/mdp_sram_128x64.sv models/fakeram7_128x64.v \
   tests/unit/tracker/arbiter_tb.sv
 TRACKER_VERILATOR := verilator --binary --timing --assert --build-jobs 4 -O1 -Wno-fatal -Wno-lint -Wno-style
