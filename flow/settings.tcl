@@ -3,6 +3,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir build/flow
 
 # SYNTHESIS
+set unroll_limit 1000000
 set vt_flavors {L SL}                      ;# the first gives flops and clock buffers
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set abc_delay_ps 850

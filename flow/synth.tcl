@@ -43,32 +43,29 @@ foreach lib $cell_libs { lappend liberty_args -liberty $lib }
 
 # RTL
 set rtl_files $::env(MDP_RTL)
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$rtl_files
+# The GF helpers unroll nested loops far past slang's default budget of 4000 iterations.
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --unroll-limit=$unroll_limit --top $top {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 design -save elaborated
 
 # CELLS PER MODULE
 # A quick mapping with the hierarchy kept, only to count cells by unit.
-synth -top $top -run :fine
-techmap
-opt -fast
+synth -top $top -noabc
 dfflibmap -liberty $flop_lib {*}$dont_use
 abc {*}$liberty_args {*}$dont_use
 opt_clean
 tee -o $out_dir/cells_by_module.txt stat {*}$liberty_args
 design -load elaborated
 
-# COARSE
-synth -top $top -flatten -noabc -run :fine
+# GENERIC GATES
+synth -top $top -flatten -noabc
 opt -purge
 
 # FLOPS
 # Registers take the names of the wires they drive, which equivalence matches on.
 splitnets
 yosys rename -wire t:*DFF*
-techmap
-opt -fast
 dfflibmap -liberty $flop_lib {*}$dont_use
 opt
 
