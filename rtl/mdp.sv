@@ -1127,6 +1127,7 @@ module mdp
   ) u_host_write (
     .clk             (mclk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .active          (active),
     .host_wreq_valid (host_wreq_valid),
     .host_wreq_ready (host_wreq_ready),

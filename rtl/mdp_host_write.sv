@@ -6,6 +6,7 @@ module mdp_host_write
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     active,
 
   // HOST WRITE REQUESTS
@@ -96,16 +97,45 @@ module mdp_host_write
 
   assign accept = host_wreq_valid && host_wreq_ready;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beats[beat_tail] <= '{data: host_wreq_data, strb: host_wreq_strb};
-      if (!arrive_second)
-        headers[header_tail] <= '{addr: host_wreq_addr,
-                                  id: host_wreq_id,
-                                  tag: host_wreq_tag,
-                                  key: host_wreq_key,
-                                  dir: host_wreq_dir};
+  // Each entry has its own clock gate, which saves a load multiplexer per bit.
+  for (genvar i = 0; i < 3; i++) begin : g_beat
+    logic  beat_clk;
+    beat_t stored;
+
+    mdp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && beat_tail == 2'(i)),
+      .test_enable (scan_en),
+      .gclk        (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      stored <= '{data: host_wreq_data, strb: host_wreq_strb};
     end
+
+    assign beats[i] = stored;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_header
+    logic    header_clk;
+    header_t stored;
+
+    mdp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && !arrive_second && header_tail == 1'(i)),
+      .test_enable (scan_en),
+      .gclk        (header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      stored <= '{addr: host_wreq_addr,
+                  id: host_wreq_id,
+                  tag: host_wreq_tag,
+                  key: host_wreq_key,
+                  dir: host_wreq_dir};
+    end
+
+    assign headers[i] = stored;
   end
 
   always_ff @(posedge clk) begin
@@ -201,12 +231,19 @@ module mdp_host_write
       line_open <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (write_zero) begin
-      line_slot <= slot;
-      line_strb <= first.strb;
-      line_header <= headers[header_head];
-    end
+  logic line_clk;
+
+  mdp_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (write_zero),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_slot <= slot;
+    line_strb <= first.strb;
+    line_header <= headers[header_head];
   end
 
   // LINE REQUESTS
