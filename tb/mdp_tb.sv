@@ -888,19 +888,21 @@ module mdp_tb;
       preload_lines(lines);
       /* verilator unroll_disable */
       for (int round = 0; round < 3; round++) begin
-        int stalled = 0;
+        int most_open = 0;
         u_dram.ready_percent = 0;
         /* verilator unroll_disable */
-        for (int i = 0; i < 70; i++)
-          push_random(lines[i % lines.size()], 45, 20, 15);
+        for (int i = 0; i < 80; i++)
+          push_random(lines[i % lines.size()], 55, 25, 20);
         /* verilator unroll_disable */
         for (int waited = 0; waited < 300; waited++) begin
+          int open_requests = int'(board.host_reads_open) + board.writes_open.size();
           @(posedge mclk);
-          if (!host_rreq_ready && !host_wreq_ready)
-            stalled++;
+          if (open_requests > most_open)
+            most_open = open_requests;
         end
-        if (stalled < 100)
-          tb_fail($sformatf("round %0d: the ports never stalled, so the tracker did not fill", round));
+        // with the scheduler taking nothing, every accepted request holds a tracked line or waits for one
+        if (most_open < u_dram.tracked_lines)
+          tb_fail($sformatf("round %0d: only %0d host requests open, the tracker never filled", round, most_open));
         u_dram.ready_percent = round == 1 ? 100 : 30 + 20 * round;
         u_dram.latency_min = 8;
         u_dram.latency_max = 30;
@@ -1654,13 +1656,14 @@ module mdp_tb;
       expect_reg(REG_SWEEP_POINTER, END_OFFSET, 32'h1FF_FFFF, "pointer after a switch at once");
       expect_reg(REG_STATUS, 0, 32'h2, "sweep_busy after the switch");
       begin
+        // a sweep longer than the tracker, held at the scheduler, stays busy
         logic [31:0] held[$];
         /* verilator unroll_disable */
-        for (int i = 0; i < 4; i++)
-          held.push_back(line_addr(14, END_OFFSET - 4 + i));
+        for (int i = 0; i < 96; i++)
+          held.push_back(line_addr(14, END_OFFSET - 96 + i));
         preload_lines(held);
         u_dram.hold_requests = 1;
-        start_sweep(14, 7, END_OFFSET - 4, err);
+        start_sweep(14, 7, END_OFFSET - 96, err);
         expect_reg(REG_STATUS, 32'h2, 32'h2, "sweep_busy during a sweep");
         expect_reg(REG_SWEEP_STATUS, 32'h1, 32'h3, "SWEEP_STATUS during a sweep");
         write_reg(REG_SWEEP_CMD, 1, err);

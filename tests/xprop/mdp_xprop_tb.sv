@@ -185,6 +185,29 @@ module mdp_xprop_tb;
         if (cfg_controls[i] === 1'bx || cfg_controls[i] === 1'bz)
           cfg_bad[phase][i-1] = 1;
 
+  // ACTIVITY
+  // The checks mean something only if the traffic reached the ports.
+  integer seen_rrsp = 0;
+  integer seen_wrsp = 0;
+  integer seen_wrdata = 0;
+  integer seen_done = 0;
+  integer seen_ack = 0;
+
+  always @(posedge mclk) begin
+    if (host_rrsp_valid === 1'b1)
+      seen_rrsp = seen_rrsp + 1;
+    if (host_wrsp_valid === 1'b1)
+      seen_wrsp = seen_wrsp + 1;
+    if (dfi_wrdata_en === 1'b1)
+      seen_wrdata = seen_wrdata + 1;
+    if (clt_tag_done === 1'b1)
+      seen_done = seen_done + 1;
+  end
+
+  always @(posedge cfg_clk)
+    if (reg_ack === 1'b1)
+      seen_ack = seen_ack + 1;
+
   // SCHEDULER AND PHY
   // Every request is commanded in the next cycle; read data returns 12 cycles
   // after the command, all zeros, which is a clean line under any layout.
@@ -230,6 +253,21 @@ module mdp_xprop_tb;
       waited = 0;
       while (reg_ack !== 1'b0 && waited < 400) begin
         @(posedge cfg_clk);
+        waited = waited + 1;
+      end
+    end
+  endtask
+
+  // Wait for a port's ready, at most 400 cycles.
+  task wait_ready;
+    input integer which;
+    integer waited;
+    begin
+      waited = 0;
+      @(posedge mclk);
+      while (waited < 400 && !((which == 0 && host_rreq_ready === 1'b1) || (which == 1 && host_wreq_ready === 1'b1) ||
+                               (which == 2 && clt_tag_ready === 1'b1))) begin
+        @(posedge mclk);
         waited = waited + 1;
       end
     end
@@ -303,36 +341,30 @@ module mdp_xprop_tb;
     host_rreq_valid <= 1;
     host_rreq_addr <= 32'h0100_0040;
     host_rreq_id <= 8'h11;
-    @(posedge mclk);
-    while (host_rreq_ready !== 1'b1) @(posedge mclk);
+    wait_ready(0);
     host_rreq_valid <= 0;
     host_wreq_valid <= 1;
     host_wreq_addr <= 32'h0100_0080;
     host_wreq_strb <= 32'hFFFF_FFFF;
     host_wreq_last <= 0;
-    @(posedge mclk);
-    while (host_wreq_ready !== 1'b1) @(posedge mclk);
+    wait_ready(1);
     host_wreq_last <= 1;
-    @(posedge mclk);
-    while (host_wreq_ready !== 1'b1) @(posedge mclk);
+    wait_ready(1);
     host_wreq_valid <= 0;
     wait_mclk(60);
     host_wreq_valid <= 1;
     host_wreq_addr <= 32'h0100_00C0;
     host_wreq_strb <= 32'h0000_00FF;
     host_wreq_last <= 0;
-    @(posedge mclk);
-    while (host_wreq_ready !== 1'b1) @(posedge mclk);
+    wait_ready(1);
     host_wreq_last <= 1;
-    @(posedge mclk);
-    while (host_wreq_ready !== 1'b1) @(posedge mclk);
+    wait_ready(1);
     host_wreq_valid <= 0;
     wait_mclk(60);
     clt_tag_valid <= 1;
     clt_tag_addr <= 32'h0100_0100;
     clt_tag_value <= 16'h5A5A;
-    @(posedge mclk);
-    while (clt_tag_ready !== 1'b1) @(posedge mclk);
+    wait_ready(2);
     clt_tag_valid <= 0;
     wait_mclk(200);
     reg_access(0, 12'h0A0, 0);
@@ -340,6 +372,12 @@ module mdp_xprop_tb;
     report_phase(0, "reset");
     report_phase(1, "init");
     report_phase(2, "traffic");
+    if (seen_rrsp == 0 || seen_wrsp == 0 || seen_wrdata == 0 || seen_done == 0 || seen_ack == 0) begin
+      $display("FAIL traffic: no read response, write response, write data, done pulse or acknowledge seen (%0d %0d %0d %0d %0d)",
+               seen_rrsp, seen_wrsp, seen_wrdata, seen_done, seen_ack);
+      failed = failed + 1;
+    end else
+      passed = passed + 1;
     $display("%0d passed, %0d failed", passed, failed);
     $finish_and_return(failed != 0);
   end
