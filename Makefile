@@ -14,6 +14,7 @@ include flow/flow.mk
 include model/model.mk
 include tests/unit/codec/codec.mk
 include tests/unit/ref/ref.mk
+include tests/unit/tracker/tracker.mk
 include tests/xprop/xprop.mk
 
 # CI ENTRY

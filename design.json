@@ -31,6 +31,7 @@
     "rtl/mdp_sync.sv",
     "rtl/mdp_syndrome.sv",
     "rtl/mdp_tracker.sv",
+    "rtl/mdp_tracker_pick.sv",
     "rtl/mdp_write_path.sv"
   ],
   "inc": [],
@@ -74,7 +75,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering",
+      "+test=sweep",
+      "+test=marked",
+      "+test=errors",
+      "+test=dfi",
+      "+test=registers",
+      "+test=resets",
+      "+test=clients",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

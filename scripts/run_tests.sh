@@ -34,14 +34,15 @@ signoff_only() {
 
 # FUNCTION
 step lock signoff lock
-step function signoff_only lock,design,bench,mutants
+step function signoff_only lock,design,bench
 step ref_unit make --no-print-directory ref-unit
 step codec_unit make --no-print-directory codec-unit
+step tracker_unit make --no-print-directory tracker-unit
 step xprop make --no-print-directory xprop
 
 # FLOW TO GLOBAL PLACEMENT
 step flow make --no-print-directory flow-ci THREADS=8
-step early signoff run signoff/mdp.toml --early build/flow/3_place_gp.odb
+step early signoff run signoff/mdp.toml --early build/flow/4_place.odb
 step floorplan_check make --no-print-directory check-floorplan
 
 echo "steps failed: ${failures[*]:-none}"
