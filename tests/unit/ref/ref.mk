@@ -5,6 +5,7 @@ REF_SELFTEST := $(REF_BUILD)/obj/ref_selftest
 .PHONY: ref-unit ref-vectors
 
 ref-unit:
+	mkdir -p $(REF_BUILD)/obj
 	python3 tests/unit/ref/gen_ref_vectors.py | diff - tests/cases/ref_vectors.svh
 	verilator --binary --timing --build-jobs 4 -Itests/cases --top-module ref_selftest \
 	  --Mdir $(REF_BUILD)/obj -o ref_selftest $(REF_PKG) tests/unit/ref/ref_selftest.sv
