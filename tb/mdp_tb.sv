@@ -879,6 +879,68 @@ module mdp_tb;
       read_back(sweep_lines);
       case_end();
 
+      // R1: a read and a write of the first swept line around its step
+      case_begin("r1_sweep_line");
+      begin
+        logic [31:0] first = line_addr(7, END_OFFSET - 200);
+        logic [31:0] pointer;
+        logic [31:0] range[$];
+        /* verilator unroll_disable */
+        for (int i = 0; i < 4; i++)
+          range.push_back(line_addr(7, END_OFFSET - 200 + i));
+        preload_lines(range);
+        // requests to the line enter every cycle while the sweep starts, so that
+        // some enter in the cycle after the step for the line
+        fork
+          start_sweep(7, 1, END_OFFSET - 200, err);
+          /* verilator unroll_disable */
+          for (int step = 0; step < 160; step++) begin
+            if (step % 3 == 2)
+              push_full_write(first);
+            else
+              u_host.push_read(first);
+            @(posedge mclk);
+          end
+        join
+        if (err)
+          tb_fail("sweep of region 7 refused");
+        read_ok(REG_SWEEP_POINTER, pointer);
+        board.sweep_pointer_seen(int'(pointer[24:0]), cycle);
+        u_host.push_read(first);
+        push_full_write(first);
+        wait_sweep_done();
+        wait_idle(60000);
+        read_back(range);
+      end
+      case_end();
+
+      // R2: a full tracker with a chain on one line, and sch_req_ready dropping after retires
+      case_begin("r2_slot_read");
+      begin
+        logic [31:0] chain = line_addr(1, 16'h580);
+        logic [31:0] others[$];
+        /* verilator unroll_disable */
+        for (int i = 0; i < 8; i++)
+          others.push_back(line_addr(1, 16'h590 + i));
+        board.preload(chain, board.random_line(), 1, 2, 3);
+        preload_lines(others);
+        u_dram.ready_percent = 50;
+        u_dram.latency_min = 8;
+        u_dram.latency_max = 12;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 70; i++)
+          u_host.push_read(chain);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 30; i++) begin
+          push_random(chain, 70, 20, 0);
+          push_random(others[i % others.size()], 60, 20, 10);
+          clocks(3 + $urandom_range(20));
+        end
+        wait_idle(60000);
+        plain_settings();
+      end
+      case_end();
+
       // R2: tracker full, retires meeting new requests to the same lines
       case_begin("r2_retire_link");
       lines.delete();
@@ -1004,6 +1066,33 @@ module mdp_tb;
       end
       case_end();
 
+      // R3: a second update of a line at every distance from the first, across the merge's drain
+      case_begin("r3_fold_merge");
+      begin
+        logic [31:0] lines[$];
+        u_dram.latency_min = 12;
+        u_dram.latency_max = 12;
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40; i++)
+          lines.push_back(line_addr(1, 16'h620 + i));
+        preload_lines(lines);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40; i++) begin
+          int tags = u_tag.done_count;
+          u_tag.push(lines[i], 32'h1000 + i);
+          clocks(i);
+          u_tag.push(lines[i], 32'h2000 + i);
+          wait_done(0, tags + 2);
+        end
+        wait_idle();
+        read_back(lines);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40; i++)
+          expect_tag(lines[i], 16'h2000 + i, "second update at a distance");
+        plain_settings();
+      end
+      case_end();
+
       // C2: client update and host write to one line follow allocation order
       case_begin("c2_client_order");
       begin
@@ -1113,6 +1202,46 @@ module mdp_tb;
       expect_reg(REG_SWEEP_STATUS, 32'h2, 32'h7, "sweep status after a clean sweep");
       read_back(both);
       check_counters("sweep wrap");
+      case_end();
+
+      // R4: host writes whose address was taken before a sweep and whose last beat comes after it
+      case_begin("r4_window_close");
+      begin
+        logic [31:0] lines[$];
+        logic [31:0] targets [2];
+        switch_region(16, 1);
+        targets = '{line_addr(16, 16'h10), line_addr(16, END_OFFSET - 2)};
+        /* verilator unroll_disable */
+        for (int i = 0; i < 4; i++)
+          lines.push_back(line_addr(16, END_OFFSET - 4 + i));
+        lines.push_back(targets[0]);
+        preload_lines(lines);
+        foreach (targets[k]) begin
+          int writes = u_host.writes_accepted;
+          u_host.hold_beat1 = 1;
+          push_full_write(targets[k]);
+          /* verilator unroll_disable */
+          for (int waited = 0; !u_host.beat0_taken() && waited < 1000; waited++)
+            @(posedge mclk);
+          if (k == 0) begin
+            // the line below the start offset is in the new layout from the sweep's start
+            start_sweep(16, 3, END_OFFSET - 4, err);
+            if (err)
+              tb_fail("sweep of region 16 refused");
+            wait_sweep_done();
+          end else begin
+            start_sweep(16, 1, END_OFFSET - 4, err);
+            if (err)
+              tb_fail("second sweep of region 16 refused");
+            wait_sweep_done();
+          end
+          u_host.hold_beat1 = 0;
+          wait_write_accepted(writes + 1);
+          wait_idle();
+          read_back(lines);
+        end
+        check_counters("window close");
+      end
       case_end();
 
       // R5: the old and new descriptors are in use during a sweep and until its last step retires

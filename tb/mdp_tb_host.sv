@@ -55,6 +55,7 @@ module mdp_tb_host
   int          read_valid_percent = 100;
   int          write_valid_percent = 100;
   int          beat_gap_max = 0;
+  bit          hold_beat1 = 0;          // keep beat 1 back after beat 0 has been taken
   int          rrsp_ready_percent = 100;
   int          wrsp_ready_percent = 100;
   bit          record_responses = 0;
@@ -93,6 +94,10 @@ module mdp_tb_host
 
   function automatic bit idle();
     return reads.size() == 0 && writes.size() == 0 && !host_rreq_valid && !host_wreq_valid && !write_beat;
+  endfunction
+
+  function automatic bit beat0_taken();
+    return write_beat;
   endfunction
 
   function automatic void push_read(logic [31:0] addr);
@@ -185,8 +190,9 @@ module mdp_tb_host
     if (!(host_wreq_valid && !write_taken)) begin
       host_wreq_valid <= 0;
       if (write_beat) begin
-        if (beat_wait > 0) begin
-          beat_wait--;
+        if (beat_wait > 0 || hold_beat1) begin
+          if (beat_wait > 0)
+            beat_wait--;
         end else if ($urandom_range(99) < write_valid_percent) begin
           host_wreq_valid <= 1;
           host_wreq_last <= 1;
