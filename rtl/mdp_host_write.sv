@@ -351,14 +351,21 @@ module mdp_host_write
     end
   end
 
+  // The error flag is reset so that no response control output is unknown after reset
   always_ff @(posedge clk) begin
-    if (pop && skid_full) begin
-      host_wrsp_id <= skid_id;
+    if (!rst_n)
+      host_wrsp_err <= 1'b0;
+    else if (pop && skid_full)
       host_wrsp_err <= skid_err;
-    end else if (push && (pop || !out_full)) begin
-      host_wrsp_id <= push_id;
+    else if (push && (pop || !out_full))
       host_wrsp_err <= push_err;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && skid_full)
+      host_wrsp_id <= skid_id;
+    else if (push && (pop || !out_full))
+      host_wrsp_id <= push_id;
     if (push && out_full && !(pop && !skid_full)) begin
       skid_id <= push_id;
       skid_err <= push_err;
