@@ -54,12 +54,12 @@ module mdp_tb;
   logic        cfg_clk = 0;
   logic        mrst_n = 0;
   logic        cfg_rst_n = 0;
-  int          mrst_low_edges;
-  int          cfg_low_edges;
+  int          mrst_low_edges = 0;
+  int          cfg_low_edges = 0;
   logic        in_reset;
   logic        cfg_in_reset;
   longint      release_cycle = -1;
-  bit          ready_seen_after_release;
+  bit          ready_seen_after_release = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -88,6 +88,14 @@ module mdp_tb;
   always @(posedge cfg_clk)
     cfg_low_edges <= cfg_rst_n ? 0 : cfg_low_edges + 1;
   assign cfg_in_reset = (cfg_low_edges >= 3);
+
+  always @(posedge mclk)
+    if (in_reset)
+      armed = 1;
+
+  always @(posedge cfg_clk)
+    if (cfg_in_reset)
+      cfg_armed = 1;
 
   // DEVICE UNDER TEST
   logic         scan_en = 0;
@@ -336,10 +344,10 @@ module mdp_tb;
   end
 
   // SCHEDULER REQUEST STABILITY
-  bit           sch_stalled;
+  bit           sch_stalled = 0;
   logic [38:0]  sch_payload;
   always @(posedge mclk) begin
-    if (sch_stalled && !in_reset && mrst_n && (!sch_req_valid || sch_payload != {sch_req_write, sch_req_addr, sch_req_tag}))
+    if (armed && sch_stalled && !in_reset && mrst_n && (!sch_req_valid || sch_payload != {sch_req_write, sch_req_addr, sch_req_tag}))
       tb_fail("sch_req offer withdrawn or changed before its transfer");
     sch_stalled = sch_req_valid && !sch_req_ready;
     sch_payload = {sch_req_write, sch_req_addr, sch_req_tag};
@@ -388,15 +396,15 @@ module mdp_tb;
   // BENCH VARIABLES
   ref_desc_t layout [8];
   logic [31:0] reset_lines[$];
-  longint bridge_ack_cycle;
-  bit     bridge_done;
+  longint bridge_ack_cycle = -1;
+  bit     bridge_done = 0;
 
   // DRAIN WAIT
   // One process waits until every request has its outcome and then takes the
   // final orders, for every caller.
-  int           idle_requests;
-  int           idle_served;
-  int           idle_limit;
+  int           idle_requests = 0;
+  int           idle_served = 0;
+  int           idle_limit = 30000;
 
   initial
     forever begin

@@ -20,8 +20,8 @@ module mdp_tb_client
 
   int          valid_percent = 100;
   update_t     updates[$];
-  int          accepted;
-  int          done_count;
+  int          accepted = 0;
+  int          done_count = 0;
 
   function automatic void push(logic [31:0] line, logic [31:0] new_value);
     update_t update;
@@ -49,7 +49,7 @@ module mdp_tb_client
       if (updates.size() != 0)
         void'(updates.pop_front());
     end
-    if (done) begin
+    if (armed && done) begin
       if (in_reset)
         tb_fail($sformatf("%s done pulse while the block is in reset", source_name(source_t'(SRC_TAG + PORT))));
       board.update_done(PORT);

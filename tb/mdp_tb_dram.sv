@@ -74,22 +74,22 @@ module mdp_tb_dram
   write_t      writes[$];
   bit          drive_valid [longint];
   logic [319:0] drive_data [longint];
-  longint      next_free;
+  longint      next_free = 0;
   longint      last_command = -100;
   longint      last_read_command = -100;
   longint      last_stray = -100;
-  int          reads_in_flight;
-  int          bursts_delivered;
-  int          write_bursts;
+  int          reads_in_flight = 0;
+  int          bursts_delivered = 0;
+  int          write_bursts = 0;
   longint      burst_times[$];          // command cycles while counting
   bit          count_bursts = 0;
 
   // pairing
-  bit          half_open;
+  bit          half_open = 0;
   issued_t     open_read;
   logic [319:0] open_first;
-  longint      open_e0;
-  int          idle_valid;
+  longint      open_e0 = 0;
+  int          idle_valid = 0;
 
   function automatic int pick(int low, int high);
     return (high <= low) ? low : low + int'($urandom_range(high - low));
@@ -162,7 +162,7 @@ module mdp_tb_dram
     automatic longint next = cycle + 1;     // the cycle driven from here
 
     // REQUESTS
-    if (sch_req_valid && sch_req_ready) begin
+    if (armed && sch_req_valid && sch_req_ready) begin
       if (!mrst_n || in_reset) begin
         // discarded, as the scheduler does while the block is in reset
       end else begin
@@ -193,7 +193,7 @@ module mdp_tb_dram
       discard_requests();
 
     // WRITE DATA
-    if (in_reset) begin
+    if (in_reset || !armed) begin
       writes.delete();
     end else begin
       automatic bit expected = 0;
@@ -223,7 +223,7 @@ module mdp_tb_dram
     end
 
     // PAIRING OF READ HALVES, AS THE BLOCK DOES IT
-    if (in_reset) begin
+    if (in_reset || !armed) begin
       half_open = 0;
       read_order.delete();
       idle_valid = 0;

@@ -63,20 +63,20 @@ module mdp_tb_host
   // STATE
   read_t       reads[$];
   write_t      writes[$];
-  int          read_id;
-  int          write_id;
-  bit          write_beat;            // 1 while beat 1 is due
-  int          beat_wait;
+  int          read_id = 0;
+  int          write_id = 0;
+  bit          write_beat = 0;        // 1 while beat 1 is due
+  int          beat_wait = 0;
   write_t      current;
-  int          reads_accepted;
-  int          writes_accepted;
-  int          responses;
+  int          reads_accepted = 0;
+  int          writes_accepted = 0;
+  int          responses = 0;
   longint      response_times[$];
 
   // read response in progress
-  bit          beat0_seen;
-  bit          offered;
-  longint      offer_cycle;
+  bit          beat0_seen = 0;
+  bit          offered = 0;
+  longint      offer_cycle = 0;
   logic [31:0] rsp_addr;
   logic [7:0]  rsp_id;
   logic [255:0] rsp_data0;
@@ -84,12 +84,12 @@ module mdp_tb_host
   logic [15:0] rsp_key;
   logic [31:0] rsp_dir;
   logic [1:0]  rsp_status;
-  bit          beat1_due;
+  bit          beat1_due = 0;
 
   // previous cycle, for stability checks
-  bit          last_rrsp_stalled;
+  bit          last_rrsp_stalled = 0;
   logic [362:0] last_rrsp_payload;
-  bit          last_wrsp_stalled;
+  bit          last_wrsp_stalled = 0;
   logic [8:0]  last_wrsp_payload;
 
   function automatic bit idle();
@@ -218,21 +218,21 @@ module mdp_tb_host
     end
 
     // READ RESPONSES
-    if (last_rrsp_stalled && mrst_n && (!host_rrsp_valid || rrsp_payload != last_rrsp_payload))
+    if (armed && last_rrsp_stalled && mrst_n && (!host_rrsp_valid || rrsp_payload != last_rrsp_payload))
       tb_fail("host_rrsp offer withdrawn or changed before its transfer");
     rrsp_ready_hist[int'(cycle % longint'(HISTORY))] = host_rrsp_ready;
     rrsp_beat_hist[int'(cycle % longint'(HISTORY))] = host_rrsp_valid && host_rrsp_ready;
     if (beat1_due && !host_rrsp_valid && mrst_n)
       tb_fail($sformatf("beat 1 of the read of line %h not offered in the cycle after beat 0", rsp_addr));
     beat1_due = 0;
-    if (host_rrsp_valid && !beat0_seen && !offered) begin
+    if (armed && host_rrsp_valid && !beat0_seen && !offered) begin
       offered = 1;
       offer_cycle = cycle;
       board.read_offered(host_rrsp_addr, host_rrsp_id);
       if (record_responses)
         response_times.push_back(cycle);
     end
-    if (host_rrsp_valid && host_rrsp_ready) begin
+    if (armed && host_rrsp_valid && host_rrsp_ready) begin
       if (!beat0_seen) begin
         if (host_rrsp_last)
           tb_fail($sformatf("read response for line %h starts with host_rrsp_last high", host_rrsp_addr));
@@ -272,9 +272,9 @@ module mdp_tb_host
     host_rrsp_ready <= ($urandom_range(99) < rrsp_ready_percent);
 
     // WRITE RESPONSES
-    if (last_wrsp_stalled && mrst_n && (!host_wrsp_valid || wrsp_payload != last_wrsp_payload))
+    if (armed && last_wrsp_stalled && mrst_n && (!host_wrsp_valid || wrsp_payload != last_wrsp_payload))
       tb_fail("host_wrsp offer withdrawn or changed before its transfer");
-    if (host_wrsp_valid && host_wrsp_ready)
+    if (armed && host_wrsp_valid && host_wrsp_ready)
       board.write_response(host_wrsp_id, host_wrsp_err);
     last_wrsp_stalled = host_wrsp_valid && !host_wrsp_ready;
     last_wrsp_payload = wrsp_payload;

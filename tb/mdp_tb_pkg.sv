@@ -14,19 +14,23 @@ package mdp_tb_pkg;
   // CYCLE COUNT
   // Advanced on the falling edge of mclk, so that a block sampling on the
   // rising edge sees the number of the cycle whose values it samples.
-  longint cycle;
+  longint cycle = 0;
+
+  // Outputs are judged only once each domain's reset has taken hold.
+  bit armed = 0;
+  bit cfg_armed = 0;
 
   // HOST PORT HISTORY
   bit rrsp_ready_hist [HISTORY];
   bit rrsp_beat_hist [HISTORY];
 
   // REPORTING
-  bit    trace;
+  bit    trace = 0;
   string case_name = "setup";
-  string case_first;
-  int case_errors;
-  int total_errors;
-  int printed_errors;
+  string case_first = "";
+  int case_errors = 0;
+  int total_errors = 0;
+  int printed_errors = 0;
 
   // Kept in a class so that each call stays a call and is not expanded in place.
   class tb_report;
@@ -222,43 +226,43 @@ package mdp_tb_pkg;
   class tb_board;
     ref_desc_t   descs [8];
     int          region_desc [256];
-    bit          mark_valid;
+    bit          mark_valid = 0;
     logic [3:0]  mark_device;
     tb_line      lines [logic [31:0]];
     ref_burst_t  dram [logic [31:0]];
     tb_event     last_read [logic [31:0]];
-    int          serial;
+    int          serial = 0;
 
     tb_op        writes_open [int];
     tb_op        updates_open[$];
-    longint      host_reads_open;
+    longint      host_reads_open = 0;
 
-    int          cnt_corrected;
-    int          cnt_uncorrectable;
-    int          cnt_field_drop;
-    int          cnt_dfi_drop;
-    int          cnt_merge_drop;
-    int          cnt_poison;
-    logic [6:0]  irq_expect;           // bits set by counted events since their last clear
+    int          cnt_corrected = 0;
+    int          cnt_uncorrectable = 0;
+    int          cnt_field_drop = 0;
+    int          cnt_dfi_drop = 0;
+    int          cnt_merge_drop = 0;
+    int          cnt_poison = 0;
+    logic [6:0]  irq_expect = 0;           // bits set by counted events since their last clear
     logic [127:0] captures[$];
 
     // latency figures and the buffered-read bound
     int          latency_max = -1;
-    int          latency_count;
-    longint      correction_finish;
+    int          latency_count = 0;
+    longint      correction_finish = 0;
     longint      correction_arrivals[$];
     longint      correction_finishes[$];
     longint      read_req_time[$];
     longint      read_req_e0[$];
     longint      buffered_sent[$];
-    int          bound_checked;
+    int          bound_checked = 0;
 
     // sweep
-    bit          sweep_active;
-    int          sweep_region;
-    int          sweep_start;
-    int          sweep_old;
-    int          sweep_new;
+    bit          sweep_active = 0;
+    int          sweep_region = 0;
+    int          sweep_start = 0;
+    int          sweep_old = 0;
+    int          sweep_new = 0;
     tb_op        sweep_ops[$];
 
     function new();

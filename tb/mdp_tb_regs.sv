@@ -20,16 +20,16 @@ module mdp_tb_regs
   localparam int ACK_FALL_EDGES = 5;
 
   int          rise_limit = ACK_RISE_EDGES;
-  longint      cfg_cycle;
-  int          accesses;
-  bit          open;                  // from raising reg_req until reg_ack has fallen
+  longint      cfg_cycle = 0;
+  int          accesses = 0;
+  bit          open = 0;              // from raising reg_req until reg_ack has fallen
 
   always @(negedge cfg_clk)
     cfg_cycle <= cfg_cycle + 1;
 
   always @(posedge cfg_clk) begin
     // reg_ack may still rise while the cfg_clk reset goes through its synchronizer
-    if (reg_ack && !open && cfg_rst_n)
+    if (cfg_armed && reg_ack && !open && cfg_rst_n)
       tb_fail("reg_ack high with no transfer open");
     if (cfg_in_reset && (reg_ack || reg_err || reg_rdata != 0 || reg_irq))
       tb_fail("register port outputs not low while cfg_rst_n holds the cfg_clk domain in reset");
@@ -109,8 +109,8 @@ module mdp_tb_regs
   } job_t;
 
   job_t        jobs[$];
-  int          submitted;
-  int          completed;
+  int          submitted = 0;
+  int          completed = 0;
   logic [31:0] job_rdata [int];
   bit          job_err [int];
 
