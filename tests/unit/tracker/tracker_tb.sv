@@ -791,7 +791,10 @@ module tracker_tb #(
   endfunction
 
   // MAIN LOOP OF THE MODEL
-  bit blocked;
+  int     passed = 0;
+  int     failed = 0;
+  bit     blocked;
+  longint case_started = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -830,6 +833,12 @@ module tracker_tb #(
         read_hold <= !read_hold;
       cmd_slot <= 6'(below_limit(LINES));
 
+      // A case stuck in one of its waits ends the run as failed.
+      if (cycle - case_started > 200000) begin
+        $display("FAIL: case stuck for 200000 cycles");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+      end
       if (live_count() > 0 && cycle - last_progress > 3000) begin
         fail("no allocation, request or retire for 3000 cycles");
         last_progress = cycle;
@@ -838,10 +847,9 @@ module tracker_tb #(
   end
 
   // TEST CONTROL
-  int passed = 0;
-  int failed = 0;
 
   task automatic reset_all();
+    case_started = cycle;
     rst_n <= 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
       live[s] = 1'b0;
@@ -1226,9 +1234,12 @@ module tracker_tb #(
     request_start_region = 3;
     request_start_desc = 2;
     request_start_offset = 64'hFF_FFFC;
-    // requests to the region's start around the last step, one of them looked up as P
-    // reaches 0x1000000
-    while (!window_active || window_pointer < 25'hFF_FFFE)
+    // requests to the region's start around the last step. The step is placed within
+    // three placements, so two of them follow it and the second of those is compared
+    // with P = 0x1000000.
+    offer_percent = 0;
+    force_alloc_ready = 1;
+    while (!window_active || window_pointer != 25'hFF_FFFF || hw_valid)
       @(negedge clk);
     for (int k = 0; k < 3; k++) begin
       hr_queue.push_back(32'h0300_0010);
@@ -1236,6 +1247,9 @@ module tracker_tb #(
       mg_field_queue.push_back(0);
       mg_value_queue.push_back(60 + k);
     end
+    wait_until_live(32'h0300_0010, 6, 60);
+    force_alloc_ready = -1;
+    offer_percent = 30;
     while (sweep_busy)
       @(negedge clk);
     wait_cycles(200);
