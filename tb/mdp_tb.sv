@@ -354,7 +354,6 @@ module mdp_tb;
   end
 
   // CASE REPORTING
-  string        results[$];
   longint       watchdog_cycles = 400000;
 
   task automatic case_begin(string name);
@@ -368,7 +367,6 @@ module mdp_tb;
       $display("CASE %s PASS", case_name);
     else
       $display("CASE %s FAIL %s", case_name, case_first);
-    results.push_back(case_name);
     case_name = "between cases";
     case_errors = 0;
   endtask
@@ -1862,7 +1860,7 @@ module mdp_tb;
             expected.delete(found);
         end
         if (expected.size() != 0)
-          tb_fail($sformatf("capture log misses %0d results, the first 0x%032h", expected.size(), expected[0]));
+          tb_fail($sformatf("capture log misses %0d logged reads, the first 0x%032h", expected.size(), expected[0]));
       end
       // the data path runs on while frozen
       u_host.push_read(lines[0]);

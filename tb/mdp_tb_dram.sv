@@ -79,8 +79,6 @@ module mdp_tb_dram
   longint      last_read_command = -100;
   longint      last_stray = -100;
   int          reads_in_flight = 0;
-  int          bursts_delivered = 0;
-  int          write_bursts = 0;
   longint      burst_times[$];          // command cycles while counting
   bit          count_bursts = 0;
 
@@ -216,7 +214,6 @@ module mdp_tb_dram
           e.addr = done.addr;
           e.burst = ref_burst_from_halves(done.first, dfi_wrdata);
           board.dram[done.addr] = e.burst;
-          write_bursts++;
           board.line_event(done.addr, e);
         end
       end
@@ -331,7 +328,6 @@ module mdp_tb_dram
         drive_valid[next + 1 + burst.late] = 1;
         drive_data[next + 1 + burst.late] = ref_dfi_half(data, 1);
       end
-      bursts_delivered++;
     end
     if (stray_requests != 0 && reads_in_flight == 0 && read_order.size() == 0 && !half_open &&
         next - last_command > 3 && bursts.size() == 0) begin

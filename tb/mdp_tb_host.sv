@@ -70,7 +70,6 @@ module mdp_tb_host
   write_t      current;
   int          reads_accepted = 0;
   int          writes_accepted = 0;
-  int          responses = 0;
   longint      response_times[$];
 
   // read response in progress
@@ -263,7 +262,6 @@ module mdp_tb_host
         e.status = rsp_status;
         beat0_seen = 0;
         offered = 0;
-        responses++;
         board.read_response(e, offer_cycle);
       end
     end

@@ -110,7 +110,6 @@ package mdp_tb_pkg;
     logic [15:0] key;
     logic [31:0] dir;
     longint      e0;
-    bit          first_attempt;
   endclass
 
   // OBSERVED EVENT ON ONE LINE
@@ -154,7 +153,6 @@ package mdp_tb_pkg;
     int         cnt_uncorrectable;
     int         cnt_field_drop;
     int         cnt_merge_drop;
-    int         cnt_poison;
     logic [127:0] captures[$];
     string      why;
 
@@ -181,7 +179,6 @@ package mdp_tb_pkg;
       copy.cnt_uncorrectable = cnt_uncorrectable;
       copy.cnt_field_drop = cnt_field_drop;
       copy.cnt_merge_drop = cnt_merge_drop;
-      copy.cnt_poison = cnt_poison;
       copy.captures = captures;
       return copy;
     endfunction
@@ -242,7 +239,6 @@ package mdp_tb_pkg;
     int          cnt_field_drop = 0;
     int          cnt_dfi_drop = 0;
     int          cnt_merge_drop = 0;
-    int          cnt_poison = 0;
     logic [6:0]  irq_expect = 0;           // bits set by counted events since their last clear
     logic [127:0] captures[$];
 
@@ -768,7 +764,6 @@ package mdp_tb_pkg;
           rsp.status = status;
           rsp.complete = e.complete;
           rsp.e0 = e.e0;
-          rsp.first_attempt = (n.attempt == 1);
           if (e.complete) begin
             rsp.line = rd.line;
             rsp.tag = ref_tag(rd.meta, d);
@@ -799,10 +794,9 @@ package mdp_tb_pkg;
 
         SRC_SWEEP: begin
           ref_desc_t nd = descs[n.active.new_desc];
-          if (status == REF_STATUS_UNCORRECTABLE) begin
+          if (status == REF_STATUS_UNCORRECTABLE)
             n.want_write = ref_poison(nd.rcode);
-            n.cnt_poison++;
-          end else begin
+          else begin
             ref_meta_t meta = ref_fields_put('0, nd, ref_tag(rd.meta, d), ref_key(rd.meta, d), ref_dir(rd.meta, d));
             n.want_write = ref_encode(rd.line, meta, nd.rcode);
           end
@@ -1146,7 +1140,6 @@ package mdp_tb_pkg;
         cnt_uncorrectable += kept[0].cnt_uncorrectable;
         cnt_field_drop += kept[0].cnt_field_drop;
         cnt_merge_drop += kept[0].cnt_merge_drop;
-        cnt_poison += kept[0].cnt_poison;
         foreach (kept[0].captures[k])
           captures.push_back(kept[0].captures[k]);
         foreach (kept[i]) begin
@@ -1154,7 +1147,6 @@ package mdp_tb_pkg;
           kept[i].cnt_uncorrectable = 0;
           kept[i].cnt_field_drop = 0;
           kept[i].cnt_merge_drop = 0;
-          kept[i].cnt_poison = 0;
           kept[i].captures.delete();
           kept[i].deferred.delete();
           kept[i].drop_open = 0;
@@ -1169,7 +1161,6 @@ package mdp_tb_pkg;
       cnt_field_drop = 0;
       cnt_dfi_drop = 0;
       cnt_merge_drop = 0;
-      cnt_poison = 0;
       captures.delete();
     endfunction
 

@@ -20,12 +20,7 @@ module mdp_tb_regs
   localparam int ACK_FALL_EDGES = 5;
 
   int          rise_limit = ACK_RISE_EDGES;
-  longint      cfg_cycle = 0;
-  int          accesses = 0;
   bit          open = 0;              // from raising reg_req until reg_ack has fallen
-
-  always @(negedge cfg_clk)
-    cfg_cycle <= cfg_cycle + 1;
 
   always @(posedge cfg_clk) begin
     // reg_ack may still rise while the cfg_clk reset goes through its synchronizer
@@ -93,7 +88,6 @@ module mdp_tb_regs
                         ACK_FALL_EDGES - 1, addr));
       lower(2000, fell);
     end
-    accesses++;
     if (trace)
       $display("TRACE %0d register %0s 0x%03h data 0x%08h err %0d", cycle, write ? "write" : "read", addr,
                write ? wdata : rdata, err);
