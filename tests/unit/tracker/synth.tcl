@@ -1,7 +1,7 @@
 yosys -import
 
-set out_dir $::env(TRACKER_BUILD)
-set top $::env(TRACKER_TOP)
+set out_dir $::env(TRACKER_SYNTH_DIR)
+set top $::env(TRACKER_SYNTH_TOP)
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LIBERTY
@@ -24,7 +24,11 @@ foreach lib $cell_libs { lappend liberty_args -liberty $lib }
 set dont_use {-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use DFFHQx4*}
 
 # RTL
-read_slang -D SYNTHESIS --ignore-assertions --top $top -G TRACKED_LINES=$::env(TRACKED_LINES) {*}$::env(TRACKER_RTL)
+set parameters {}
+if {$top eq "mdp_tracker"} {
+  set parameters [list -G TRACKED_LINES=$::env(TRACKER_LINES)]
+}
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$parameters {*}$::env(TRACKER_SYNTH_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
