@@ -80,8 +80,11 @@ module mdp_arbiter (
   logic       queue_full;
   logic       queue_empty;
 
+  logic [7:0] queue_count_next;
+
   assign queue_full = write_pointer == {~read_pointer[7], read_pointer[6:0]};
   assign queue_empty = write_pointer == read_pointer;
+  assign queue_count_next = write_pointer + 8'(queue_write) - read_pointer - 8'(queue_read);
 
   // MACRO PORT
   // Reads go first, so that updates already queued keep flowing while clients push.
@@ -177,7 +180,7 @@ module mdp_arbiter (
       {clt_dir_done, clt_key_done, clt_tag_done} <= '0;
     end else begin
       staged <= staged_next;
-      port_ready <= enable ? ~staged_next : '0;
+      port_ready <= enable && queue_count_next != 8'd128 ? ~staged_next : '0;
 
       // Same-cycle acceptances are ordered tag, key, dir.
       if (accept[TAG])

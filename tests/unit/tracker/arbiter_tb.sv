@@ -121,6 +121,8 @@ module arbiter_tb;
       end
       if (!was_enabled && port_ready != '0)
         fail("ready while enable was low");
+      if (8'(dut.write_pointer - dut.read_pointer) == 8'd128 && port_ready != '0)
+        fail("ready while the queue is full");
 
       // acceptances in the order tag, key, dir
       for (int c = 0; c < 3; c++) begin
