@@ -84,7 +84,6 @@ module mdp_arbiter (
 
   assign queue_full = write_pointer == {~read_pointer[7], read_pointer[6:0]};
   assign queue_empty = write_pointer == read_pointer;
-  assign queue_count_next = write_pointer + 8'(queue_write) - read_pointer - 8'(queue_read);
 
   // MACRO PORT
   // Reads go first, so that updates already queued keep flowing while clients push.
@@ -107,6 +106,7 @@ module mdp_arbiter (
       queue_wdata[16] = 1'b1;
   end
 
+  assign queue_count_next = write_pointer + 8'(queue_write) - read_pointer - 8'(queue_read);
   assign queue_ce = queue_read || queue_write;
   assign queue_we = queue_write;
   assign queue_addr = queue_read ? read_pointer[6:0] : write_pointer[6:0];
