@@ -4,7 +4,7 @@ Davenport-MDP design review
 The plan was reviewed before design work by readers who had no part in it
 and worked concrete cases through it. Each row gives the failing case, its
 severity, the fix made to the plan (or why there is none) and the bench
-case or run that covers it. Bench cases run as ``test=<name>``.
+case or run that covers it. The bench prints each case by name with its verdict.
 
 First review
 ------------
@@ -110,24 +110,24 @@ Second review
      - With r = 4 and a marked device, four syndromes always solve four erasures, so a poisoned line read back as corrected data
      - serious
      - Every read compares its raw burst with the poison burst on the unmarked devices. At most 2 differing symbols per codeword means uncorrectable
-     - ``s1_poison_marked``
+     - ``c1_poison_marked``
    * - S2
      - Host requests overtook client updates waiting in the client queue, and no client could wait for its update
      - serious
      - Order is tracker allocation order, and each client port pulses a done output in queue order when its update is allocated or folded
-     - ``s2_client_order``
+     - ``c2_client_order``
    * - S3
      - After a reset of ``mclk`` alone, an old scheduler command for tag 5 wrote a new entry's line to the old address
      - serious
      - The scheduler discards the block's requests while ``mrst_n`` is asserted, and ``mrst_n`` is held until issued reads have returned
-     - ``s3_reset_scheduler``, with a scheduler model that has its own reset
+     - ``c3_sched_reset``, with a scheduler model that has its own reset
    * - S4
      - A missing DFI half discarded a field update although the line in memory was good
      - serious
      - Every request kind retries an incomplete or uncorrectable read once
-     - ``s4_retry_kinds``
+     - ``c4_half_merge``
    * - S5
      - One lost first half shifted the pairing of later bursts, and the sweeper poisoned good lines
      - serious
      - Before finalizing such a read the block stops issuing reads, drains, clears the half counter and reissues the read once
-     - ``s5_lost_half``
+     - ``c5_lost_first_half``
