@@ -949,6 +949,7 @@ module mdp
   logic [255:0] drain_half0_wdata;
   logic [255:0] drain_half1_wdata;
   wbuf_meta_t   drain_meta_wdata;
+  logic         drain_free;
   logic         drain_load;
   logic [255:0] drain_beat0;
   logic [255:0] drain_beat1;
@@ -1032,7 +1033,7 @@ module mdp
     .wbuf_half0_wdata    (drain_half0_wdata),
     .wbuf_half1_wdata    (drain_half1_wdata),
     .wbuf_meta_wdata     (drain_meta_wdata),
-    .response_free       (response_free),
+    .response_free       (drain_free),
     .response_load       (drain_load),
     .response_beat0      (drain_beat0),
     .response_beat1      (drain_beat1),
@@ -1063,8 +1064,10 @@ module mdp
   assign read_hold = retry_hold || host_waiting;
 
   // HOST RESPONSE LOAD
-  // The bypass and the drain never load in the same cycle: the drain's D1 follows a
-  // buffer read, which E3 of a bypass line excludes.
+  // A host read held in D2 can wait for the port while a bypass line reaches E4, and
+  // both would load when the port frees. The drain sees the port free only when no
+  // bypass line takes it, so the bypass goes first and the held line stays in D2.
+  assign drain_free = response_free && !bypass_load;
   assign response_load = bypass_load || drain_load;
   assign response_beat0 = bypass_load ? rmbuf_half0_rdata : drain_beat0;
   assign response_beat1 = bypass_load ? rmbuf_half1_rdata : drain_beat1;
