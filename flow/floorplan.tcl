@@ -1,4 +1,5 @@
 source flow/setup.tcl
+read_physical_libraries
 
 read_verilog $build_dir/synth/$top.v
 link_design $top

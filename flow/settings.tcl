@@ -6,7 +6,7 @@ set build_dir build/flow
 set unroll_limit 1000000
 set vt_flavors {L SL}                      ;# the first gives flops and clock buffers
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set abc_delay_ps 850
+set abc_delay_ps 850                        ;# mclk less room for wires and setup
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 set slvt_share_max 0.25
@@ -46,7 +46,7 @@ set all_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set rail_width 0.018
 set m8_width 0.08                          ;# one strap between each pair of rails
 set m9_width 0.8
-set m9_pitch 5.4                         ;# each net
+set m9_pitch 5.4                           ;# each net
 set m9_offset 1.35
 set mesh_cut_pitch 0.114
 set stack_cuts 2                           ;# cut columns of a via stack, to keep M3 to M7 open
@@ -54,4 +54,3 @@ set stack_cuts 2                           ;# cut columns of a via stack, to kee
 # PLACEMENT
 set threads 8
 set place_density 0.62
-set tap_distance 25

@@ -36,9 +36,13 @@ foreach {corner kit} {slow SS fast FF} {
   foreach master $macro_masters { read_liberty -corner $corner $nldm/$master.lib }
 }
 
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt $vt_flavors { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-foreach master $macro_masters { read_lef $lef_dir/$master.lef }
+# A stage that starts from a netlist reads the LEFs; later stages find them in the database.
+proc read_physical_libraries {} {
+  global lef_dir vt_flavors macro_masters
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavors { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+  foreach master $macro_masters { read_lef $lef_dir/$master.lef }
+}
 
 proc apply_dont_use {} {
   global dont_use_cells
@@ -51,8 +55,8 @@ proc apply_dont_use {} {
 proc apply_layer_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # CONSTRAINTS

@@ -45,6 +45,7 @@ foreach lib $cell_libs { lappend liberty_args -liberty $lib }
 set rtl_files $::env(MDP_RTL)
 # The GF helpers unroll nested loops far past slang's default budget of 4000 iterations.
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --unroll-limit=$unroll_limit --top $top {*}$rtl_files
+# Initial values are dropped: the kit's flops power up unknown and the resets set every state.
 setattr -unset init
 hierarchy -check -top $top
 design -save elaborated
