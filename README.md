@@ -33,6 +33,7 @@ Open, each with its figure in `signoff/pending`:
 - The degraded rate is 7.52 cycles a line against the planned 4.
 - Mutants are not yet in CI, because they start with the first landing whose bench passes. Coverage starts at RTL freeze.
 - `make model` and the flow's make rules rebuild by file dates, not by content.
+- The specification's internal structure lags the RTL in four places that no port shows: the read pipeline writes both data rows of the read/merge buffer in E2 and reads them back in E3 instead of holding a 640-bit burst register, correction results wait in one spare entry instead of a four-entry table, the capture queue is one register, and host write responses are first offered in W3.
 
 ## Layout of the repository
 
@@ -58,10 +59,12 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 
 `make test` runs every CI step and ends with a line `N passed, N failed`. CI calls it through `.ci/run`. The steps are:
 
-1. `signoff lock` and `signoff run signoff/mdp.toml --only lock,design,bench`.
+1. `signoff lock` and `signoff run signoff/mdp.toml --only lock,design,bench,goals`.
 2. The unit tests: `make ref-unit`, `make codec-unit`, `make tracker-unit`.
 3. `make xprop`, a four-state Icarus simulation in which no control output may be unknown after reset.
 4. `make flow-ci`: synthesis, floorplan, power grid and placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan and scan check.
 5. `signoff run signoff/mdp.toml --early build/flow/4_place.odb`.
 
 The whole of `make test` takes about 40 minutes, most of it placement.
+
+Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
