@@ -8,14 +8,14 @@ The picture is the placed database of run 002, drawn by `scripts/layout_image.tc
 
 ## Status
 
-The design is not signed off. Milestone 1 (a placed trial netlist of the full design) is open: the RTL, testbench, ordering models, constraints and flow through placement are in, but placed timing, the cell count and five bench runs miss. Milestone 2 (routing, sign-off, RTL freeze) has not started. The figures below come from commit 7974ac0 (runs 001 and 002) and, for the bench, from commit e16ea35.
+The design is not signed off. The placed trial netlist of the full design is not yet closed: the RTL, testbench, ordering models, constraints and flow through placement are in, but placed timing, the cell count and five bench runs miss. Scan stitching, the clock tree, routing, sign-off and the RTL freeze have not started. The figures below come from commit 7974ac0 (runs 001 and 002) and, for the bench, from commit e16ea35.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, reads needing no correction | at most 2.0 cycles a line | 2.0 | bench, workload run, e16ea35 |
 | No-error read latency, first DFI beat to first host beat | at most 7 cycles | 5 | bench, every run that prints it, e16ea35 |
 | Degraded rate with a marked failed device | planned 4 cycles a line | 7.52 (open) | bench, marked run, e16ea35 |
-| Setup at SS, func, after placement | WNS no worse than -0.047 ns | -0.377 ns (open) | run 002 |
+| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.377 ns (open) | run 002 |
 | Starting utilization | 54% | 53.98% | run 002 |
 | Placed utilization | at most 65% final | 55.5% | run 002 |
 | Outline | 1.3:1, long side south | 233.8 x 179.8 um | run 002 |
