@@ -39,6 +39,21 @@ Stages not yet reached are left empty.
      - 55.5% placed utilization
      - 98,332
 
+   * - 003 placement after the bypass fix
+     - 06c408a
+     - detailed placement
+     - -0.418
+     - -1,306.5
+     - not timed
+     - not routed
+     - not routed
+     - 55.2% placed utilization
+     - 98,054 placed, 95,705 synthesized
+
+Run 003 is the CI flow on a clean clone after the drain was made to yield the
+host response port to the bypass. Its worst slack moved by 41 ps against run
+002 with no change in the paths' cause, which run 002 describes.
+
 Records:
 
 * "Run 001: first synthesis of the full design"

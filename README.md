@@ -8,14 +8,14 @@ The picture is the placed database of run 002, drawn by `scripts/layout_image.tc
 
 ## Status
 
-The design is not signed off. The placed trial netlist of the full design is not yet closed: the RTL, testbench, ordering models, constraints and flow through placement are in, but placed timing, the cell count and five bench runs miss. Scan stitching, the clock tree, routing, sign-off and the RTL freeze have not started. The figures below come from commit 7974ac0 (runs 001 and 002) and, for the bench, from commit e16ea35.
+The design is not signed off. The placed trial netlist of the full design is not yet closed: the RTL, testbench, ordering models, constraints and flow through placement are in, but placed timing, the cell count and five bench runs miss. Scan stitching, the clock tree, routing, sign-off and the RTL freeze have not started. The figures below come from runs 001 and 002 at commit 7974ac0, run 003 at commit 06c408a, and the bench at commit e16ea35.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, reads needing no correction | at most 2.0 cycles a line | 2.0 | bench, workload run, e16ea35 |
 | No-error read latency, first DFI beat to first host beat | at most 7 cycles | 5 | bench, every run that prints it, e16ea35 |
 | Degraded rate with a marked failed device | planned 4 cycles a line | 7.52 (open) | bench, marked run, e16ea35 |
-| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.377 ns (open) | run 002 |
+| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.418 ns (open) | run 003 |
 | Starting utilization | 54% | 53.98% | run 002 |
 | Placed utilization | at most 65% final | 55.5% | run 002 |
 | Outline | 1.3:1, long side south | 233.8 x 179.8 um | run 002 |
@@ -28,7 +28,7 @@ Closed so far: the specification and register map in doc/, the design review tab
 Open, each with its figure in `signoff/pending`:
 
 - Five bench runs (marked, errors, registers, random with seeds 1 and 2) find buffered host reads later than the specification's bound. The bound assumes 16 cycles a line in the correction unit, whose full decode takes about 21.
-- Placed setup slack is -0.377 ns. The worst paths start at host_rrsp_ready and fan out to the whole response register (run 002 gives the cause).
+- Placed setup slack is -0.418 ns (run 003). The worst paths start at host_rrsp_ready and fan out to the whole response register (run 002 gives the cause).
 - The synthesized design is 95,668 cells. TRACKED_LINES is still 48; 32 comes nearest the plan, and the specification's planned size must be corrected.
 - The degraded rate is 7.52 cycles a line against the planned 4.
 - Mutants are not yet in CI, because they start with the first landing whose bench passes. Coverage starts at RTL freeze.
