@@ -101,12 +101,39 @@ foreach row [$block getRows] {
 # stand on the north edge, each clear of the hold-buffer strip in front of another's pins.
 set groups [macro_group_instances $block]
 
+# Every SRAM pin is an M4 square one track high on the macro's left edge, one on each track.
+# A pin between two tracks has no on-track access, and the detailed router then failed to reach
+# some of them (DRT-0255 in front of the read/merge buffer's halves at y mod 48 nm of 24 and 12).
+# Each macro therefore moves north by under one track pitch, or south where north would leave
+# the core, until its pin centres lie on the M4 tracks.
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+
+proc pin_track_offset {inst} {
+  global m4_origin m4_pitch
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$pin getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {($m4_origin - $centre) % $m4_pitch}]
+  }
+  error "[$inst getName] has no signal pin"
+}
+
 proc place_at {inst x y orient} {
-  global dbu
+  global dbu block m4_pitch
   $inst setOrient $orient
   $inst setLocation 0 0
   set box [$inst getBBox]
-  $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+  set x0 [expr {round($x * $dbu) - [$box xMin]}]
+  set y0 [expr {round($y * $dbu) - [$box yMin]}]
+  $inst setLocation $x0 $y0
+  set shift [pin_track_offset $inst]
+  if {[[$inst getBBox] yMax] + $shift > [[$block getCoreArea] yMax]} { set shift [expr {$shift - $m4_pitch}] }
+  $inst setLocation $x0 [expr {$y0 + $shift}]
+  if {[pin_track_offset $inst] != 0} { error "[$inst getName] pins are still off the M4 tracks" }
   $inst setPlacementStatus FIRM
 }
 proc macro_size {inst} {
@@ -119,7 +146,7 @@ foreach west [dict get $groups wbuf] east [dict get $groups rmbuf] {
   lassign [macro_size $west] width height
   place_at $west $core_left $y MY
   place_at $east [expr {$core_right - $width}] $y R0
-  set column_top [expr {$y + $height}]
+  set column_top [um [expr {max([[$west getBBox] yMax], [[$east getBBox] yMax])}]]
   set y [expr {$core_bottom + [snap_up [expr {$column_top - $core_bottom}] $row_height]}]
 }
 set column_width $width

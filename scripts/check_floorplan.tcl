@@ -257,6 +257,9 @@ set expected_face {wbuf east rmbuf west region east capture west clientq west}
 set macros {}
 dict for {group insts} $groups { foreach inst $insts { lappend macros $inst } }
 
+# North macros stand flush with the core's top edge, or up to one M4 pitch below it to put
+# their pins on the tracks.
+set track_slack 0.048
 set macro_faults {}
 set face_faults {}
 foreach inst $macros {
@@ -274,8 +277,8 @@ foreach inst $macros {
   switch $group {
     wbuf    { if {abs($x0 - $core_left) > 1e-6} { lappend macro_faults "$name is off the west edge" } }
     rmbuf   { if {abs($x1 - $core_right) > 1e-6} { lappend macro_faults "$name is off the east edge" } }
-    region  { if {abs($y1 - $core_top) > 1e-6 || $x0 + $x1 > $core_left + $core_right} { lappend macro_faults "$name is not north-west" } }
-    capture - clientq { if {abs($y1 - $core_top) > 1e-6 || $x0 + $x1 < $core_left + $core_right} { lappend macro_faults "$name is not north-east" } }
+    region  { if {abs($y1 - $core_top) > $track_slack || $x0 + $x1 > $core_left + $core_right} { lappend macro_faults "$name is not north-west" } }
+    capture - clientq { if {abs($y1 - $core_top) > $track_slack || $x0 + $x1 < $core_left + $core_right} { lappend macro_faults "$name is not north-east" } }
   }
 
   set face [pin_face $inst]
@@ -292,6 +295,24 @@ foreach inst $macros {
     }
   }
 }
+# An SRAM pin between two M4 tracks has no on-track access for the detailed router.
+set m4_tracks [[$block findTrackGrid [[$block getTech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+set track_faults {}
+set macro_pins 0
+foreach inst $macros {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+    incr macro_pins
+    set box [$pin getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_pitch} {
+      lappend track_faults "[$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+verdict macro_pins_on_tracks [expr {$macro_pins > 0 && ![llength $track_faults]}] \
+  "$macro_pins pins, [llength $track_faults] off the M4 tracks [lrange $track_faults 0 2]"
 verdict macro_legality [expr {![llength $macro_faults]}] "[llength $macro_faults] faults [lrange $macro_faults 0 2]"
 verdict macro_pin_faces [expr {![llength $face_faults]}] "pins face the core with $pin_face_clearance um clear, [llength $face_faults] faults [lrange $face_faults 0 2]"
 
