@@ -81,7 +81,7 @@
       "+test=marked",
       "+test=errors",
       "+test=dfi",
-      "+test=commands",
+      "+test=commands,collisions",
       "+test=registers",
       "+test=resets",
       "+test=clients",

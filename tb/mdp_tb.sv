@@ -632,7 +632,14 @@ module mdp_tb;
 
     // Layouts used by the runs.
 
+    // Descriptors 1 to 4 are in use once their regions have switched, so a second
+    // test in the same run keeps them as they are.
+    static bit layouts_ready = 0;
+
     static task automatic program_layouts();
+      if (layouts_ready)
+        return;
+      layouts_ready = 1;
       layout[1] = make_desc(2, 0, 16, 16, 16, 32, 32);
       layout[2] = make_desc(1, 0, 8, 8, 8, 16, 16);
       layout[3] = make_desc(2, 48, 16, 32, 12, 4, 20);
@@ -1952,6 +1959,73 @@ module mdp_tb;
       case_end();
     endtask
 
+    // WRITE COMMANDS ON READ DATA
+    // Every write command goes in the cycle of the first half of a read burst, W0 on E0.
+    static function automatic int reads_met(logic [31:0] reads[$]);
+      int met = 0;
+      foreach (u_dram.first_half_lines[i])
+        foreach (reads[k])
+          if (reads[k] == u_dram.first_half_lines[i])
+            met++;
+      return met;
+    endfunction
+
+    static task automatic run_collisions();
+      logic [31:0] reads[$];
+      logic [31:0] writes[$];
+      int met;
+
+      program_layouts();
+      case_begin("write_on_first_half");
+      /* verilator unroll_disable */
+      for (int i = 0; i < 48; i++) begin
+        reads.push_back(line_addr(1 + i % 2, 16'h1400 + i));
+        writes.push_back(line_addr(1 + i % 2, 16'h1480 + i));
+      end
+      preload_lines(reads);
+      preload_lines(writes);
+      u_dram.write_on_first_half = 1;
+      u_dram.first_half_lines.delete();
+
+      // one host read and one full write at a time
+      /* verilator unroll_disable */
+      for (int i = 0; i < 8; i++) begin
+        u_host.push_read(reads[i]);
+        push_full_write(writes[i]);
+        wait_idle();
+      end
+      met = reads_met(reads);
+      if (met != 8)
+        tb_fail($sformatf("%0d of 8 single host reads had a write command in the cycle of their first half", met));
+
+      // streams of host reads with full and partial writes, at two read latencies
+      /* verilator unroll_disable */
+      for (int round = 0; round < 2; round++) begin
+        u_dram.latency_min = round == 0 ? 20 : 9;
+        u_dram.latency_max = u_dram.latency_min;
+        /* verilator unroll_disable */
+        for (int i = 8 + 20 * round; i < 28 + 20 * round; i++) begin
+          u_host.push_read(reads[i]);
+          if (i % 2 == 0)
+            push_full_write(writes[i]);
+          else
+            push_partial_write(writes[i]);
+        end
+        wait_idle();
+      end
+      u_dram.write_on_first_half = 0;
+      plain_settings();
+
+      met = reads_met(reads);
+      $display("host reads with a write command in the cycle of their first half: %0d of 48", met);
+      if (met < 24)
+        tb_fail($sformatf("only %0d of 48 host reads had a write command in the cycle of their first half", met));
+      read_back(writes);
+      read_back(reads);
+      check_counters("write on first half");
+      case_end();
+    endtask
+
     // REGISTERS
     static task automatic run_registers();
       logic [31:0] value;
@@ -2844,29 +2918,43 @@ module mdp_tb;
   endclass
 
   // RUN SELECTION
+  task automatic run_test(string test, int seed);
+    case (test)
+      "workload":   bench::run_workload();
+      "ordering":   bench::run_ordering();
+      "sweep":      bench::run_sweep();
+      "marked":     bench::run_marked();
+      "errors":     bench::run_errors();
+      "dfi":        bench::run_dfi();
+      "commands":   bench::run_commands();
+      "collisions": bench::run_collisions();
+      "registers":  bench::run_registers();
+      "resets":     bench::run_resets();
+      "clients":    bench::run_clients();
+      "random":     bench::run_random(seed);
+      default:      tb_fail($sformatf("unknown +test=%s", test));
+    endcase
+  endtask
+
+  // Several tests can share one run, given as +test=NAME,NAME.
   initial begin
-    automatic string test = "workload";
+    automatic string tests = "workload";
+    automatic string name = "";
     automatic int seed = 1;
-    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("test=%s", tests));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     bench::plain_settings();
     bench::power_up();
-    case (test)
-      "workload":  bench::run_workload();
-      "ordering":  bench::run_ordering();
-      "sweep":     bench::run_sweep();
-      "marked":    bench::run_marked();
-      "errors":    bench::run_errors();
-      "dfi":       bench::run_dfi();
-      "commands":  bench::run_commands();
-      "registers": bench::run_registers();
-      "resets":    bench::run_resets();
-      "clients":   bench::run_clients();
-      "random":    bench::run_random(seed);
-      default:     tb_fail($sformatf("unknown +test=%s", test));
-    endcase
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        run_test(name, seed);
+        name = "";
+      end else begin
+        name = {name, string'(tests[i])};
+      end
+    end
     finish_bench();
   end
 

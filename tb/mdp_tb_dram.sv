@@ -28,6 +28,7 @@ module mdp_tb_dram
     logic [31:0] addr;
     logic [5:0]  tag;
     int          serial;
+    longint      arrival;
   } request_t;
 
   typedef struct {
@@ -70,6 +71,8 @@ module mdp_tb_dram
   int          flood = 0;               // stray halves in consecutive cycles
   int          stray_command_percent = 0;   // commands for tags with no request of that direction
   int          stray_commands = 0;
+  bit          write_on_first_half = 0;     // hold writes for the cycle of a read's first half
+  logic [31:0] first_half_lines[$];         // reads whose first half met a write command
 
   // STATE
   request_t    held[$];
@@ -142,6 +145,35 @@ module mdp_tb_dram
     fault_late_q.push_back(late);
   endfunction
 
+  // With write_on_first_half a write goes only in the cycle of a read's first half, and a
+  // read waits rather than take the command slot just before that cycle. A write is let
+  // go alone when no read is near to pair it with.
+  function automatic int choose(longint next);
+    int write_index = -1;
+    int read_index = -1;
+    bit half_now;
+    bit half_soon = 0;
+    if (!write_on_first_half)
+      return oldest_first ? 0 : int'($urandom_range(held.size() - 1));
+    foreach (held[i]) begin
+      if (held[i].write && write_index < 0)
+        write_index = i;
+      if (!held[i].write && read_index < 0)
+        read_index = i;
+    end
+    half_now = bursts.size() != 0 && bursts[0].e0 == next && bursts[0].fault != FAULT_DROP_FIRST;
+    foreach (bursts[i])
+      if (bursts[i].e0 > next && bursts[i].e0 < next + gap_max)
+        half_soon = 1;
+    if (write_index >= 0 && half_now)
+      return write_index;
+    if (write_index >= 0 && read_index < 0 && bursts.size() == 0 && next - held[write_index].arrival > 32)
+      return write_index;
+    if (read_index >= 0 && !(write_index >= 0 && half_soon))
+      return read_index;
+    return -1;
+  endfunction
+
   task automatic discard_requests();
     held.delete();
   endtask
@@ -176,6 +208,7 @@ module mdp_tb_dram
   always @(posedge mclk) begin
     automatic longint now = cycle;          // the cycle whose values are sampled here
     automatic longint next = cycle + 1;     // the cycle driven from here
+    automatic int     index = -1;
 
     // REQUESTS
     if (armed && sch_req_valid && sch_req_ready) begin
@@ -193,6 +226,7 @@ module mdp_tb_dram
         request.addr = sch_req_addr;
         request.tag = sch_req_tag;
         request.serial = -1;
+        request.arrival = now;
         if (!sch_req_write) begin
           request.serial = board.read_req_time.size();
           board.read_req_time.push_back(now);
@@ -276,8 +310,9 @@ module mdp_tb_dram
     sch_cmd_write <= 0;
     sch_cmd_tag <= 0;
     if (mrst_n && !in_reset && !hold_requests && held.size() != 0 && next - last_command >= pick(gap_min, gap_max) &&
-        next - last_stray > 3 && stray_requests == 0 && flood == 0) begin
-      automatic int index = oldest_first ? 0 : int'($urandom_range(held.size() - 1));
+        next - last_stray > 3 && stray_requests == 0 && flood == 0)
+      index = choose(next);
+    if (index >= 0) begin
       automatic request_t request = held[index];
       held.delete(index);
       sch_cmd_valid <= 1;
@@ -294,6 +329,8 @@ module mdp_tb_dram
         pending.tag = request.tag;
         pending.first = '0;
         writes.push_back(pending);
+        if (bursts.size() != 0 && bursts[0].e0 == next && bursts[0].fault != FAULT_DROP_FIRST)
+          first_half_lines.push_back(bursts[0].addr);
         e.kind = EV_WCMD;
         e.addr = request.addr;
         e.slot = request.tag;
