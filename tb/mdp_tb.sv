@@ -2295,10 +2295,11 @@ module mdp_tb;
     endtask
 
     // mrst_n at a random point of the mclk period; the scheduler holds it
-    // until the reads it has issued have returned.
+    // until the reads it has issued have returned. The half step keeps both reset
+    // edges off the clock edge that the caller woke on.
     static task automatic mclk_reset(int length);
       logic [31:0] undefined[$];
-      #(period_ns * real'($urandom_range(90)) / 100.0);
+      #(period_ns * (real'($urandom_range(90)) + 0.5) / 100.0);
       mrst_n = 0;
       drop_pending_requests();
       // the block may answer up to the 4th edge; from the 5th on the monitors ignore it
@@ -2309,7 +2310,7 @@ module mdp_tb;
       /* verilator unroll_disable */
       for (int waited = 0; u_dram.reads_in_flight != 0 && waited < 200; waited++)
         @(posedge mclk);
-      #(period_ns * real'($urandom_range(90)) / 100.0);
+      #(period_ns * (real'($urandom_range(90)) + 0.5) / 100.0);
       mrst_n = 1;
       release_cycle = cycle;
       ready_seen_after_release = 0;
@@ -2318,11 +2319,11 @@ module mdp_tb;
     endtask
 
     static task automatic cfg_reset(int length);
-      #(cfg_period_ns * real'($urandom_range(90)) / 100.0);
+      #(cfg_period_ns * (real'($urandom_range(90)) + 0.5) / 100.0);
       cfg_rst_n = 0;
       u_regs.abandon();
       repeat (length) @(posedge cfg_clk);
-      #(cfg_period_ns * real'($urandom_range(90)) / 100.0);
+      #(cfg_period_ns * (real'($urandom_range(90)) + 0.5) / 100.0);
       cfg_rst_n = 1;
     endtask
 
@@ -2340,7 +2341,7 @@ module mdp_tb;
     static task automatic bridge_master(int limit);
       int edges = 0;
       while (!bridge_done && edges < limit) begin
-        @(posedge cfg_clk);
+        @(negedge cfg_clk);
         edges++;
         if (!cfg_rst_n)
           break;
@@ -2369,7 +2370,13 @@ module mdp_tb;
       bridge_done = 0;
       bridge_hold = hold;
       u_regs.raise(1, REG_IRQ_ENABLE, 32'h2A);
-      bridge_master(edges);
+
+      // The reset comes right after the rising edge numbered edges, counted from the
+      // rise of reg_req, which the master drives on falling edges.
+      if (edges > 0) begin
+        bridge_master(edges - 1);
+        @(posedge cfg_clk);
+      end
       case (kind)
         0: begin
           // mrst_n alone: the transfer completes and is executed once
@@ -2583,7 +2590,7 @@ module mdp_tb;
                   tb_fail("switch of region 0 refused in initialization");
               end
             endcase
-            u_regs.rise_limit = 7;
+            u_regs.rise_limit = u_regs.ACK_RISE_EDGES;
             expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS right after an access that waits for initialization");
           end
         join

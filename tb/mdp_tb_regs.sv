@@ -14,10 +14,11 @@ module mdp_tb_regs
   input  logic        reg_irq
 );
 
-  // Sampled edges allowed from raising reg_req to seeing reg_ack, and from
-  // lowering it to seeing reg_ack fall.
-  localparam int ACK_RISE_EDGES = 7;
-  localparam int ACK_FALL_EDGES = 5;
+  // The master drives and samples on the falling edge of cfg_clk, half a cycle from
+  // the block's sampling edge, so that no simulator can order a change of reg_req
+  // against the edge that samples it. Limits count falling edges from the change of reg_req.
+  localparam int ACK_RISE_EDGES = 6;
+  localparam int ACK_FALL_EDGES = 4;
 
   int          rise_limit = ACK_RISE_EDGES;
   bit          open = 0;              // from raising reg_req until reg_ack has fallen
@@ -32,7 +33,7 @@ module mdp_tb_regs
 
   // Raise a request; the caller then waits for the acknowledge.
   task automatic raise(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
-    @(posedge cfg_clk);
+    @(negedge cfg_clk);
     open = 1;
     reg_req <= 1;
     reg_write <= write;
@@ -46,7 +47,7 @@ module mdp_tb_regs
     rdata = 0;
     err = 0;
     for (int edges = 0; edges < limit; edges++) begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       if (reg_ack) begin
         acked = 1;
         rdata = reg_rdata;
@@ -60,7 +61,7 @@ module mdp_tb_regs
     reg_req <= 0;
     fell = 0;
     for (int edges = 0; edges < limit; edges++) begin
-      @(posedge cfg_clk);
+      @(negedge cfg_clk);
       if (!reg_ack) begin
         fell = 1;
         open = 0;
@@ -76,7 +77,7 @@ module mdp_tb_regs
     raise(write, addr, wdata);
     wait_ack(rise_limit, acked, rdata, err);
     if (!acked) begin
-      tb_fail($sformatf("reg_ack did not rise within %0d cfg_clk cycles of a %0s of 0x%03h", rise_limit - 1,
+      tb_fail($sformatf("reg_ack did not rise within %0d cfg_clk cycles of a %0s of 0x%03h", rise_limit,
                         write ? "write" : "read", addr));
       wait_ack(2000, acked, rdata, err);
     end
@@ -85,7 +86,7 @@ module mdp_tb_regs
     lower(ACK_FALL_EDGES, fell);
     if (!fell) begin
       tb_fail($sformatf("reg_ack did not fall within %0d cfg_clk cycles of reg_req falling (0x%03h)",
-                        ACK_FALL_EDGES - 1, addr));
+                        ACK_FALL_EDGES, addr));
       lower(2000, fell);
     end
     if (trace)
