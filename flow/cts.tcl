@@ -32,6 +32,56 @@ foreach inst [$block getInsts] {
   lappend sram_clock_pins $pin
 }
 
+# CLOCK GATES ACROSS THE KEEP-OUT
+# The keep-out holds no metal, so a clock net from one side of it to the other is routed round
+# its north edge, a detour that the tree builder does not see. In run 007 two branches of the
+# write path's output gate and two of the encoder's stage gate crossed it, and the registers at
+# their ends were clocked up to 170 ps late on the global routes. A gate whose registers stand
+# low on both sides of the keep-out gets a twin, with the same clock and enables, for the
+# registers on the far side from it.
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set keepout_middle [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
+set low_band [expr {[$keepout yMax] + round(10.0 * $dbu)}]
+set twins 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set near {}
+  set far {}
+  set low_west 0
+  set low_east 0
+  lassign [$gate getLocation] gate_x gate_y
+  foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$pin isOutputSignal]} continue
+    lassign [[$pin getInst] getLocation] x y
+    if {$y < $low_band && $x < [$keepout xMin]} { set low_west 1 }
+    if {$y < $low_band && $x > [$keepout xMax]} { set low_east 1 }
+    if {($x < $keepout_middle) == ($gate_x < $keepout_middle)} { lappend near $pin } else { lappend far $pin }
+  }
+  if {!($low_west && $low_east)} continue
+
+  set twin [odb::dbInst_create $block [$gate getMaster] [$gate getName]_twin]
+  foreach name {CLK ENA SE} { [$twin findITerm $name] connect [[$gate findITerm $name] getNet] }
+  set twin_net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm GCLK] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $twin_net
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  puts [format "cts: %s keeps %d registers, twin %s takes %d across the keep-out" \
+    [$gate getName] [llength $near] [$twin getName] [llength $far]]
+  incr twins
+}
+if {$twins} { detailed_placement }
+set gates_before [expr {$gates_before + $twins}]
+
 # CLOCK TREES
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
   -sink_clustering_enable
@@ -169,6 +219,25 @@ foreach pin $sram_clock_pins {
     [$best getName] [expr {double($best_distance) / $dbu}]]
   incr index
 }
+
+# KEEP-OUT CROSSINGS
+# Clock nets with their driver or sinks low on both sides of the keep-out, for the record.
+set crossings {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set low_west 0
+  set low_east 0
+  foreach pin [$net getITerms] {
+    lassign [[$pin getInst] getLocation] x y
+    if {$y < $low_band && $x < [$keepout xMin]} { set low_west 1 }
+    if {$y < $low_band && $x > [$keepout xMax]} { set low_east 1 }
+  }
+  if {$low_west && $low_east} { lappend crossings [$net getName] }
+}
+set report [open $build_dir/reports/5_1_keepout_clock_nets.txt w]
+puts $report [join $crossings \n]
+close $report
+puts "cts: [llength $crossings] clock nets cross the keep-out [lrange $crossings 0 3]"
 
 set gates_after [clock_gate_count $block]
 if {$gates_after != $gates_before} { error "clock gates changed from $gates_before to $gates_after" }
