@@ -49,8 +49,7 @@ report_route_slack $build_dir/reports/5_2_repaired_slack.txt
 save_stage 5_2_global_route
 
 # ANTENNAS
-# The kit has no antenna rules and no diode, so this repair finds nothing to do. The flow runs no
-# check_antennas, which spent over 15 minutes on one thread inside scan_en (13,931 pins).
+# The kit has no antenna rules and no diode, so this repair finds nothing to do.
 repair_antennas -iterations 5
 
 # DETAILED ROUTE
@@ -62,5 +61,8 @@ detailed_route -verbose 1 \
 
 set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/reports/5_2_route_drc.rpt]]]
 puts "route: $markers router violations left"
+
+# ANTENNA CHECK
+check_antennas -report_file $build_dir/reports/5_2_antennas.rpt
 
 save_stage 5_2_route
