@@ -42,390 +42,414 @@ reason = "scan flops are swapped in after synthesis and stitched after global pl
 # Modeled bumps, 16 um pads on a 40 um array for each net, VSS half a pitch from VDD in x and y,
 # each pad fed where the M9 straps of its net cross it. Written by scripts/bump_sources.tcl.
 [power]
-# VDD: 23 bumps, 192 points
+# VDD: 23 bumps, 207 points
 sources.VDD = [
-  ["M9", 42.930, 3.910],
-  ["M9", 42.930, 9.910],
-  ["M9", 42.930, 15.910],
-  ["M9", 37.530, 3.910],
-  ["M9", 37.530, 9.910],
-  ["M9", 37.530, 15.910],
-  ["M9", 32.130, 3.910],
-  ["M9", 32.130, 9.910],
-  ["M9", 32.130, 15.910],
-  ["M9", 42.930, 43.910],
-  ["M9", 42.930, 49.910],
-  ["M9", 42.930, 55.910],
-  ["M9", 37.530, 43.910],
-  ["M9", 37.530, 49.910],
-  ["M9", 37.530, 55.910],
-  ["M9", 32.130, 43.910],
-  ["M9", 32.130, 49.910],
-  ["M9", 32.130, 55.910],
-  ["M9", 42.930, 83.910],
-  ["M9", 42.930, 89.910],
-  ["M9", 42.930, 95.910],
-  ["M9", 37.530, 83.910],
-  ["M9", 37.530, 89.910],
-  ["M9", 37.530, 95.910],
-  ["M9", 32.130, 83.910],
-  ["M9", 32.130, 89.910],
-  ["M9", 32.130, 95.910],
-  ["M9", 42.930, 123.910],
-  ["M9", 42.930, 129.910],
-  ["M9", 42.930, 135.910],
-  ["M9", 37.530, 123.910],
-  ["M9", 37.530, 129.910],
-  ["M9", 37.530, 135.910],
-  ["M9", 32.130, 123.910],
-  ["M9", 32.130, 129.910],
-  ["M9", 32.130, 135.910],
-  ["M9", 42.930, 163.910],
-  ["M9", 42.930, 169.910],
-  ["M9", 42.930, 175.910],
-  ["M9", 37.530, 163.910],
-  ["M9", 37.530, 169.910],
-  ["M9", 37.530, 175.910],
-  ["M9", 32.130, 163.910],
-  ["M9", 32.130, 169.910],
-  ["M9", 32.130, 175.910],
-  ["M9", 80.730, 3.910],
-  ["M9", 80.730, 9.910],
-  ["M9", 80.730, 15.910],
-  ["M9", 75.330, 3.910],
-  ["M9", 75.330, 9.910],
-  ["M9", 75.330, 15.910],
-  ["M9", 69.930, 3.910],
-  ["M9", 69.930, 9.910],
-  ["M9", 69.930, 15.910],
-  ["M9", 80.730, 43.910],
-  ["M9", 80.730, 49.910],
-  ["M9", 80.730, 55.910],
-  ["M9", 75.330, 43.910],
-  ["M9", 75.330, 49.910],
-  ["M9", 75.330, 55.910],
-  ["M9", 69.930, 43.910],
-  ["M9", 69.930, 49.910],
-  ["M9", 69.930, 55.910],
-  ["M9", 80.730, 83.910],
-  ["M9", 80.730, 89.910],
-  ["M9", 80.730, 95.910],
-  ["M9", 75.330, 83.910],
-  ["M9", 75.330, 89.910],
-  ["M9", 75.330, 95.910],
-  ["M9", 69.930, 83.910],
-  ["M9", 69.930, 89.910],
-  ["M9", 69.930, 95.910],
-  ["M9", 80.730, 123.910],
-  ["M9", 80.730, 129.910],
-  ["M9", 80.730, 135.910],
-  ["M9", 75.330, 123.910],
-  ["M9", 75.330, 129.910],
-  ["M9", 75.330, 135.910],
-  ["M9", 69.930, 123.910],
-  ["M9", 69.930, 129.910],
-  ["M9", 69.930, 135.910],
-  ["M9", 80.730, 163.910],
-  ["M9", 80.730, 169.910],
-  ["M9", 80.730, 175.910],
-  ["M9", 75.330, 163.910],
-  ["M9", 75.330, 169.910],
-  ["M9", 75.330, 175.910],
-  ["M9", 69.930, 163.910],
-  ["M9", 69.930, 169.910],
-  ["M9", 69.930, 175.910],
-  ["M9", 123.930, 83.910],
-  ["M9", 123.930, 89.910],
-  ["M9", 123.930, 95.910],
-  ["M9", 118.530, 83.910],
-  ["M9", 118.530, 89.910],
-  ["M9", 118.530, 95.910],
-  ["M9", 113.130, 83.910],
-  ["M9", 113.130, 89.910],
-  ["M9", 113.130, 95.910],
-  ["M9", 123.930, 123.910],
-  ["M9", 123.930, 129.910],
-  ["M9", 123.930, 135.910],
-  ["M9", 118.530, 123.910],
-  ["M9", 118.530, 129.910],
-  ["M9", 118.530, 135.910],
-  ["M9", 113.130, 123.910],
-  ["M9", 113.130, 129.910],
-  ["M9", 113.130, 135.910],
-  ["M9", 123.930, 163.910],
-  ["M9", 123.930, 169.910],
-  ["M9", 123.930, 175.910],
-  ["M9", 118.530, 163.910],
-  ["M9", 118.530, 169.910],
-  ["M9", 118.530, 175.910],
-  ["M9", 113.130, 163.910],
-  ["M9", 113.130, 169.910],
-  ["M9", 113.130, 175.910],
-  ["M9", 161.730, 3.910],
-  ["M9", 161.730, 9.910],
-  ["M9", 161.730, 15.910],
-  ["M9", 156.330, 3.910],
-  ["M9", 156.330, 9.910],
-  ["M9", 156.330, 15.910],
-  ["M9", 150.930, 3.910],
-  ["M9", 150.930, 9.910],
-  ["M9", 150.930, 15.910],
-  ["M9", 161.730, 43.910],
-  ["M9", 161.730, 49.910],
-  ["M9", 161.730, 55.910],
-  ["M9", 156.330, 43.910],
-  ["M9", 156.330, 49.910],
-  ["M9", 156.330, 55.910],
-  ["M9", 150.930, 43.910],
-  ["M9", 150.930, 49.910],
-  ["M9", 150.930, 55.910],
-  ["M9", 161.730, 83.910],
-  ["M9", 161.730, 89.910],
-  ["M9", 161.730, 95.910],
-  ["M9", 156.330, 83.910],
-  ["M9", 156.330, 89.910],
-  ["M9", 156.330, 95.910],
-  ["M9", 150.930, 83.910],
-  ["M9", 150.930, 89.910],
-  ["M9", 150.930, 95.910],
-  ["M9", 161.730, 123.910],
-  ["M9", 161.730, 129.910],
-  ["M9", 161.730, 135.910],
-  ["M9", 156.330, 123.910],
-  ["M9", 156.330, 129.910],
-  ["M9", 156.330, 135.910],
-  ["M9", 150.930, 123.910],
-  ["M9", 150.930, 129.910],
-  ["M9", 150.930, 135.910],
-  ["M9", 161.730, 163.910],
-  ["M9", 161.730, 169.910],
-  ["M9", 161.730, 175.910],
-  ["M9", 156.330, 163.910],
-  ["M9", 156.330, 169.910],
-  ["M9", 156.330, 175.910],
-  ["M9", 150.930, 163.910],
-  ["M9", 150.930, 169.910],
-  ["M9", 150.930, 175.910],
-  ["M9", 199.530, 3.910],
-  ["M9", 199.530, 9.910],
-  ["M9", 199.530, 15.910],
-  ["M9", 194.130, 3.910],
-  ["M9", 194.130, 9.910],
-  ["M9", 194.130, 15.910],
-  ["M9", 199.530, 43.910],
-  ["M9", 199.530, 49.910],
-  ["M9", 199.530, 55.910],
-  ["M9", 194.130, 43.910],
-  ["M9", 194.130, 49.910],
-  ["M9", 194.130, 55.910],
-  ["M9", 199.530, 83.910],
-  ["M9", 199.530, 89.910],
-  ["M9", 199.530, 95.910],
-  ["M9", 194.130, 83.910],
-  ["M9", 194.130, 89.910],
-  ["M9", 194.130, 95.910],
-  ["M9", 199.530, 123.910],
-  ["M9", 199.530, 129.910],
-  ["M9", 199.530, 135.910],
-  ["M9", 194.130, 123.910],
-  ["M9", 194.130, 129.910],
-  ["M9", 194.130, 135.910],
-  ["M9", 199.530, 163.910],
-  ["M9", 199.530, 169.910],
-  ["M9", 199.530, 175.910],
-  ["M9", 194.130, 163.910],
-  ["M9", 194.130, 169.910],
-  ["M9", 194.130, 175.910],
+  ["M9", 42.930, 4.180],
+  ["M9", 42.930, 10.180],
+  ["M9", 42.930, 16.180],
+  ["M9", 37.530, 4.180],
+  ["M9", 37.530, 10.180],
+  ["M9", 37.530, 16.180],
+  ["M9", 32.130, 4.180],
+  ["M9", 32.130, 10.180],
+  ["M9", 32.130, 16.180],
+  ["M9", 42.930, 44.180],
+  ["M9", 42.930, 50.180],
+  ["M9", 42.930, 56.180],
+  ["M9", 37.530, 44.180],
+  ["M9", 37.530, 50.180],
+  ["M9", 37.530, 56.180],
+  ["M9", 32.130, 44.180],
+  ["M9", 32.130, 50.180],
+  ["M9", 32.130, 56.180],
+  ["M9", 42.930, 84.180],
+  ["M9", 42.930, 90.180],
+  ["M9", 42.930, 96.180],
+  ["M9", 37.530, 84.180],
+  ["M9", 37.530, 90.180],
+  ["M9", 37.530, 96.180],
+  ["M9", 32.130, 84.180],
+  ["M9", 32.130, 90.180],
+  ["M9", 32.130, 96.180],
+  ["M9", 42.930, 124.180],
+  ["M9", 42.930, 130.180],
+  ["M9", 42.930, 136.180],
+  ["M9", 37.530, 124.180],
+  ["M9", 37.530, 130.180],
+  ["M9", 37.530, 136.180],
+  ["M9", 32.130, 124.180],
+  ["M9", 32.130, 130.180],
+  ["M9", 32.130, 136.180],
+  ["M9", 42.930, 164.180],
+  ["M9", 42.930, 170.180],
+  ["M9", 42.930, 176.180],
+  ["M9", 37.530, 164.180],
+  ["M9", 37.530, 170.180],
+  ["M9", 37.530, 176.180],
+  ["M9", 32.130, 164.180],
+  ["M9", 32.130, 170.180],
+  ["M9", 32.130, 176.180],
+  ["M9", 80.730, 4.180],
+  ["M9", 80.730, 10.180],
+  ["M9", 80.730, 16.180],
+  ["M9", 75.330, 4.180],
+  ["M9", 75.330, 10.180],
+  ["M9", 75.330, 16.180],
+  ["M9", 69.930, 4.180],
+  ["M9", 69.930, 10.180],
+  ["M9", 69.930, 16.180],
+  ["M9", 80.730, 44.180],
+  ["M9", 80.730, 50.180],
+  ["M9", 80.730, 56.180],
+  ["M9", 75.330, 44.180],
+  ["M9", 75.330, 50.180],
+  ["M9", 75.330, 56.180],
+  ["M9", 69.930, 44.180],
+  ["M9", 69.930, 50.180],
+  ["M9", 69.930, 56.180],
+  ["M9", 80.730, 84.180],
+  ["M9", 80.730, 90.180],
+  ["M9", 80.730, 96.180],
+  ["M9", 75.330, 84.180],
+  ["M9", 75.330, 90.180],
+  ["M9", 75.330, 96.180],
+  ["M9", 69.930, 84.180],
+  ["M9", 69.930, 90.180],
+  ["M9", 69.930, 96.180],
+  ["M9", 80.730, 124.180],
+  ["M9", 80.730, 130.180],
+  ["M9", 80.730, 136.180],
+  ["M9", 75.330, 124.180],
+  ["M9", 75.330, 130.180],
+  ["M9", 75.330, 136.180],
+  ["M9", 69.930, 124.180],
+  ["M9", 69.930, 130.180],
+  ["M9", 69.930, 136.180],
+  ["M9", 80.730, 164.180],
+  ["M9", 80.730, 170.180],
+  ["M9", 80.730, 176.180],
+  ["M9", 75.330, 164.180],
+  ["M9", 75.330, 170.180],
+  ["M9", 75.330, 176.180],
+  ["M9", 69.930, 164.180],
+  ["M9", 69.930, 170.180],
+  ["M9", 69.930, 176.180],
+  ["M9", 123.930, 84.180],
+  ["M9", 123.930, 90.180],
+  ["M9", 123.930, 96.180],
+  ["M9", 118.530, 84.180],
+  ["M9", 118.530, 90.180],
+  ["M9", 118.530, 96.180],
+  ["M9", 113.130, 84.180],
+  ["M9", 113.130, 90.180],
+  ["M9", 113.130, 96.180],
+  ["M9", 123.930, 124.180],
+  ["M9", 123.930, 130.180],
+  ["M9", 123.930, 136.180],
+  ["M9", 118.530, 124.180],
+  ["M9", 118.530, 130.180],
+  ["M9", 118.530, 136.180],
+  ["M9", 113.130, 124.180],
+  ["M9", 113.130, 130.180],
+  ["M9", 113.130, 136.180],
+  ["M9", 123.930, 164.180],
+  ["M9", 123.930, 170.180],
+  ["M9", 123.930, 176.180],
+  ["M9", 118.530, 164.180],
+  ["M9", 118.530, 170.180],
+  ["M9", 118.530, 176.180],
+  ["M9", 113.130, 164.180],
+  ["M9", 113.130, 170.180],
+  ["M9", 113.130, 176.180],
+  ["M9", 161.730, 4.180],
+  ["M9", 161.730, 10.180],
+  ["M9", 161.730, 16.180],
+  ["M9", 156.330, 4.180],
+  ["M9", 156.330, 10.180],
+  ["M9", 156.330, 16.180],
+  ["M9", 150.930, 4.180],
+  ["M9", 150.930, 10.180],
+  ["M9", 150.930, 16.180],
+  ["M9", 161.730, 44.180],
+  ["M9", 161.730, 50.180],
+  ["M9", 161.730, 56.180],
+  ["M9", 156.330, 44.180],
+  ["M9", 156.330, 50.180],
+  ["M9", 156.330, 56.180],
+  ["M9", 150.930, 44.180],
+  ["M9", 150.930, 50.180],
+  ["M9", 150.930, 56.180],
+  ["M9", 161.730, 84.180],
+  ["M9", 161.730, 90.180],
+  ["M9", 161.730, 96.180],
+  ["M9", 156.330, 84.180],
+  ["M9", 156.330, 90.180],
+  ["M9", 156.330, 96.180],
+  ["M9", 150.930, 84.180],
+  ["M9", 150.930, 90.180],
+  ["M9", 150.930, 96.180],
+  ["M9", 161.730, 124.180],
+  ["M9", 161.730, 130.180],
+  ["M9", 161.730, 136.180],
+  ["M9", 156.330, 124.180],
+  ["M9", 156.330, 130.180],
+  ["M9", 156.330, 136.180],
+  ["M9", 150.930, 124.180],
+  ["M9", 150.930, 130.180],
+  ["M9", 150.930, 136.180],
+  ["M9", 161.730, 164.180],
+  ["M9", 161.730, 170.180],
+  ["M9", 161.730, 176.180],
+  ["M9", 156.330, 164.180],
+  ["M9", 156.330, 170.180],
+  ["M9", 156.330, 176.180],
+  ["M9", 150.930, 164.180],
+  ["M9", 150.930, 170.180],
+  ["M9", 150.930, 176.180],
+  ["M9", 204.930, 4.180],
+  ["M9", 204.930, 10.180],
+  ["M9", 204.930, 16.180],
+  ["M9", 199.530, 4.180],
+  ["M9", 199.530, 10.180],
+  ["M9", 199.530, 16.180],
+  ["M9", 194.130, 4.180],
+  ["M9", 194.130, 10.180],
+  ["M9", 194.130, 16.180],
+  ["M9", 204.930, 44.180],
+  ["M9", 204.930, 50.180],
+  ["M9", 204.930, 56.180],
+  ["M9", 199.530, 44.180],
+  ["M9", 199.530, 50.180],
+  ["M9", 199.530, 56.180],
+  ["M9", 194.130, 44.180],
+  ["M9", 194.130, 50.180],
+  ["M9", 194.130, 56.180],
+  ["M9", 204.930, 84.180],
+  ["M9", 204.930, 90.180],
+  ["M9", 204.930, 96.180],
+  ["M9", 199.530, 84.180],
+  ["M9", 199.530, 90.180],
+  ["M9", 199.530, 96.180],
+  ["M9", 194.130, 84.180],
+  ["M9", 194.130, 90.180],
+  ["M9", 194.130, 96.180],
+  ["M9", 204.930, 124.180],
+  ["M9", 204.930, 130.180],
+  ["M9", 204.930, 136.180],
+  ["M9", 199.530, 124.180],
+  ["M9", 199.530, 130.180],
+  ["M9", 199.530, 136.180],
+  ["M9", 194.130, 124.180],
+  ["M9", 194.130, 130.180],
+  ["M9", 194.130, 136.180],
+  ["M9", 204.930, 164.180],
+  ["M9", 204.930, 170.180],
+  ["M9", 204.930, 176.180],
+  ["M9", 199.530, 164.180],
+  ["M9", 199.530, 170.180],
+  ["M9", 199.530, 176.180],
+  ["M9", 194.130, 164.180],
+  ["M9", 194.130, 170.180],
+  ["M9", 194.130, 176.180],
 ]
-# VSS: 22 bumps, 189 points
+# VSS: 22 bumps, 198 points
 sources.VSS = [
-  ["M9", 24.030, 23.910],
-  ["M9", 24.030, 29.910],
-  ["M9", 24.030, 35.910],
-  ["M9", 18.630, 23.910],
-  ["M9", 18.630, 29.910],
-  ["M9", 18.630, 35.910],
-  ["M9", 13.230, 23.910],
-  ["M9", 13.230, 29.910],
-  ["M9", 13.230, 35.910],
-  ["M9", 24.030, 63.910],
-  ["M9", 24.030, 69.910],
-  ["M9", 24.030, 75.910],
-  ["M9", 18.630, 63.910],
-  ["M9", 18.630, 69.910],
-  ["M9", 18.630, 75.910],
-  ["M9", 13.230, 63.910],
-  ["M9", 13.230, 69.910],
-  ["M9", 13.230, 75.910],
-  ["M9", 24.030, 103.910],
-  ["M9", 24.030, 109.910],
-  ["M9", 24.030, 115.910],
-  ["M9", 18.630, 103.910],
-  ["M9", 18.630, 109.910],
-  ["M9", 18.630, 115.910],
-  ["M9", 13.230, 103.910],
-  ["M9", 13.230, 109.910],
-  ["M9", 13.230, 115.910],
-  ["M9", 24.030, 143.910],
-  ["M9", 24.030, 149.910],
-  ["M9", 24.030, 155.910],
-  ["M9", 18.630, 143.910],
-  ["M9", 18.630, 149.910],
-  ["M9", 18.630, 155.910],
-  ["M9", 13.230, 143.910],
-  ["M9", 13.230, 149.910],
-  ["M9", 13.230, 155.910],
-  ["M9", 61.830, 23.910],
-  ["M9", 61.830, 29.910],
-  ["M9", 61.830, 35.910],
-  ["M9", 56.430, 23.910],
-  ["M9", 56.430, 29.910],
-  ["M9", 56.430, 35.910],
-  ["M9", 51.030, 23.910],
-  ["M9", 51.030, 29.910],
-  ["M9", 51.030, 35.910],
-  ["M9", 61.830, 63.910],
-  ["M9", 61.830, 69.910],
-  ["M9", 61.830, 75.910],
-  ["M9", 56.430, 63.910],
-  ["M9", 56.430, 69.910],
-  ["M9", 56.430, 75.910],
-  ["M9", 51.030, 63.910],
-  ["M9", 51.030, 69.910],
-  ["M9", 51.030, 75.910],
-  ["M9", 61.830, 103.910],
-  ["M9", 61.830, 109.910],
-  ["M9", 61.830, 115.910],
-  ["M9", 56.430, 103.910],
-  ["M9", 56.430, 109.910],
-  ["M9", 56.430, 115.910],
-  ["M9", 51.030, 103.910],
-  ["M9", 51.030, 109.910],
-  ["M9", 51.030, 115.910],
-  ["M9", 61.830, 143.910],
-  ["M9", 61.830, 149.910],
-  ["M9", 61.830, 155.910],
-  ["M9", 56.430, 143.910],
-  ["M9", 56.430, 149.910],
-  ["M9", 56.430, 155.910],
-  ["M9", 51.030, 143.910],
-  ["M9", 51.030, 149.910],
-  ["M9", 51.030, 155.910],
-  ["M9", 99.630, 63.910],
-  ["M9", 99.630, 69.910],
-  ["M9", 99.630, 75.910],
-  ["M9", 94.230, 63.910],
-  ["M9", 94.230, 69.910],
-  ["M9", 94.230, 75.910],
-  ["M9", 99.630, 103.910],
-  ["M9", 99.630, 109.910],
-  ["M9", 99.630, 115.910],
-  ["M9", 94.230, 103.910],
-  ["M9", 94.230, 109.910],
-  ["M9", 94.230, 115.910],
-  ["M9", 99.630, 143.910],
-  ["M9", 99.630, 149.910],
-  ["M9", 99.630, 155.910],
-  ["M9", 94.230, 143.910],
-  ["M9", 94.230, 149.910],
-  ["M9", 94.230, 155.910],
-  ["M9", 142.830, 63.910],
-  ["M9", 142.830, 69.910],
-  ["M9", 142.830, 75.910],
-  ["M9", 137.430, 63.910],
-  ["M9", 137.430, 69.910],
-  ["M9", 137.430, 75.910],
-  ["M9", 132.030, 63.910],
-  ["M9", 132.030, 69.910],
-  ["M9", 132.030, 75.910],
-  ["M9", 142.830, 103.910],
-  ["M9", 142.830, 109.910],
-  ["M9", 142.830, 115.910],
-  ["M9", 137.430, 103.910],
-  ["M9", 137.430, 109.910],
-  ["M9", 137.430, 115.910],
-  ["M9", 132.030, 103.910],
-  ["M9", 132.030, 109.910],
-  ["M9", 132.030, 115.910],
-  ["M9", 142.830, 143.910],
-  ["M9", 142.830, 149.910],
-  ["M9", 142.830, 155.910],
-  ["M9", 137.430, 143.910],
-  ["M9", 137.430, 149.910],
-  ["M9", 137.430, 155.910],
-  ["M9", 132.030, 143.910],
-  ["M9", 132.030, 149.910],
-  ["M9", 132.030, 155.910],
-  ["M9", 180.630, 23.910],
-  ["M9", 180.630, 29.910],
-  ["M9", 180.630, 35.910],
-  ["M9", 175.230, 23.910],
-  ["M9", 175.230, 29.910],
-  ["M9", 175.230, 35.910],
-  ["M9", 169.830, 23.910],
-  ["M9", 169.830, 29.910],
-  ["M9", 169.830, 35.910],
-  ["M9", 180.630, 63.910],
-  ["M9", 180.630, 69.910],
-  ["M9", 180.630, 75.910],
-  ["M9", 175.230, 63.910],
-  ["M9", 175.230, 69.910],
-  ["M9", 175.230, 75.910],
-  ["M9", 169.830, 63.910],
-  ["M9", 169.830, 69.910],
-  ["M9", 169.830, 75.910],
-  ["M9", 180.630, 103.910],
-  ["M9", 180.630, 109.910],
-  ["M9", 180.630, 115.910],
-  ["M9", 175.230, 103.910],
-  ["M9", 175.230, 109.910],
-  ["M9", 175.230, 115.910],
-  ["M9", 169.830, 103.910],
-  ["M9", 169.830, 109.910],
-  ["M9", 169.830, 115.910],
-  ["M9", 180.630, 143.910],
-  ["M9", 180.630, 149.910],
-  ["M9", 180.630, 155.910],
-  ["M9", 175.230, 143.910],
-  ["M9", 175.230, 149.910],
-  ["M9", 175.230, 155.910],
-  ["M9", 169.830, 143.910],
-  ["M9", 169.830, 149.910],
-  ["M9", 169.830, 155.910],
-  ["M9", 223.830, 23.910],
-  ["M9", 223.830, 29.910],
-  ["M9", 223.830, 35.910],
-  ["M9", 218.430, 23.910],
-  ["M9", 218.430, 29.910],
-  ["M9", 218.430, 35.910],
-  ["M9", 213.030, 23.910],
-  ["M9", 213.030, 29.910],
-  ["M9", 213.030, 35.910],
-  ["M9", 223.830, 63.910],
-  ["M9", 223.830, 69.910],
-  ["M9", 223.830, 75.910],
-  ["M9", 218.430, 63.910],
-  ["M9", 218.430, 69.910],
-  ["M9", 218.430, 75.910],
-  ["M9", 213.030, 63.910],
-  ["M9", 213.030, 69.910],
-  ["M9", 213.030, 75.910],
-  ["M9", 223.830, 103.910],
-  ["M9", 223.830, 109.910],
-  ["M9", 223.830, 115.910],
-  ["M9", 218.430, 103.910],
-  ["M9", 218.430, 109.910],
-  ["M9", 218.430, 115.910],
-  ["M9", 213.030, 103.910],
-  ["M9", 213.030, 109.910],
-  ["M9", 213.030, 115.910],
-  ["M9", 223.830, 143.910],
-  ["M9", 223.830, 149.910],
-  ["M9", 223.830, 155.910],
-  ["M9", 218.430, 143.910],
-  ["M9", 218.430, 149.910],
-  ["M9", 218.430, 155.910],
-  ["M9", 213.030, 143.910],
-  ["M9", 213.030, 149.910],
-  ["M9", 213.030, 155.910],
+  ["M9", 24.030, 24.180],
+  ["M9", 24.030, 30.180],
+  ["M9", 24.030, 36.180],
+  ["M9", 18.630, 24.180],
+  ["M9", 18.630, 30.180],
+  ["M9", 18.630, 36.180],
+  ["M9", 13.230, 24.180],
+  ["M9", 13.230, 30.180],
+  ["M9", 13.230, 36.180],
+  ["M9", 24.030, 64.180],
+  ["M9", 24.030, 70.180],
+  ["M9", 24.030, 76.180],
+  ["M9", 18.630, 64.180],
+  ["M9", 18.630, 70.180],
+  ["M9", 18.630, 76.180],
+  ["M9", 13.230, 64.180],
+  ["M9", 13.230, 70.180],
+  ["M9", 13.230, 76.180],
+  ["M9", 24.030, 104.180],
+  ["M9", 24.030, 110.180],
+  ["M9", 24.030, 116.180],
+  ["M9", 18.630, 104.180],
+  ["M9", 18.630, 110.180],
+  ["M9", 18.630, 116.180],
+  ["M9", 13.230, 104.180],
+  ["M9", 13.230, 110.180],
+  ["M9", 13.230, 116.180],
+  ["M9", 24.030, 144.180],
+  ["M9", 24.030, 150.180],
+  ["M9", 24.030, 156.180],
+  ["M9", 18.630, 144.180],
+  ["M9", 18.630, 150.180],
+  ["M9", 18.630, 156.180],
+  ["M9", 13.230, 144.180],
+  ["M9", 13.230, 150.180],
+  ["M9", 13.230, 156.180],
+  ["M9", 61.830, 24.180],
+  ["M9", 61.830, 30.180],
+  ["M9", 61.830, 36.180],
+  ["M9", 56.430, 24.180],
+  ["M9", 56.430, 30.180],
+  ["M9", 56.430, 36.180],
+  ["M9", 51.030, 24.180],
+  ["M9", 51.030, 30.180],
+  ["M9", 51.030, 36.180],
+  ["M9", 61.830, 64.180],
+  ["M9", 61.830, 70.180],
+  ["M9", 61.830, 76.180],
+  ["M9", 56.430, 64.180],
+  ["M9", 56.430, 70.180],
+  ["M9", 56.430, 76.180],
+  ["M9", 51.030, 64.180],
+  ["M9", 51.030, 70.180],
+  ["M9", 51.030, 76.180],
+  ["M9", 61.830, 104.180],
+  ["M9", 61.830, 110.180],
+  ["M9", 61.830, 116.180],
+  ["M9", 56.430, 104.180],
+  ["M9", 56.430, 110.180],
+  ["M9", 56.430, 116.180],
+  ["M9", 51.030, 104.180],
+  ["M9", 51.030, 110.180],
+  ["M9", 51.030, 116.180],
+  ["M9", 61.830, 144.180],
+  ["M9", 61.830, 150.180],
+  ["M9", 61.830, 156.180],
+  ["M9", 56.430, 144.180],
+  ["M9", 56.430, 150.180],
+  ["M9", 56.430, 156.180],
+  ["M9", 51.030, 144.180],
+  ["M9", 51.030, 150.180],
+  ["M9", 51.030, 156.180],
+  ["M9", 105.030, 64.180],
+  ["M9", 105.030, 70.180],
+  ["M9", 105.030, 76.180],
+  ["M9", 99.630, 64.180],
+  ["M9", 99.630, 70.180],
+  ["M9", 99.630, 76.180],
+  ["M9", 94.230, 64.180],
+  ["M9", 94.230, 70.180],
+  ["M9", 94.230, 76.180],
+  ["M9", 105.030, 104.180],
+  ["M9", 105.030, 110.180],
+  ["M9", 105.030, 116.180],
+  ["M9", 99.630, 104.180],
+  ["M9", 99.630, 110.180],
+  ["M9", 99.630, 116.180],
+  ["M9", 94.230, 104.180],
+  ["M9", 94.230, 110.180],
+  ["M9", 94.230, 116.180],
+  ["M9", 105.030, 144.180],
+  ["M9", 105.030, 150.180],
+  ["M9", 105.030, 156.180],
+  ["M9", 99.630, 144.180],
+  ["M9", 99.630, 150.180],
+  ["M9", 99.630, 156.180],
+  ["M9", 94.230, 144.180],
+  ["M9", 94.230, 150.180],
+  ["M9", 94.230, 156.180],
+  ["M9", 142.830, 64.180],
+  ["M9", 142.830, 70.180],
+  ["M9", 142.830, 76.180],
+  ["M9", 137.430, 64.180],
+  ["M9", 137.430, 70.180],
+  ["M9", 137.430, 76.180],
+  ["M9", 132.030, 64.180],
+  ["M9", 132.030, 70.180],
+  ["M9", 132.030, 76.180],
+  ["M9", 142.830, 104.180],
+  ["M9", 142.830, 110.180],
+  ["M9", 142.830, 116.180],
+  ["M9", 137.430, 104.180],
+  ["M9", 137.430, 110.180],
+  ["M9", 137.430, 116.180],
+  ["M9", 132.030, 104.180],
+  ["M9", 132.030, 110.180],
+  ["M9", 132.030, 116.180],
+  ["M9", 142.830, 144.180],
+  ["M9", 142.830, 150.180],
+  ["M9", 142.830, 156.180],
+  ["M9", 137.430, 144.180],
+  ["M9", 137.430, 150.180],
+  ["M9", 137.430, 156.180],
+  ["M9", 132.030, 144.180],
+  ["M9", 132.030, 150.180],
+  ["M9", 132.030, 156.180],
+  ["M9", 180.630, 24.180],
+  ["M9", 180.630, 30.180],
+  ["M9", 180.630, 36.180],
+  ["M9", 175.230, 24.180],
+  ["M9", 175.230, 30.180],
+  ["M9", 175.230, 36.180],
+  ["M9", 169.830, 24.180],
+  ["M9", 169.830, 30.180],
+  ["M9", 169.830, 36.180],
+  ["M9", 180.630, 64.180],
+  ["M9", 180.630, 70.180],
+  ["M9", 180.630, 76.180],
+  ["M9", 175.230, 64.180],
+  ["M9", 175.230, 70.180],
+  ["M9", 175.230, 76.180],
+  ["M9", 169.830, 64.180],
+  ["M9", 169.830, 70.180],
+  ["M9", 169.830, 76.180],
+  ["M9", 180.630, 104.180],
+  ["M9", 180.630, 110.180],
+  ["M9", 180.630, 116.180],
+  ["M9", 175.230, 104.180],
+  ["M9", 175.230, 110.180],
+  ["M9", 175.230, 116.180],
+  ["M9", 169.830, 104.180],
+  ["M9", 169.830, 110.180],
+  ["M9", 169.830, 116.180],
+  ["M9", 180.630, 144.180],
+  ["M9", 180.630, 150.180],
+  ["M9", 180.630, 156.180],
+  ["M9", 175.230, 144.180],
+  ["M9", 175.230, 150.180],
+  ["M9", 175.230, 156.180],
+  ["M9", 169.830, 144.180],
+  ["M9", 169.830, 150.180],
+  ["M9", 169.830, 156.180],
+  ["M9", 223.830, 24.180],
+  ["M9", 223.830, 30.180],
+  ["M9", 223.830, 36.180],
+  ["M9", 218.430, 24.180],
+  ["M9", 218.430, 30.180],
+  ["M9", 218.430, 36.180],
+  ["M9", 213.030, 24.180],
+  ["M9", 213.030, 30.180],
+  ["M9", 213.030, 36.180],
+  ["M9", 223.830, 64.180],
+  ["M9", 223.830, 70.180],
+  ["M9", 223.830, 76.180],
+  ["M9", 218.430, 64.180],
+  ["M9", 218.430, 70.180],
+  ["M9", 218.430, 76.180],
+  ["M9", 213.030, 64.180],
+  ["M9", 213.030, 70.180],
+  ["M9", 213.030, 76.180],
+  ["M9", 223.830, 104.180],
+  ["M9", 223.830, 110.180],
+  ["M9", 223.830, 116.180],
+  ["M9", 218.430, 104.180],
+  ["M9", 218.430, 110.180],
+  ["M9", 218.430, 116.180],
+  ["M9", 213.030, 104.180],
+  ["M9", 213.030, 110.180],
+  ["M9", 213.030, 116.180],
+  ["M9", 223.830, 144.180],
+  ["M9", 223.830, 150.180],
+  ["M9", 223.830, 156.180],
+  ["M9", 218.430, 144.180],
+  ["M9", 218.430, 150.180],
+  ["M9", 218.430, 156.180],
+  ["M9", 213.030, 144.180],
+  ["M9", 213.030, 150.180],
+  ["M9", 213.030, 156.180],
 ]
