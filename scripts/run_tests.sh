@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
-# Runs every CI step in order and prints one line per step and a closing count.
+# Runs every CI step and prints one line per step and a closing count.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+results=build/ci/results.txt
+: >"$results"
 
 step() {
   local name=$1
@@ -14,38 +13,52 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS $name" >>"$results"
     echo "PASS $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >>"$results"
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 25 "$log"
   fi
 }
 
 # signoff prints SIGNOFF PARTIAL or OPEN with exit 0 when every miss is pending.
-signoff_only() {
-  signoff run signoff/mdp.toml --only "$1"
+signoff_in() {
+  local out=$1
+  shift
+  signoff run signoff/mdp.toml --out "$out" "$@"
   local status=$?
-  tail -n 1 build/signoff/mdp/report.txt 2>/dev/null
+  tail -n 1 "$out/report.txt" 2>/dev/null
   return $status
 }
 
 # FUNCTION
-step lock signoff lock
-step function signoff_only lock,design,bench,goals,coverage,mutants
-step ref_unit make --no-print-directory ref-unit
-step codec_unit make --no-print-directory codec-unit
-step tracker_unit make --no-print-directory tracker-unit
-step xprop make --no-print-directory xprop
+# The function checks and the flow share nothing, so they run side by side, each sign-off run
+# in a folder of its own.
+function_steps() {
+  step lock signoff lock
+  step function signoff_in build/signoff/function --only lock,design,bench,goals,coverage,mutants
+  step ref_unit make --no-print-directory ref-unit
+  step codec_unit make --no-print-directory codec-unit
+  step tracker_unit make --no-print-directory tracker-unit
+  step xprop make --no-print-directory xprop
+}
 
-# FLOW TO GLOBAL PLACEMENT
-step flow make --no-print-directory flow-ci THREADS=8
-step early signoff run signoff/mdp.toml --early build/flow/4_place.odb
-step floorplan_check make --no-print-directory check-floorplan
-step scan_sim make --no-print-directory scan-sim
+# FLOW TO PLACEMENT
+flow_steps() {
+  step flow make --no-print-directory flow-ci THREADS=8
+  step early signoff_in build/signoff/early --early build/flow/4_place.odb
+  step floorplan_check make --no-print-directory check-floorplan
+  step scan_sim make --no-print-directory scan-sim
+}
 
-echo "steps failed: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+function_steps &
+function_job=$!
+flow_steps
+wait "$function_job"
+
+failures=$(grep -c '^FAIL' "$results")
+passes=$(grep -c '^PASS' "$results")
+echo "steps failed: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
+echo "$passes passed, $failures failed"
+[ "$failures" -eq 0 ] && [ "$passes" -eq 10 ]
