@@ -59,12 +59,12 @@ set_output_delay {*}$cfg_outside -max 470 $cfg_scan_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_scan_outputs
 
 # TEST CONTROLS WHEN FREE
-# Both controls are constants in every sign-off mode, so the flow leaves their own paths untimed.
-# Timed at mclk, the scan enable tree on global routes read -0.53 ns at FF and drew the setup
-# repair to its SE pins.
+# Both controls are constants in every sign-off mode, so the flow gives their setup two periods
+# more than any port. Timed at mclk, the scan enable tree on global routes read -0.53 ns at FF
+# and drew the setup repair to its SE pins.
 if {$test_free} {
-  set_input_delay {*}$mclk_outside 0 [get_ports {scan_en test_mode}]
-  set_false_path -from [get_ports {scan_en test_mode}]
+  set_input_delay {*}$mclk_outside -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$mclk_outside -max -2000 [get_ports {scan_en test_mode}]
 }
 
 # RESETS
