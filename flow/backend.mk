@@ -1,7 +1,8 @@
-.PHONY: cts route final gds clock-report
+.PHONY: cts route eco final gds clock-report
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -16,13 +17,18 @@ clock-report:
 	$(call flow_stage,$(CLOCK_STAGE)_clocks,env CLOCK_STAGE=$(CLOCK_STAGE) openroad -no_init -exit scripts/clock_report.tcl)
 
 # ROUTING
-$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call content_stamp,route,flow/route.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_cts.odb $(FLOW_STAMPS)/route.sha
 	$(call flow_stage,5_2_route,openroad -no_init -exit flow/route.tcl)
 
+# ECO ON THE DETAILED ROUTES
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+	$(call flow_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)
+
 # FINISH
-$(eval $(call content_stamp,final,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC)))
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/final.sha
+$(eval $(call content_stamp,final,flow/finish.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call flow_stage,6_final,openroad -no_init -exit flow/finish.tcl)
 
 # GDS

@@ -1,5 +1,6 @@
 source flow/setup.tcl
-read_db $build_dir/5_2_route.odb
+source flow/slack.tcl
+read_db $build_dir/5_3_eco.odb
 apply_layer_rc
 set ::clock_tree_built 1
 read_constraints constraints/mdp_func.sdc
@@ -45,15 +46,6 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach scene {slow fast} { read_spef -corner $scene $build_dir/6_final.spef }
 
-set report [open $build_dir/reports/6_final_slack.txt w]
-foreach scene {slow fast} {
-  foreach delay {max min} {
-    set worst [sta::worst_slack_scene [sta::find_scene $scene] $delay]
-    set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]
-    puts $report [format "%s %s worst %.1f ps total %.1f ps" $scene $delay [expr {$worst * 1e12}] [expr {$total * 1e12}]]
-  }
-}
-close $report
-puts [exec cat $build_dir/reports/6_final_slack.txt]
+write_slack_report $build_dir/reports/6_final_slack.txt
 report_checks -path_delay max -scenes slow -format full_clock_expanded > $build_dir/reports/6_final_setup_path.txt
 report_checks -path_delay min -scenes fast -format full_clock_expanded > $build_dir/reports/6_final_hold_path.txt

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/slack.tcl
 read_db $build_dir/5_1_cts.odb
 apply_dont_use
 apply_layer_rc
@@ -20,32 +21,20 @@ global_route -congestion_iterations 50 -verbose \
 # The wires of the global routes load drivers far above the placement estimate (a scan flop of the
 # hazard compare drove 41 fF at a 530 ps slew), so slew, load and timing are repaired again on
 # those parasitics, and the changed nets are routed again incrementally.
-proc report_route_slack {file} {
-  set report [open $file w]
-  foreach scene {slow fast} {
-    foreach delay {max min} {
-      set worst [sta::worst_slack_scene [sta::find_scene $scene] $delay]
-      set total [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $delay]
-      puts $report [format "%s %s worst %.1f ps total %.1f ps" $scene $delay [expr {$worst * 1e12}] [expr {$total * 1e12}]]
-    }
-  }
-  close $report
-  puts [exec cat $file]
-}
-
 estimate_parasitics -global_routing
-report_route_slack $build_dir/reports/5_2_global_route_slack.txt
+write_slack_report $build_dir/reports/5_2_global_route_slack.txt
 
+# Hold is left to the ECO stage on the extracted routes. On the global routes of run 009 it read
+# -188.6 ps at FF on 2,784 endpoints, the one leaf looked at taken round an SRAM for 172 ps of wire
+# delay, and the incremental hold repair had not printed its first line after twelve minutes.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 5
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-report_route_slack $build_dir/reports/5_2_repaired_slack.txt
+write_slack_report $build_dir/reports/5_2_repaired_slack.txt
 save_stage 5_2_global_route
 
 # ANTENNAS

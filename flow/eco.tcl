@@ -1,0 +1,118 @@
+source flow/setup.tcl
+source flow/slack.tcl
+read_db $build_dir/5_2_route.odb
+apply_dont_use
+apply_layer_rc
+set ::clock_tree_built 1
+read_constraints constraints/mdp_func.sdc
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# TIMING ON THE DETAILED ROUTES
+# The routed database is extracted with the platform's rules and timed at both corners, each
+# corner reading the extracted parasitics of its own.
+proc extract_and_time {name} {
+  global build_dir platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach scene {slow fast} { read_spef -corner $scene $build_dir/$name.spef }
+  write_slack_report $build_dir/reports/${name}_slack.txt
+}
+extract_and_time 5_3_routed
+
+proc scene_slack {scene delay} { sta::worst_slack_scene [sta::find_scene $scene] $delay }
+set misses 0
+foreach {scene delay} {slow max slow min fast min} {
+  if {[scene_slack $scene $delay] < 0} { incr misses }
+}
+
+# Each net's pins, so that the nets that the repair changes can be found afterwards.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins [$net getName] [lsort [lmap pin [$net getITerms] {
+      list [[$pin getInst] getName] [[$pin getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+proc cell_state {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+# ECO ROUND
+# Setup at SS, then hold at SS and FF, repaired on the extracted parasitics. Only new and resized
+# cells move in legalisation; every net whose pins changed or moved loses its wires and is routed
+# again, globally and then in detail, while the rest of the routing stays.
+if {$misses} {
+  set pins_before [net_pins $block]
+  set cells_before [cell_state $block]
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 5 -skip_buffer_removal
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set cells_after [cell_state $block]
+  set moved {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { lappend moved $name }
+  }
+  set changed {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set changed $name 1 }
+  }
+  foreach name $moved {
+    foreach pin [[$block findInst $name] getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+    }
+  }
+  set rerouted 0
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts [format "eco: %d cells new, resized or moved, %d nets changed, %d routed nets unrouted again" \
+    [llength $moved] [dict size $changed] $rerouted]
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+  global_connect
+
+  # The router's result changes with its thread count, so the count is fixed here as in routing.
+  set_thread_count 8
+  detailed_route -verbose 1 -output_drc $build_dir/reports/5_3_route_drc.rpt
+  set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/reports/5_3_route_drc.rpt]]]
+  puts "eco: $markers router violations left"
+  set_thread_count $threads
+
+  extract_and_time 5_3_eco
+} else {
+  puts "eco: no setup or hold miss on the detailed routes, nothing to repair"
+  file copy -force $build_dir/reports/5_3_routed_slack.txt $build_dir/reports/5_3_eco_slack.txt
+}
+check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
+save_stage 5_3_eco
