@@ -43,7 +43,7 @@ repair_antennas -iterations 5
 
 # DETAILED ROUTE
 # The router's result changes with its thread count, so the count is fixed here whatever THREADS says.
-set route_threads 8
+set route_threads 14
 set_thread_count $route_threads
 detailed_route -verbose 1 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt
