@@ -42,7 +42,7 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
 - `check_antennas` was taken out of the flow after it stalled on the then unbuffered scan_en net. The net is buffered since run 006, and the check is to be tried again.
 - The degraded rate is 7.24 cycles a line against the planned 4. D0 cannot start while a read stream holds the read/merge buffer, and the read stop holds new reads while a buffered host read waits.
 - The cell count is 96,902 against the planned 50,000; no TRACKED_LINES setting comes near it, and the specification's sizing section corrects the plan.
-- Mutant 109 (the W1 read's priority over the line-info read) survives: no bench case puts a host read's first DFI half on the bypass in the cycle of a write command.
+- Mutant 109 (the W1 read's priority over the line-info read) survives the bench, `+test=commands,collisions` included. By reasoning on the RTL, not by a proof, it cannot be seen under legal inputs: the read path asks again in E2 through `info_pending` and is always granted there, since write commands stand at least two cycles apart, and a wrong E1 load is overwritten before E4 reads it. It stays listed as a survivor.
 - Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains. The bench's register master changes `reg_req` in the cfg_clk edge that samples it, a race that the RTL build and the Yosys build resolve differently.
 - The RTL is not frozen.
 - CI takes about 40 minutes, above the 20-minute aim, most of it placement.
@@ -73,15 +73,22 @@ Each flow stage saves its database under `build/flow` (`FLOW_BUILD` selects anot
 
 ## Test command
 
-`make test` runs every CI step and ends with a line `N passed, N failed`. CI calls it through `.ci/run`. The steps are:
+`make test` runs every CI step and ends with a line `N passed, N failed`; it fails unless all ten steps report a pass. CI calls it through `.ci/run`, which installs what the steps use. The steps run in two groups side by side, since they share no file: each sign-off run writes to a folder of its own (`build/signoff/function`, `build/signoff/early`).
 
-1. `signoff lock` and `signoff run signoff/mdp.toml --only lock,design,bench,goals,coverage,mutants`.
-2. The unit tests: `make ref-unit`, `make codec-unit`, `make tracker-unit`.
-3. `make xprop`, a four-state Icarus simulation in which no control output may be unknown after reset.
-4. `make flow-ci`: synthesis, floorplan, power grid and placement with the scan chains stitched after global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, followed by the floorplan and scan check.
-5. `signoff run signoff/mdp.toml --early build/flow/4_place.odb`.
-6. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
+Function group, in order:
 
-The whole of `make test` took 40 minutes at 8 threads in run 008, 25 of them in the flow and 6 in the mutants check.
+1. `signoff lock`.
+2. `signoff run signoff/mdp.toml --only lock,design,bench,goals,coverage,mutants`.
+3. The unit tests: `make ref-unit`, `make codec-unit`, `make tracker-unit`, each a step.
+4. `make xprop`, a four-state Icarus simulation in which no control output may be unknown after reset.
+
+Flow group, in order:
+
+1. `make flow-ci THREADS=8`: synthesis, floorplan, power grid and placement with the scan chains stitched after global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+2. `signoff run signoff/mdp.toml --early build/flow/4_place.odb`.
+3. `make check-floorplan`, the floorplan and scan check on the placed database.
+4. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
+
+The whole of `make test` took about 34 minutes at 8 threads in the clean-clone CI run at d6e507d, the flow group 31 of them, against the 20-minute aim.
 
 Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
