@@ -39,6 +39,8 @@ foreach net {VDD VSS} {
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $build_dir/6_final.def
+# The netlist without fillers, for the SLVT share of the final cells.
+write_verilog -remove_cells [get_lib_cells */FILLER*] $build_dir/6_final.v
 
 # EXTRACTION AND TIMING
 define_process_corner -ext_model_index 0 X

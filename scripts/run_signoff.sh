@@ -43,6 +43,7 @@ step signoff verdict
 step xprop make --no-print-directory xprop
 step scan_sim make --no-print-directory scan-sim FLOW_BUILD="$build" SCAN_DB="$build/6_final.odb"
 step floorplan_check env PLACED_DB="$build/6_final.odb" make --no-print-directory check-floorplan FLOW_BUILD="$build"
+step slvt_share tclsh scripts/slvt_share.tcl "$build/6_final.v"
 step clock_report make --no-print-directory clock-report FLOW_BUILD="$build" CLOCK_STAGE=6_final
 
 echo "steps failed: ${failures[*]:-none}"

@@ -5,7 +5,8 @@ set channel [open $netlist]
 set cells 0
 set slvt 0
 while {[gets $channel line] >= 0} {
-  if {![regexp {^\s*(\S+)_ASAP7_75t_([A-Z]+)\s+\S+\s*\($} $line -> cell flavor]} continue
+  if {![regexp {^\s*(\S+)_ASAP7_75t_([A-Z]+)\s+\S+\s*\(} $line -> cell flavor]} continue
+  if {[string match TAPCELL* $cell]} continue
   incr cells
   if {$flavor eq "SL"} { incr slvt }
 }
