@@ -354,9 +354,11 @@ set share [expr {double($slvt) / $all}]
 verdict slvt_share [expr {$share <= $slvt_share_max}] [format "%d of %d cells SLVT, %.1f%%, at most %.0f%%" $slvt $all [expr {100 * $share}] [expr {100 * $slvt_share_max}]]
 
 # SCAN
-# Scan enable and scan data may reach the flops through buffers that placement inserted.
+# Scan enable and scan data may reach the flops through buffers that placement inserted. Once
+# scan_en was timed with two periods to spare (commit 6345695), repair_design strung its buffers
+# up to more than 32 deep, so the walk only guards against a loop.
 proc source_of_net {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 1024} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
     }
