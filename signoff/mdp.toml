@@ -31,6 +31,52 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x128"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["sch_req_tag[5]"]
+reason = "a tag is the slot of a tracked line, 0 to TRACKED_LINES-1 (interface, section on the scheduler port); at 32 tracked lines its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["host_wreq_last"]
+reason = "the block counts the two beats of a write itself, so host_wreq_last carries no information (interface, section on the host write port)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 31:30 are reserved in every register (register map), and the bridge carries only bits 29:0"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+to = ["u_mclk_reset.stage1"]
+modes = ["func"]
+reason = "mrst_n is asynchronous and synchronized into mclk (interface, section Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.stage1"]
+modes = ["func"]
+reason = "cfg_rst_n is asynchronous and synchronized into cfg_clk (interface, section Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request", "u_bridge.acknowledge", "irq"]
+reason = "the register bridge's request and acknowledge cross by a two-flop synchronizer each way, and the interrupt by its own synchronizer into cfg_clk (interface, section on the register port)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_write", "access_addr", "access_wdata"]
+reason = "the access is held in cfg_clk from the start of a transfer until its acknowledge is seen, and mclk takes it only under access_valid, which follows from the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_rdata", "u_bridge.answer_err"]
+reason = "the answer is held in mclk from access_done until the request falls, and cfg_clk takes it only under the synchronized acknowledge"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
