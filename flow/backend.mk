@@ -1,6 +1,7 @@
-.PHONY: cts route eco final gds clock-report
+.PHONY: cts global-route route eco final gds clock-report
 
 cts: $(FLOW_BUILD)/5_1_cts.odb
+global-route: $(FLOW_BUILD)/5_2_global_route.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
@@ -16,9 +17,14 @@ CLOCK_STAGE ?= 5_1_cts
 clock-report:
 	$(call flow_stage,$(CLOCK_STAGE)_clocks,env CLOCK_STAGE=$(CLOCK_STAGE) openroad -no_init -exit scripts/clock_report.tcl)
 
-# ROUTING
-$(eval $(call content_stamp,route,flow/route.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_cts.odb $(FLOW_STAMPS)/route.sha
+# GLOBAL ROUTE
+$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(FLOW_BUILD)/5_2_global_route.odb: $(FLOW_BUILD)/5_1_cts.odb $(FLOW_STAMPS)/global_route.sha
+	$(call flow_stage,5_2_global_route,openroad -no_init -exit flow/global_route.tcl)
+
+# DETAILED ROUTE
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON)))
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_global_route.odb $(FLOW_STAMPS)/route.sha
 	$(call flow_stage,5_2_route,openroad -no_init -exit flow/route.tcl)
 
 # ECO ON THE DETAILED ROUTES
