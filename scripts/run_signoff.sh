@@ -28,11 +28,15 @@ step() {
 
 # FLOW TO GDS
 step flow make --no-print-directory gds THREADS="$threads" FLOW_BUILD="$build"
+flow_failed=$failed
 
 # SIGN-OFF COMMAND
 # OPEN exits 0 when every miss is pending, FAIL exits 1; the verdict line is shown either way.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 verdict() {
-  signoff run signoff/mdp.toml "$@"
+  local record=()
+  [ "${RECORD:-0}" = 1 ] && record=(--record)
+  signoff run signoff/mdp.toml "${record[@]}" "$@"
   local status=$?
   tail -n 1 build/signoff/mdp/report.txt 2>/dev/null
   return $status
@@ -41,10 +45,21 @@ step signoff verdict
 
 # OWN SCRIPTS
 step xprop make --no-print-directory xprop
-step scan_sim make --no-print-directory scan-sim FLOW_BUILD="$build" SCAN_DB="$build/6_final.odb"
-step floorplan_check env PLACED_DB="$build/6_final.odb" make --no-print-directory check-floorplan FLOW_BUILD="$build"
-step slvt_share tclsh scripts/slvt_share.tcl "$build/6_final.v"
-step clock_report make --no-print-directory clock-report FLOW_BUILD="$build" CLOCK_STAGE=6_final
+# Without a final database these steps would start the flow again through make's dependencies,
+# so they are counted as failed and not run.
+layout_step() {
+  if [ "$flow_failed" -ne 0 ]; then
+    failed=$((failed + 1))
+    failures+=("$1")
+    echo "FAIL $1 (not run, the flow failed)"
+    return
+  fi
+  step "$@"
+}
+layout_step scan_sim make --no-print-directory scan-sim FLOW_BUILD="$build" SCAN_DB="$build/6_final.odb"
+layout_step floorplan_check env PLACED_DB="$build/6_final.odb" make --no-print-directory check-floorplan FLOW_BUILD="$build"
+layout_step slvt_share tclsh scripts/slvt_share.tcl "$build/6_final.v"
+layout_step clock_report make --no-print-directory clock-report FLOW_BUILD="$build" CLOCK_STAGE=6_final
 
 echo "steps failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
