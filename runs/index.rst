@@ -102,6 +102,26 @@ Stages not yet reached are left empty.
      - not routed
      - 54.9% placed utilization
      - 96,903 synthesized
+   * - 009 SRAMs on tracks, gate twins, routing trial
+     - c2107e6 to 6345695, working tree
+     - hold repair on the global routes (lost in a machine restart)
+     - -0.136 after repair at global route
+     -
+     - -0.189 FF at global route
+     - 0
+     - not routed
+     - not checked
+     -
+   * - 010 release pass
+     - 6345695, then 4bfc0f6 and e706cef
+     - detailed route running
+     - -0.0357 placed, -0.0367 after the tree, -0.189 at global route after repair
+     - -1.57 placed, -63.9 at global route
+     - SS +12.3, FF +6.5 after the tree; SS -0.170, FF -0.148 at global route
+     - 0
+     - not finished
+     - 3,535 hold cells from the tree stage
+     - 96,894 synthesized
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -129,3 +149,5 @@ Records:
 * "Run 004: placement at 32 tracked lines"
 * "Run 005 and 006: setup repair and the buffered scan enable"
 * "Run 007: clock tree and global route"
+* "Run 009: SRAM pins on tracks, clock gate twins and a routing trial"
+* "Run 010: first release pass towards GDS"

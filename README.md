@@ -2,50 +2,56 @@
 
 Davenport-MDP is the ECC and metadata data path of one DDR5 sub-channel, placed between the memory controller's scheduler and the DFI PHY. Each 64-byte line travels as an 80-byte burst whose 16 redundancy bytes hold Reed-Solomon check symbols (8, 6 or 4 per codeword) and, under a per-region layout, the memory tag, key-ID and directory state. The block is one flat level, `mdp`, in SystemVerilog on ASAP7 at mclk 1.067 GHz, with nine SRAM macros. Since there is one flat level, no flat-timing script across a hierarchy is needed.
 
-![Placed layout, run 006](runs/place.png)
+![Globally routed database, run 010](runs/global_route_010.png)
 
-The picture is the placed database of run 006, drawn by `scripts/layout_image.tcl` and reduced to 640 pixels by ImageMagick. The SRAMs stand along the west and east edges and at the north, and the monitor keep-out is the dark square on the south edge.
+The picture is the globally routed database of run 010 (wires hidden), drawn by `scripts/layout_image.tcl` and reduced to 640 pixels by ImageMagick. The SRAMs stand along the west and east edges and at the north, and the monitor keep-out is the dark square on the south edge.
 
 ## Status
 
-The design is not signed off. The trial netlist of the full design places within 5% of the period, and the bench, coverage and mutants pass. The clock tree and global routing run, but detailed routing stops at SRAM pin faces, so there is no routed database, no GDS and no full sign-off yet, and the RTL is not frozen. The flow figures below come from run 006 at commit 6427d7b, run 007 (its clock tree and a global-route trial), and the bench, coverage and mutant figures from the CI runs at commits 0521af1 (run 008, placed WNS -0.039 ns) and 7e3fd17, which have the same RTL and bench.
+The design is not signed off, and milestone 2 is open. The release pass (run 010, a clean clone at 6345695 to the clock tree, then 4bfc0f6 and e706cef for the later stages) has placed, built the clock tree and routed globally with no overflow. Its first detailed route was killed for memory, and the second was still running when this was written, so there is no routed database, no GDS and no full sign-off run yet. Early sign-off runs on the clock-tree netlist found two logic failures (gatesim and rtl, below) that block the RTL freeze. The function figures come from the clean-clone CI run at e706cef, and the flow figures from the runs named in each row.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, reads needing no correction | at most 2.0 cycles a line | 2.0 | bench, workload run, 0521af1 |
-| No-error read latency, first DFI beat to first host beat | at most 7 cycles | 5 | bench, every run that prints it, 0521af1 |
-| Degraded rate with a marked failed device | planned 4 cycles a line | 7.24 (open) | bench, marked run, 0521af1 |
-| Coverage, lines and branches | at least 90% each | lines 99.7%, branches 98.7% | signoff coverage, CI at 7e3fd17 |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | signoff mutants, CI at 7e3fd17 |
-| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.029 ns; -0.039 ns in CI | runs 006 and 008 |
-| Setup at SS after the clock tree (placement parasitics) | | -0.044 ns | run 007 |
-| Hold after the clock tree (placement parasitics) | no negative slack | SS +9.7 ps, FF +3.2 ps | run 007 |
-| Clock skew and insertion, mclk | | skew 100 ps at SS (insertion 398 to 497 ps), 69 ps at FF | run 007, clock report |
-| Setup at SS on global-route parasitics, after repair | | -0.044 ns (hold repair not finished) | run 007 |
-| Global-route overflow | none | 0 | run 007 |
-| Setup and hold at SS and FF after routing, both modes | no negative slack | not reached (open) | |
+| Throughput, reads needing no correction | at most 2.0 cycles a line | 2.0 | bench, workload run, CI at e706cef |
+| No-error read latency, first DFI beat to first host beat | at most 7 cycles | 5 | bench, every run that prints it, CI at e706cef |
+| Degraded rate with a marked failed device | planned 4 cycles a line | 7.24 (open) | bench, marked run, CI at e706cef |
+| Coverage, lines and branches | at least 90% each | lines 99.67%, branches 98.82% | signoff coverage, CI at e706cef |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | signoff mutants, CI at e706cef |
+| Bench at gate level | every run passes | workload fails on the synthesized netlist (open) | signoff gatesim, run 010 |
+| Netlist against RTL | proved equal | 5,028 of 13,504 registers differ (open) | signoff rtl, run 010 |
+| Netlist against synthesis | proved equal | every output, register and macro input equal | signoff equiv, run 010 |
+| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.0357 ns, TNS -1.57 ns | run 010 |
+| Setup at SS after the clock tree (placement parasitics) | | -0.0367 ns | run 010 |
+| Hold after the clock tree (placement parasitics) | no negative slack | SS +12.3 ps, FF +6.5 ps | run 010 |
+| Clock skew and insertion, mclk | | skew 107.5 ps at SS (insertion 406.7 to 514.2 ps), 100.7 ps at FF | run 010, clock report |
+| Global-route overflow | none | 0 | run 010 |
+| Setup at SS on the global routes, after repair | | -0.189 ns (TNS -63.9 ns) | run 010 |
+| Hold on the global routes (left to the ECO stage) | | SS -170 ps, FF -148 ps | run 010 |
+| Setup and hold at SS, TT and FF after routing, both modes | no negative slack | not reached (open) | |
 | Starting utilization | 54% | 53.91% | run 006 |
 | Placed utilization | at most 65% final | 54.91% | run 006 |
 | Outline | 1.3:1, long side south | 234.3 x 180.4 um | run 006 |
-| SLVT share | at most 25% of cells | 9.3% after synthesis, 2.9% placed | run 006 |
-| Cell count | planned 50,000, corrected to about 92,000 | 96,902 after synthesis | run 006 |
-| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 896 or 897 flops and one of 84 on cfg_clk; the shift simulation passes | run 006 |
+| SLVT share | at most 25% of cells | 9.6% after synthesis, 3.8% after the clock tree | run 010 |
+| Cell count | planned 50,000, corrected to about 92,000 | 96,894 after synthesis | run 010 |
+| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 896 or 897 flops and one of 84 on cfg_clk; the shift simulation passes | CI at e706cef |
 | Static IR drop | at most 3% per rail | not signed off; the flow's own vectorless estimate at the 40 um bump array was 2.5% VDD and 1.6% VSS on an earlier placed netlist | the specification, section "Bumps for the drop analysis" |
 | DRC, LVS, antennas, electrical | per the limits | not run (open) | |
 
-Closed so far: the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis through placement with scan stitching, the clock tree stage, global routing, the finish and GDS scripts, `make signoff`, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check).
+Closed so far: the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis through placement with scan stitching, the clock tree stage, global routing with repair, the scripted ECO stage, the finish and GDS scripts, `make signoff`, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check).
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
-- Detailed routing stops with DRT-0255 (no path) at SRAM pin faces, 20% into its first iteration: on an earlier netlist on twelve nets in front of the capture log's west pin face, and on run 007's globally routed database on eleven nets at the west faces of the read/merge buffer's two data macros (rd_out, wd_in, addr_in and hold-buffer nets). The cause is not found. Until it is, there is no routed database, no GDS of a routed layout, and `make signoff` has not completed.
-- Timed on the global routes, run 007 fell from -0.044 ns after the clock tree to -0.429 ns, because the placement estimate underrated the wire loads (an x1 scan flop drove 41 fF at a 530 ps slew). The routing stage now repairs on the global-route parasitics, which brought setup back to -0.044 ns; the hold repair that follows (scan paths from QN to SI at -158 ps) had not finished when run 007 was recorded, and the scan flops are still held to x1.
-- `check_antennas` was taken out of the flow after it stalled on the then unbuffered scan_en net. The net is buffered since run 006, and the check is to be tried again.
+- No detailed route has finished on this floorplan. The SRAMs now stand on M4 tracks, which removed the off-track pin faces where DRT-0255 stopped earlier routes, but that is not yet shown by a finished route. Run 010's first detailed route was killed for memory (35 GB at 14 threads) with CI running beside it.
+- The ECO stage (setup and hold repair on the extracted detailed routes, then an incremental route) has not run yet. Its hold repair uses the same incremental global routing that was too slow at the global-route stage, so its run time is unknown.
+- gatesim: the workload run does not drain on the synthesized netlist, from three random starts and from all ones, while every run passes on the RTL. rtl: 5,028 of 13,504 registers' next states and 732 of 1,846 macro inputs differ from the RTL. The cause is being traced, and both block the RTL freeze.
+- No full `signoff run signoff/mdp.toml` has been made, so runs/signoff.csv is not recorded.
 - The degraded rate is 7.24 cycles a line against the planned 4. D0 cannot start while a read stream holds the read/merge buffer, and the read stop holds new reads while a buffered host read waits.
-- The cell count is 96,902 against the planned 50,000; no TRACKED_LINES setting comes near it, and the specification's sizing section corrects the plan.
+- The cell count is 96,894 against the planned 50,000; no TRACKED_LINES setting comes near it, and the specification's sizing section corrects the plan.
 - Mutant 109 (the W1 read's priority over the line-info read) survives the bench, `+test=commands,collisions` included. By reasoning on the RTL, not by a proof, it cannot be seen under legal inputs: the read path asks again in E2 through `info_pending` and is always granted there, since write commands stand at least two cycles apart, and a wrong E1 load is overwritten before E4 reads it. It stays listed as a survivor.
-- Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains. The bench's register master changes `reg_req` in the cfg_clk edge that samples it, a race that the RTL build and the Yosys build resolve differently.
+- Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains.
+- Moving the tree's leaf buffers among their registers made timing on the global routes worse (run 010), so clock leaves routed round SRAMs on M2 and M3 remain.
 - The RTL is not frozen.
-- CI takes about 40 minutes, above the 20-minute aim, most of it placement.
+- CI took 66 minutes at e706cef on this machine (about 34 at d6e507d on a faster one), against the 20-minute aim, most of it placement.
 
 ## Layout of the repository
 
@@ -69,7 +75,7 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 
 ## Building
 
-Each flow stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and reruns when the content of its inputs changes, through checksum stamps. `make` builds the GDS. `make signoff` builds the level from a clean checkout to GDS, runs `signoff run signoff/mdp.toml`, then the four-state simulation, the scan shift simulation, the floorplan and scan check and the clock report on the final database, and ends with a line `N passed, N failed`. `make model` reruns both ordering models and their eight broken variants every time.
+Each flow stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and reruns when the content of its inputs changes, through checksum stamps. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route, the ECO round on the extracted routes, finish and GDS. Detailed routing runs at a fixed 14 threads and needs about 35 GB. `make` builds the GDS. `make signoff` builds the level from a clean checkout to GDS, runs `signoff run signoff/mdp.toml` (with `--record` when `RECORD=1`), then the four-state simulation, and on the final database the scan shift simulation, the floorplan and scan check, the SLVT share and the clock report, and ends with a line `N passed, N failed`. `make model` reruns both ordering models and their eight broken variants every time.
 
 ## Test command
 
@@ -89,6 +95,6 @@ Flow group, in order:
 3. `make check-floorplan`, the floorplan and scan check on the placed database.
 4. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
 
-The whole of `make test` took about 34 minutes at 8 threads in the clean-clone CI run at d6e507d, the flow group 31 of them, against the 20-minute aim.
+The whole of `make test` took 66 minutes at 8 threads in the clean-clone CI run at e706cef, the flow group all of it (placement and the flow's other steps 59 minutes), against the 20-minute aim. The same run at d6e507d took about 34 minutes on a machine with faster cores.
 
 Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
