@@ -103,7 +103,7 @@ if {$misses} {
   global_connect
 
   # The router's result changes with its thread count, so the count is fixed here as in routing.
-  set_thread_count 14
+  set_thread_count 8
   detailed_route -verbose 1 -output_drc $build_dir/reports/5_3_route_drc.rpt
   set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/reports/5_3_route_drc.rpt]]]
   puts "eco: $markers router violations left"

@@ -4,9 +4,10 @@ apply_layer_rc
 
 # DETAILED ROUTE
 # The router reads the guides that the global route stage saved in the database. Its result changes
-# with its thread count, so the count is fixed here whatever THREADS says. At 14 threads it took
-# 33 GB by 60% of its first iteration, and was killed once for memory while CI ran beside it.
-set route_threads 14
+# with its thread count, so the count is fixed here whatever THREADS says. At 14 threads run 010
+# peaked at 41.9 GB in its first iteration (62,210 violations after 50 minutes) and reached 45 GB
+# of this machine's 47 in the second, so it runs at 8.
+set route_threads 8
 set_thread_count $route_threads
 detailed_route -verbose 1 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt

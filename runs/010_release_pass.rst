@@ -101,3 +101,18 @@ of the logic checks gave:
 * rtl failed: 5,028 of 13,504 registers' next states and 732 of 1,846
   macro inputs differ from the RTL, beginning with alloc_slot and the write
   buffer's metadata SRAM inputs, while equiv between the two netlists holds.
+
+The second detailed route started from the clock tree at 12:11 and reached
+detailed routing after its global route and repairs. Its first iteration
+took 49.6 minutes and left 62,210 violations at a peak of 41.9 GB; the
+second had 49,635 open at 40% after 29.6 minutes, at 45 GB of the machine's
+47, when it was stopped for the end of the session. Detailed routing now
+runs at 8 threads. No routed database, ECO round, GDS or full sign-off run
+came out of this pass.
+
+The gatesim failure was traced to the testbench: its DRAM model read its
+associative array in a conditional expression, and Verilator then adds a
+missing line with a random default under ``+verilator+rand+reset``. The RTL
+bench fails the same way from the same starts. The model now reads the array
+only under an if. The rtl failure is not traced; most of its 5,028
+registers were not paired with the RTL's at all.

@@ -8,7 +8,7 @@ The picture is the globally routed database of run 010 (wires hidden), drawn by 
 
 ## Status
 
-The design is not signed off, and milestone 2 is open. The release pass (run 010, a clean clone at 6345695 to the clock tree, then 4bfc0f6 and e706cef for the later stages) has placed, built the clock tree and routed globally with no overflow. Its first detailed route was killed for memory, and the second was still running when this was written, so there is no routed database, no GDS and no full sign-off run yet. Early sign-off runs on the clock-tree netlist found two logic failures (gatesim and rtl, below) that block the RTL freeze. The function figures come from the clean-clone CI run at e706cef, and the flow figures from the runs named in each row.
+The design is not signed off, and milestone 2 is open. The release pass (run 010, a clean clone at 6345695 to the clock tree, then 4bfc0f6 and e706cef for the later stages) has placed, built the clock tree and routed globally with no overflow. Its first detailed route was killed for memory, and the second was stopped in its second iteration (49,635 violations open at 40%) at the end of the session, so there is no routed database, no GDS and no full sign-off run yet. Early sign-off runs on the clock-tree netlist found two logic failures (gatesim and rtl, below) that block the RTL freeze. The function figures come from the clean-clone CI run at e706cef, and the flow figures from the runs named in each row.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -41,9 +41,9 @@ Closed so far: the specification, interface and register map in doc/, the design
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
-- No detailed route has finished on this floorplan. The SRAMs now stand on M4 tracks, which removed the off-track pin faces where DRT-0255 stopped earlier routes, but that is not yet shown by a finished route. Run 010's first detailed route was killed for memory (35 GB at 14 threads) with CI running beside it.
+- No detailed route has finished on this floorplan. The SRAMs now stand on M4 tracks, which removed the off-track pin faces where DRT-0255 stopped earlier routes, but that is not yet shown by a finished route. Run 010's first detailed route was killed for memory (35 GB at 14 threads) with CI running beside it, and the second peaked at 41.9 GB in its first iteration (62,210 violations after 50 minutes). Detailed routing now runs at 8 threads, and its convergence is not known.
 - The ECO stage (setup and hold repair on the extracted detailed routes, then an incremental route) has not run yet. Its hold repair uses the same incremental global routing that was too slow at the global-route stage, so its run time is unknown.
-- gatesim: the workload run does not drain on the synthesized netlist, from three random starts and from all ones, while every run passes on the RTL. rtl: 5,028 of 13,504 registers' next states and 732 of 1,846 macro inputs differ from the RTL. The cause is being traced, and both block the RTL freeze.
+- gatesim: the workload run did not drain on the synthesized netlist from random starts. The cause was the testbench's DRAM model, which under Verilator added lines with a random default when it read a missing one, and the RTL bench failed the same way from those starts. The model is mended, and gatesim has not been run again since. rtl: 5,028 of 13,504 registers' next states and 732 of 1,846 macro inputs differ from the RTL. The cause is being traced, and both block the RTL freeze.
 - No full `signoff run signoff/mdp.toml` has been made, so runs/signoff.csv is not recorded.
 - The degraded rate is 7.24 cycles a line against the planned 4. D0 cannot start while a read stream holds the read/merge buffer, and the read stop holds new reads while a buffered host read waits.
 - The cell count is 96,894 against the planned 50,000; no TRACKED_LINES setting comes near it, and the specification's sizing section corrects the plan.
@@ -75,7 +75,7 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 
 ## Building
 
-Each flow stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and reruns when the content of its inputs changes, through checksum stamps. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route, the ECO round on the extracted routes, finish and GDS. Detailed routing runs at a fixed 14 threads and needs about 35 GB. `make` builds the GDS. `make signoff` builds the level from a clean checkout to GDS, runs `signoff run signoff/mdp.toml` (with `--record` when `RECORD=1`), then the four-state simulation, and on the final database the scan shift simulation, the floorplan and scan check, the SLVT share and the clock report, and ends with a line `N passed, N failed`. `make model` reruns both ordering models and their eight broken variants every time.
+Each flow stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and reruns when the content of its inputs changes, through checksum stamps. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route, the ECO round on the extracted routes, finish and GDS. Detailed routing runs at a fixed 8 threads; at 14 it needed up to 45 GB. `make` builds the GDS. `make signoff` builds the level from a clean checkout to GDS, runs `signoff run signoff/mdp.toml` (with `--record` when `RECORD=1`), then the four-state simulation, and on the final database the scan shift simulation, the floorplan and scan check, the SLVT share and the clock report, and ends with a line `N passed, N failed`. `make model` reruns both ordering models and their eight broken variants every time.
 
 ## Test command
 
