@@ -1541,7 +1541,7 @@ module mdp_tb;
           wait_sweep_done();
           wait_idle();
           expect_reg(REG_SWEEP_STATUS, 32'h6, 32'h7, "sweep status after poisoning a line");
-          if (board.dram[bad] != ref_poison(rcode))
+          if (board.stored_burst(bad) != ref_poison(rcode))
             tb_fail($sformatf("the uncorrectable line does not hold the poison burst of r code %0d", rcode));
           read_back(swept);
           expect_read(bad, 2'd3, "poisoned line");
@@ -1653,7 +1653,7 @@ module mdp_tb;
         wait_sweep_done();
         wait_idle();
         expect_reg(REG_SWEEP_STATUS, 32'h6, 32'h7, "sweep status after poisoning a line");
-        if (board.dram[bad] != ref_poison(REF_RCODE_R4))
+        if (board.stored_burst(bad) != ref_poison(REF_RCODE_R4))
           tb_fail("the uncorrectable line does not hold the r = 4 poison burst");
         write_ok(REG_CAP_CTRL, 32'h1);
         write_ok(REG_CAP_CMD, 2);

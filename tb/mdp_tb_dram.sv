@@ -189,7 +189,7 @@ module mdp_tb_dram
     e.burst = burst;
     e.complete = complete;
     e.e0 = e0;
-    e.stored = board.dram.exists(read.addr) ? board.dram[read.addr] : '0;
+    e.stored = board.stored_burst(read.addr);
     if (read.serial >= 0 && read.serial < board.read_req_e0.size())
       board.read_req_e0[read.serial] = e0;
     if (complete) begin
@@ -376,7 +376,7 @@ module mdp_tb_dram
     // READ DATA
     if (bursts.size() != 0 && bursts[0].e0 == next) begin
       automatic burst_t burst = bursts.pop_front();
-      automatic ref_burst_t data = board.dram.exists(burst.addr) ? board.dram[burst.addr] : '0;
+      automatic ref_burst_t data = board.stored_burst(burst.addr);
       if (flip.exists(burst.addr) && flip[burst.addr].size() != 0) begin
         data ^= flip[burst.addr].pop_front();
         if (trace)

@@ -329,13 +329,22 @@ package mdp_tb_pkg;
       return region_desc[addr[31:24]];
     endfunction
 
+    // Under Verilator both arms of a wide conditional are evaluated, and reading a missing key adds an
+    // element with the array's default, which is random under +verilator+rand+reset. The DRAM
+    // contents are therefore read only under an if.
+    function ref_burst_t stored_burst(logic [31:0] addr);
+      if (dram.exists(addr))
+        return dram[addr];
+      return '0;
+    endfunction
+
     function tb_line get_line(logic [31:0] addr);
       if (!lines.exists(addr)) begin
         tb_line line = new;
         tb_hyp hyp = new;
         line.addr = addr;
         hyp.addr = addr;
-        hyp.stored = dram.exists(addr) ? dram[addr] : '0;
+        hyp.stored = stored_burst(addr);
         line.hyps.push_back(hyp);
         lines[addr] = line;
       end
@@ -399,7 +408,7 @@ package mdp_tb_pkg;
     // a given number of errors per codeword and none on one device if asked.
     function ref_burst_t uncorrectable_pattern(logic [31:0] addr, int per_codeword = -1, int avoid_device = -1);
       ref_desc_t desc = descs[desc_of(addr)];
-      ref_burst_t stored = dram.exists(addr) ? dram[addr] : '0;
+      ref_burst_t stored = stored_burst(addr);
       int checks = ref_checks(desc.rcode);
       for (int tries = 0; tries < 100; tries++) begin
         int count = per_codeword > 0 ? per_codeword : checks / 2 + 1 + $urandom_range(1);
@@ -438,7 +447,7 @@ package mdp_tb_pkg;
     endfunction
 
     function void corrupt(logic [31:0] addr, ref_burst_t pattern);
-      store(addr, (dram.exists(addr) ? dram[addr] : '0) ^ pattern);
+      store(addr, stored_burst(addr) ^ pattern);
     endfunction
 
     // ORDER
