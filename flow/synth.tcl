@@ -59,6 +59,18 @@ opt_clean
 tee -o $out_dir/cells_by_module.txt stat {*}$liberty_args
 design -load elaborated
 
+# ARRAYS
+# The RTL's arrays become one flop per word and bit before synthesis can merge their write ports
+# or fold their registers into read ports. Merged ports gave wide words under new names (first_count[0][3]
+# for first_count[1][1]), and the sign-off rtl check on run 010's netlist then left 129 registers
+# unpaired and 5,028 unproved.
+yosys proc
+flatten
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC GATES
 synth -top $top -flatten -noabc
 opt -purge
