@@ -72,7 +72,9 @@ memory_map
 opt_clean
 
 # GENERIC GATES
-synth -top $top -flatten -noabc
+# State machines keep their RTL encoding. Recoded to one-hot, u_drain.stage took the RTL's bit
+# names with other meanings, and every register that reads it then failed the rtl check.
+synth -top $top -flatten -noabc -nofsm
 opt -purge
 
 # FLOPS
