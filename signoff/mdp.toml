@@ -77,6 +77,11 @@ scheme = "qualified"
 from = ["u_bridge.answer_rdata", "u_bridge.answer_err"]
 reason = "the answer is held in mclk from access_done until the request falls, and cfg_clk takes it only under the synchronized acknowledge"
 
+# SYNTHESIS FOLDING
+[[retimed]]
+registers = ["u_correct.table_solver[0]", "u_correct.table_solver[1]", "u_correct.table_solver[3]", "u_correct.table_solver[5]", "u_correct.table_solver[32]", "u_correct.table_solver[33]", "u_correct.table_solver[34]", "u_correct.table_solver[36]", "u_correct.table_solver[37]", "u_correct.table_solver[39]", "u_correct.table_solver[66]", "u_correct.table_solver[69]", "u_correct.table_solver[70]", "u_correct.table_solver[71]", "u_correct.table_solver[96]", "u_correct.table_solver[99]", "u_correct.table_solver[100]", "u_correct.table_solver[101]", "u_correct.table_solver[102]"]
+reason = "these bits of the erasure table's solver row are the same for all ten devices, so synthesis keeps no flop for them"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
