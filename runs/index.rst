@@ -122,6 +122,16 @@ Stages not yet reached are left empty.
      - not finished
      - 3,535 hold cells from the tree stage
      - 96,894 synthesized
+   * - 011 netlist pairing and routing capacity trial
+     - 2b78d3a, 922c1c1; run 010's clock-tree database
+     - floorplan (new netlists); global route and first detailed-route iteration (run 010's)
+     -
+     -
+     -
+     - not reached at 0.5 and 0.4 on M2 (overflow after 50 iterations)
+     - 62,210 after the first iteration, as run 010
+     -
+     - 96,569 synthesized
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -151,3 +161,4 @@ Records:
 * "Run 007: clock tree and global route"
 * "Run 009: SRAM pins on tracks, clock gate twins and a routing trial"
 * "Run 010: first release pass towards GDS"
+* "Run 011: netlist pairing with the RTL, and a routing capacity trial"

@@ -8,19 +8,21 @@ The picture is the globally routed database of run 010 (wires hidden), drawn by 
 
 ## Status
 
-The design is not signed off, and milestone 2 is open. The release pass (run 010, a clean clone at 6345695 to the clock tree, then 4bfc0f6 and e706cef for the later stages) has placed, built the clock tree and routed globally with no overflow. Its first detailed route was killed for memory, and the second was stopped in its second iteration (49,635 violations open at 40%) at the end of the session, so there is no routed database, no GDS and no full sign-off run yet. Early sign-off runs on the clock-tree netlist found two logic failures (gatesim and rtl, below) that block the RTL freeze. The function figures come from the clean-clone CI run at e706cef, and the flow figures from the runs named in each row.
+The design is not signed off, and milestone 2 is open. The release pass (run 010, a clean clone at 6345695 to the clock tree, then 4bfc0f6 and e706cef for the later stages) has placed, built the clock tree and routed globally with no overflow, but no detailed route has finished, so there is no routed database, no GDS and no full sign-off run yet. Run 011 cleared the two logic failures that run 010 found early. gatesim passes with the testbench's DRAM model mended, and synthesis now keeps array words and state encodings under the RTL's names, so that signoff rtl can pair the netlist with the RTL (it passes, with 252 of 43,462 compare points resting on its random cycles). The synthesis changes (2b78d3a, 922c1c1) come after run 010, so the next release pass starts again from synthesis. The function figures come from the clean-clone CI run at 922c1c1, and the flow figures from the runs named in each row.
+
+The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, reads needing no correction | at most 2.0 cycles a line | 2.0 | bench, workload run, CI at e706cef |
-| No-error read latency, first DFI beat to first host beat | at most 7 cycles | 5 | bench, every run that prints it, CI at e706cef |
-| Degraded rate with a marked failed device | planned 4 cycles a line | 7.24 (open) | bench, marked run, CI at e706cef |
-| Coverage, lines and branches | at least 90% each | lines 99.67%, branches 98.82% | signoff coverage, CI at e706cef |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | signoff mutants, CI at e706cef |
-| Bench at gate level | every run passes | workload fails on the synthesized netlist (open) | signoff gatesim, run 010 |
-| Netlist against RTL | proved equal | 5,028 of 13,504 registers differ (open) | signoff rtl, run 010 |
-| Netlist against synthesis | proved equal | every output, register and macro input equal | signoff equiv, run 010 |
-| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.0357 ns, TNS -1.57 ns | run 010 |
+| Throughput, reads needing no correction | at most 2.0 cycles a line | 2.0 | bench, workload run, CI at 922c1c1 |
+| No-error read latency, first DFI beat to first host beat | at most 7 cycles | 5 | bench, every run that prints it, CI at 922c1c1 |
+| Degraded rate with a marked failed device | planned 4 cycles a line | 7.24 (open) | bench, marked run, CI at 922c1c1 |
+| Coverage, lines and branches | at least 90% each | lines 99.67%, branches 98.82% | signoff coverage, CI at 922c1c1 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | signoff mutants, CI at 922c1c1 |
+| Bench at gate level | every run passes | 24 of 24 on the synthesized and the floorplan netlist | signoff gatesim, run 011 (922c1c1) |
+| Netlist against RTL | proved equal | passes, 252 of 43,462 compare points on 20,000 random cycles, not proved | signoff rtl, run 011 (922c1c1, floorplan netlist) |
+| Netlist against synthesis | proved equal | every output, register and macro input equal | signoff equiv, run 011 (922c1c1, floorplan netlist) |
+| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.0254 ns, TNS -0.26 ns (922c1c1); -0.0357 ns, TNS -1.57 ns in run 010 | CI at 922c1c1, run 010 |
 | Setup at SS after the clock tree (placement parasitics) | | -0.0367 ns | run 010 |
 | Hold after the clock tree (placement parasitics) | no negative slack | SS +12.3 ps, FF +6.5 ps | run 010 |
 | Clock skew and insertion, mclk | | skew 107.5 ps at SS (insertion 406.7 to 514.2 ps), 100.7 ps at FF | run 010, clock report |
@@ -31,27 +33,29 @@ The design is not signed off, and milestone 2 is open. The release pass (run 010
 | Starting utilization | 54% | 53.91% | run 006 |
 | Placed utilization | at most 65% final | 54.91% | run 006 |
 | Outline | 1.3:1, long side south | 234.3 x 180.4 um | run 006 |
-| SLVT share | at most 25% of cells | 9.6% after synthesis, 3.8% after the clock tree | run 010 |
-| Cell count | planned 50,000, corrected to about 92,000 | 96,894 after synthesis | run 010 |
-| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 896 or 897 flops and one of 84 on cfg_clk; the shift simulation passes | CI at e706cef |
+| SLVT share | at most 25% of cells | 9.4% after synthesis (run 011, 922c1c1); 3.8% after the clock tree (run 010) | runs 010 and 011 |
+| Cell count | planned 50,000, corrected to about 92,000 | 96,569 after synthesis | run 011 (922c1c1) |
+| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk; the shift simulation passes | CI at 922c1c1 |
 | Static IR drop | at most 3% per rail | not signed off; the flow's own vectorless estimate at the 40 um bump array was 2.5% VDD and 1.6% VSS on an earlier placed netlist | the specification, section "Bumps for the drop analysis" |
 | DRC, LVS, antennas, electrical | per the limits | not run (open) | |
 
-Closed so far: the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis through placement with scan stitching, the clock tree stage, global routing with repair, the scripted ECO stage, the finish and GDS scripts, `make signoff`, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check).
+Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis through placement with scan stitching, the clock tree stage, global routing with repair, the scripted ECO stage, the finish and GDS scripts, `make signoff`, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check).
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
-- No detailed route has finished on this floorplan. The SRAMs now stand on M4 tracks, which removed the off-track pin faces where DRT-0255 stopped earlier routes, but that is not yet shown by a finished route. Run 010's first detailed route was killed for memory (35 GB at 14 threads) with CI running beside it, and the second peaked at 41.9 GB in its first iteration (62,210 violations after 50 minutes). Detailed routing now runs at 8 threads, and its convergence is not known.
+- No detailed route has finished on this floorplan. The SRAMs now stand on M4 tracks, which removed the off-track pin faces where DRT-0255 stopped earlier routes, but that is not yet shown by a finished route. The first iteration on run 010's global routes leaves 62,210 violations, at 14 threads in 49.6 minutes and at 8 threads in 78.9 minutes (peak 36.7 GB), half of them on M2. The router then needs more than 38 GB, and a second job beside it has twice ended it for memory. Its convergence is not known, and at this rate a release pass from synthesis to sign-off does not fit in one working session.
+- Holding back more of M2 to M4 from the global router (0.5 and 0.4 on M2 against 0.25) left overflow after 50 congestion iterations in run 011, so the flow keeps 0.25. The violations have not yet been mapped by location, which is the next step before any change to placement density or the power grid's via stacks.
 - The ECO stage (setup and hold repair on the extracted detailed routes, then an incremental route) has not run yet. Its hold repair uses the same incremental global routing that was too slow at the global-route stage, so its run time is unknown.
-- gatesim: the workload run did not drain on the synthesized netlist from random starts. The cause was the testbench's DRAM model, which under Verilator added lines with a random default when it read a missing one, and the RTL bench failed the same way from those starts. The model is mended, and gatesim has not been run again since. rtl: 5,028 of 13,504 registers' next states and 732 of 1,846 macro inputs differ from the RTL. The cause is being traced, and both block the RTL freeze.
+- The rtl check proves all but 252 of its 43,462 compare points (SRAM inputs of the write buffer's metadata macro among them), which rest on 20,000 random cycles.
+- The 19 bits of `u_correct.table_solver` that are the same for every device have no flop after synthesis and stand under `[[retimed]]` in signoff/mdp.toml, so what they feed rests on the rtl check's random runs, not on a proof.
+- In a lockstep simulation of the RTL and the synthesized netlist in the testbench (a trace for run 011, not in the repository), no register differed in 11 of the 12 bench runs. In the resets run the register bridge and `u_regs` parted from the RTL at 17,489 ns and came back after each episode. A gate in the D cone of `u_bridge.request` read a stale value before a cfg_clk edge, which looks like an evaluation-order effect of the gate models in Verilator. That has not been shown, and gatesim could be exposed to the same effect.
 - No full `signoff run signoff/mdp.toml` has been made, so runs/signoff.csv is not recorded.
 - The degraded rate is 7.24 cycles a line against the planned 4. D0 cannot start while a read stream holds the read/merge buffer, and the read stop holds new reads while a buffered host read waits.
 - The cell count is 96,894 against the planned 50,000; no TRACKED_LINES setting comes near it, and the specification's sizing section corrects the plan.
 - Mutant 109 (the W1 read's priority over the line-info read) survives the bench, `+test=commands,collisions` included. By reasoning on the RTL, not by a proof, it cannot be seen under legal inputs: the read path asks again in E2 through `info_pending` and is always granted there, since write commands stand at least two cycles apart, and a wrong E1 load is overwritten before E4 reads it. It stays listed as a survivor.
 - Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains.
 - Moving the tree's leaf buffers among their registers made timing on the global routes worse (run 010), so clock leaves routed round SRAMs on M2 and M3 remain.
-- The RTL is not frozen.
-- CI took 66 minutes at e706cef on this machine (about 34 at d6e507d on a faster one), against the 20-minute aim, most of it placement.
+- CI took 52 minutes at 922c1c1 on this machine (66 at e706cef, about 34 at d6e507d on a faster one), against the 20-minute aim, most of it synthesis (15 minutes) and placement (28).
 
 ## Layout of the repository
 
@@ -95,6 +99,6 @@ Flow group, in order:
 3. `make check-floorplan`, the floorplan and scan check on the placed database.
 4. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
 
-The whole of `make test` took 66 minutes at 8 threads in the clean-clone CI run at e706cef, the flow group all of it (placement and the flow's other steps 59 minutes), against the 20-minute aim. The same run at d6e507d took about 34 minutes on a machine with faster cores.
+The whole of `make test` took 52 minutes at 8 threads in the clean-clone CI run at 922c1c1, nearly all of it the flow group (synthesis 15 minutes, placement 28), against the 20-minute aim. The same run at d6e507d took about 34 minutes on a machine with faster cores.
 
 Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
