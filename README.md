@@ -51,7 +51,7 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
 - In a lockstep simulation of the RTL and the synthesized netlist in the testbench (a trace for run 011, not in the repository), no register differed in 11 of the 12 bench runs. In the resets run the register bridge and `u_regs` parted from the RTL at 17,489 ns and came back after each episode. A gate in the D cone of `u_bridge.request` read a stale value before a cfg_clk edge, which looks like an evaluation-order effect of the gate models in Verilator. That has not been shown, and gatesim could be exposed to the same effect.
 - No full `signoff run signoff/mdp.toml` has been made, so runs/signoff.csv is not recorded.
 - The degraded rate is 7.24 cycles a line against the planned 4. D0 cannot start while a read stream holds the read/merge buffer, and the read stop holds new reads while a buffered host read waits.
-- The cell count is 96,894 against the planned 50,000; no TRACKED_LINES setting comes near it, and the specification's sizing section corrects the plan.
+- The cell count is 96,569 after synthesis at 922c1c1 (run 011) against the planned 50,000; no TRACKED_LINES setting comes near it, and the specification's sizing section corrects the plan.
 - Mutant 109 (the W1 read's priority over the line-info read) survives the bench, `+test=commands,collisions` included. By reasoning on the RTL, not by a proof, it cannot be seen under legal inputs: the read path asks again in E2 through `info_pending` and is always granted there, since write commands stand at least two cycles apart, and a wrong E1 load is overwritten before E4 reads it. It stays listed as a survivor.
 - Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains.
 - Moving the tree's leaf buffers among their registers made timing on the global routes worse (run 010), so clock leaves routed round SRAMs on M2 and M3 remain.
