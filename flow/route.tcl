@@ -5,11 +5,12 @@ apply_layer_rc
 # DETAILED ROUTE
 # The router reads the guides that the global route stage saved in the database. Its result changes
 # with its thread count, so the count is fixed here whatever THREADS says. At 14 threads run 010
-# peaked at 41.9 GB in its first iteration (62,210 violations after 50 minutes) and reached 45 GB
-# of this machine's 47 in the second, so it runs at 8.
-set route_threads 8
+# peaked at 41.9 GB in its first iteration and reached 45 GB of this machine's 47 in the second;
+# 12 threads leave room for the shell and nothing else, so nothing heavy may run beside this stage.
+# A marker report is written after every iteration, so that a stopped run still leaves its map.
+set route_threads 12
 set_thread_count $route_threads
-detailed_route -verbose 1 \
+detailed_route -verbose 1 -drc_report_iter_step 1 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt
 
 set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/reports/5_2_route_drc.rpt]]]
