@@ -103,8 +103,30 @@ if {$misses} {
   global_connect
 
   # The router's result changes with its thread count, so the count is fixed here as in routing.
-  set_thread_count 8
-  detailed_route -verbose 1 -output_drc $build_dir/reports/5_3_route_drc.rpt
+  # On a routed block the router can stop with DRT-1231, a pin without an access point, on a net
+  # that the repair did not touch. The nets of that pin's cell then lose their wires too, and the
+  # route runs again, at most five times.
+  set_thread_count 12
+  for {set attempt 1} {1} {incr attempt} {
+    # The error's text is in the log only, so the router's output is captured as it is printed.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -verbose 1 -output_drc $build_dir/reports/5_3_route_drc.rpt} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+      error "eco: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: detailed route failed on an unknown cell: $message" }
+    set freed {}
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend freed [$net getName]
+    }
+    puts "eco: DRT-1231 on $inst_name/$pin_name, wires of [llength $freed] nets removed, route again"
+  }
   set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/reports/5_3_route_drc.rpt]]]
   puts "eco: $markers router violations left"
   set_thread_count $threads
