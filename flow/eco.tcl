@@ -28,6 +28,33 @@ foreach {scene delay} {slow max slow min fast min} {
   if {[scene_slack $scene $delay] < 0} { incr misses }
 }
 
+# CELLS AGAINST THE KEEP-OUT
+# Rows end flush with the keep-out's west and east edges. A cell standing there leaves its pin's
+# M2 wire within spacing of the keep-out's obstruction, which the router cannot clear: run 012's
+# detailed route kept such markers at x 87.79 um from its fourth iteration on. Those cells move
+# out of a strip along both edges, reaching one row above the keep-out.
+set keepout_clearance 0.216                ;# um, four sites
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round($keepout_clearance * $dbu)}]
+set strip_top [expr {[$keepout yMax] + round($row_height * $dbu)}]
+set strips [list \
+  [list [expr {[$keepout xMin] - $clearance}] [$keepout yMin] [$keepout xMin] $strip_top] \
+  [list [$keepout xMax] [$keepout yMin] [expr {[$keepout xMax] + $clearance}] $strip_top]]
+set edge_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend edge_cells [$inst getName]
+      break
+    }
+  }
+}
+puts "eco: [llength $edge_cells] cells stand within $keepout_clearance um of the keep-out's west or east edge"
+
 # Each net's pins, so that the nets that the repair changes can be found afterwards.
 proc net_pins {block} {
   set pins {}
@@ -51,7 +78,7 @@ proc cell_state {block} {
 # Setup at SS, then hold at SS and FF, repaired on the extracted parasitics. Only new and resized
 # cells move in legalisation; every net whose pins changed or moved loses its wires and is routed
 # again, globally and then in detail, while the rest of the routing stays.
-if {$misses} {
+if {$misses || [llength $edge_cells]} {
   set pins_before [net_pins $block]
   set cells_before [cell_state $block]
 
@@ -63,14 +90,25 @@ if {$misses} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || ![dict exists $cells_before $name]} continue
+    if {[[$inst getMaster] isBlock] || ![dict exists $cells_before $name] || $name in $edge_cells} continue
     if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  set strip_blockages [lmap strip $strips { odb::dbBlockage_create $block {*}$strip }]
   detailed_placement
+  foreach blockage $strip_blockages { odb::dbBlockage_destroy $blockage }
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach name $edge_cells {
+    set box [[$block findInst $name] getBBox]
+    foreach strip $strips {
+      lassign $strip x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        error "eco: $name still stands within $keepout_clearance um of the keep-out"
+      }
+    }
+  }
 
   set cells_after [cell_state $block]
   set moved {}
@@ -133,7 +171,7 @@ if {$misses} {
 
   extract_and_time 5_3_eco
 } else {
-  puts "eco: no setup or hold miss on the detailed routes, nothing to repair"
+  puts "eco: no setup or hold miss on the detailed routes and no cell against the keep-out, nothing to repair"
   file copy -force $build_dir/reports/5_3_routed_slack.txt $build_dir/reports/5_3_eco_slack.txt
 }
 check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
