@@ -132,6 +132,16 @@ Stages not yet reached are left empty.
      - 62,210 after the first iteration, as run 010
      -
      - 96,569 synthesized
+   * - 012 release pass to detailed route, routing test cases
+     - 0d27dbb, route stage of 4e07d60
+     - detailed route, still in its 44th iteration when the session ended; no routed database
+     - -0.0254 placed, -0.0172 after the tree, -0.181 at global route after repair
+     - -0.26 placed, -37.7 at global route after repair
+     - SS +8.3, FF +1.0 after the tree; SS -0.112, FF -0.102 at global route
+     - 0
+     - 12 router markers after iteration 43 (59,776 after iteration 0)
+     - 61.7% of the free area in the placer's count
+     - 96,569 synthesized
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -152,6 +162,10 @@ commit 6427d7b and a global-route trial of the routing stage. Run 008 is the
 CI flow on a clean clone of 0521af1, the commit after the register bridge
 fix, 40 minutes in all.
 
+Run 012 is a clean clone of 0d27dbb taken stage by stage to the detailed
+route on this machine, which synthesizes in 532 s against 897 s in CI at
+922c1c1, with routing test cases cut from its placed database beside it.
+
 Records:
 
 * "Run 001: first synthesis of the full design"
@@ -162,3 +176,4 @@ Records:
 * "Run 009: SRAM pins on tracks, clock gate twins and a routing trial"
 * "Run 010: first release pass towards GDS"
 * "Run 011: netlist pairing with the RTL, and a routing capacity trial"
+* "Run 012: routing test cases, and the release pass through detailed route"

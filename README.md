@@ -8,7 +8,7 @@ The picture is the globally routed database of run 010 (wires hidden), drawn by 
 
 ## Status
 
-The design is not signed off, and milestone 2 is open. The release pass (run 010, a clean clone at 6345695 to the clock tree, then 4bfc0f6 and e706cef for the later stages) has placed, built the clock tree and routed globally with no overflow, but no detailed route has finished, so there is no routed database, no GDS and no full sign-off run yet. Run 011 cleared the two logic failures that run 010 found early. gatesim passes with the testbench's DRAM model mended, and synthesis now keeps array words and state encodings under the RTL's names, so that signoff rtl can pair the netlist with the RTL (it passes, with 252 of 43,462 compare points resting on its random cycles). The synthesis changes (2b78d3a, 922c1c1) come after run 010, so the next release pass starts again from synthesis. The function figures come from the clean-clone CI run at 922c1c1, and the flow figures from the runs named in each row.
+The design is not signed off, and milestone 2 is open. The release pass of run 012 (a clean clone of 0d27dbb whose detailed route ran with the route stage of 4e07d60, same stage inputs otherwise) has placed, built the clock tree and routed globally with no overflow. Its detailed route on this machine at 12 threads fell from 59,776 markers after the first iteration to 12 after the 43rd, every one of them between the keep-out's obstruction and cells standing flush with its west edge, which the router cannot clear. The router was still in its 44th iteration when the session ended, so no routed database was saved, and there is no GDS and no full sign-off run yet. The ECO stage now moves the cells at the keep-out's edges (779877c, not yet run on routed data). Run 011 cleared the two logic failures that run 010 found early. gatesim passes with the testbench's DRAM model mended, and synthesis now keeps array words and state encodings under the RTL's names, so that signoff rtl can pair the netlist with the RTL (it passes, with 252 of 43,462 compare points resting on its random cycles). The synthesis changes (2b78d3a, 922c1c1) come after run 010, so the next release pass starts again from synthesis. The function figures come from the clean-clone CI run at 922c1c1, and the flow figures from the runs named in each row. Commits after 0d27dbb change only the route stage (4e07d60), the ECO stage (9ee6053, 779877c), a new script (`scripts/marker_map.py`) and documents, so run 012's databases up to the global route stand for HEAD.
 
 The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -22,13 +22,14 @@ The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim 
 | Bench at gate level | every run passes | 24 of 24 on the synthesized and the floorplan netlist | signoff gatesim, run 011 (922c1c1) |
 | Netlist against RTL | proved equal | passes, 252 of 43,462 compare points on 20,000 random cycles, not proved | signoff rtl, run 011 (922c1c1, floorplan netlist) |
 | Netlist against synthesis | proved equal | every output, register and macro input equal | signoff equiv, run 011 (922c1c1, floorplan netlist) |
-| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.0254 ns, TNS -0.26 ns (922c1c1); -0.0357 ns, TNS -1.57 ns in run 010 | CI at 922c1c1, run 010 |
-| Setup at SS after the clock tree (placement parasitics) | | -0.0367 ns | run 010 |
-| Hold after the clock tree (placement parasitics) | no negative slack | SS +12.3 ps, FF +6.5 ps | run 010 |
-| Clock skew and insertion, mclk | | skew 107.5 ps at SS (insertion 406.7 to 514.2 ps), 100.7 ps at FF | run 010, clock report |
-| Global-route overflow | none | 0 | run 010 |
-| Setup at SS on the global routes, after repair | | -0.189 ns (TNS -63.9 ns) | run 010 |
-| Hold on the global routes (left to the ECO stage) | | SS -170 ps, FF -148 ps | run 010 |
+| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.0254 ns, TNS -0.26 ns | CI at 922c1c1 and run 012 (0d27dbb), equal |
+| Setup at SS after the clock tree (placement parasitics) | | -0.0172 ns (TNS -0.095 ns) | run 012 |
+| Hold after the clock tree (placement parasitics) | no negative slack | SS +8.3 ps, FF +1.0 ps (1,338 hold buffers) | run 012 |
+| Clock skew and insertion, mclk | | skew 68.8 ps at SS (insertion 439.0 to 507.8 ps), 49.1 ps at FF | run 012, clock report |
+| Global-route overflow | none | 0 (M2 58.7%, M3 58.4%, M7 14.2% used) | run 012 |
+| Setup at SS on the global routes, after repair | | -0.181 ns (TNS -37.7 ns) | run 012 |
+| Hold on the global routes (left to the ECO stage) | | SS -112.4 ps, FF -102.3 ps (TNS -162.0 ns) | run 012 |
+| Detailed-route markers | none | 12 after iteration 43, all at the keep-out's west edge and north-west corner; router not finished, no routed database | run 012 |
 | Setup and hold at SS, TT and FF after routing, both modes | no negative slack | not reached (open) | |
 | Starting utilization | 54% | 53.91% | run 006 |
 | Placed utilization | at most 65% final | 54.91% | run 006 |
@@ -43,9 +44,11 @@ Closed so far: the RTL freeze, the specification, interface and register map in 
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
-- No detailed route has finished on this floorplan. The SRAMs now stand on M4 tracks, which removed the off-track pin faces where DRT-0255 stopped earlier routes, but that is not yet shown by a finished route. The first iteration on run 010's global routes leaves 62,210 violations, at 14 threads in 49.6 minutes and at 8 threads in 78.9 minutes (peak 36.7 GB), half of them on M2. The router then needs more than 38 GB, and a second job beside it has twice ended it for memory. Its convergence is not known, and at this rate a release pass from synthesis to sign-off does not fit in one working session.
-- Holding back more of M2 to M4 from the global router (0.5 and 0.4 on M2 against 0.25) left overflow after 50 congestion iterations in run 011, so the flow keeps 0.25. The violations have not yet been mapped by location, which is the next step before any change to placement density or the power grid's via stacks.
-- The ECO stage (setup and hold repair on the extracted detailed routes, then an incremental route) has not run yet. Its hold repair uses the same incremental global routing that was too slow at the global-route stage, so its run time is unknown.
+- The detailed route converges (run 012, 12 threads, alone on this machine): 59,776 markers after iteration 0 (29.6 minutes, 37.3 GB), 16,531 after 1 (38.5 minutes, peak 41.8 GB), 14,365 after 2, 1,514 after 3, 78 after 8, 12 from iteration 16 on, iterations 16 to 42 taking 15 seconds to 5 minutes each. Iteration 43 took 26.1 minutes, and iteration 44 ran on one thread (one worker's maze route) until the session ended, before the router finished. Synthesis to global route took 78 minutes and the detailed route's first 43 iterations 3.3 hours, so synthesis to sign-off still does not fit in one working session; the pass is carried across sessions by the stamps in `/var/cache`, which a new machine does not always keep.
+- Where the markers lie (`scripts/marker_map.py`, run 012 after iteration 1): 28.5% on the via-stack columns under the M9 straps, against the stacks' off-grid M3 and M6 landing pads, and 43% north of the keep-out where the DFI buses meet the codec. In a routing test case cut from the placed database (`scripts/route_test_case.tcl`), stack pads put on the routing grid (`add_pdn_connect -ongrid`) halved the markers on the columns after iteration 1; that change is not in the flow, since it would restart the pass from the power grid.
+- Cells flush with the keep-out's west and east edges leave markers that the router cannot clear. The ECO stage now moves them out of a four-site strip (779877c; 192 cells on run 012's global-route database); the floorplan should end the rows short of the keep-out in a later pass.
+- Holding back more of M2 to M4 from the global router (0.5 and 0.4 on M2 against 0.25) left overflow after 50 congestion iterations in run 011, so the flow keeps 0.25.
+- The ECO stage (setup and hold repair on the extracted detailed routes, the keep-out strip, then an incremental route) has not run yet. It must repair hold of about -100 ps at SS and FF over many endpoints (TNS -162.0 ns at FF on the global routes of run 012), so its run time is unknown. Its detailed route now retries after DRT-1231, removing the wires of the named cell's nets; that path has not been exercised.
 - The rtl check proves all but 252 of its 43,462 compare points (SRAM inputs of the write buffer's metadata macro among them), which rest on 20,000 random cycles.
 - The 19 bits of `u_correct.table_solver` that are the same for every device have no flop after synthesis and stand under `[[retimed]]` in signoff/mdp.toml, so what they feed rests on the rtl check's random runs, not on a proof.
 - In a lockstep simulation of the RTL and the synthesized netlist in the testbench (a trace for run 011, not in the repository), no register differed in 11 of the 12 bench runs. In the resets run the register bridge and `u_regs` parted from the RTL at 17,489 ns and came back after each episode. A gate in the D cone of `u_bridge.request` read a stale value before a cfg_clk edge, which looks like an evaluation-order effect of the gate models in Verilator. That has not been shown, and gatesim could be exposed to the same effect.
@@ -79,7 +82,7 @@ The project needs the `signoff` command (the project's sign-off; only SIGNOFF PA
 
 ## Building
 
-Each flow stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and reruns when the content of its inputs changes, through checksum stamps. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route, the ECO round on the extracted routes, finish and GDS. Detailed routing runs at a fixed 8 threads; at 14 it needed up to 45 GB. `make` builds the GDS. `make signoff` builds the level from a clean checkout to GDS, runs `signoff run signoff/mdp.toml` (with `--record` when `RECORD=1`), then the four-state simulation, and on the final database the scan shift simulation, the floorplan and scan check, the SLVT share and the clock report, and ends with a line `N passed, N failed`. `make model` reruns both ordering models and their eight broken variants every time.
+Each flow stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and reruns when the content of its inputs changes, through checksum stamps. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route, the ECO round on the extracted routes, finish and GDS. Detailed routing, in the route and ECO stages, runs at a fixed 12 threads, with a marker report after each iteration; run 012 peaked at 41.8 GB of this machine's 47, so nothing heavy may run beside it. `python3 scripts/marker_map.py REPORT --png FILE` maps a marker report. `make` builds the GDS. `make signoff` builds the level from a clean checkout to GDS, runs `signoff run signoff/mdp.toml` (with `--record` when `RECORD=1`), then the four-state simulation, and on the final database the scan shift simulation, the floorplan and scan check, the SLVT share and the clock report, and ends with a line `N passed, N failed`. `make model` reruns both ordering models and their eight broken variants every time.
 
 ## Test command
 
@@ -101,4 +104,4 @@ Flow group, in order:
 
 The whole of `make test` took 52 minutes at 8 threads in the clean-clone CI run at 922c1c1, nearly all of it the flow group (synthesis 15 minutes, placement 28), against the 20-minute aim. The same run at d6e507d took about 34 minutes on a machine with faster cores.
 
-Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
+Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the marker map on a report with an unreadable marker line and on an empty report; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
