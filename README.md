@@ -8,7 +8,7 @@ The picture is the globally routed database of run 010 (wires hidden), drawn by 
 
 ## Status
 
-The design is not signed off, and milestone 2 is open. The release pass of run 012 (a clean clone of 0d27dbb whose detailed route ran with the route stage of 4e07d60, same stage inputs otherwise) has placed, built the clock tree and routed globally with no overflow. Its detailed route on this machine at 12 threads fell from 59,776 markers after the first iteration to 12 after the 43rd, every one of them between the keep-out's obstruction and cells standing flush with its west edge, which the router cannot clear. The router was still in its 44th iteration when the session ended, so no routed database was saved, and there is no GDS and no full sign-off run yet. The ECO stage now moves the cells at the keep-out's edges (779877c, not yet run on routed data). Run 011 cleared the two logic failures that run 010 found early. gatesim passes with the testbench's DRAM model mended, and synthesis now keeps array words and state encodings under the RTL's names, so that signoff rtl can pair the netlist with the RTL (it passes, with 252 of 43,462 compare points resting on its random cycles). The synthesis changes (2b78d3a, 922c1c1) come after run 010, so the next release pass starts again from synthesis. The function figures come from the clean-clone CI run at 922c1c1, and the flow figures from the runs named in each row. Commits after 0d27dbb change only the route stage (4e07d60), the ECO stage (9ee6053, 779877c), a new script (`scripts/marker_map.py`) and documents, so run 012's databases up to the global route stand for HEAD.
+The design is not signed off, and milestone 2 is open. The release pass of run 012 (a clean clone of 0d27dbb whose detailed route ran with the route stage of 4e07d60, same stage inputs otherwise) has placed, built the clock tree and routed globally with no overflow. Its detailed route on this machine at 12 threads fell from 59,776 markers after the first iteration to 12 after the 43rd, every one of them at the keep-out: nine between its obstruction and the pin wires of cells standing flush with its west edge, which the router cannot clear, and three at its north-west corner. The router was still in its 44th iteration when the session ended, so no routed database was saved, and there is no GDS and no full sign-off run yet. The ECO stage now moves the cells at the keep-out's edges (779877c, not yet run on routed data). Run 011 cleared the two logic failures that run 010 found early. gatesim passes with the testbench's DRAM model mended, and synthesis now keeps array words and state encodings under the RTL's names, so that signoff rtl can pair the netlist with the RTL (it passes, with 252 of 43,462 compare points resting on its random cycles). The function figures come from the clean-clone CI run at 922c1c1, and the flow figures from the runs named in each row. Commits after 0d27dbb change only the route stage (4e07d60), the ECO stage (9ee6053, 779877c), two new scripts (`scripts/marker_map.py`, `scripts/route_test_case.tcl`) and documents, so run 012's databases up to the global route stand for HEAD.
 
 The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
@@ -40,11 +40,11 @@ The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim 
 | Static IR drop | at most 3% per rail | not signed off; the flow's own vectorless estimate at the 40 um bump array was 2.5% VDD and 1.6% VSS on an earlier placed netlist | the specification, section "Bumps for the drop analysis" |
 | DRC, LVS, antennas, electrical | per the limits | not run (open) | |
 
-Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis through placement with scan stitching, the clock tree stage, global routing with repair, the scripted ECO stage, the finish and GDS scripts, `make signoff`, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check).
+Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis through placement with scan stitching, the clock tree stage, global routing with repair, the scripted ECO stage, the finish and GDS scripts, `make signoff`, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), and the marker map of the detailed router's reports.
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
-- The detailed route converges (run 012, 12 threads, alone on this machine): 59,776 markers after iteration 0 (29.6 minutes, 37.3 GB), 16,531 after 1 (38.5 minutes, peak 41.8 GB), 14,365 after 2, 1,514 after 3, 78 after 8, 12 from iteration 16 on, iterations 16 to 42 taking 15 seconds to 5 minutes each. Iteration 43 took 26.1 minutes, and iteration 44 ran on one thread (one worker's maze route) until the session ended, before the router finished. Synthesis to global route took 78 minutes and the detailed route's first 43 iterations 3.3 hours, so synthesis to sign-off still does not fit in one working session; the pass is carried across sessions by the stamps in `/var/cache`, which a new machine does not always keep.
+- The detailed route converges (run 012, 12 threads, alone on this machine): 59,776 markers after iteration 0 (29.6 minutes, 37.3 GB), 16,531 after 1 (38.5 minutes, peak 41.8 GB), 14,365 after 2, 1,514 after 3, 78 after 8, 12 from iteration 16 on, iterations 16 to 42 taking 15 seconds to 5 minutes each. Iteration 43 took 26.1 minutes, and iteration 44 ran on one thread (one worker's maze route) until the session ended, before the router finished. Synthesis to global route took 78 minutes and the detailed route's first 43 iterations 3.3 hours, so synthesis to sign-off still does not fit in one working session; the pass is carried across sessions by the content stamps of the build folder under `/var/cache`, which this session found empty, so run 012 started again from synthesis.
 - Where the markers lie (`scripts/marker_map.py`, run 012 after iteration 1): 28.5% on the via-stack columns under the M9 straps, against the stacks' off-grid M3 and M6 landing pads, and 43% north of the keep-out where the DFI buses meet the codec. In a routing test case cut from the placed database (`scripts/route_test_case.tcl`), stack pads put on the routing grid (`add_pdn_connect -ongrid`) halved the markers on the columns after iteration 1; that change is not in the flow, since it would restart the pass from the power grid.
 - Cells flush with the keep-out's west and east edges leave markers that the router cannot clear. The ECO stage now moves them out of a four-site strip (779877c; 192 cells on run 012's global-route database); the floorplan should end the rows short of the keep-out in a later pass.
 - Holding back more of M2 to M4 from the global router (0.5 and 0.4 on M2 against 0.25) left overflow after 50 congestion iterations in run 011, so the flow keeps 0.25.
@@ -58,7 +58,7 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
 - Mutant 109 (the W1 read's priority over the line-info read) survives the bench, `+test=commands,collisions` included. By reasoning on the RTL, not by a proof, it cannot be seen under legal inputs: the read path asks again in E2 through `info_pending` and is always granted there, since write commands stand at least two cycles apart, and a wrong E1 load is overwritten before E4 reads it. It stays listed as a survivor.
 - Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains.
 - Moving the tree's leaf buffers among their registers made timing on the global routes worse (run 010), so clock leaves routed round SRAMs on M2 and M3 remain.
-- CI took 52 minutes at 922c1c1 on this machine (66 at e706cef, about 34 at d6e507d on a faster one), against the 20-minute aim, most of it synthesis (15 minutes) and placement (28).
+- CI took 2,981 s (50 minutes) in the landing of 0d27dbb and 52 minutes in the clean-clone run at 922c1c1 (66 at e706cef, about 34 at d6e507d on a faster machine), against the 20-minute aim, most of it synthesis (15 minutes) and placement (28) in the run at 922c1c1.
 
 ## Layout of the repository
 
