@@ -30,7 +30,8 @@ foreach net [$block getNets] {
 }
 puts "clip: kept $kept cells, dropped $dropped nets"
 
-# POWER GRID, rebuilt for the variant
+# POWER GRID, rebuilt for the variant. This repeats the grid of flow/pdn.tcl, which it must follow;
+# pdn.tcl is left as it is so that a pass carried in the build folder keeps its stamps.
 foreach net {VDD VSS} { foreach sw [[$block findNet $net] getSWires] { odb::dbSWire_destroy $sw } }
 pdngen -reset
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
