@@ -143,12 +143,12 @@ if {$misses || [llength $edge_cells]} {
   # The router's result changes with its thread count, so the count is fixed here as in routing.
   # On a routed block the router can stop with DRT-1231, a pin without an access point, on a net
   # that the repair did not touch. The nets of that pin's cell then lose their wires too, and the
-  # route runs again, at most five times.
+  # route runs again, at most five times. The iterations are bounded as in the route stage.
   set_thread_count 12
   for {set attempt 1} {1} {incr attempt} {
     # The error's text is in the log only, so the router's output is captured as it is printed.
     utl::teeStringBegin
-    set failed [catch {detailed_route -verbose 1 -output_drc $build_dir/reports/5_3_route_drc.rpt} message]
+    set failed [catch {detailed_route -verbose 1 -droute_end_iter 20 -output_drc $build_dir/reports/5_3_route_drc.rpt} message]
     set output [utl::teeStringEnd]
     if {!$failed} break
     if {$attempt >= 5 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {

@@ -10,7 +10,12 @@ apply_layer_rc
 # A marker report is written after every iteration, so that a stopped run still leaves its map.
 set route_threads 12
 set_thread_count $route_threads
-detailed_route -verbose 1 -drc_report_iter_step 1 \
+
+# The router's iterations are bounded at 20. Run 012 came down to 12 markers by its 16th
+# and kept them unchanged to its 43rd, all on M2 at the monitor keep-out's west edge and north-west
+# corner, while single iterations there grew to 26 minutes. The ECO stage moves the cells at those
+# edges and routes their nets again, so the route stage's markers are not the layout's last.
+detailed_route -verbose 1 -drc_report_iter_step 1 -droute_end_iter 20 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt
 
 set markers [llength [regexp -all -inline -line {^violation type} [exec cat $build_dir/reports/5_2_route_drc.rpt]]]
