@@ -28,7 +28,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_global_route.odb $(FLOW_STAMPS)/r
 	$(call flow_stage,5_2_route,openroad -no_init -exit flow/route.tcl)
 
 # ECO ON THE DETAILED ROUTES
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/clock_balance.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/slack.tcl
+source flow/clock_balance.tcl
 read_db $build_dir/5_2_route.odb
 apply_dont_use
 apply_layer_rc
@@ -75,7 +76,8 @@ proc cell_state {block} {
 }
 
 # ECO ROUND
-# Setup at SS, then hold at SS and FF, repaired on the extracted parasitics. Only new and resized
+# The clock roots are balanced first (see flow/clock_balance.tcl), then setup at SS, then hold at
+# SS and FF, repaired on the extracted parasitics. Only new and resized
 # cells move in legalisation; every net whose pins changed or moved loses its wires and is routed
 # again, globally and then in detail, while the rest of the routing stays.
 if {$misses || [llength $edge_cells]} {
@@ -83,6 +85,9 @@ if {$misses || [llength $edge_cells]} {
   set cells_before [cell_state $block]
 
   global_route -start_incremental
+  set report [open $build_dir/reports/5_3_clock_balance.txt w]
+  puts $report [join [balance_gate_tree] \n]
+  close $report
   repair_timing -setup -setup_margin 0 -repair_tns 5 -skip_buffer_removal
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10
