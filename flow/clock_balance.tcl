@@ -7,8 +7,8 @@
 # register root's sinks arrived 95 ps after the gate root's at FF, which put 3,756 endpoints at FF
 # into hold misses, 1,476 of them SRAM data inputs. This step measures both roots' sinks on the
 # parasitics loaded, and lengthens the gate tree's delay chain while that brings the two closer at
-# SS and at FF. On run 012's global routes seven buffers took the setup miss at SS from -180.6 to
-# -95.3 ps and the hold miss at FF from -111.4 to -61.9 ps (TNS -171.5 to -26.4 ns).
+# SS and at FF. On run 012's global routes eight buffers took the setup miss at SS from -180.6 to
+# -83.0 ps and the hold miss at FF from -111.4 to -61.9 ps (TNS -171.5 to -16.8 ns).
 
 set balance_tolerance 5e-12    ;# s, both gaps within it end the step
 set balance_max_buffers 16
