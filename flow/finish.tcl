@@ -6,6 +6,10 @@ set ::clock_tree_built 1
 read_constraints constraints/mdp_func.sdc
 set block [ord::get_db_block]
 
+# The netlist is written ahead of the fillers, for the SLVT share of the final cells: the fillers
+# have no Liberty view, so write_verilog -remove_cells cannot name them.
+write_verilog $build_dir/6_final.v
+
 # FILLER CELLS
 # Plain fillers of both flavours, since an LVT filler cannot stand beside SLVT cells. Decap
 # cells placed after routing can break spacing to the wires above them.
@@ -39,8 +43,6 @@ foreach net {VDD VSS} {
 # The database and DEF are written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $build_dir/6_final.def
-# The netlist without fillers, for the SLVT share of the final cells.
-write_verilog -remove_cells [get_lib_cells */FILLER*] $build_dir/6_final.v
 
 # EXTRACTION AND TIMING
 define_process_corner -ext_model_index 0 X

@@ -6,7 +6,7 @@ set cells 0
 set slvt 0
 while {[gets $channel line] >= 0} {
   if {![regexp {^\s*(\S+)_ASAP7_75t_([A-Z]+)\s+\S+\s*\(} $line -> cell flavor]} continue
-  if {[string match TAPCELL* $cell]} continue
+  if {[string match TAPCELL* $cell] || [string match FILLER* $cell]} continue
   incr cells
   if {$flavor eq "SL"} { incr slvt }
 }
