@@ -76,11 +76,19 @@ proc cell_state {block} {
 }
 
 # ECO ROUND
+# The round is switched off. Its detailed route rips up and routes every region of the die again
+# in its first iteration, however few nets changed: in run 013, with 4,439 nets to route after the
+# repair, it held 45.6 GB of this machine's 47 at 20% of that iteration (12 threads) and was ended
+# by the kernel for want of memory, and a full route of this block takes about 2.5 hours. Until the
+# round holds the unchanged wiring fixed, the stage passes the routed database on as it is, timed
+# on its extracted parasitics, and every setup and hold miss stands open.
+set eco_round 0
+
 # The clock roots are balanced first (see flow/clock_balance.tcl), then setup at SS, then hold at
 # SS and FF, repaired on the extracted parasitics. Only new and resized
 # cells move in legalisation; every net whose pins changed or moved loses its wires and is routed
 # again, globally and then in detail, while the rest of the routing stays.
-if {$misses || [llength $edge_cells]} {
+if {$eco_round && ($misses || [llength $edge_cells])} {
   set pins_before [net_pins $block]
   set cells_before [cell_state $block]
 
@@ -176,7 +184,11 @@ if {$misses || [llength $edge_cells]} {
 
   extract_and_time 5_3_eco
 } else {
-  puts "eco: no setup or hold miss on the detailed routes and no cell against the keep-out, nothing to repair"
+  if {$eco_round} {
+    puts "eco: no setup or hold miss on the detailed routes and no cell against the keep-out, nothing to repair"
+  } else {
+    puts "eco: round switched off; $misses of the SS setup, SS hold and FF hold checks miss and [llength $edge_cells] cells stand against the keep-out, none repaired"
+  }
   file copy -force $build_dir/reports/5_3_routed_slack.txt $build_dir/reports/5_3_eco_slack.txt
 }
 check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
