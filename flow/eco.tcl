@@ -10,6 +10,23 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# ECO ROUND SWITCH
+# The round is switched off. Its detailed route rips up and routes every region of the die again
+# in its first iteration, however few nets changed: in run 013, with 4,439 nets to route after the
+# repair, it held 45.6 GB of this machine's 47 at 20% of that iteration (12 threads) and was ended
+# by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full route
+# of this block takes about 2.5 hours. Until the round holds the unchanged wiring fixed, the stage
+# passes the routed database on as it is, timed on its extracted parasitics, and every setup and
+# hold miss stands open.
+set eco_round 0
+
+# extract_parasitics drops the router's patches (the small rectangles that give short wires their
+# minimum area) from the database it runs on: run 013's first sign-off found 22,903 M2 minimum-area
+# markers after this stage had saved the extracted database. With the round off, the routed
+# database is therefore copied unread as the stage's result. With the round on, its timing would
+# have to come from a session of its own for the same reason.
+if {!$eco_round} { file copy -force $build_dir/5_2_route.odb $build_dir/5_3_eco.odb }
+
 # TIMING ON THE DETAILED ROUTES
 # The routed database is extracted with the platform's rules and timed at both corners, each
 # corner reading the extracted parasitics of its own.
@@ -76,17 +93,8 @@ proc cell_state {block} {
 }
 
 # ECO ROUND
-# The round is switched off. Its detailed route rips up and routes every region of the die again
-# in its first iteration, however few nets changed: in run 013, with 4,439 nets to route after the
-# repair, it held 45.6 GB of this machine's 47 at 20% of that iteration (12 threads) and was ended
-# by the kernel for want of memory, and a full route of this block takes about 2.5 hours. Until the
-# round holds the unchanged wiring fixed, the stage passes the routed database on as it is, timed
-# on its extracted parasitics, and every setup and hold miss stands open.
-set eco_round 0
-
 # The clock roots are balanced first (see flow/clock_balance.tcl), then setup at SS, then hold at
-# SS and FF, repaired on the extracted parasitics. Only new and resized
-# cells move in legalisation; every net whose pins changed or moved loses its wires and is routed
+# SS and FF, repaired on the extracted parasitics. Only new and resized cells move in legalisation; every net whose pins changed or moved loses its wires and is routed
 # again, globally and then in detail, while the rest of the routing stays.
 if {$eco_round && ($misses || [llength $edge_cells])} {
   set pins_before [net_pins $block]
@@ -192,4 +200,4 @@ if {$eco_round && ($misses || [llength $edge_cells])} {
   file copy -force $build_dir/reports/5_3_routed_slack.txt $build_dir/reports/5_3_eco_slack.txt
 }
 check_antennas -report_file $build_dir/reports/5_3_antennas.rpt
-save_stage 5_3_eco
+if {$eco_round} { save_stage 5_3_eco }
