@@ -94,8 +94,9 @@ proc cell_state {block} {
 
 # ECO ROUND
 # The clock roots are balanced first (see flow/clock_balance.tcl), then setup at SS, then hold at
-# SS and FF, repaired on the extracted parasitics. Only new and resized cells move in legalisation; every net whose pins changed or moved loses its wires and is routed
-# again, globally and then in detail, while the rest of the routing stays.
+# SS and FF, repaired on the extracted parasitics. Only new and resized cells move in legalisation;
+# every net whose pins changed or moved loses its wires and is routed again, globally and then in
+# detail, while the rest of the routing stays.
 if {$eco_round && ($misses || [llength $edge_cells])} {
   set pins_before [net_pins $block]
   set cells_before [cell_state $block]
