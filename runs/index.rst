@@ -142,6 +142,16 @@ Stages not yet reached are left empty.
      - 12 router markers after iteration 43 (59,776 after iteration 0)
      - 61.7% of the free area in the placer's count
      - 96,569 synthesized
+   * - 013 detailed route to GDS, first full sign-off
+     - fcbd733 (route stage of 6654a9e, stages to global route from run 012)
+     - GDS and ``signoff run --record``: SIGNOFF FAIL, 21 checks passed
+     - -0.2517 after routing (sign-off)
+     - -60.44 after routing (sign-off)
+     - SS -0.0586, TT -0.0705, FF -0.0930 after routing (sign-off)
+     - 0
+     - 12 router markers after iteration 20; 71,037 DRC deck markers in 92 of 456 windows
+     - 16,142 um2 of cells (sign-off placement)
+     - 109,532 placed, 96,569 synthesized
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -166,6 +176,10 @@ Run 012 is a clean clone of 0d27dbb taken stage by stage to the detailed
 route on this machine, which synthesizes in 532 s against 897 s in CI at
 922c1c1, with routing test cases cut from its placed database beside it.
 
+Run 013 took run 012's build folder through detailed route, the ECO stage
+(round switched off), the final stage and the GDS, and ran the sign-off
+command on the result, all on this machine.
+
 Records:
 
 * "Run 001: first synthesis of the full design"
@@ -177,3 +191,4 @@ Records:
 * "Run 010: first release pass towards GDS"
 * "Run 011: netlist pairing with the RTL, and a routing capacity trial"
 * "Run 012: routing test cases, and the release pass through detailed route"
+* "Run 013: detailed route to GDS, and the first full sign-off run"
