@@ -152,6 +152,16 @@ Stages not yet reached are left empty.
      - 12 router markers after iteration 20; 71,037 DRC deck markers in 92 of 456 windows
      - 16,142 um2 of cells (sign-off placement)
      - 109,532 placed, 96,569 synthesized
+   * - 014 layout checks with the router's patches kept
+     - 7bb13bb (databases to detailed route from run 013)
+     - GDS; ``signoff run --only routing,drc,lvs``: all three fail
+     - as run 013
+     - as run 013
+     - as run 013
+     - 0
+     - 12 router markers (9 M2 at the keep-out, 1 M4, 1 M5, 1 short); 38,126 DRC deck markers, all in the grid's via arrays
+     - as run 013
+     - as run 013
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -178,7 +188,9 @@ route on this machine, which synthesizes in 532 s against 897 s in CI at
 
 Run 013 took run 012's build folder through detailed route, the ECO stage
 (round switched off), the final stage and the GDS, and ran the sign-off
-command on the result, all on this machine.
+command on the result, all on this machine. Run 014 rebuilt run 013's ECO,
+final and GDS stages with the routed database copied unread and ran the
+layout checks of the sign-off command on them.
 
 Records:
 
@@ -192,3 +204,4 @@ Records:
 * "Run 011: netlist pairing with the RTL, and a routing capacity trial"
 * "Run 012: routing test cases, and the release pass through detailed route"
 * "Run 013: detailed route to GDS, and the first full sign-off run"
+* "Run 014: layout checks with the router's patches kept"

@@ -8,7 +8,7 @@ The picture is the final database of run 013 with its signal wires on M2 to M7 (
 
 ## Status
 
-The design is not signed off, and milestone 2 is open. Run 013 took the level through detailed route, the final stage and the GDS, and made the first full `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, with 21 checks passed and routing, ir, drc, lvs, slack, clocks and electrical failed. Every failed item stands in `signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. Run 013 is the release clone at fcbd733, whose stages up to global route came from run 012's build folder through their content stamps (no input of those stages changed after 0d27dbb), with the detailed route of 6654a9e (identical in content at fcbd733), all on this machine. Its GDS came from the routed database without the ECO round, which is switched off (see the open items). Commits after fcbd733 change the ECO stage so that it copies the routed database unread (014aee9, 7bb13bb), the pending list and documents; the final stage's figures in the table below are from run 013 and do not include that fix.
+The design is not signed off, and milestone 2 is open. Run 013 took the level through detailed route, the final stage and the GDS, and made the first full `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, with 21 checks passed and routing, ir, drc, lvs, slack, clocks and electrical failed. Every failed item stands in `signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. Run 013 is the release clone at fcbd733, whose stages up to global route came from run 012's build folder through their content stamps (no input of those stages changed after 0d27dbb), with the detailed route of 6654a9e (identical in content at fcbd733), all on this machine. Its GDS came from the routed database without the ECO round, which is switched off (see the open items). Commits after fcbd733 change the ECO stage so that it copies the routed database unread (014aee9, 7bb13bb), the pending list and documents. Run 014 rebuilt the ECO, final and GDS stages at 7bb13bb from run 013's routed database and ran the routing, drc and lvs checks on them; those three rows of the table come from run 014, the rest from run 013, whose netlist and placement run 014 shares.
 
 The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Run 013's sign-off found none: bench, coverage, mutants, gatesim on the final netlist, equiv, rtl, structure and crossings all passed.
 
@@ -39,9 +39,9 @@ The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim 
 | Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk; the shift simulation passes on the final netlist | floorplan check and scan-sim, run 013 |
 | Power at SS on the workload | | 76.4 mW, 3 mW for each SRAM included | signoff power, run 013 |
 | Static IR drop | at most 3% per rail | VDD 5.43% (34.2 mV), VSS 4.51% (28.4 mV) | signoff ir, run 013 |
-| DRC | none | 71,037 markers in 92 of 456 windows, most in the power grid's via arrays; 12 M2 shapes missing from the GDS | signoff drc, run 013 |
-| Routing check | no marker, no open or short | corner spacing and minimum area markers (the latter from the lost patches), 1 short at the keep-out | signoff routing, run 013 |
-| LVS | every pin on its net | fails on the 12 missing M2 shapes and the short | signoff lvs, run 013 |
+| DRC | none | 38,126 markers in 92 of 456 windows, all in the power grid's via arrays (V8.S.1-2, M8.S.1, V6.S.1-2-3); 71,037 in run 013 | signoff drc, run 014 (7bb13bb) |
+| Routing check | no marker, no open or short | 11 spacing markers and 1 short, all at the keep-out's west edge and north-west corner | signoff routing, run 014 |
+| LVS | every pin on its net | fails on the one short at the keep-out | signoff lvs, run 014 |
 | Slew, capacitance, port buffers | per Liberty and the SDC | 367 pins over the slew limit at SS, 1 over capacitance, 23 ports without a buffer | signoff electrical, run 013 |
 
 Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair, detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, and the clock balance measurement (`flow/clock_balance.tcl`).
@@ -50,10 +50,9 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
 
 - Timing after routing. On run 013's extracted routes, before any repair, setup at SS was -251.7 ps and hold at FF -105.5 ps. The cause of most of it: the clock tree builder left the register tree's three delay buffers near the mclk pin, where it first rooted that tree, and the clock tree stage hangs both roots on the trunk's end at the core's centre, so the register tree's path runs about 200 um south and back. On the routes its 5,910 sinks arrive 90.6 ps (SS) and 77.2 ps (FF) after the gate tree's 7,530. `flow/clock_balance.tcl` lengthens the gate tree's delay chain to match; in run 013's first ECO call seven buffers brought the gap to -6.3 and +13.6 ps, and setup and hold repair after it reached -47.4 ps and -22.7 ps by the repair's own count, with 130 hold buffers.
 - The ECO round is switched off (fcbd733). Its detailed route, on the routed database with 4,439 nets to route again, held 45.6 GB at 20% of its first iteration at 12 threads and was ended by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full detailed route of this block takes 2.5 hours at 12 threads (run 013). The next pass should balance the clock roots and repair hold at global route, ahead of the one detailed route, and the clock tree stage should move the register tree's delay buffers to the trunk's end; an ECO round on routed data needs the unchanged wiring held fixed.
-- The ECO stage saved the database after extraction, which drops the router's patches, so run 013's routing check found minimum-area markers on M2 to M6 (22,903 on M2). 014aee9 copies the routed database unread; no sign-off run has judged that yet.
-- The power grid breaks the DRC deck in its via arrays (V8.S.1-2 21,637, M8.S.1 10,948, V6.S.1-2-3 5,541) and the static drop is 5.43% on VDD against 3%; the grid stage needs wider cut pitches between M6 and M7 and between M8 and M9, and more metal or bumps near the north-west SRAMs. Both change the power grid stage and so restart the pass from there.
-- V1.M2.EN.2 (28,670) and M3.S.6 (3,620) in the DRC deck and the routing check's corner spacing markers (12,677 on M3) lie off the via-stack columns, spread over the die; their cause has not been read yet.
-- Twelve M2 shapes of the database are missing from the GDS, and one M2 short at the keep-out's north-west corner remains from the route; the 12 route markers lie at the keep-out's west edge, where rows end flush with it.
+- The ECO stage saved the database after extraction, which drops the router's patches, so run 013's routing check found minimum-area markers on M2 to M6 (22,903 on M2) and corner spacing markers, and its DRC deck V1.M2.EN.2, M3.S.6 and 12 missing M2 shapes. 014aee9 copies the routed database unread, and in run 014 all of those were gone. With the round on, the ECO stage would still have to time in a session of its own.
+- The power grid breaks the DRC deck in its via arrays (V8.S.1-2 21,637, M8.S.1 10,948, V6.S.1-2-3 5,541, run 014) and the static drop is 5.43% on VDD against 3%; the grid stage needs wider cut pitches between M6 and M7 and between M8 and M9, and more metal or bumps near the north-west SRAMs. Both change the power grid stage and so restart the pass from there.
+- One M2 short and eleven spacing markers remain from the route at the keep-out's west edge and north-west corner, where rows end flush with it (runs 013 and 014).
 - Clock slew: 181 register clock pins over 60 ps at TT (worst 248.71 ps); signal slew 367 pins over at SS (worst 4.32 ns on one pin); 23 ports have no buffer.
 - Detailed route takes 152 minutes on this machine and synthesis to global route 78, so a pass from synthesis to sign-off (sign-off about 60 minutes) does not fit one session; it is carried across sessions by the content stamps of the build folder under `/var/cache`.
 - Cells flush with the keep-out's west and east edges leave markers that the router cannot clear; the floorplan should end the rows short of the keep-out. Holding back more of M2 to M4 from the global router (0.5 and 0.4 on M2 against 0.25) left overflow after 50 congestion iterations in run 011, so the flow keeps 0.25. Stack pads put on the routing grid (`add_pdn_connect -ongrid`) halved the markers on the via-stack columns in a routing test case (run 012); that is not in the flow yet.
