@@ -8,9 +8,9 @@ The picture is the final database of run 013 with its signal wires on M2 to M7 (
 
 ## Status
 
-The design is not signed off, and milestone 2 is open. Run 013 took the level through detailed route, the final stage and the GDS, and made the first full `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, with 21 checks passed and routing, ir, drc, lvs, slack, clocks and electrical failed. Every failed item stands in `signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. Run 013 is the release clone at fcbd733, whose stages up to global route came from run 012's build folder through their content stamps (no input of those stages changed after 0d27dbb), with the detailed route of 6654a9e (identical in content at fcbd733), all on this machine. Its GDS came from the routed database without the ECO round, which is switched off (see the open items). Commits after fcbd733 change the ECO stage so that it copies the routed database unread (014aee9, 7bb13bb), the pending list and documents. Run 014 rebuilt the ECO, final and GDS stages at 7bb13bb from run 013's routed database and ran the routing, drc and lvs checks on them; those three rows of the table come from run 014, the rest from run 013, whose netlist and placement run 014 shares.
+The design is not signed off, and milestone 2 is open. Run 013 took the level through detailed route, the final stage and the GDS, and made the first full `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, with 21 checks passed and routing, ir, drc, lvs, slack, clocks and electrical failed. Every failed item stands in `signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. Run 013 is the release clone at fcbd733, whose stages up to global route came from run 012's build folder through their content stamps (no input of those stages changed after 0d27dbb), with the detailed route of 6654a9e (identical in content at fcbd733), all on this machine. Its GDS came from the routed database without the ECO round, which is switched off (see the open items). Commits after fcbd733 change the ECO stage so that it copies the routed database unread (014aee9, 7bb13bb), the pending list and documents. Run 014 rebuilt the ECO, final and GDS stages at 7bb13bb from run 013's routed database and ran the routing, drc and lvs checks on them; those three rows of the table come from run 014, the rest from run 013, whose netlist and placement run 014 shares. What milestone 2 still lacks: one `make signoff` from an empty build folder at a single commit (run 013's pass was carried across two sessions and three calls), a full sign-off run of HEAD's layout, and the ECO round.
 
-The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Run 013's sign-off found none: bench, coverage, mutants, gatesim on the final netlist, equiv, rtl, structure and crossings all passed.
+The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Run 013's sign-off asked for no RTL change: bench, coverage, mutants, gatesim on the final netlist, equiv, rtl, structure and crossings all passed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
