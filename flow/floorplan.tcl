@@ -70,7 +70,10 @@ foreach layer_name $all_layers {
 }
 
 # Rows under the keep-out are split, so that no rail or tap enters it. The row just above it
-# goes too, because its lower rail would straddle the edge.
+# goes too, because its lower rail would straddle the edge. Each split row ends a few sites short
+# of the keep-out: in runs 012 and 013 every marker left after detailed routing (nine M2 spacing
+# markers and one short) stood at cells that abut its west edge, whose pins the router reached
+# only past the obstruction on every layer.
 lassign $keepout_box cut_left cut_bottom cut_right cut_top
 set cut_top [expr {$cut_top + round($row_height * $dbu)}]
 foreach row [$block getRows] {
@@ -84,8 +87,8 @@ foreach row [$block getRows] {
   set right_x [$row_box xMax]
   set y [$row_box yMin]
   odb::dbRow_destroy $row
-  set west_sites [expr {($cut_left - $left_x) / $site_step}]
-  set east_start [expr {$left_x + int(ceil(double($cut_right - $left_x) / $site_step)) * $site_step}]
+  set west_sites [expr {($cut_left - $left_x) / $site_step - $keepout_row_gap}]
+  set east_start [expr {$left_x + (int(ceil(double($cut_right - $left_x) / $site_step)) + $keepout_row_gap) * $site_step}]
   set east_sites [expr {($right_x - $east_start) / $site_step}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $left_x $y $orient HORIZONTAL $west_sites $site_step

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/slack.tcl
+source flow/clock_balance.tcl
 read_db $build_dir/5_1_cts.odb
 apply_dont_use
 apply_layer_rc
@@ -28,6 +29,15 @@ write_slack_report $build_dir/reports/5_2_global_route_slack.txt
 # -188.6 ps at FF on 2,784 endpoints, the one leaf looked at taken round an SRAM for 172 ps of wire
 # delay, and the incremental hold repair had not printed its first line after twelve minutes.
 global_route -start_incremental
+
+# CLOCK BALANCE
+# The register tree's detour (see flow/clock_balance.tcl) shows first on these wires. Run 013 left
+# the balance to the ECO stage, whose round is off, so the routed design kept a gap of 90.6 ps at
+# SS and 77.2 ps at FF. The gate tree's chain is now lengthened here, ahead of the repair.
+set report [open $build_dir/reports/5_2_clock_balance.txt w]
+puts $report [join [balance_gate_tree] \n]
+close $report
+
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 5
 detailed_placement -max_displacement {1500 300}

@@ -13,20 +13,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M3 to M7 carry only the stacks' landing pads. M8 runs parallel to the rails, so a wide M8
 # strap would cut off every rail of the other net beneath it. Narrow M8 straps therefore sit
 # between each pair of rails, clear of the stacks' pads, and join the M9 straps as the mesh.
+# Run 014's sign-off found the grid's via arrays too dense: the stacks' V6 and V8 cuts stood 34
+# and 38 nm apart, and each stack's 80 nm M8 pad 15 nm from the strap beside it (V6.S.1-2-3,
+# V8.S.1-2, M8.S.1; 38,126 markers). The stacks now space their cuts at stack_cut_pitch, and each
+# strap stands 55 nm clear of the pads on both sides. Its M9 straps are twice as wide as run 013's,
+# whose drop of 5.4% exceeded the limit of 3%, since M9's sheet resistance binds the mesh.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {2 * $row_height}] \
-  -spacing [expr {$row_height - $m8_width}] -offset [expr {($row_height - $m8_width) / 2}]
+  -spacing [expr {$row_height - $m8_width}] -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_cuts
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $stack_cuts \
+  -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # MACROS
 # The SRAMs have their supply stripes on M4 under the mesh, which reaches them by via stacks.
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts \
+  -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
 # Rows that no M9 strap of a net crosses are only reported here, since the stock repair would
 # add straps. check_power_grid below fails the stage on any rail left unconnected.

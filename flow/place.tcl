@@ -13,6 +13,11 @@ global_placement -density $place_density -timing_driven
 save_stage 4_1_global_place
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS AND TIE CELLS (see flow/port_buffers.tcl)
+source flow/port_buffers.tcl
+split_tie_nets
+buffer_bare_ports
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

@@ -31,6 +31,7 @@ set core_margin 1.08                       ;# die edge to core, four rows
 set keepout_fraction 0.25                  ;# of the south edge, width and depth
 set pin_face_clearance 12.0                ;# free strip in front of a macro's pins
 set macro_halo 2.0                         ;# rows cut around macros
+set keepout_row_gap 4                      ;# sites between a row's end and the keep-out
 set site_width 0.054
 set row_height 0.27
 set scan_flop_map {DFFHQNx1 SDFHx1}
@@ -45,11 +46,13 @@ set all_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 # POWER GRID
 set rail_width 0.018
 set m8_width 0.08                          ;# one strap between each pair of rails
-set m9_width 0.8
+set m8_offset 0.135                         ;# um, each M8 strap 55 nm clear of the stack pads beside it
+set m9_width 1.6
 set m9_pitch 5.4                           ;# each net
 set m9_offset 1.35
 set mesh_cut_pitch 0.114
 set stack_cuts 2                           ;# cut columns of a via stack, to keep M3 to M7 open
+set stack_cut_pitch 0.1                    ;# um, V8 cuts of 40 nm need 57 nm between them
 
 # PLACEMENT
 set threads 8

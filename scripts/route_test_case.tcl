@@ -48,18 +48,20 @@ if {[string match *norail2* $variant]} {
   add_pdn_connect -grid core -layers {M1 M2}
 }
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {2 * $row_height}] \
-  -spacing [expr {$row_height - $m8_width}] -offset [expr {($row_height - $m8_width) / 2}]
+  -spacing [expr {$row_height - $m8_width}] -offset $m8_offset
 set pitch $m9_pitch
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $pitch -offset $m9_offset
 set ongrid {}
 if {[string match *ongrid* $variant]} { set ongrid {-ongrid {M3 M4 M5 M6 M7}} }
 set cuts $stack_cuts
 if {[string match *onecut* $variant]} { set cuts 1 }
-add_pdn_connect -grid core -layers [list $base M9] -max_columns $cuts {*}$ongrid
+add_pdn_connect -grid core -layers [list $base M9] -max_columns $cuts {*}$ongrid \
+  -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 if {[info exists ::env(MACROS)]} {
   define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -grid_over_boundary
-  add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts
+  add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts \
+    -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 }
 pdn::allow_repair_channels 1
 pdngen
