@@ -61,8 +61,14 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
 - In a lockstep simulation of the RTL and the synthesized netlist in the testbench (a trace for run 011, not in the repository), no register differed in 11 of the 12 bench runs. In the resets run the register bridge and `u_regs` parted from the RTL at 17,489 ns and came back after each episode. A gate in the D cone of `u_bridge.request` read a stale value before a cfg_clk edge, which looks like an evaluation-order effect of the gate models in Verilator. That has not been shown, and gatesim could be exposed to the same effect.
 - The degraded rate is 7.24 cycles a line against the planned 4. D0 cannot start while a read stream holds the read/merge buffer, and the read stop holds new reads while a buffered host read waits.
 - The cell count is 96,569 after synthesis against the planned 50,000; no TRACKED_LINES setting comes near it, and the specification's sizing section corrects the plan.
-- Mutant 109 (the W1 read's priority over the line-info read) survives the bench, `+test=commands,collisions` included. By reasoning on the RTL, not by a proof, it cannot be seen under legal inputs: the read path asks again in E2 through `info_pending` and is always granted there, since write commands stand at least two cycles apart, and a wrong E1 load is overwritten before E4 reads it. It stays listed as a survivor.
+- Five mutants of run 013's draw survive the bench: 3, 4, 25 and 30 over all modules and 109 in control logic. Each was applied by hand to a copy of the RTL and passed all twelve runs and ten more random seeds. By reasoning on the RTL, not by a proof, none of them changes a result under legal inputs, and they stay listed as survivors.
+  - Mutant 3 drops bit 7 of the sixth correction value of codeword 1 where that value falls on a metadata symbol. Only a locator of degree 6 fills the sixth entry, which takes a marked device and two errors at r = 8. At r = 8 the line carries no metadata and the drain masks the corrected word to zero.
+  - Mutant 4 lets the drain condition start a flush with no retry pending. Under the read latencies of the interface the read-order FIFO is empty whenever the condition holds, so the flush ends no read. When a late retry starts while the condition already holds, the read stop can end a cycle early and the later read requests move by a cycle. The interface, section "Read retry", sets no cycle for the end of the stop, and every result stays the same.
+  - Mutant 25 holds the test pin of the encoder's stage gate high, so the stage register loads in every cycle. Its input is the message register, which loads only at the end of a W2, so the input changes only ahead of a W3, where the gate opens anyway. The register therefore holds the same value as with the gate in every W4 and W5, and the mutant changes only power.
+  - Mutant 30 clears the first Forney slot of codeword 1 to 0x40 instead of 0 at each load. A codeword that is neither clean nor rejected has a locator of degree 1 or more, so the slot is written before the result leaves the unit, and the values of a clean or rejected codeword are forced to zero.
+  - Mutant 109 grants the E1 line-info read while W1 holds the port. Yosys folds the double negation out of `info_pending`, which still sees the true W1, so the read asks again in E2 and is granted there, since write commands stand at least two cycles apart. The wrong E1 load stands in `bypass_id` and `bypass_addr` only during E3, when nothing reads them.
 - Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains.
+- A burst lost whole on `dfi_rddata`, with neither half, leaves its read at the head of the read-order FIFO until the next retry drain. From that read on, each read takes the burst of the read after it, with a clean status where that burst decodes clean, and the last one never completes. In a trial with the fourth burst of the DFI run's gap case dropped whole, the bench reported a read answered with another line's data and a host read left open for 30,000 cycles. The interface rules such a burst out. The bench's scheduler model ends reads without data whenever the drain condition holds, with or without a retry, so it agrees with the RTL only under legal inputs.
 - CI took 2,629 s (44 minutes) in the landing of da83e15, against the 20-minute aim, most of it synthesis and placement.
 
 ## Layout of the repository
