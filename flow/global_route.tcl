@@ -38,6 +38,10 @@ set report [open $build_dir/reports/5_2_clock_balance.txt w]
 puts $report [join [balance_gate_tree] \n]
 close $report
 
+# The new buffers came in outside the resizer, which stops on stale parasitics (EST-0104) unless
+# they are estimated again.
+estimate_parasitics -global_routing
+
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 5
 detailed_placement -max_displacement {1500 300}
