@@ -192,6 +192,10 @@ command on the result, all on this machine. Run 014 rebuilt run 013's ECO,
 final and GDS stages with the routed database copied unread and ran the
 layout checks of the sign-off command on them.
 
+Run 015 is a release clone of cac89b1 started from an empty build folder,
+which ran from synthesis through the clock tree and stopped in the global
+route stage, with a copy of the same stages at six threads beside it.
+
 Records:
 
 * "Run 001: first synthesis of the full design"
@@ -205,3 +209,4 @@ Records:
 * "Run 012: routing test cases, and the release pass through detailed route"
 * "Run 013: detailed route to GDS, and the first full sign-off run"
 * "Run 014: layout checks with the router's patches kept"
+* "Run 015: grid, port and clock fixes, stopped at global route"

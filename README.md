@@ -10,6 +10,8 @@ The picture is the final database of run 013 with its signal wires on M2 to M7 (
 
 The design is not signed off, and milestone 2 is open. Run 013 took the level through detailed route, the final stage and the GDS, and made the first full `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, with 21 checks passed and routing, ir, drc, lvs, slack, clocks and electrical failed. Every failed item stands in `signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. Run 013 is the release clone at fcbd733, whose stages up to global route came from run 012's build folder through their content stamps (no input of those stages changed after 0d27dbb), with the detailed route of 6654a9e (identical in content at fcbd733), all on this machine. Its GDS came from the routed database without the ECO round, which is switched off (see the open items). Commits after fcbd733 change the ECO stage so that it copies the routed database unread (014aee9, 7bb13bb), the pending list and documents. Run 014 rebuilt the ECO, final and GDS stages at 7bb13bb from run 013's routed database and ran the routing, drc and lvs checks on them; those three rows of the table come from run 014, the rest from run 013, whose netlist and placement run 014 shares. What milestone 2 still lacks: one `make signoff` from an empty build folder at a single commit (run 013's pass was carried across two sessions and three calls), a full sign-off run of HEAD's layout, and the ECO round.
 
+Run 015 (release clone at cac89b1, empty build folder) carried the fixes for run 013's misses (power grid via pitches and M9 width, rows short of the keep-out, port buffers and tie cells, the clock balance at global route) through synthesis, floorplan, power grid, placement and clock tree, and stopped twice in the global route stage on EST-0104 after the clock balance. It made no layout, so the layout figures below are still those of runs 013 and 014, on the grid, rows and ports before these fixes. The global route stage is now split into two sessions (see the open items).
+
 The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Run 013's sign-off asked for no RTL change: bench, coverage, mutants, gatesim on the final netlist, equiv, rtl, structure and crossings all passed.
 
 | Target | Limit | Measured | Source |
@@ -44,10 +46,13 @@ The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim 
 | LVS | every pin on its net | fails on the one short at the keep-out | signoff lvs, run 014 |
 | Slew, capacitance, port buffers | per Liberty and the SDC | 367 pins over the slew limit at SS, 1 over capacitance, 23 ports without a buffer | signoff electrical, run 013 |
 
-Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair, detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, and the clock balance measurement (`flow/clock_balance.tcl`).
+Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair (run 012; HEAD's two-session stage not yet run end to end), detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, and the clock balance measurement (`flow/clock_balance.tcl`).
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
+- The global route stage of HEAD has not run end to end. After run 015's two stops, the clock balance and the repair run in separate sessions (`flow/global_route.tcl`, then `flow/global_repair.tcl`). On run 012's global routes, with one balance buffer, the repair session started and ran `repair_design` without EST-0104; the full stage has not been run in order on run 015's clock tree.
+- In run 015 the clock tree stage's hold repair stopped after 105 buffers (RSZ-0064) with 480 endpoints still missing hold at FF on placement parasitics (137 SRAM data inputs), where run 012's added 1,338 and met hold; setup after the tree was -52.7 ps at SS against -17.2 ps, and mclk skew 125.1 ps against 68.8 ps. The cause has not been found.
+- Clock slew at TT comes from leaf nets whose sinks spread wide: after the tree builder, 165 buffered clock nets on run 015's placement span more than 40 um (half-perimeter), up to 136 um, most of them behind clock gates with a few registers each. `-sink_clustering_max_diameter 25` left 164, so a fix needs the leaves split after the tree or the gated registers kept together in placement.
 - Timing after routing. On run 013's extracted routes, before any repair, setup at SS was -251.7 ps and hold at FF -105.5 ps. The cause of most of it: the clock tree builder left the register tree's three delay buffers near the mclk pin, where it first rooted that tree, and the clock tree stage hangs both roots on the trunk's end at the core's centre, so the register tree's path runs about 200 um south and back. On the routes its 5,910 sinks arrive 90.6 ps (SS) and 77.2 ps (FF) after the gate tree's 7,530. `flow/clock_balance.tcl` lengthens the gate tree's delay chain to match; in run 013's first ECO call seven buffers brought the gap to -6.3 and +13.6 ps, and setup and hold repair after it reached -47.4 ps and -22.7 ps by the repair's own count, with 130 hold buffers.
 - The ECO round is switched off (fcbd733). Its detailed route, on the routed database with 4,439 nets to route again, held 45.6 GB at 20% of its first iteration at 12 threads and was ended by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full detailed route of this block takes 2.5 hours at 12 threads (run 013). The next pass should balance the clock roots and repair hold at global route, ahead of the one detailed route, and the clock tree stage should move the register tree's delay buffers to the trunk's end; an ECO round on routed data needs the unchanged wiring held fixed.
 - The ECO stage saved the database after extraction, which drops the router's patches, so run 013's routing check found minimum-area markers on M2 to M6 (22,903 on M2) and corner spacing markers, and its DRC deck V1.M2.EN.2, M3.S.6 and 12 missing M2 shapes. 014aee9 copies the routed database unread, and in run 014 all of those were gone. With the round on, the ECO stage would still have to time in a session of its own.
