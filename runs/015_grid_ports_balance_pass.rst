@@ -5,8 +5,9 @@ Run 015 is a release clone of this repository at cac89b1 (``/work/rel6``),
 started on this machine from an empty build folder with ``RECORD=1 make
 signoff THREADS=8``. It took the fixes for run 013's sign-off misses from
 synthesis through the clock tree, and then stopped in the global route
-stage twice, on the same resizer error. It reached no detailed route, no GDS
-and no sign-off of a layout. A stage-by-stage copy of the same stages at six
+stage twice, on the same resizer error. With the stage split in two at
+0e7f37f, ``make global-route`` in the same clone then passed. The run
+reached no detailed route, no GDS and no sign-off of a layout. A stage-by-stage copy of the same stages at six
 threads (``/var/cache/mdp/ahead``, from run 013's netlist) ran beside it and
 stopped at the same place.
 
@@ -129,11 +130,47 @@ did routing the new nets with ``global_route -end_incremental`` first. The
 resizer's own ``insert_buffer`` crashed in the detailed placer's legality
 check (signal 8 in ``Opendp::pointOffMacro``) on its first buffer.
 
-The stage is now split in two sessions: ``flow/global_route.tcl`` routes,
-balances, routes the new buffers' nets and saves ``5_2_balanced.odb``, and
-``flow/global_repair.tcl`` reads that database in a new session and
-repairs. A test of that order on run 012's global routes with one balance
-buffer is recorded in the README with its result.
+The stage is now split in two sessions (0e7f37f): ``flow/global_route.tcl``
+routes, balances, routes the new buffers' nets and saves
+``5_2_balanced.odb``, and ``flow/global_repair.tcl`` reads that database in
+a new session and repairs. In the same clone at 0e7f37f, ``make
+global-route`` took run 015's clock tree through both sessions (449 s and
+787 s). The repair added 1,053 buffers on 517 nets for slew and 114 for
+setup and resized 1,164 cells. On the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 012, after repair
+     - Run 015, before the balance
+     - Run 015, after the balance
+     - Run 015, after repair
+   * - Setup, SS
+     - -180.6 ps (TNS -37.7 ns)
+     - -371.9 ps
+     - -321.3 ps
+     - -50.1 ps (TNS -4.4 ns)
+   * - Hold, SS
+     - -112.4 ps
+     - -47.6 ps
+     - -54.0 ps
+     - -57.3 ps (TNS -6.3 ns)
+   * - Hold, FF
+     - -102.3 ps (TNS -162.0 ns)
+     - -63.3 ps (TNS -10.4 ns)
+     - -65.9 ps (TNS -15.7 ns)
+     - -69.4 ps (TNS -13.5 ns)
+
+Hold is not repaired at global route, so the FF misses stand as the clock
+tree stage left them, with the balance's small change on top. The detailed
+route did not start, since it takes about 2.5 hours and would not have ended
+in this session.
+
+The floorplan and scan check (``make check-floorplan``) passed on run 015's
+placement at 0e7f37f: utilization 55.08%, rows and metal clear of the
+keep-out, SLVT 3.1% of 98,542 cells, 16 chains of 895 or 896 flops and one
+of 84 on cfg_clk.
 
 Not run
 -------

@@ -10,7 +10,7 @@ The picture is the final database of run 013 with its signal wires on M2 to M7 (
 
 The design is not signed off, and milestone 2 is open. Run 013 took the level through detailed route, the final stage and the GDS, and made the first full `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, with 21 checks passed and routing, ir, drc, lvs, slack, clocks and electrical failed. Every failed item stands in `signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. Run 013 is the release clone at fcbd733, whose stages up to global route came from run 012's build folder through their content stamps (no input of those stages changed after 0d27dbb), with the detailed route of 6654a9e (identical in content at fcbd733), all on this machine. Its GDS came from the routed database without the ECO round, which is switched off (see the open items). Commits after fcbd733 change the ECO stage so that it copies the routed database unread (014aee9, 7bb13bb), the pending list and documents. Run 014 rebuilt the ECO, final and GDS stages at 7bb13bb from run 013's routed database and ran the routing, drc and lvs checks on them; those three rows of the table come from run 014, the rest from run 013, whose netlist and placement run 014 shares. What milestone 2 still lacks: one `make signoff` from an empty build folder at a single commit (run 013's pass was carried across two sessions and three calls), a full sign-off run of HEAD's layout, and the ECO round.
 
-Run 015 (release clone at cac89b1, empty build folder) carried the fixes for run 013's misses (power grid via pitches and M9 width, rows short of the keep-out, port buffers and tie cells, the clock balance at global route) through synthesis, floorplan, power grid, placement and clock tree, and stopped twice in the global route stage on EST-0104 after the clock balance. It made no layout, so the layout figures below are still those of runs 013 and 014, on the grid, rows and ports before these fixes. The global route stage is now split into two sessions (see the open items).
+Run 015 (release clone at cac89b1, empty build folder) carried the fixes for run 013's misses (power grid via pitches and M9 width, rows short of the keep-out, port buffers and tie cells, the clock balance at global route) through synthesis, floorplan, power grid, placement and clock tree, and stopped twice in the global route stage on EST-0104 after the clock balance. The stage, split in two sessions at 0e7f37f, then passed in the same clone. The run made no detailed route, so the layout figures in the table are still those of runs 013 and 014, on the grid, rows and ports before these fixes.
 
 The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Run 013's sign-off asked for no RTL change: bench, coverage, mutants, gatesim on the final netlist, equiv, rtl, structure and crossings all passed.
 
@@ -46,11 +46,11 @@ The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim 
 | LVS | every pin on its net | fails on the one short at the keep-out | signoff lvs, run 014 |
 | Slew, capacitance, port buffers | per Liberty and the SDC | 367 pins over the slew limit at SS, 1 over capacitance, 23 ports without a buffer | signoff electrical, run 013 |
 
-Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair (run 012; HEAD's two-session stage not yet run end to end), detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, and the clock balance measurement (`flow/clock_balance.tcl`).
+Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair (run 015's two-session stage), detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, and the clock balance measurement (`flow/clock_balance.tcl`).
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
-- The global route stage of HEAD has not run end to end. After run 015's two stops, the clock balance and the repair run in separate sessions (`flow/global_route.tcl`, then `flow/global_repair.tcl`). On run 012's global routes, with one balance buffer, the repair session started and ran `repair_design` without EST-0104; the full stage has not been run in order on run 015's clock tree.
+- After run 015's two stops on EST-0104, the clock balance and the repair at global route run in separate sessions (`flow/global_route.tcl`, then `flow/global_repair.tcl`). At 0e7f37f the split stage passed on run 015's clock tree: four balance buffers closed the gap between the roots to -5.8 ps (SS) and -0.7 ps (FF), and after repair setup at SS was -50.1 ps (run 012: -180.6 ps) and hold at FF -69.4 ps with TNS -13.5 ns (run 012: -162.0 ns). Hold is not repaired there, and detailed routing of that database has not run.
 - In run 015 the clock tree stage's hold repair stopped after 105 buffers (RSZ-0064) with 480 endpoints still missing hold at FF on placement parasitics (137 SRAM data inputs), where run 012's added 1,338 and met hold; setup after the tree was -52.7 ps at SS against -17.2 ps, and mclk skew 125.1 ps against 68.8 ps. The cause has not been found.
 - Clock slew at TT comes from leaf nets whose sinks spread wide: after the tree builder, 165 buffered clock nets on run 015's placement span more than 40 um (half-perimeter), up to 136 um, most of them behind clock gates with a few registers each. `-sink_clustering_max_diameter 25` left 164, so a fix needs the leaves split after the tree or the gated registers kept together in placement.
 - Timing after routing. On run 013's extracted routes, before any repair, setup at SS was -251.7 ps and hold at FF -105.5 ps. The cause of most of it: the clock tree builder left the register tree's three delay buffers near the mclk pin, where it first rooted that tree, and the clock tree stage hangs both roots on the trunk's end at the core's centre, so the register tree's path runs about 200 um south and back. On the routes its 5,910 sinks arrive 90.6 ps (SS) and 77.2 ps (FF) after the gate tree's 7,530. `flow/clock_balance.tcl` lengthens the gate tree's delay chain to match; in run 013's first ECO call seven buffers brought the gap to -6.3 and +13.6 ps, and setup and hold repair after it reached -47.4 ps and -22.7 ps by the repair's own count, with 130 hold buffers.
