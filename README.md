@@ -74,7 +74,7 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
   - Mutant 109 grants the E1 line-info read while W1 holds the port. Yosys folds the double negation out of `info_pending`, which still sees the true W1, so the read asks again in E2 and is granted there, since write commands stand at least two cycles apart. The wrong E1 load stands in `bypass_id` and `bypass_addr` only during E3, when nothing reads them.
 - Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains.
 - A burst lost whole on `dfi_rddata`, with neither half, leaves its read at the head of the read-order FIFO until the next retry drain. From that read on, each read takes the burst of the read after it, with a clean status where that burst decodes clean, and the last one never completes. In a trial with the fourth burst of the DFI run's gap case dropped whole, the bench reported a read answered with another line's data and a host read left open for 30,000 cycles. The interface rules such a burst out. The bench's scheduler model ends reads without data whenever the drain condition holds, with or without a retry, so it agrees with the RTL only under legal inputs.
-- CI took 2,629 s (44 minutes) in the landing of da83e15, against the 20-minute aim, most of it synthesis and placement.
+- CI took 2,180 s (36 minutes) in the landing of 3e4aa22, against the 20-minute aim, most of it synthesis and placement.
 
 ## Layout of the repository
 
