@@ -6,7 +6,8 @@ FLOW_RTL := $(wildcard rtl/*.sv)
 endif
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/macro_groups.tcl
 FLOW_SDC := constraints/mdp_common.sdc constraints/mdp_func.sdc constraints/mdp_shift.sdc
-export FLOW_THREADS FLOW_BUILD
+PLACE_MODE ?= release
+export FLOW_THREADS FLOW_BUILD PLACE_MODE
 
 # A stage reruns when the content of its inputs changes, not their dates: each
 # stage depends on a stamp that is rewritten only when the inputs' checksums differ.
@@ -15,7 +16,7 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 define content_stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(FLOW_STAMPS)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); $(if $(3),echo "$(3)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -60,7 +61,7 @@ $(eval $(call content_stamp,pdn,flow/pdn.tcl $(FLOW_COMMON)))
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_STAMPS)/pdn.sha
 	$(call flow_stage,3_pdn,openroad -no_init -exit flow/pdn.tcl)
 
-$(eval $(call content_stamp,place,flow/place.tcl flow/port_buffers.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/port_buffers.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON) $(FLOW_SDC),$(if $(filter-out release,$(PLACE_MODE)),place mode $(PLACE_MODE))))
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_STAMPS)/place.sha
 	$(call flow_stage,4_place,openroad -no_init -exit flow/place.tcl)
 

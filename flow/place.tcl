@@ -8,8 +8,15 @@ read_constraints constraints/mdp_func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
+# CI PLACEMENT
+# CI places for its checks of constraints, macros, supplies and scan, not for timing, so with
+# PLACE_MODE=ci the placement is not timing-driven and the repairs are left out.
+set place_mode [expr {[info exists ::env(PLACE_MODE)] ? $::env(PLACE_MODE) : "release"}]
+if {$place_mode ni {release ci}} { error "PLACE_MODE $place_mode is neither release nor ci" }
+set timing_driven [expr {$place_mode eq "release" ? "-timing_driven" : ""}]
+
 # GLOBAL PLACEMENT
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density {*}$timing_driven
 save_stage 4_1_global_place
 source flow/scan_stitch.tcl
 
@@ -20,11 +27,13 @@ buffer_bare_ports
 
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design
+if {$place_mode eq "release"} {
+  repair_design
 
-# Setup repair works on the worst path only and leaves threshold voltages alone, so that
-# the SLVT share stays as synthesis set it. It adds about three minutes at four threads.
-repair_timing -setup -repair_tns 0 -skip_vt_swap -skip_crit_vt_swap
+  # Setup repair works on the worst path only and leaves threshold voltages alone, so that
+  # the SLVT share stays as synthesis set it. It adds about three minutes at four threads.
+  repair_timing -setup -repair_tns 0 -skip_vt_swap -skip_crit_vt_swap
+}
 report_worst_slack -max > $build_dir/reports/4_slack.txt
 report_tns >> $build_dir/reports/4_slack.txt
 

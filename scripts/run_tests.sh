@@ -45,11 +45,14 @@ function_steps() {
 }
 
 # FLOW TO PLACEMENT
+# CI places without timing (PLACE_MODE=ci, see flow/place.tcl) in a build folder of its own, so
+# that its placement never stands in for the release flow's.
+ci_flow=(FLOW_BUILD=build/ci/flow PLACE_MODE=ci)
 flow_steps() {
-  step flow make --no-print-directory flow-ci THREADS=8
-  step early signoff_in build/signoff/early --early build/flow/4_place.odb
-  step floorplan_check make --no-print-directory check-floorplan
-  step scan_sim make --no-print-directory scan-sim
+  step flow make --no-print-directory flow-ci THREADS=8 "${ci_flow[@]}"
+  step early signoff_in build/signoff/early --early build/ci/flow/4_place.odb
+  step floorplan_check make --no-print-directory check-floorplan "${ci_flow[@]}"
+  step scan_sim make --no-print-directory scan-sim "${ci_flow[@]}"
 }
 
 function_steps &

@@ -113,11 +113,11 @@ Function group, in order:
 
 Flow group, in order:
 
-1. `make flow-ci THREADS=8`: synthesis, floorplan, power grid and placement with the scan chains stitched after global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
-2. `signoff run signoff/mdp.toml --early build/flow/4_place.odb`.
+1. `make flow-ci THREADS=8 FLOW_BUILD=build/ci/flow PLACE_MODE=ci`: synthesis, floorplan, power grid and placement with the scan chains stitched after global placement, failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply. In the ci mode the global placement is not timing-driven and the placement stage makes no repair, so CI's placement is not the release flow's and its slack means nothing. It stands in a build folder of its own, and its content stamp carries the mode.
+2. `signoff run signoff/mdp.toml --early build/ci/flow/4_place.odb`.
 3. `make check-floorplan`, the floorplan and scan check on the placed database.
 4. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
 
-The whole of `make test` took 52 minutes at 8 threads in the clean-clone CI run at 922c1c1, nearly all of it the flow group (synthesis 15 minutes, placement 28), against the 20-minute aim. The same run at d6e507d took about 34 minutes on a machine with faster cores.
+Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode the placement stage took 144 s on run 015's power grid database (a trial on this machine, beside run 016's global route), and the floorplan and scan check, the early sign-off run and the scan shift simulation passed on it.
 
 Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the marker map on a report with an unreadable marker line and on an empty report; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
