@@ -74,7 +74,6 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
   - Mutant 109 grants the E1 line-info read while W1 holds the port. Yosys folds the double negation out of `info_pending`, which still sees the true W1, so the read asks again in E2 and is granted there, since write commands stand at least two cycles apart. The wrong E1 load stands in `bypass_id` and `bypass_addr` only during E3, when nothing reads them.
 - Weaknesses found by reasoning and not yet covered by a bench case: the buffered-read bound counts reads transferred on `sch_req` before E6 of the waiting read, but a read offered earlier can transfer later while the scheduler holds ready low; and with a result table of four entries a long stream of buffered host reads at least 16 cycles apart can exceed the bound once more than about 9 wait, a case that no bench run contains.
 - A burst lost whole on `dfi_rddata`, with neither half, leaves its read at the head of the read-order FIFO until the next retry drain. From that read on, each read takes the burst of the read after it, with a clean status where that burst decodes clean, and the last one never completes. In a trial with the fourth burst of the DFI run's gap case dropped whole, the bench reported a read answered with another line's data and a host read left open for 30,000 cycles. The interface rules such a burst out. The bench's scheduler model ends reads without data whenever the drain condition holds, with or without a retry, so it agrees with the RTL only under legal inputs.
-- CI took 2,180 s (36 minutes) in the landing of 3e4aa22, against the 20-minute aim, most of it synthesis and placement.
 
 ## Layout of the repository
 
@@ -118,6 +117,6 @@ Flow group, in order:
 3. `make check-floorplan`, the floorplan and scan check on the placed database.
 4. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
 
-Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode the placement stage took 144 s on run 015's power grid database (a trial on this machine, beside run 016's global route), and the floorplan and scan check, the early sign-off run and the scan shift simulation passed on it.
+Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode, a clean-clone dry run of `.ci/run` at 15fb0bf with an empty HOME passed 10 of 10 in 1,070 s (18 minutes), with the flow step at 796 s, beside run 016's global repair and detailed route on the same machine.
 
 Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the marker map on a report with an unreadable marker line and on an empty report; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
