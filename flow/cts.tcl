@@ -247,6 +247,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints constraints/mdp_func.sdc
 estimate_parasitics -placement
+read_constraints_again constraints/mdp_func.sdc {estimate_parasitics -placement}
 report_clock_latency > $build_dir/reports/5_1_clock_latency.txt
 
 # TIMING REPAIR

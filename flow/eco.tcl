@@ -36,6 +36,8 @@ proc extract_and_time {name} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$name.spef
   foreach scene {slow fast} { read_spef -corner $scene $build_dir/$name.spef }
+  read_constraints_again constraints/mdp_func.sdc \
+    [list foreach scene {slow fast} "read_spef -corner \$scene $build_dir/$name.spef"]
   write_slack_report $build_dir/reports/${name}_slack.txt
 }
 extract_and_time 5_3_routed

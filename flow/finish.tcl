@@ -49,6 +49,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 foreach scene {slow fast} { read_spef -corner $scene $build_dir/6_final.spef }
+read_constraints_again constraints/mdp_func.sdc \
+  [list foreach scene {slow fast} "read_spef -corner \$scene $build_dir/6_final.spef"]
 
 write_slack_report $build_dir/reports/6_final_slack.txt
 report_checks -path_delay max -scenes slow -format full_clock_expanded > $build_dir/reports/6_final_setup_path.txt

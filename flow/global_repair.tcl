@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # those parasitics, and the changed nets are routed again incrementally.
 # Hold is repaired after setup, in an incremental session of its own (see HOLD below).
 estimate_parasitics -global_routing
+read_constraints_again constraints/mdp_func.sdc {estimate_parasitics -global_routing}
 write_slack_report $build_dir/reports/5_2_balanced_slack.txt
 global_route -start_incremental
 repair_design

@@ -20,6 +20,7 @@ global_route -congestion_iterations 50 -verbose \
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+read_constraints_again constraints/mdp_func.sdc {estimate_parasitics -global_routing}
 write_slack_report $build_dir/reports/5_2_global_route_slack.txt
 
 # CLOCK BALANCE

@@ -78,6 +78,17 @@ proc read_constraints {sdc} {
   if {$failed} { error "constraints $sdc: $message" }
 }
 
+# The port budgets count from the register whose clock arrives nearest the mean, and
+# at_mean_arrival picks it from the timing loaded when the SDC is read. Once a stage has its
+# parasitics, the SDC is therefore read again, and the parasitics loaded again after it, since
+# a load set after them is timed wrongly until then. On run 016's global routes the register
+# picked at the first read arrived 62 ps after the mean at SS, and the second read took setup
+# at SS from -50.1 to -42.6 ps and hold at FF from +0.5 to -3.2 ps.
+proc read_constraints_again {sdc parasitics} {
+  read_constraints $sdc
+  uplevel #0 $parasitics
+}
+
 proc check_constraints {report} {
   check_setup -verbose > $report
   set channel [open $report]
