@@ -52,7 +52,7 @@ First review
      - Under a full-rate read stream a buffered host read never found a free host cycle and every later request to its line stalled
      - serious
      - While a buffered host read waits, no new read is requested, so a gap appears. The wait bound is stated
-     - ``r7_buffered_wait``
+     - ``r7_buffered_wait``, ``r7_late_transfer``, ``r7_result_table``
    * - R8
      - The partial-write merge put host bytes into raw data, so the later correction corrupted a host byte and the encoder made it valid
      - serious

@@ -419,6 +419,15 @@ module mdp_tb;
   longint bridge_ack_cycle = -1;
   bit     bridge_done = 0;
   int     bridge_hold = 0;             // cfg_clk edges reg_req stays up after reg_ack
+  bit     watch_armed = 0;
+  logic [31:0] watch_line = '0;
+  longint watch_offer = -1;            // first cycle host_rrsp offers watch_line
+
+  always @(posedge mclk)
+    if (watch_armed && host_rrsp_valid && host_rrsp_addr == watch_line) begin
+      watch_offer = cycle;
+      watch_armed = 0;
+    end
 
   // DRAIN WAIT
   // One process waits until every request has its outcome and then takes the
@@ -1781,6 +1790,118 @@ module mdp_tb;
       end
       wait_idle();
       check_counters("buffered reads");
+      case_end();
+
+      // R7: reads offered before E6 of a buffered read and held there by sch_req_ready
+      case_begin("r7_late_transfer");
+      begin
+        logic [31:0] waiting;
+        int first = board.read_req_time.size();
+        longint e0;
+        longint last_e0 = -1;
+        longint late_e0 = -1;
+        int late = 0;
+        lines.delete();
+        /* verilator unroll_disable */
+        for (int i = 0; i < 48; i++)
+          lines.push_back(line_addr(0, 16'hD00 + i));
+        preload_lines(lines);
+        waiting = lines[6];
+        u_dram.add_flip(waiting, board.correctable_pattern(waiting));
+        u_dram.oldest_first = 1;
+
+        // Ready is low in E5 and E6 of the buffered read only. The read that the block offers
+        // in E5 then transfers in E7, and its burst still lands ahead of the buffered read.
+        u_dram.stall_line = waiting;
+        u_dram.stall_from = 5;
+        u_dram.stall_to = 6;
+        u_dram.stall_armed = 1;
+        watch_line = waiting;
+        watch_offer = -1;
+        watch_armed = 1;
+        foreach (lines[i])
+          u_host.push_read(lines[i]);
+        wait_idle();
+        e0 = u_dram.stall_e0;
+        u_dram.stall_e0 = -1;
+        u_dram.stall_armed = 0;
+        u_dram.oldest_first = 0;
+        expect_read(waiting, 2'd1, "buffered read");
+
+        // reads behind the sch_req stall whose data came ahead of the buffered read
+        /* verilator unroll_disable */
+        for (int i = first; i < board.read_req_time.size(); i++)
+          if (board.read_req_time[i] < e0 + 6) begin
+            if (board.read_req_e0[i] > last_e0)
+              last_e0 = board.read_req_e0[i];
+          end else if (board.read_req_e0[i] >= 0 && board.read_req_e0[i] < watch_offer) begin
+            late++;
+            late_e0 = board.read_req_e0[i];
+          end
+        $display("r7_late_transfer: beat 0 at E0+%0d, E0(last) at E0+%0d, %0d read transferred after E6 with its E0 at E0+%0d",
+                 watch_offer - e0, last_e0 - e0, late, late_e0 - e0);
+        if (e0 < 0 || watch_offer < 0 || late == 0)
+          tb_fail("bench: r7_late_transfer: no read transferred after E6 returned ahead of the buffered read");
+      end
+      check_counters("late transfers");
+      case_end();
+
+      // R7: more buffered host reads waiting than the result table holds, 16 cycles apart
+      case_begin("r7_result_table");
+      begin
+        int first = board.read_req_time.size();
+        int most = 0;
+        lines.delete();
+        /* verilator unroll_disable */
+        for (int i = 0; i < 14; i++)
+          lines.push_back(line_addr(0, 16'hE00 + i));
+        preload_lines(lines);
+        u_dram.gap_min = 16;
+        u_dram.gap_max = 16;
+        u_host.rrsp_ready_percent = 0;
+        u_host.response_times.delete();
+        u_host.record_responses = 1;
+        foreach (lines[i]) begin
+          u_dram.add_flip(lines[i], board.error_pattern(1));
+          u_host.push_read(lines[i]);
+        end
+
+        // hold the host port until the last burst is in and the unit has settled
+        /* verilator unroll_disable */
+        for (int waited = 0; waited < 4000; waited++) begin
+          if (board.read_req_time.size() >= first + lines.size() && u_dram.held.size() == 0 &&
+              u_dram.reads_in_flight == 0)
+            break;
+          @(posedge mclk);
+        end
+        clocks(32);
+        u_host.rrsp_ready_percent = 100;
+        wait_idle();
+        u_host.record_responses = 0;
+        plain_settings();
+        foreach (lines[i])
+          expect_read(lines[i], 2'd1, "spaced buffered read");
+
+        // most reads between E0 and beat 0 at once
+        /* verilator unroll_disable */
+        for (int i = first; i < board.read_req_time.size(); i++) begin
+          longint t = board.read_req_e0[i];
+          int count = 0;
+          /* verilator unroll_disable */
+          for (int k = first; k < board.read_req_time.size(); k++)
+            if (board.read_req_e0[k] >= 0 && board.read_req_e0[k] <= t)
+              count++;
+          foreach (u_host.response_times[k])
+            if (u_host.response_times[k] <= t)
+              count--;
+          if (count > most)
+            most = count;
+        end
+        $display("r7_result_table: %0d reads, at most %0d waiting at once", lines.size(), most);
+        if (most < 10)
+          tb_fail($sformatf("bench: r7_result_table: only %0d buffered reads waited at once", most));
+      end
+      check_counters("spaced buffered reads");
       case_end();
 
       // R8: partial writes over a corrected read, inside and outside the written bytes

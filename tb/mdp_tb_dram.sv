@@ -73,6 +73,11 @@ module mdp_tb_dram
   int          stray_commands = 0;
   bit          write_on_first_half = 0;     // hold writes for the cycle of a read's first half
   logic [31:0] first_half_lines[$];         // reads whose first half met a write command
+  bit          stall_armed = 0;             // drop sch_req_ready around the E0 of stall_line
+  logic [31:0] stall_line = '0;
+  int          stall_from = 0;              // first and last low cycle, counted from that E0
+  int          stall_to = 0;
+  longint      stall_e0 = -1;
 
   // STATE
   request_t    held[$];
@@ -357,6 +362,10 @@ module mdp_tb_dram
           burst.late = fault_late_q.pop_front();
         end
         next_free = burst.e0 + 2 + burst.late;
+        if (stall_armed && request.addr == stall_line) begin
+          stall_armed = 0;
+          stall_e0 = burst.e0;
+        end
         bursts.push_back(burst);
         reads_in_flight++;
       end
@@ -425,7 +434,8 @@ module mdp_tb_dram
         reads_in_flight++;
 
     // READY
-    sch_req_ready <= ($urandom_range(99) < ready_percent);
+    sch_req_ready <= ($urandom_range(99) < ready_percent) &&
+                     !(stall_e0 >= 0 && next >= stall_e0 + stall_from && next <= stall_e0 + stall_to);
   end
 
   initial begin
