@@ -833,21 +833,39 @@ no later than the later of
 
 * ``E0(X) + 11 + 16*(c+1)``, where c is the number of lines ahead of X in
   the correction unit, and
-* ``E0(last) + 10``, where ``E0(last)`` is the latest E0 of the reads whose
-  ``sch_req`` transfer took place before ``E6(X)``,
+* ``E0(last) + 10``, where ``E0(last)`` is the latest E0 of the reads
+  offered on ``sch_req`` no later than E5(X), whenever they transfer, and
+  of a read offered in the cycle after the transfer of one of them,
 
-plus 2 cycles for each buffered host read sent ahead of X and 1 cycle for
-each cycle in which ``host_rrsp_ready`` is low while X waits.
+plus 2 cycles for each buffered host read sent ahead of X, 1 cycle for
+each cycle in which ``host_rrsp_ready`` is low while X waits, and 16
+cycles for each read beyond four in n. Here n is the number of host reads
+that need correction (nonzero syndromes, or any read while a device is
+marked), reach E0 before X, and whose beat 0 has not been offered before
+E0(X).
 
 The first term follows from the drain and the correction unit. The
 syndrome row reaches the unit 6 cycles after E0. The unit returns a line
 within 15 cycles at r = 8 when each search group of ten holds at most one
 error position of a codeword, and within 18 when all four fall in one
 group. Each line ahead of X holds the unit for at most 16 cycles. The
-result reaches the port 3 cycles later. The
-second term covers the reads still in flight when the read stop takes
-effect. The stop is registered in E5, so reads transferred in E4 and E5 of
-X still count, and the scheduler may return them in any order.
+result reaches the port 3 cycles later. The second term covers the reads
+still in flight when the read stop takes effect. The stop holds read
+requests from E5(X), so the last read issued stands on ``sch_req`` by
+E5(X), or in the spare register behind a request that the scheduler has
+not taken, and is offered in the cycle after that request transfers. An
+offer is never withdrawn, so these reads transfer whenever the scheduler
+takes them, and it may return them in any order. The last burst holds the
+read/merge buffer in E2 and E3 and, on the bypass, the port until E6, so X
+is offered by ``E0(last) + 8``, and the two cycles more cover a W1 on the
+write buffer and a D0 that starts at most every other cycle. The last term
+covers reads held out of the unit by a full result table. A host read
+leaves the table in D1, which waits while the read ahead of it holds D2
+for the port. While the port is blocked, the read in D2 and the reads in
+the table's four places (three when a partial write, field merge or sweep
+step holds one) make up at least four of the n reads. The others are fed
+only as the port moves the reads ahead on, and each then needs up to 16
+cycles of the unit that the ready term does not count.
 
 Capture log
 ~~~~~~~~~~~

@@ -379,9 +379,13 @@ module mdp_tb;
     case_name = name;
     case_errors = 0;
     case_first = "";
+    board.case_bound_checked = 0;
   endtask
 
   task automatic case_end();
+    if (board.case_bound_checked != 0)
+      $display("%s: %0d bound checks, least margin %0d cycles", case_name, board.case_bound_checked,
+               board.case_margin);
     if (case_errors == 0)
       $display("CASE %s PASS", case_name);
     else

@@ -78,6 +78,9 @@ module mdp_tb_dram
   int          stall_from = 0;              // first and last low cycle, counted from that E0
   int          stall_to = 0;
   longint      stall_e0 = -1;
+  longint      offer_start = -1;            // first cycle of the request now on sch_req
+  longint      last_transfer = -100;
+  longint      last_transfer_offer = -1;
 
   // STATE
   request_t    held[$];
@@ -202,8 +205,12 @@ module mdp_tb_dram
       if (board.lines.exists(read.addr) && board.lines[read.addr].hyps.size() != 0 &&
           board.lines[read.addr].hyps[0].active != null)
         desc = board.lines[read.addr].hyps[0].active_desc;
-      if (board.mark_valid || !ref_syndromes_zero(ref_syndromes(burst), board.descs[desc].rcode))
+      if (board.mark_valid || !ref_syndromes_zero(ref_syndromes(burst), board.descs[desc].rcode)) begin
         board.correction_arrival(e0);
+        if (board.lines.exists(read.addr) && board.lines[read.addr].hyps.size() != 0 &&
+            board.lines[read.addr].hyps[0].active != null && board.lines[read.addr].hyps[0].active.source == SRC_READ)
+          board.host_correction(read.addr, e0);
+      end
     end else begin
       board.dfi_drop();
     end
@@ -221,6 +228,7 @@ module mdp_tb_dram
         // discarded, as the scheduler does while the block is in reset
       end else begin
         automatic tb_event e = new;
+        automatic longint offer = offer_start < 0 ? now : offer_start;
         request_t request;
         if (sch_req_tag >= tracked_lines)
           tb_fail($sformatf("sch_req tag %0d beyond the tracked lines", sch_req_tag));
@@ -236,6 +244,8 @@ module mdp_tb_dram
           request.serial = board.read_req_time.size();
           board.read_req_time.push_back(now);
           board.read_req_e0.push_back(-1);
+          board.read_req_offer.push_back(offer);
+          board.read_req_follows.push_back(offer == last_transfer + 1 ? last_transfer_offer : -1);
         end
         held.push_back(request);
         e.kind = sch_req_write ? EV_REQ_WRITE : EV_REQ_READ;
@@ -246,6 +256,18 @@ module mdp_tb_dram
     end
     if (!mrst_n)
       discard_requests();
+
+    // OFFER TIMES
+    // A request offered in the cycle after a transfer may have waited in the block's spare
+    // register, so the offer time of the request it followed is kept with it.
+    if (sch_req_valid && sch_req_ready) begin
+      last_transfer = now;
+      last_transfer_offer = offer_start < 0 ? now : offer_start;
+    end
+    if (!sch_req_valid || sch_req_ready || !mrst_n)
+      offer_start = -1;
+    if (sch_req_valid && !sch_req_ready && offer_start < 0)
+      offer_start = now;
 
     // WRITE DATA
     if (in_reset || !armed) begin

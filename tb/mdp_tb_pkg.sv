@@ -256,8 +256,15 @@ package mdp_tb_pkg;
     longint      correction_finishes[$];
     longint      read_req_time[$];
     longint      read_req_e0[$];
+    longint      read_req_offer[$];       // first cycle of the sch_req offer
+    longint      read_req_follows[$];     // offer time of the request transferred just before, or -1
     longint      buffered_sent[$];
+    longint      host_fix_e0[$];          // host reads that need correction
+    logic [31:0] host_fix_addr[$];
+    longint      host_fix_offer[$];
     int          bound_checked = 0;
+    int          case_bound_checked = 0;
+    longint      case_margin = 0;         // least margin to the bound in the case
 
     // sweep
     bit          sweep_active = 0;
@@ -1072,6 +1079,27 @@ package mdp_tb_pkg;
       return count;
     endfunction
 
+    function void host_correction(logic [31:0] addr, longint e0);
+      host_fix_e0.push_back(e0);
+      host_fix_addr.push_back(addr);
+      host_fix_offer.push_back(-1);
+      while (host_fix_e0.size() > 512) begin
+        void'(host_fix_e0.pop_front());
+        void'(host_fix_addr.pop_front());
+        void'(host_fix_offer.pop_front());
+      end
+    endfunction
+
+    // Host reads that need correction, reached E0 before e0 and were not offered by then.
+    // An attempt that was retried counts until the final offer of its read.
+    function int corrected_waiting(longint e0);
+      int count = 0;
+      foreach (host_fix_e0[i])
+        if (host_fix_e0[i] < e0 && (host_fix_offer[i] < 0 || host_fix_offer[i] >= e0))
+          count++;
+      return count;
+    endfunction
+
     function void check_latency(tb_rsp want, logic [1:0] status, longint offer);
       longint latency = offer - want.e0;
       int ready_low = 0;
@@ -1079,12 +1107,21 @@ package mdp_tb_pkg;
       longint bound = want.e0 + 11 + 16 * longint'(lines_ahead(want.e0) + 1);
       longint last_e0 = -1;
       int sent_ahead = 0;
-      // A read still outstanding at the offer has its E0 later, so the bound holds.
-      foreach (read_req_time[i])
-        if (read_req_time[i] < want.e0 + 6)
+      int beyond_table = corrected_waiting(want.e0) - 4;
+
+      // E0(last): reads offered on sch_req by E5 of this read, and a read offered right
+      // after the transfer of one of them. A read still outstanding at the offer has its
+      // E0 later, so the bound holds.
+      foreach (read_req_offer[i])
+        if (read_req_offer[i] <= want.e0 + 5 || (read_req_follows[i] >= 0 && read_req_follows[i] <= want.e0 + 5))
           last_e0 = read_req_e0[i] < 0 ? offer : (read_req_e0[i] > last_e0 ? read_req_e0[i] : last_e0);
       if (last_e0 + 10 > bound)
         bound = last_e0 + 10;
+
+      foreach (host_fix_e0[i])
+        if (host_fix_addr[i] == want.op.addr && host_fix_e0[i] <= want.e0 && host_fix_offer[i] < 0)
+          host_fix_offer[i] = offer;
+
       foreach (buffered_sent[i])
         if (buffered_sent[i] > want.e0 && buffered_sent[i] < offer)
           sent_ahead++;
@@ -1097,8 +1134,13 @@ package mdp_tb_pkg;
         if (c >= want.e0 + 4 && rrsp_beat_hist[slot])
           other_beats++;
       end
+      if (beyond_table > 0)
+        bound += 16 * beyond_table;
       bound += 2 * sent_ahead + ready_low;
       bound_checked++;
+      if (case_bound_checked == 0 || bound - offer < case_margin)
+        case_margin = bound - offer;
+      case_bound_checked++;
       if (offer > bound)
         tb_fail($sformatf("read of line %h id %h offered %0d cycles after E0, beyond the bound of %0d",
                           want.op.addr, want.op.id, latency, bound - want.e0));
@@ -1245,7 +1287,12 @@ package mdp_tb_pkg;
       host_reads_open = 0;
       read_req_time.delete();
       read_req_e0.delete();
+      read_req_offer.delete();
+      read_req_follows.delete();
       buffered_sent.delete();
+      host_fix_e0.delete();
+      host_fix_addr.delete();
+      host_fix_offer.delete();
       correction_arrivals.delete();
       correction_finishes.delete();
       reset_state();
