@@ -51,7 +51,7 @@ First review
    * - R7
      - Under a full-rate read stream a buffered host read never found a free host cycle and every later request to its line stalled. Later ``r7_late_transfer`` and ``r7_result_table`` showed the first statement of the wait bound false. A read offered on ``sch_req`` in E5 and taken in E7 still returned ahead of the buffered read, and reads held out of a full result table behind a blocked port were corrected only after it opened
      - serious
-     - While a buffered host read waits, no new read is requested, so a gap appears. The wait bound is stated, and was restated to count every read offered by E5 of the waiting read, with the one behind it in the spare register, and to add 16 cycles for each waiting corrected read beyond the table's four places
+     - While a buffered host read waits, no new read is requested, so a gap appears. The wait bound is stated, and was restated to count every read offered by E5 of the waiting read, with the one behind it in the spare register, and to add 16 cycles for each waiting corrected read beyond three
      - ``r7_buffered_wait``, ``r7_late_transfer``, ``r7_result_table``
    * - R8
      - The partial-write merge put host bytes into raw data, so the later correction corrupted a host byte and the encoder made it valid

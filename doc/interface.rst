@@ -839,7 +839,7 @@ no later than the later of
 
 plus 2 cycles for each buffered host read sent ahead of X, 1 cycle for
 each cycle in which ``host_rrsp_ready`` is low while X waits, and 16
-cycles for each read beyond four in n. Here n is the number of host reads
+cycles for each read beyond three in n. Here n is the number of host reads
 that need correction (nonzero syndromes, or any read while a device is
 marked), reach E0 before X, and whose beat 0 has not been offered before
 E0(X).
@@ -861,9 +861,9 @@ is offered by ``E0(last) + 8``, and the two cycles more cover a W1 on the
 write buffer and a D0 that starts at most every other cycle. The last term
 covers reads held out of the unit by a full result table. A host read
 leaves the table in D1, which waits while the read ahead of it holds D2
-for the port. While the port is blocked, the read in D2 and the reads in
-the table's four places (three when a partial write, field merge or sweep
-step holds one) make up at least four of the n reads. The others are fed
+for the port. While the port is blocked, at least three of the n reads
+stand in the table or in D2, since a partial write, field merge or sweep
+step can hold at most one of the table's four places. The others are fed
 only as the port moves the reads ahead on, and each then needs up to 16
 cycles of the unit that the ready term does not count.
 

@@ -1107,7 +1107,7 @@ package mdp_tb_pkg;
       longint bound = want.e0 + 11 + 16 * longint'(lines_ahead(want.e0) + 1);
       longint last_e0 = -1;
       int sent_ahead = 0;
-      int beyond_table = corrected_waiting(want.e0) - 4;
+      int beyond_table = corrected_waiting(want.e0) - 3;
 
       // E0(last): reads offered on sch_req by E5 of this read, and a read offered right
       // after the transfer of one of them. A read still outstanding at the offer has its
