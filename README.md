@@ -72,7 +72,7 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
   - Mutant 25 holds the test pin of the encoder's stage gate high, so the stage register loads in every cycle. Its input is the message register, which loads only at the end of a W2, so the input changes only ahead of a W3, where the gate opens anyway. The register therefore holds the same value as with the gate in every W4 and W5, and the mutant changes only power.
   - Mutant 30 clears the first Forney slot of codeword 1 to 0x40 instead of 0 at each load. A codeword that is neither clean nor rejected has a locator of degree 1 or more, so the slot is written before the result leaves the unit, and the values of a clean or rejected codeword are forced to zero.
   - Mutant 109 grants the E1 line-info read while W1 holds the port. Yosys folds the double negation out of `info_pending`, which still sees the true W1, so the read asks again in E2 and is granted there, since write commands stand at least two cycles apart. The wrong E1 load stands in `bypass_id` and `bypass_addr` only during E3, when nothing reads them.
-- The buffered-read bound (interface, section "Buffered reads") was restated after two cases of the bench's errors run showed it false on legal inputs. In `r7_late_transfer` the scheduler holds `sch_req_ready` low in E5 and E6 of a buffered read, so the read offered in E5 transfers in E7 and was left out of E0(last), although its burst (E0+28) still comes ahead. E0(last) now takes every read offered on `sch_req` by E5 of the waiting read, whenever it transfers, and the read that the spare register offers right after one of them. In `r7_result_table` fourteen host reads that need correction arrive 16 cycles apart while `host_rrsp_ready` is low, and up to 13 wait at once. The result table holds four results, so the later reads reach the correction unit only once the port opens, and the bound now adds 16 cycles for each waiting corrected read beyond three. The bench checks the restated bound as written. With the term counted from four, the errors run passed with seeds 1 to 8; counted from three, the bench passed 16 of 16 items and mutants caught the same set as in run 013 (survivors 3, 4, 25, 30 and 109) in a function run at HEAD, whose coverage build was ended by the kernel for want of memory beside run 016's detailed route.
+- The buffered-read bound (interface, section "Buffered reads") was restated after two cases of the bench's errors run showed it false on legal inputs. In `r7_late_transfer` the scheduler holds `sch_req_ready` low in E5 and E6 of a buffered read, so the read offered in E5 transfers in E7 and was left out of E0(last), although its burst (E0+28) still comes ahead. E0(last) now takes every read offered on `sch_req` by E5 of the waiting read, whenever it transfers, and the read that the spare register offers right after one of them. In `r7_result_table` fourteen host reads that need correction arrive 16 cycles apart while `host_rrsp_ready` is low, and up to 13 wait at once. The result table holds four results, so the later reads reach the correction unit only once the port opens, and the bound now adds 16 cycles for each waiting corrected read beyond three. The bench checks the restated bound as written. With the term counted from four, the errors run passed with seeds 1 to 8; counted from three, the bench passed 16 of 16 items and mutants caught the same set as in run 013 (survivors 3, 4, 25, 30 and 109) in a function run at HEAD, and coverage stayed at 99.67% of lines and 98.82% of branches.
 
   | Case | Before | After |
   |---|---|---|
