@@ -162,6 +162,26 @@ Stages not yet reached are left empty.
      - 12 router markers (9 M2 at the keep-out, 1 M4, 1 M5, 1 short); 38,126 DRC deck markers, all in the grid's via arrays
      - as run 013
      - as run 013
+   * - 015 grid, port and clock fixes
+     - cac89b1 (global route at 0e7f37f), empty build folder
+     - global route
+     - -0.0501 at global route after repair
+     - -4.42 at global route
+     - SS -0.0573, FF -0.0694 at global route
+     - 0
+     -
+     -
+     - 96,578 synthesized
+   * - 016 hold repair at global route
+     - 4ee5de6 (stages to the clock tree from run 015)
+     - detailed route stopped after iteration 7
+     - -0.0501 at global route
+     - -5.51 at global route
+     - SS +0.0015, FF +0.0005 at global route (1,520 hold buffers)
+     - 0
+     - 4,322 router markers after iteration 7, 87% at the keep-out's north-west corner
+     -
+     - as run 015
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -196,6 +216,10 @@ Run 015 is a release clone of cac89b1 started from an empty build folder,
 which ran from synthesis through the clock tree and stopped in the global
 route stage, with a copy of the same stages at six threads beside it.
 
+Run 016 took run 015's build folder on from global route at 4ee5de6, with
+hold repaired on the global routes, and its detailed route was stopped
+after iteration 7 for want of convergence.
+
 Records:
 
 * "Run 001: first synthesis of the full design"
@@ -210,3 +234,4 @@ Records:
 * "Run 013: detailed route to GDS, and the first full sign-off run"
 * "Run 014: layout checks with the router's patches kept"
 * "Run 015: grid, port and clock fixes, stopped at global route"
+* "Run 016: hold repair at global route, and a slow detailed route"

@@ -10,7 +10,7 @@ The picture is the final database of run 013 with its signal wires on M2 to M7 (
 
 The design is not signed off, and milestone 2 is open. Run 013 took the level through detailed route, the final stage and the GDS, and made the first full `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, with 21 checks passed and routing, ir, drc, lvs, slack, clocks and electrical failed. Every failed item stands in `signoff/pending` with its figure, and runs/signoff.csv holds the run's figures. Run 013 is the release clone at fcbd733, whose stages up to global route came from run 012's build folder through their content stamps (no input of those stages changed after 0d27dbb), with the detailed route of 6654a9e (identical in content at fcbd733), all on this machine. Its GDS came from the routed database without the ECO round, which is switched off (see the open items). Commits after fcbd733 change the ECO stage so that it copies the routed database unread (014aee9, 7bb13bb), the pending list and documents. Run 014 rebuilt the ECO, final and GDS stages at 7bb13bb from run 013's routed database and ran the routing, drc and lvs checks on them; those three rows of the table come from run 014, the rest from run 013, whose netlist and placement run 014 shares. What milestone 2 still lacks: one `make signoff` from an empty build folder at a single commit (run 013's pass was carried across two sessions and three calls), a full sign-off run of HEAD's layout, and the ECO round.
 
-Run 015 (release clone at cac89b1, empty build folder) carried the fixes for run 013's misses (power grid via pitches and M9 width, rows short of the keep-out, port buffers and tie cells, the clock balance at global route) through synthesis, floorplan, power grid, placement and clock tree, and stopped twice in the global route stage on EST-0104 after the clock balance. The stage, split in two sessions at 0e7f37f, then passed in the same clone. The run made no detailed route, so the layout figures in the table are still those of runs 013 and 014, on the grid, rows and ports before these fixes.
+Run 015 (release clone at cac89b1, empty build folder) carried the fixes for run 013's misses (power grid via pitches and M9 width, rows short of the keep-out, port buffers and tie cells, the clock balance at global route) through the clock tree, and its global route stage passed once split in two sessions (0e7f37f). Run 016, in the same clone and build folder at 4ee5de6, added hold repair on the global routes: 1,520 buffers took hold from -57.3 ps (SS) and -69.4 ps (FF) to +1.5 and +0.5 ps, with setup at SS at -50.1 ps. Its detailed route then converged far more slowly than run 013's (4,322 markers after iteration 7, against 102) and was stopped, with 87% of the markers along the keep-out's west edge and above its north-west corner. So no layout of the new grid, rows and ports has been routed, and the layout figures in the table are still those of runs 013 and 014. Commits after 4ee5de6 that no layout run carries yet: the SDC read again on each stage's parasitics (6c68d46), CI's placement mode (15fb0bf), and the restated buffered-read bound with its bench cases (912b9a9 to a925d46).
 
 The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim and rtl results of run 011. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Run 013's sign-off asked for no RTL change: bench, coverage, mutants, gatesim on the final netlist, equiv, rtl, structure and crossings all passed.
 
@@ -19,16 +19,17 @@ The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim 
 | Throughput, reads needing no correction | at most 2.0 cycles a line | 2.0 | signoff bench, run 013 (fcbd733) |
 | No-error read latency, first DFI beat to first host beat | at most 7 cycles | 5 | signoff bench, run 013 |
 | Degraded rate with a marked failed device | planned 4 cycles a line | 7.24 (open) | signoff bench, marked run, run 013 |
-| Coverage, lines and branches | at least 90% each | lines 99.67%, branches 98.82% | signoff coverage, run 013 |
+| Coverage, lines and branches | at least 90% each | lines 99.67%, branches 98.82% | signoff coverage, run 013; the same at a925d46 with the restated bound (function run, this machine) |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), 19 of 20 in control logic | signoff mutants, run 013 |
 | Bench at gate level | every run passes | passes on the synthesized and the final netlist | signoff gatesim, run 013 |
 | Netlist against RTL | proved equal | passes, 240 of 43,462 compare points on 20,000 random cycles, not proved | signoff rtl, run 013 (final netlist) |
 | Netlist against synthesis | proved equal | passes | signoff equiv, run 013 (final netlist) |
-| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.0254 ns, TNS -0.26 ns | CI at 922c1c1 and run 012 (0d27dbb), equal |
+| Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.0283 ns, TNS -0.256 ns | run 015 (cac89b1); CI no longer places for timing |
 | Hold after the clock tree (placement parasitics) | no negative slack | SS +8.3 ps, FF +1.0 ps (1,338 hold buffers) | run 012 |
 | Clock skew and insertion, mclk, after the tree | | skew 68.8 ps at SS (insertion 439.0 to 507.8 ps), 49.1 ps at FF | run 012, clock report |
 | Clock skew and insertion, mclk, final | | skew 169.2 ps at SS (insertion 455.0 to 624.2 ps), 137.6 ps at FF; SRAM clocks 58 to 94 ps after the mean at SS | run 013, clock report on the extracted routes |
-| Global-route overflow | none | 0 (M2 58.7%, M3 58.4%, M7 14.2% used) | run 012 |
+| Global-route overflow | none | 0 (M2 58.7%, M3 59.1%, M7 17.4% used) | run 016 (4ee5de6) |
+| Hold at global route, after repair | no negative slack | SS +1.5 ps, FF +0.5 ps (1,520 hold buffers); setup at SS -50.1 ps | run 016 |
 | Detailed-route markers | none | 12 after iteration 20, all at the keep-out's west edge | run 013, route stage |
 | Setup after routing, func | no negative slack | SS -0.2517 ns (1,445 endpoints), TT -0.0745 ns, FF +0.0278 ns | signoff slack, run 013 |
 | Hold after routing, func and shift | no negative slack | SS -0.0586 ns, TT -0.0705 ns, FF -0.0930 ns (2,919 endpoints) | signoff slack, run 013 |
@@ -50,11 +51,12 @@ Closed so far: the RTL freeze, the specification, interface and register map in 
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
-- After run 015's two stops on EST-0104, the clock balance and the repair at global route run in separate sessions (`flow/global_route.tcl`, then `flow/global_repair.tcl`). At 0e7f37f the split stage passed on run 015's clock tree: four balance buffers closed the gap between the roots to -5.8 ps (SS) and -0.7 ps (FF), and after repair setup at SS was -50.1 ps (run 012: -180.6 ps) and hold at FF -69.4 ps with TNS -13.5 ns (run 012: -162.0 ns). Hold is not repaired there, and detailed routing of that database has not run.
+- Run 016's detailed route did not converge. Its markers after each iteration were 82,386, 33,700, 29,207, 8,973, 6,415, 5,515, 4,758 and 4,322, against run 013's 48,219 down to 102 after the same eight, and iterations took 9 to 42 minutes. It was stopped after iteration 7. Of the 4,326 markers in that report, 87% lay between x 78 and 122 um and y 52 and 85 um, at the keep-out's west edge and above its north-west corner: end-of-line keep-out, shorts and spacing on M2 to M4, among them the read data of the write and read/merge buffers. Cell count and area in that box are the same as in run 013. Between the two runs the grid's via stacks, the rows short of the keep-out, the port buffers and tie cells, the clock balance and the 1,520 hold buffers of run 016 changed, and the cause has not been found. The next pass should be judged at global route on that corner before its detailed route.
+- On run 016's global routes the SDC's port budgets counted from `host_rrsp_data[173]`, picked by `at_mean_arrival` before any parasitics were estimated, whose clock arrives 62 ps after the mean there. Read again on those parasitics, setup at SS went from -50.1 to -42.6 ps and hold at FF from +0.5 to -3.2 ps. 6c68d46 reads the SDC again in each stage once its parasitics are in; no run has carried it through a stage yet. The worst setup paths left on those routes are the write buffer's data and metadata inputs, `host_rrsp_ready` into the tracker's pending flags, and the decoder's `scale` to `theta` registers.
 - In run 015 the clock tree stage's hold repair stopped after 105 buffers (RSZ-0064) with 480 endpoints still missing hold at FF on placement parasitics (137 SRAM data inputs), where run 012's added 1,338 and met hold; setup after the tree was -52.7 ps at SS against -17.2 ps, and mclk skew 125.1 ps against 68.8 ps. The cause has not been found.
 - Clock slew at TT comes from leaf nets whose sinks spread wide: after the tree builder, 165 buffered clock nets on run 015's placement span more than 40 um (half-perimeter), up to 136 um, most of them behind clock gates with a few registers each. `-sink_clustering_max_diameter 25` left 164, so a fix needs the leaves split after the tree or the gated registers kept together in placement.
 - Timing after routing. On run 013's extracted routes, before any repair, setup at SS was -251.7 ps and hold at FF -105.5 ps. The cause of most of it: the clock tree builder left the register tree's three delay buffers near the mclk pin, where it first rooted that tree, and the clock tree stage hangs both roots on the trunk's end at the core's centre, so the register tree's path runs about 200 um south and back. On the routes its 5,910 sinks arrive 90.6 ps (SS) and 77.2 ps (FF) after the gate tree's 7,530. `flow/clock_balance.tcl` lengthens the gate tree's delay chain to match; in run 013's first ECO call seven buffers brought the gap to -6.3 and +13.6 ps, and setup and hold repair after it reached -47.4 ps and -22.7 ps by the repair's own count, with 130 hold buffers.
-- The ECO round is switched off (fcbd733). Its detailed route, on the routed database with 4,439 nets to route again, held 45.6 GB at 20% of its first iteration at 12 threads and was ended by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full detailed route of this block takes 2.5 hours at 12 threads (run 013). The next pass should balance the clock roots and repair hold at global route, ahead of the one detailed route, and the clock tree stage should move the register tree's delay buffers to the trunk's end; an ECO round on routed data needs the unchanged wiring held fixed.
+- The ECO round is switched off (fcbd733). Its detailed route, on the routed database with 4,439 nets to route again, held 45.6 GB at 20% of its first iteration at 12 threads and was ended by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full detailed route of this block takes 2.5 hours at 12 threads (run 013). The clock roots are now balanced and hold repaired at global route, ahead of the one detailed route (runs 015 and 016). An ECO round on routed data needs the unchanged wiring held fixed. A round that only swaps cells between the LVT and SLVT flavours, which share outline and pins, would leave the wiring as routed; a trial of it on run 013's routed database and extracted parasitics (not committed) swapped 2,361 cells and took setup at SS from -251.7 to -226.8 ps (TNS -60.4 to -11.8 ns), but the resizer's flavour swap also picks function-equal cells of another outline (HB4xp67 LVT to BUFx4 SLVT), and the trial's own outline check stopped it there. The kit's Liberty has no cell_footprint, so `-match_cell_footprint` changed nothing. The round needs its swaps held to the same cell name across flavours before it can join the ECO stage.
 - The ECO stage saved the database after extraction, which drops the router's patches, so run 013's routing check found minimum-area markers on M2 to M6 (22,903 on M2) and corner spacing markers, and its DRC deck V1.M2.EN.2, M3.S.6 and 12 missing M2 shapes. 014aee9 copies the routed database unread, and in run 014 all of those were gone. With the round on, the ECO stage would still have to time in a session of its own.
 - The power grid breaks the DRC deck in its via arrays (V8.S.1-2 21,637, M8.S.1 10,948, V6.S.1-2-3 5,541, run 014) and the static drop is 5.43% on VDD against 3%; the grid stage needs wider cut pitches between M6 and M7 and between M8 and M9, and more metal or bumps near the north-west SRAMs. Both change the power grid stage and so restart the pass from there.
 - One M2 short and eleven spacing markers remain from the route at the keep-out's west edge and north-west corner, where rows end flush with it (runs 013 and 014).
