@@ -126,7 +126,11 @@ short of the keep-out, the port buffers and tie cells, the clock balance
 and 1,520 hold buffers changed, and which of them crowds that corner has
 not been found.
 
-In the report after iteration 7, 87% of the 4,326 markers lie in the box
+.. image:: route_markers_016.png
+
+The picture is the marker density after iteration 7, one pixel per square
+micron, drawn by ``scripts/marker_map.py --png`` from the route stage's
+report. In that report, 87% of the 4,326 markers lie in the box
 from x 78 to 122 um and y 52 to 85 um, and ``scripts/marker_map.py`` puts
 10.6% of them on the via-stack columns, which cover 4.4% of the width. The
 stacks' M5 and M6 pads in that box number 841 against run 013's 868, and
