@@ -158,8 +158,13 @@ Other work beside the run
   -11.8 ns), but it also turned ``hold17522`` from HB4xp67 LVT into BUFx4
   SLVT, another outline, and the trial's own check of outline, pins, cell
   count, location and wiring stopped on it. The kit's Liberty has no
-  ``cell_footprint``, and ``-match_cell_footprint`` gave the same result. The
-  script is not committed.
+  ``cell_footprint``, and ``-match_cell_footprint`` gave the same result. A
+  second trial held every cell whose SLVT twin of the same name is barred
+  (26,346 cells, by ``set_dont_touch``) and swapped 2,334 cells with no
+  change of outline, but its wiring check found 110,843 routed nets before
+  and 105,834 after: closing the incremental global route session strips the
+  detailed wires of the nets that the swaps marked. The script is not
+  committed.
 
 Not run
 -------

@@ -56,7 +56,7 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
 - In run 015 the clock tree stage's hold repair stopped after 105 buffers (RSZ-0064) with 480 endpoints still missing hold at FF on placement parasitics (137 SRAM data inputs), where run 012's added 1,338 and met hold; setup after the tree was -52.7 ps at SS against -17.2 ps, and mclk skew 125.1 ps against 68.8 ps. The cause has not been found.
 - Clock slew at TT comes from leaf nets whose sinks spread wide: after the tree builder, 165 buffered clock nets on run 015's placement span more than 40 um (half-perimeter), up to 136 um, most of them behind clock gates with a few registers each. `-sink_clustering_max_diameter 25` left 164, so a fix needs the leaves split after the tree or the gated registers kept together in placement.
 - Timing after routing. On run 013's extracted routes, before any repair, setup at SS was -251.7 ps and hold at FF -105.5 ps. The cause of most of it: the clock tree builder left the register tree's three delay buffers near the mclk pin, where it first rooted that tree, and the clock tree stage hangs both roots on the trunk's end at the core's centre, so the register tree's path runs about 200 um south and back. On the routes its 5,910 sinks arrive 90.6 ps (SS) and 77.2 ps (FF) after the gate tree's 7,530. `flow/clock_balance.tcl` lengthens the gate tree's delay chain to match; in run 013's first ECO call seven buffers brought the gap to -6.3 and +13.6 ps, and setup and hold repair after it reached -47.4 ps and -22.7 ps by the repair's own count, with 130 hold buffers.
-- The ECO round is switched off (fcbd733). Its detailed route, on the routed database with 4,439 nets to route again, held 45.6 GB at 20% of its first iteration at 12 threads and was ended by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full detailed route of this block takes 2.5 hours at 12 threads (run 013). The clock roots are now balanced and hold repaired at global route, ahead of the one detailed route (runs 015 and 016). An ECO round on routed data needs the unchanged wiring held fixed. A round that only swaps cells between the LVT and SLVT flavours, which share outline and pins, would leave the wiring as routed; a trial of it on run 013's routed database and extracted parasitics (not committed) swapped 2,361 cells and took setup at SS from -251.7 to -226.8 ps (TNS -60.4 to -11.8 ns), but the resizer's flavour swap also picks function-equal cells of another outline (HB4xp67 LVT to BUFx4 SLVT), and the trial's own outline check stopped it there. The kit's Liberty has no cell_footprint, so `-match_cell_footprint` changed nothing. The round needs its swaps held to the same cell name across flavours before it can join the ECO stage.
+- The ECO round is switched off (fcbd733). Its detailed route, on the routed database with 4,439 nets to route again, held 45.6 GB at 20% of its first iteration at 12 threads and was ended by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full detailed route of this block takes 2.5 hours at 12 threads (run 013). The clock roots are now balanced and hold repaired at global route, ahead of the one detailed route (runs 015 and 016). An ECO round on routed data needs the unchanged wiring held fixed. A round that only swaps cells between the LVT and SLVT flavours, which share outline and pins, would leave the wiring as routed; a trial of it on run 013's routed database and extracted parasitics (not committed) swapped 2,361 cells and took setup at SS from -251.7 to -226.8 ps (TNS -60.4 to -11.8 ns), but the resizer's flavour swap also picks function-equal cells of another outline (HB4xp67 LVT to BUFx4 SLVT), and the trial's own outline check stopped it there. The kit's Liberty has no cell_footprint, so `-match_cell_footprint` changed nothing. With every cell whose SLVT twin of the same name is barred held by set_dont_touch (26,346 cells), a second trial swapped 2,334 cells and passed the outline check, but its wiring check then found 5,009 fewer routed nets: closing the incremental global route session strips the detailed wires of the nets that the swaps marked. The round can join the ECO stage only once it keeps the wiring.
 - The ECO stage saved the database after extraction, which drops the router's patches, so run 013's routing check found minimum-area markers on M2 to M6 (22,903 on M2) and corner spacing markers, and its DRC deck V1.M2.EN.2, M3.S.6 and 12 missing M2 shapes. 014aee9 copies the routed database unread, and in run 014 all of those were gone. With the round on, the ECO stage would still have to time in a session of its own.
 - The power grid breaks the DRC deck in its via arrays (V8.S.1-2 21,637, M8.S.1 10,948, V6.S.1-2-3 5,541, run 014) and the static drop is 5.43% on VDD against 3%; the grid stage needs wider cut pitches between M6 and M7 and between M8 and M9, and more metal or bumps near the north-west SRAMs. Both change the power grid stage and so restart the pass from there.
 - One M2 short and eleven spacing markers remain from the route at the keep-out's west edge and north-west corner, where rows end flush with it (runs 013 and 014).
@@ -127,6 +127,6 @@ Flow group, in order:
 3. `make check-floorplan`, the floorplan and scan check on the placed database.
 4. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
 
-Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode, a clean-clone dry run of `.ci/run` at 15fb0bf with an empty HOME passed 10 of 10 in 1,070 s (18 minutes), with the flow step at 796 s, beside run 016's global repair and detailed route on the same machine.
+Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode, clean-clone dry runs of `.ci/run` with an empty HOME passed 10 of 10 in 1,070 s at 15fb0bf (beside run 016's global repair and detailed route) and in 1,084 s at ab9732d (beside a probe at 4 threads), the flow step at 796 and 804 s.
 
 Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the marker map on a report with an unreadable marker line and on an empty report; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail.
