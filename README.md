@@ -47,7 +47,7 @@ The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim 
 | LVS | every pin on its net | fails on the one short at the keep-out | signoff lvs, run 014 |
 | Slew, capacitance, port buffers | per Liberty and the SDC | 367 pins over the slew limit at SS, 1 over capacitance, 23 ports without a buffer | signoff electrical, run 013 |
 
-Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair (run 015's two-session stage), detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, and the clock balance measurement (`flow/clock_balance.tcl`).
+Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair (run 015's two-session stage), detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, the clock balance measurement (`flow/clock_balance.tcl`), hold repair at global route, and CI within its 20-minute aim (placement mode ci).
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
