@@ -39,10 +39,216 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -g
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts \
   -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
+# KEEP-OUT EDGE
+# pdngen holds the 1.6 um M9 straps 1 um clear of the keep-out's M9 obstruction (wide M9
+# spacing), so the two rows above the keep-out got no stacks and were fed only along their rails
+# from the keep-out's sides (run 018: 31.4 mV on VDD, 22.1 mV on VSS there). The obstruction is
+# lowered while pdngen runs and put back afterwards, so that the straps end just above the keep-out.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set keepout_box {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m9} continue
+  lappend keepout_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $keepout_box] != 4} { error "expected the keep-out as the only M9 obstruction" }
+lassign $keepout_box keep_left keep_bottom keep_right keep_top
+set strap_end [expr {$keep_top + round($keepout_m9_clearance * $dbu)}]
+odb::dbObstruction_create $block $m9 $keep_left $keep_bottom $keep_right \
+  [expr {$strap_end - round($m9_obstruction_spacing * $dbu)}]
+
 # Rows that no M9 strap of a net crosses are only reported here, since the stock repair would
 # add straps. check_power_grid below fails the stage on any rail left unconnected.
 pdn::allow_repair_channels 1
 pdngen
+
+# Keep-out restored
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $m9} { odb::dbObstruction_destroy $obstruction }
+}
+odb::dbObstruction_create $block $m9 {*}$keepout_box
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMax] > $keep_left && [$box xMin] < $keep_right && [$box yMin] < $keep_top} {
+        error "grid shape of $net enters the keep-out at ([$box xMin], [$box yMin])"
+      }
+    }
+  }
+}
+
+# SRAM EDGES
+# Where an M9 strap only grazes an SRAM's edge, pdngen still drops a stack onto the pin, and the
+# stack's M8 pad stands 19 nm from the cut end of the mesh strap beside it (run 018: three M8.S.5
+# markers at u_region_table's west edge). Such stacks are removed, since the straps over the SRAM
+# feed it.
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set small [expr {round(0.3 * $dbu)}]            ;# stack pads and cuts are smaller
+set removed 0
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    set pads {}
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m8 || [$box getDX] >= $small} continue
+      foreach macro $macros {
+        lassign $macro left bottom right top
+        if {[$box yMin] < $bottom || [$box yMax] > $top} continue
+        if {([$box xMin] < $left && [$box xMax] > $left) || ([$box xMin] < $right && [$box xMax] > $right)} {
+          lappend pads [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    foreach box [$wire getWires] {
+      if {[$box getDX] >= $small || [$box getDY] >= $small} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach pad $pads {
+        lassign $pad pad_left pad_right pad_y
+        if {$x > $pad_left && $x < $pad_right && abs($y - $pad_y) < $small / 3} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed shapes of stacks at SRAM edges removed"
+
+# M8 ACROSS THE SRAMS
+# pdngen also cuts the mesh's M8 straps at each SRAM, so the M9 straps over an SRAM met the mesh
+# only at their ends (run 018: 85.6 mV on u_capture_log, whose VDD straps get no bump). Each M8
+# strap that clears every stack pad over the SRAM by the mesh's own strap-to-pad gap is carried
+# across it, with mesh vias on the M9 straps of its net. About three in ten qualify.
+set strap_height [expr {round($m8_width * $dbu)}]
+set clearance [expr {round($sram_pad_clearance * $dbu)}]
+set overlap [expr {round(0.2 * $dbu)}]          ;# into the cut strap on each side
+set reach [expr {round(8.0 * $dbu)}]            ;# beyond the SRAM, past the cut strap ends
+
+# Straps, pads and mesh via near each SRAM
+set mesh_via ""
+foreach macro $macros { set nearby($macro) {} }
+foreach net {VDD VSS} {
+  dict set straps $net {}
+  dict set m9_straps $net {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![string match {via[78]_*} [$via getName]]} continue
+        if {[$box getDX] == round($m9_width * $dbu) && [$box getDY] == $strap_height
+            && [string match "*_1_*_[expr {round($mesh_cut_pitch * $dbu)}]_*" [$via getName]]} {
+          set mesh_via $via
+        }
+        lassign [$box getViaXY] x y
+        foreach part [$via getBoxes] {
+          if {[$part getTechLayer] eq $m8} {
+            set corners [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+              [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m9} {
+        dict lappend m9_straps $net $corners
+        continue
+      } elseif {[$box getTechLayer] ne $m8} {
+        continue
+      } elseif {[$box getDY] == $strap_height && [$box getDX] > $small} {
+        dict lappend straps $net [list [$box yMin] [$box xMin] [$box xMax]]
+      }
+      lassign $corners x1 y1 x2 y2
+      foreach macro $macros {
+        lassign $macro left bottom right top
+        if {$x2 > $left - $reach && $x1 < $right + $reach && $y2 > $bottom - $reach && $y1 < $top + $reach} {
+          lappend nearby($macro) $corners
+        }
+      }
+    }
+  }
+}
+if {$mesh_via eq ""} { error "no M8-M9 mesh via found" }
+
+# Straps carried across
+set bridges 0
+set skipped 0
+foreach net {VDD VSS} {
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set levels [dict create]
+  foreach strap [dict get $straps $net] {
+    lassign $strap y x1 x2
+    dict lappend levels $y [list $x1 $x2]
+  }
+  foreach macro $macros {
+    lassign $macro left bottom right top
+    dict for {y segments} $levels {
+      if {$y < $bottom || $y + $strap_height > $top} continue
+      set west ""
+      set east ""
+      foreach segment $segments {
+        lassign $segment x1 x2
+        if {$x2 <= $left && ($west eq "" || $x2 > $west)} { set west $x2 }
+        if {$x1 >= $right && ($east eq "" || $x1 < $east)} { set east $x1 }
+      }
+      # An SRAM against the core edge is crossed as far as its outermost strap of the net.
+      set inner {}
+      foreach strap [dict get $m9_straps $net] {
+        lassign $strap x1 y1 x2 y2
+        if {$x1 >= $left - $reach && $x2 <= $right + $reach && $y1 <= $y && $y2 >= $y + $strap_height} {
+          lappend inner [list $x1 $x2]
+        }
+      }
+      if {$west eq "" && $east eq ""} continue
+      if {$west eq ""} {
+        set start [lindex [lsort -integer -index 0 $inner] 0 0]
+        set west_overlap 0
+      } else {
+        set start $west
+        set west_overlap $overlap
+      }
+      if {$east eq ""} {
+        set end [lindex [lsort -integer -index 1 $inner] end 1]
+        set east_overlap 0
+      } else {
+        set end $east
+        set east_overlap $overlap
+      }
+      set clear 1
+      foreach shape $nearby($macro) {
+        lassign $shape x1 y1 x2 y2
+        if {$y1 == $y && $y2 == $y + $strap_height} continue
+        if {$x2 > $start - $clearance && $x1 < $end + $clearance
+            && $y2 > $y - $clearance && $y1 < $y + $strap_height + $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        incr skipped
+        continue
+      }
+      odb::dbSBox_create $wire $m8 [expr {$start - $west_overlap}] $y [expr {$end + $east_overlap}] \
+        [expr {$y + $strap_height}] STRIPE
+      foreach strap $inner {
+        lassign $strap x1 x2
+        if {$x1 >= $start && $x2 <= $end} {
+          odb::dbSBox_create $wire $mesh_via [expr {($x1 + $x2) / 2}] [expr {$y + $strap_height / 2}] STRIPE
+        }
+      }
+      incr bridges
+    }
+  }
+}
+puts "pdn: $bridges M8 straps carried across the SRAMs, $skipped left cut beside stack pads"
 
 # CHECKS
 foreach net {VDD VSS} {
