@@ -202,6 +202,16 @@ Stages not yet reached are left empty.
      - 25 router markers after iteration 20; 3 DRC markers (M8.S.5), 5 shorts
      - 62.27% placed utilization
      - 96,578 synthesized, 113,589 final
+   * - 019 release pass from empty, 30% critical nets
+     - 84cd0c3 (empty build folder)
+     - global route, repair session (stopped on overflow)
+     - -0.0409 at global route after setup repair
+     - -10.95 at global route after setup repair
+     - SS -0.0751 at global route before repair
+     - overflow in the incremental route after repair
+     -
+     - as run 018
+     - as run 018
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -250,6 +260,11 @@ stopped in the ECO stage on the threshold swap's hold check, and a second
 call with that check corrected (1e50818) ran the ECO, final and GDS stages,
 the sign-off command and the project's scripts.
 
+Run 019 is a release clone of 84cd0c3 that one call of ``RECORD=1 make
+signoff`` took from an empty build folder to the global route stage, where
+the incremental route after the repair ended with overflow; with the
+router's 30% of critical nets it is run 018 up to the clock tree.
+
 Records:
 
 * "Run 001: first synthesis of the full design"
@@ -267,3 +282,4 @@ Records:
 * "Run 016: hold repair at global route, and a slow detailed route"
 * "Run 017: one-cut grid stacks, and the repair session's guides"
 * "Run 018: a release pass from an empty build folder to sign-off"
+* "Run 019: a release pass stopped by overflow in the global repair"
