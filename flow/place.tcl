@@ -24,8 +24,6 @@ source flow/scan_stitch.tcl
 source flow/port_buffers.tcl
 split_tie_nets
 buffer_bare_ports
-source flow/keepout_buffers.tcl
-buffer_keepout_crossings
 
 # DESIGN REPAIR
 estimate_parasitics -placement
@@ -36,9 +34,6 @@ if {$place_mode eq "release"} {
   # the SLVT share stays as synthesis set it. It adds about three minutes at four threads.
   repair_timing -setup -repair_tns 0 -skip_vt_swap -skip_crit_vt_swap
 }
-
-# Repair buffers on a net across the keep-out are legalized at its edges.
-buffer_keepout_crossings
 report_worst_slack -max > $build_dir/reports/4_slack.txt
 report_tns >> $build_dir/reports/4_slack.txt
 

@@ -13,7 +13,6 @@ set slvt_share_max 0.25
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set pass_buffer {BUFx2_ASAP7_75t_L A Y}
-set crossing_buffer {BUFx4f_ASAP7_75t_L A Y}
 
 # MACROS
 # Each group is found by master and by the wrapper instance name in the macro's path.
