@@ -220,6 +220,83 @@ foreach pin $sram_clock_pins {
   incr index
 }
 
+# LEAF SPLITS
+# Some nets of the tree reach registers spread over up to 130 um, or from a buffer 20 um or
+# more away from them, mostly leaves of the tracker's entry gates. In run 018 their registers
+# saw up to 178.65 ps of clock slew at TT on the routes, against 60 ps allowed, where the
+# placement estimate read at most 68 ps, so these nets are found by their spread. The
+# registers of every clock net wider than split_span, driver included, are parted into groups
+# no wider than group_span, and each group gets a buffer of its own at its centre. Note that
+# this delays those registers by about 25 ps at SS, which the hold repair below has to meet.
+set split_span 25.0                        ;# um, half-perimeter
+set group_span 15.0
+set group_sinks 16
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# Halve a list of {pin x y} across its longer side until each part fits.
+proc sink_groups {sinks span limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span && [llength $sinks] <= $limit} { return [list $sinks] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_groups [lrange $sorted 0 $half-1] $span $limit] \
+    [sink_groups [lrange $sorted $half end] $span $limit]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins] { dict set register_pins [[sta::sta_to_db_pin $pin] getId] 1 }
+
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getFirstOutput] eq "NULL"} continue
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs $x
+    lappend ys $y
+    if {[dict exists $register_pins [$pin getId]]} { lappend sinks [list $pin $x $y] }
+  }
+  if {![llength $sinks]} continue
+  set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$half_perimeter > round($split_span * $dbu)} { lappend wide_nets [list $net $sinks] }
+}
+
+set index 0
+foreach entry $wide_nets {
+  lassign $entry net sinks
+  foreach group [sink_groups $sinks [expr {round($group_span * $dbu)}] $group_sinks] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set buffer [odb::dbInst_create $block $split_master clock_split_$index]
+    $buffer setLocation [expr {$sum_x / [llength $group] - [$split_master getWidth] / 2}] \
+      [expr {$sum_y / [llength $group] - [$split_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set group_net [odb::dbNet_create $block clock_split_net_$index]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach sink $group {
+      set pin [lindex $sink 0]
+      $pin disconnect
+      $pin connect $group_net
+    }
+    incr index
+  }
+}
+puts [format "cts: %d clock nets wider than %.0f um split, %d buffers added" [llength $wide_nets] $split_span $index]
+
 # KEEP-OUT CROSSINGS
 # Clock nets with their driver or sinks low on both sides of the keep-out, for the record.
 set crossings {}
