@@ -803,8 +803,22 @@ mV per rail. The table gives the estimate made before the layout, at the
 The kit gives no resistance for M8 and M9, so the mesh figure assumes the
 M7 sheet resistance. The flow's drop analysis replaces these figures. The
 grid as built has M8 straps of 0.08 um, one between each pair of rails,
-and M9 straps of 0.8 um every 5.4 um for each net, which keeps the via
-stacks to the rails short.
+and M9 straps of 1.6 um every 5.4 um for each net, which keeps the via
+stacks to the rails short. Each stack has one cut on every via layer, so
+that its pads stay small for the router.
+
+The M9 straps over an SRAM meet the mesh only where M8 joins them, and the
+power grid generator cuts every M8 strap at the SRAM's edges. Over
+``u_capture_log``'s SRAM no VDD bump lands, so in run 018 its current ran
+84 um along three straps from the macro's south edge and sign-off read
+85.6 mV there (13.59%). The grid therefore carries an M8 strap across each
+SRAM wherever it clears the stack pads over the SRAM by 75 nm, the mesh's
+own gap between a strap and a pad, with mesh vias on the M9 straps of its
+net. The M9 straps over the keep-out's width end 0.2 um above it, so that
+the rows just above the keep-out get stacks of their own. In a drop probe
+on run 018's placement with these changes (recorded with run 020), the
+worst drop fell from 12.2% to 1.8% on VDD and from 2.6% to 1.9% on VSS. No
+sign-off has measured the changed grid yet.
 
 
 Bumps for the drop analysis
