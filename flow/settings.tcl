@@ -53,9 +53,6 @@ set m9_offset 1.35
 set mesh_cut_pitch 0.114
 set stack_cuts 1                           ;# cut columns of a via stack: one keeps its pads small
 set stack_cut_pitch 0.1                    ;# um, V8 cuts of 40 nm need 57 nm between them
-set sram_pad_clearance 0.075               ;# um, M8 strap over an SRAM to a stack pad, as in the mesh
-set keepout_m9_clearance 0.2               ;# um, M9 strap ends above the keep-out
-set m9_obstruction_spacing 1.0             ;# um, pdngen's spacing of the 1.6 um straps to an obstruction
 
 # PLACEMENT
 set threads 8
