@@ -810,15 +810,16 @@ that its pads stay small for the router.
 The M9 straps over an SRAM meet the mesh only where M8 joins them, and the
 power grid generator cuts every M8 strap at the SRAM's edges. Over
 ``u_capture_log``'s SRAM no VDD bump lands, so in run 018 its current ran
-84 um along three straps from the macro's south edge and sign-off read
-85.6 mV there (13.59%). The grid therefore carries an M8 strap across each
-SRAM wherever it clears the stack pads over the SRAM by 75 nm, the mesh's
-own gap between a strap and a pad, with mesh vias on the M9 straps of its
-net. The M9 straps over the keep-out's width end 0.2 um above it, so that
-the rows just above the keep-out get stacks of their own. In a drop probe
-on run 018's placement with these changes (recorded with run 020), the
-worst drop fell from 12.2% to 1.8% on VDD and from 2.6% to 1.9% on VSS. No
-sign-off has measured the changed grid yet.
+84 um along three straps from the macro's south edge, and sign-off read
+85.6 mV there (13.59%). The generator also holds the 1.6 um M9 straps 1 um
+clear of the keep-out, so the rails just above it get no stacks and are fed
+along 58 um of rail. M8 straps carried across each SRAM wherever they clear
+the stack pads by 75 nm, and M9 straps ending 0.2 um above the keep-out,
+took the worst drop from 12.2% to 1.8% on VDD and from 2.6% to 1.9% on VSS
+in a drop probe on run 018's placement (recorded with run 020). With that
+grid, the global repair session stopped twice on the global router's edge
+usage errors (run 020), so the change is not in the flow until that is
+understood.
 
 
 Bumps for the drop analysis

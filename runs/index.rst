@@ -212,6 +212,16 @@ Stages not yet reached are left empty.
      -
      - as run 018
      - as run 018
+   * - 020 new grid and split clock leaves
+     - 184671e (build folder started at a66f7be)
+     - global route, repair session (stopped on GRT-0229)
+     - -0.1631 at global route after repair_design
+     - -32.44 at global route after repair_design
+     - SS -0.0693, FF -0.0641 at global route before repair
+     - 0 before the repair
+     -
+     - as run 018
+     - as run 018 after synthesis
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -265,6 +275,12 @@ signoff`` took from an empty build folder to the global route stage, where
 the incremental route after the repair ended with overflow; with the
 router's 30% of critical nets it is run 018 up to the clock tree.
 
+Run 020 is a release clone of 184671e taken by ``make signoff
+THREADS=12`` to the global route stage, with the grid change of d822fb9
+and the clock leaf split of 184671e, where the global repair session
+stopped on the router's GRT-0229; both changes are out again (92090cb,
+99494f5).
+
 Records:
 
 * "Run 001: first synthesis of the full design"
@@ -283,3 +299,4 @@ Records:
 * "Run 017: one-cut grid stacks, and the repair session's guides"
 * "Run 018: a release pass from an empty build folder to sign-off"
 * "Run 019: a release pass stopped by overflow in the global repair"
+* "Run 020: the new grid and split clock leaves, stopped in the global repair"

@@ -8,7 +8,9 @@ The picture is the final database of run 013 with its signal wires on M2 to M7 (
 
 ## Status
 
-The design is not signed off, and milestone 2 is open. Run 018 is the latest full pass: a release clone at 10ee11b, built by `RECORD=1 make signoff THREADS=8` from an empty build folder on this machine through synthesis, floorplan, power grid, placement, clock tree, global and detailed route. That call stopped in the ECO stage on the threshold swap's own hold check, which stopped on hold at SS falling from +9.2 to +7.3 ps although it stayed met. A second call in the same build folder, with `flow/eco_swap.tcl` of 1e50818 (the check corrected), ran the ECO, final and GDS stages, the sign-off command and the project's scripts. `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, 21 checks passed; failed: slack, electrical (on three pending rows of run 013 under which nothing fails any more, and changed figures); open: routing, ir, drc, lvs, clocks. `signoff/pending` now carries run 018's figures, runs/signoff.csv its record, and the project's five layout scripts passed on its final database. The layout figures of the table come from run 018 unless a row names another run. What milestone 2 still lacks: one call of `make signoff` from an empty build folder through to the report, and the misses below, above all the nets that cross the monitor keep-out, the VDD drop of the one-cut grid stacks, and the ECO round. Commits after 10ee11b that no layout run has carried: the global router's 30% of critical nets (d00602b) and the swap's corrected checks beyond run 018's second call (1e50818).
+The design is not signed off, and milestone 2 is open. Run 018 is the latest full pass: a release clone at 10ee11b, built by `RECORD=1 make signoff THREADS=8` from an empty build folder on this machine through synthesis, floorplan, power grid, placement, clock tree, global and detailed route. That call stopped in the ECO stage on the threshold swap's own hold check, which stopped on hold at SS falling from +9.2 to +7.3 ps although it stayed met. A second call in the same build folder, with `flow/eco_swap.tcl` of 1e50818 (the check corrected), ran the ECO, final and GDS stages, the sign-off command and the project's scripts. `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, 21 checks passed; failed: slack, electrical (on three pending rows of run 013 under which nothing fails any more, and changed figures); open: routing, ir, drc, lvs, clocks. `signoff/pending` now carries run 018's figures, runs/signoff.csv its record, and the project's five layout scripts passed on its final database. The layout figures of the table come from run 018 unless a row names another run. What milestone 2 still lacks: one call of `make signoff` from an empty build folder through to the report, and the misses below, above all the nets that cross the monitor keep-out, the VDD drop at the SRAMs, and the ECO round.
+
+Runs 019 and 020 (this machine, both from empty build folders) did not reach the detailed route. Run 019, at 84cd0c3 with the global router's 30% of critical nets (d00602b), repeated run 018 to the clock tree, took setup after the global repair to -40.9 ps (run 018: -68.2 ps), and stopped there because the incremental route after the repair overflowed (GRT-0116); fa921f1 sets the router's default of 10% again. Run 020, at 184671e, tried a grid with M8 straps across the SRAMs and M9 straps ending just above the keep-out (d822fb9), which a drop probe put at 1.8% on VDD and 1.9% on VSS against 12.2% and 2.6% for run 018's grid, and clock leaves split by spread (184671e), which left no register clock pin over 60 ps at TT on the estimate against 14. Its global repair session stopped on the router's GRT-0229 (an edge usage count gone below zero), and again on the same database at 8 threads; with the grid change alone it stopped on GRT-0228. Both changes are out again (92090cb, 99494f5), so the flow at the head is run 018's (10ee11b) with the swap's corrected checks (1e50818), which run 018's second call carried, and the router's default set by name. The next full pass is to start from an empty build folder at the start of a session.
 
 Run 015 (release clone at cac89b1, empty build folder) carried the fixes for run 013's misses (power grid via pitches and M9 width, rows short of the keep-out, port buffers and tie cells, the clock balance at global route) through the clock tree, and its global route stage passed once split in two sessions (0e7f37f). Run 016, in the same clone and build folder at 4ee5de6, added hold repair on the global routes: 1,520 buffers took hold from -57.3 ps (SS) and -69.4 ps (FF) to +1.5 and +0.5 ps, with setup at SS at -50.1 ps. Its detailed route then converged far more slowly than run 013's (4,322 markers after iteration 7, against 102) and was stopped, with 87% of the markers along the keep-out's west edge and above its north-west corner. So no layout of the new grid, rows and ports has been routed, and the layout figures in the table are still those of runs 013 and 014.
 
@@ -53,17 +55,17 @@ Closed so far: the RTL freeze, the specification, interface and register map in 
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
-- The monitor keep-out is a barrier for wires that the placer and the placement estimate do not see. On run 018's balanced global routes (10ee11b), 426 nets have pins both west and east of the keep-out below its top (1,174 pins), 384 of them driven from the west: 129 port buffers (96 on `dfi_rddata`, whose input registers were placed on the other side), 163 logic cells, 132 repair buffers and 2 flops. Each must go round the keep-out's north side, at least 35,563 um more than the straight estimate in all, through the corner where the detailed route's markers gather. Setup at SS reads -54.3 ps with placement parasitics and -300.0 ps with the global routes' on the same database; on the worst path a repair buffer east of the keep-out drives sinks on its west side through about 250 um of guides for a half-perimeter of 63.6 um. Holding the 641 DFI registers on their pins' side during global placement made it worse (640 such nets, -643.5 ps on the first session's routes, a probe recorded in run 018). Run 016's slow detailed route (guides that lost the upper layers in the repair session) is fixed by 5b963ad; run 018's route closed to 25 markers after 20 iterations.
-- Run 018's global repair left setup at SS at -68.2 ps (TNS -14.4 ns) and hold at -13.1 ps (SS) and -20.1 ps (FF) on the global routes, with the hold repair bounded at 1,000 iterations (10ee11b; run 017's unbounded repair ran 4,000 iterations in 45 minutes and left -27.9 and -43.9 ps). d00602b lets the global router route the worst 30% of nets first, which took setup before repair from -300.0 to -267.2 ps (TNS -115.8 to -79.1 ns) and after the setup repair from -68.2 to -56.6 ps in a probe; no detailed route has carried it.
+- The monitor keep-out is a barrier for wires that the placer and the placement estimate do not see. On run 018's balanced global routes (10ee11b), 426 nets have pins both west and east of the keep-out below its top (1,174 pins), 384 of them driven from the west: 129 port buffers (96 on `dfi_rddata`, whose input registers were placed on the other side), 163 logic cells, 132 repair buffers and 2 flops. Each must go round the keep-out's north side, at least 35,563 um more than the straight estimate in all, through the corner where the detailed route's markers gather. Setup at SS reads -54.3 ps with placement parasitics and -300.0 ps with the global routes' on the same database; on the worst path a repair buffer east of the keep-out drives sinks on its west side through about 250 um of guides for a half-perimeter of 63.6 um. Holding the 641 DFI registers on their pins' side during global placement made it worse (640 such nets, -643.5 ps on the first session's routes, a probe recorded in run 018). Global placement puts the encoder in the west pocket beside the keep-out and the decoder, with all 320 `rd_half_data` registers, in the east one. Two more remedies were probed (recorded with run 020): moving the codec's registers out of the pockets to the north of the keep-out left 357 crossing nets; a buffer above the keep-out's top for each crossing net (a66f7be, out again in d7ab999) left 2, but setup at SS on the first global routes read -578.2 ps against run 019's -412.7 ps, its worst path running through two of the 425 buffers, all placed at the middle of the top edge. Run 016's slow detailed route (guides that lost the upper layers in the repair session) is fixed by 5b963ad; run 018's route closed to 25 markers after 20 iterations.
+- Run 018's global repair left setup at SS at -68.2 ps (TNS -14.4 ns) and hold at -13.1 ps (SS) and -20.1 ps (FF) on the global routes, with the hold repair bounded at 1,000 iterations (10ee11b; run 017's unbounded repair ran 4,000 iterations in 45 minutes and left -27.9 and -43.9 ps). Routing the worst 30% of nets first (d00602b) took setup after the setup repair to -56.6 ps in a probe and to -40.9 ps in run 019, but run 019's incremental route after the repair then overflowed, so the flow routes the router's default 10% first again (fa921f1).
 - On run 016's global routes the SDC's port budgets counted from `host_rrsp_data[173]`, picked by `at_mean_arrival` before any parasitics were estimated, whose clock arrives 62 ps after the mean there. Read again on those parasitics, setup at SS went from -50.1 to -42.6 ps and hold at FF from +0.5 to -3.2 ps. 6c68d46 reads the SDC again in each stage once its parasitics are in; no run has carried it through a stage yet. The worst setup paths left on those routes are the write buffer's data and metadata inputs, `host_rrsp_ready` into the tracker's pending flags, and the decoder's `scale` to `theta` registers.
 - In run 015 the clock tree stage's hold repair stopped after 105 buffers (RSZ-0064) with 480 endpoints still missing hold at FF on placement parasitics (137 SRAM data inputs), where run 012's added 1,338 and met hold; setup after the tree was -52.7 ps at SS against -17.2 ps, and mclk skew 125.1 ps against 68.8 ps. The cause has not been found.
 - Clock slew at TT comes from leaf nets whose sinks spread wide: after the tree builder, 165 buffered clock nets on run 015's placement span more than 40 um (half-perimeter), up to 136 um, most of them behind clock gates with a few registers each. `-sink_clustering_max_diameter 25` left 164, so a fix needs the leaves split after the tree or the gated registers kept together in placement.
 - Timing after routing. Run 018's extracted routes read setup at SS -143.0 ps (TNS -39.9 ns) and hold +9.2 ps at SS and -18.1 ps at FF before any repair, against run 013's -251.7, -58.6 and -93.0 ps: the clock balance and the hold repair on the global routes held. The threshold swap brought setup to -71.8 ps, and sign-off read -63.4 ps with 300 failing endpoints (worst `sch_cmd_tag[5]` to `command_valid`) and hold -11.9 ps at FF on 67. Most of the setup gap between placement and routing comes from the nets that cross the keep-out (first item).
 - The ECO round is switched off (fcbd733). Its detailed route, on the routed database with 4,439 nets to route again, held 45.6 GB at 20% of its first iteration at 12 threads and was ended by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full detailed route of this block takes 2.5 hours at 12 threads (run 013). The clock roots are now balanced and hold repaired at global route, ahead of the one detailed route (runs 015 and 016). An ECO round on routed data needs the unchanged wiring held fixed. A round that only swaps cells between the LVT and SLVT flavours, which share outline and pins, would leave the wiring as routed; a trial of it on run 013's routed database and extracted parasitics (not committed) swapped 2,361 cells and took setup at SS from -251.7 to -226.8 ps (TNS -60.4 to -11.8 ns), but the resizer's flavour swap also picks function-equal cells of another outline (HB4xp67 LVT to BUFx4 SLVT), and the trial's own outline check stopped it there. The kit's Liberty has no cell_footprint, so `-match_cell_footprint` changed nothing. With every cell whose SLVT twin of the same name is barred held by set_dont_touch (26,346 cells), a second trial swapped 2,334 cells and passed the outline check, but its wiring check then found 5,009 fewer routed nets: closing the incremental global route session strips the detailed wires of the nets that the swaps marked. The swap therefore joined the ECO stage as a session of its own (`flow/eco_swap.tcl`, d0ed179) that calls `replace_cell` alone, with no resizer and no router: on run 013's routed database and parasitics it swapped 7,541 cells in three passes and took setup at SS from -251.7 to -228.0 ps (TNS -60.44 to -8.94 ns), with hold at FF from -93.0 to -90.5 ps and every wire kept. The worst paths left have no LVT cell whose twin is allowed; the hold misses and the clock skew behind them still need the round that routes again. Run 018 carried it to sign-off: its first pass swapped 7,666 cells (setup at SS -143.0 to -71.8 ps, TNS -39.9 to -9.70 ns), and its second pass, which made setup worse (-81.2 ps), was undone by 1e50818.
 - The ECO stage saved the database after extraction, which drops the router's patches, so run 013's routing check found minimum-area markers on M2 to M6 (22,903 on M2) and corner spacing markers, and its DRC deck V1.M2.EN.2, M3.S.6 and 12 missing M2 shapes. 014aee9 copies the routed database unread, and in run 014 all of those were gone. With the round on, the ECO stage would still have to time in a session of its own.
-- The power grid: with the one-cut stacks (6ef274b) the DRC deck's grid markers fell from 38,126 (run 014) to 3 M8.S.5 markers at x 46.30 um (run 018), but the static drop on VDD rose to 13.59% (85.6 mV at `u_capture_log`'s SRAM) against 3% and run 013's 5.43%; VSS reads 3.51%. The grid needs more cut area in its stacks without breaking the spacing rules, or more stacks, and more metal or bumps near the north-east SRAMs. That changes the power grid stage and restarts a pass from there.
+- The power grid: with the one-cut stacks (6ef274b) the DRC deck's grid markers fell from 38,126 (run 014) to 3 M8.S.5 markers at x 46.30 um (run 018), but the static drop on VDD rose to 13.59% (85.6 mV at `u_capture_log`'s SRAM) against 3% and run 013's 5.43%; VSS reads 3.51%. A drop probe recorded with run 020 found the causes: pdngen cuts every M8 strap at the SRAMs, so the M9 straps over `u_capture_log`, where no VDD bump lands, were fed only from the macro's south edge, 84 um away; pdngen keeps the M9 straps 1 um clear of the keep-out, so the rails just above it get no stacks; and the three M8.S.5 markers are stacks on an M9 strap that only grazes `u_region_table`'s west edge. A grid with M8 straps carried across the SRAMs, M9 straps ending 0.2 um above the keep-out and no grazing stacks (d822fb9) read 1.8% on VDD and 1.9% on VSS in that probe, but with it the global repair session stopped on the router's GRT-0229 and GRT-0228 (run 020), so it is out again (99494f5). Its bridge code also stopped on an empty strap list when run on a clock tree database instead of the floorplan.
 - Run 018's detailed route left 25 markers and 5 shorts, all at the keep-out's north-west corner (x 87.5 to 88.4 um, y 57.9 to 59.4 um), where the nets that cross the keep-out turn round it; the routing and lvs checks fail on them.
-- Clock slew: 98 register clock pins over 60 ps at TT (worst 178.65 ps); signal slew 304 pins over at SS (worst 0.595 ns), 2 pins over capacitance (run 018). Every port now has its buffer.
+- Clock slew: 98 register clock pins over 60 ps at TT (worst 178.65 ps); signal slew 304 pins over at SS (worst 0.595 ns), 2 pins over capacitance (run 018). Every port now has its buffer. The worst signal slew pins are on nets that cross the keep-out (a buffer at x 158.8 um driving sinks at x 76 um), and the worst capacitance on 60 um nets over the keep-out's top. The clock pins over the limit sit mostly on the tracker entries' gated leaves, up to 100 um wide. Splitting every clock net wider than 25 um into groups of at most 15 um behind buffers of their own (184671e) left no pin over 60 ps at TT on the placement estimate (14 before, worst 32.5 ps), for setup after the tree at -37.5 ps against -24.4 ps and mclk skew 109.3 ps against 103.9 ps; it went out again with the grid change after run 020 and has not passed a global repair on run 018's grid (a trial of that was still running at the landing).
 - Run 018 ran from an empty build folder at 03:26 to the GDS at 07:45 on this machine (synthesis to clock tree 42 minutes, global route 53, detailed route 130, ECO 10, final and GDS 7, besides the first call's failed ECO stage of 11 minutes and 6 minutes between the calls), and the sign-off command took 45 minutes beside the project's scripts, so a pass fits one session when it starts at the session's start. No single call has yet run from empty to the sign-off report: run 018's first call stopped in the ECO stage on the swap's own hold check.
 - Cells flush with the keep-out's west and east edges leave markers that the router cannot clear; the floorplan should end the rows short of the keep-out. Holding back more of M2 to M4 from the global router (0.5 and 0.4 on M2 against 0.25) left overflow after 50 congestion iterations in run 011, so the flow keeps 0.25. Stack pads put on the routing grid (`add_pdn_connect -ongrid`) halved the markers on the via-stack columns in a routing test case (run 012); that is not in the flow yet.
 - The rtl check proves all but 240 of its 43,462 compare points on run 013's final netlist (SRAM inputs of the write buffer's metadata macro among them), which rest on 20,000 random cycles.
@@ -130,6 +132,6 @@ Flow group, in order:
 3. `make check-floorplan`, the floorplan and scan check on the placed database.
 4. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
 
-Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode, clean-clone dry runs of `.ci/run` with an empty HOME passed 10 of 10 in 1,070 s at 15fb0bf (beside run 016's global repair and detailed route) in 1,084 s at ab9732d (beside a probe at 4 threads), in 1,117 s at 5b963ad (beside run 017's global repair and the start of its detailed route), and in 1,560 s at d396e4f (beside run 018's sign-off command and project scripts), the flow step at 796, 804, 850 and 697 s.
+Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode, clean-clone dry runs of `.ci/run` with an empty HOME passed 10 of 10 in 1,070 s at 15fb0bf (beside run 016's global repair and detailed route) in 1,084 s at ab9732d (beside a probe at 4 threads), in 1,117 s at 5b963ad (beside run 017's global repair and the start of its detailed route), in 1,560 s at d396e4f (beside run 018's sign-off command and project scripts), and in 1,158 s at 184671e (beside run 020's placement), the flow step at 796, 804, 850, 697 and 864 s.
 
 Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the marker map on a report with an unreadable marker line and on an empty report; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail. Two checks carry a fault switch of their own instead, since their bad inputs are states of a session: the threshold swap's checks failed on run 013's routed database with `ECO_SWAP_FAULT` set to outline, move, wire and hold, and the global repair's guide check failed on run 016's balanced database with `GLOBAL_REPAIR_FAULT=guides` (upper layers 38.0% of the guide area before the repair, 30.6% after).
