@@ -80,9 +80,12 @@ found the register root 79.9 ps behind the gate root with two buffers,
 against 28.1 ps in run 018; the cause was not found. Runs 017 and 018 passed
 the same session on the grid before d822fb9, so the grid change is the
 common factor of both errors, though how it leads to them is not known.
-A third trial, the leaf split on run 018's grid (the clock tree database
-of the clock probe below), was in its global repair session at the
-landing.
+A third trial took the leaf split on run 018's grid (the clock tree
+database of the clock probe below) through the global route stage at
+fa921f1's settings. Its first session read setup at SS -277.1 ps (TNS
+-104.8 ns) and hold -30.1 ps at SS and -44.0 ps at FF before the clock
+balance, against run 018's -376.0 ps (TNS -121.5 ns), -38.7 and -52.8 ps,
+and the balance chose four buffers as in run 018. E3_REPAIR
 
 Probes beside the pass
 ----------------------
