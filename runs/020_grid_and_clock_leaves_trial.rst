@@ -85,7 +85,31 @@ database of the clock probe below) through the global route stage at
 fa921f1's settings. Its first session read setup at SS -277.1 ps (TNS
 -104.8 ns) and hold -30.1 ps at SS and -44.0 ps at FF before the clock
 balance, against run 018's -376.0 ps (TNS -121.5 ns), -38.7 and -52.8 ps,
-and the balance chose four buffers as in run 018. E3_REPAIR
+and the balance chose four buffers as in run 018. Its repair session then
+passed, in 39 minutes at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the repair session
+     - Run 018
+     - Leaf split, run 018's grid
+   * - Setup at SS after the setup repair
+     - -68.2 ps (TNS -6.9 ns)
+     - -99.5 ps (TNS -14.1 ns)
+   * - Hold at SS and FF before the hold repair
+     - -68.0 and -60.4 ps (TNS at FF -19.0 ns)
+     - -45.0 and -56.4 ps (TNS at FF -6.4 ns)
+   * - After the hold repair: setup at SS, hold at SS and FF
+     - -68.2 ps (TNS -14.4 ns), -13.1 ps, -20.1 ps
+     - -99.5 ps (TNS -22.7 ns), +4.1 ps, -15.4 ps
+   * - M4 to M7 share of the guide area after the repair
+     - 37.1%
+     - 37.1%
+
+So the leaf split passes the global route stage on run 018's grid, with hold
+better and setup about 31 ps worse than run 018 on the global routes. No
+detailed route has carried it.
 
 Probes beside the pass
 ----------------------

@@ -65,7 +65,7 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
 - The ECO stage saved the database after extraction, which drops the router's patches, so run 013's routing check found minimum-area markers on M2 to M6 (22,903 on M2) and corner spacing markers, and its DRC deck V1.M2.EN.2, M3.S.6 and 12 missing M2 shapes. 014aee9 copies the routed database unread, and in run 014 all of those were gone. With the round on, the ECO stage would still have to time in a session of its own.
 - The power grid: with the one-cut stacks (6ef274b) the DRC deck's grid markers fell from 38,126 (run 014) to 3 M8.S.5 markers at x 46.30 um (run 018), but the static drop on VDD rose to 13.59% (85.6 mV at `u_capture_log`'s SRAM) against 3% and run 013's 5.43%; VSS reads 3.51%. A drop probe recorded with run 020 found the causes: pdngen cuts every M8 strap at the SRAMs, so the M9 straps over `u_capture_log`, where no VDD bump lands, were fed only from the macro's south edge, 84 um away; pdngen keeps the M9 straps 1 um clear of the keep-out, so the rails just above it get no stacks; and the three M8.S.5 markers are stacks on an M9 strap that only grazes `u_region_table`'s west edge. A grid with M8 straps carried across the SRAMs, M9 straps ending 0.2 um above the keep-out and no grazing stacks (d822fb9) read 1.8% on VDD and 1.9% on VSS in that probe, but with it the global repair session stopped on the router's GRT-0229 and GRT-0228 (run 020), so it is out again (99494f5). Its bridge code also stopped on an empty strap list when run on a clock tree database instead of the floorplan.
 - Run 018's detailed route left 25 markers and 5 shorts, all at the keep-out's north-west corner (x 87.5 to 88.4 um, y 57.9 to 59.4 um), where the nets that cross the keep-out turn round it; the routing and lvs checks fail on them.
-- Clock slew: 98 register clock pins over 60 ps at TT (worst 178.65 ps); signal slew 304 pins over at SS (worst 0.595 ns), 2 pins over capacitance (run 018). Every port now has its buffer. The worst signal slew pins are on nets that cross the keep-out (a buffer at x 158.8 um driving sinks at x 76 um), and the worst capacitance on 60 um nets over the keep-out's top. The clock pins over the limit sit mostly on the tracker entries' gated leaves, up to 100 um wide. Splitting every clock net wider than 25 um into groups of at most 15 um behind buffers of their own (184671e) left no pin over 60 ps at TT on the placement estimate (14 before, worst 32.5 ps), for setup after the tree at -37.5 ps against -24.4 ps and mclk skew 109.3 ps against 103.9 ps; it went out again with the grid change after run 020 and has not passed a global repair on run 018's grid (a trial of that was still running at the landing).
+- Clock slew: 98 register clock pins over 60 ps at TT (worst 178.65 ps); signal slew 304 pins over at SS (worst 0.595 ns), 2 pins over capacitance (run 018). Every port now has its buffer. The worst signal slew pins are on nets that cross the keep-out (a buffer at x 158.8 um driving sinks at x 76 um), and the worst capacitance on 60 um nets over the keep-out's top. The clock pins over the limit sit mostly on the tracker entries' gated leaves, up to 100 um wide. Splitting every clock net wider than 25 um into groups of at most 15 um behind buffers of their own (184671e) left no pin over 60 ps at TT on the placement estimate (14 before, worst 32.5 ps), for setup after the tree at -37.5 ps against -24.4 ps and mclk skew 109.3 ps against 103.9 ps; it went out again with the grid change after run 020. On run 018's grid it passed the whole global route stage in a trial (recorded with run 020), with hold at +4.1 ps (SS) and -15.4 ps (FF) against run 018's -13.1 and -20.1 ps, but setup at SS at -99.5 ps against -68.2 ps; no detailed route has carried it.
 - Run 018 ran from an empty build folder at 03:26 to the GDS at 07:45 on this machine (synthesis to clock tree 42 minutes, global route 53, detailed route 130, ECO 10, final and GDS 7, besides the first call's failed ECO stage of 11 minutes and 6 minutes between the calls), and the sign-off command took 45 minutes beside the project's scripts, so a pass fits one session when it starts at the session's start. No single call has yet run from empty to the sign-off report: run 018's first call stopped in the ECO stage on the swap's own hold check.
 - Cells flush with the keep-out's west and east edges leave markers that the router cannot clear; the floorplan should end the rows short of the keep-out. Holding back more of M2 to M4 from the global router (0.5 and 0.4 on M2 against 0.25) left overflow after 50 congestion iterations in run 011, so the flow keeps 0.25. Stack pads put on the routing grid (`add_pdn_connect -ongrid`) halved the markers on the via-stack columns in a routing test case (run 012); that is not in the flow yet.
 - The rtl check proves all but 240 of its 43,462 compare points on run 013's final netlist (SRAM inputs of the write buffer's metadata macro among them), which rest on 20,000 random cycles.
