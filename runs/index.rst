@@ -222,6 +222,16 @@ Stages not yet reached are left empty.
      -
      - as run 018
      - as run 018 after synthesis
+   * - 021 one call from empty to the sign-off report
+     - 3aa15ef (empty build folder, one call)
+     - sign-off
+     - -0.0634 (sign-off)
+     - -7.11 (sign-off)
+     - FF -0.0119, SS met (sign-off)
+     - 0
+     - as run 018: 25 router markers, 3 DRC markers (M8.S.5), 5 shorts
+     - 62.27% placed utilization
+     - 96,578 synthesized, 113,589 final
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -281,6 +291,12 @@ and the clock leaf split of 184671e, where the global repair session
 stopped on the router's GRT-0229; both changes are out again (92090cb,
 99494f5).
 
+Run 021 is a release clone of 3aa15ef that one call of ``RECORD=1 make
+signoff THREADS=8`` took from an empty build folder through the GDS, the
+sign-off command and the project's scripts, with every figure as in run
+018. Its record also holds trials of run 020's grid change part by part,
+a drop probe, and a trial of the rows split above the keep-out.
+
 Records:
 
 * "Run 001: first synthesis of the full design"
@@ -300,3 +316,4 @@ Records:
 * "Run 018: a release pass from an empty build folder to sign-off"
 * "Run 019: a release pass stopped by overflow in the global repair"
 * "Run 020: the new grid and split clock leaves, stopped in the global repair"
+* "Run 021: one call from an empty build folder to the sign-off report"

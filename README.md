@@ -2,15 +2,15 @@
 
 Davenport-MDP is the ECC and metadata data path of one DDR5 sub-channel, placed between the memory controller's scheduler and the DFI PHY. Each 64-byte line travels as an 80-byte burst whose 16 redundancy bytes hold Reed-Solomon check symbols (8, 6 or 4 per codeword) and, under a per-region layout, the memory tag, key-ID and directory state. The block is one flat level, `mdp`, in SystemVerilog on ASAP7 at mclk 1.067 GHz, with nine SRAM macros. Since there is one flat level, no flat-timing script across a hierarchy is needed.
 
-![Final database, run 013](runs/routed_013.png)
+![Final database, run 021](runs/routed_021.png)
 
-The picture is the final database of run 013 with its signal wires on M2 to M7 (M1, M8 and M9 hidden), drawn by `scripts/layout_image.tcl` with `SHOW_LAYERS` and reduced to 640 pixels and 64 colours by ImageMagick. The SRAMs stand along the west and east edges and at the north, and the monitor keep-out is the dark square on the south edge, with no wire over it.
+The picture is the final database of run 021 (3aa15ef) with its signal wires on M2 to M7 (M1, M8 and M9 hidden), drawn by `scripts/layout_image.tcl` with `SHOW_LAYERS` and reduced to 640 pixels and 64 colours by ImageMagick. The SRAMs stand along the west and east edges and at the north, and the monitor keep-out is the dark square on the south edge, with no wire over it.
 
 ## Status
 
-The design is not signed off, and milestone 2 is open. Run 018 is the latest full pass: a release clone at 10ee11b, built by `RECORD=1 make signoff THREADS=8` from an empty build folder on this machine through synthesis, floorplan, power grid, placement, clock tree, global and detailed route. That call stopped in the ECO stage on the threshold swap's own hold check, which stopped on hold at SS falling from +9.2 to +7.3 ps although it stayed met. A second call in the same build folder, with `flow/eco_swap.tcl` of 1e50818 (the check corrected), ran the ECO, final and GDS stages, the sign-off command and the project's scripts. `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF: SIGNOFF FAIL, 21 checks passed; failed: slack, electrical (on three pending rows of run 013 under which nothing fails any more, and changed figures); open: routing, ir, drc, lvs, clocks. `signoff/pending` now carries run 018's figures, runs/signoff.csv its record, and the project's five layout scripts passed on its final database. The layout figures of the table come from run 018 unless a row names another run. What milestone 2 still lacks: one call of `make signoff` from an empty build folder through to the report, and the misses below, above all the nets that cross the monitor keep-out, the VDD drop at the SRAMs, and the ECO round.
+The design is not signed off. Run 021 is the latest full pass and the first that one call took from an empty build folder to the sign-off report: a release clone at 3aa15ef, built by `RECORD=1 make signoff THREADS=8` on this machine through synthesis, floorplan, power grid, placement, clock tree, global and detailed route, the ECO stage with its threshold swap, the final and GDS stages, then `signoff run signoff/mdp.toml --record` in both modes at SS, TT and FF and the project's scripts, in 4 h 53 min (flow 4 h 04 min, sign-off command 46 min beside the scripts), ending with `7 passed, 0 failed`. Verdict: SIGNOFF OPEN, 21 checks passed; open, every miss under a row of `signoff/pending`: routing, ir, drc, lvs, slack, clocks, electrical. Every stage and every sign-off figure repeated run 018's (10ee11b, two calls, the second from the ECO stage with `flow/eco_swap.tcl` of 1e50818), and `runs/signoff.csv` as recorded equals run 018's. With this pass, the pending list, coverage in CI and the RTL freeze, every item of milestone 2 has landed. The layout figures of the table come from runs 018 and 021 unless a row names another run; the misses below remain, above all the nets that cross the monitor keep-out, the VDD drop at the SRAMs, and the ECO round.
 
-Runs 019 and 020 (this machine, both from empty build folders) did not reach the detailed route. Run 019, at 84cd0c3 with the global router's 30% of critical nets (d00602b), repeated run 018 to the clock tree, took setup after the global repair to -40.9 ps (run 018: -68.2 ps), and stopped there because the incremental route after the repair overflowed (GRT-0116); fa921f1 sets the router's default of 10% again. Run 020, at 184671e, tried a grid with M8 straps across the SRAMs and M9 straps ending just above the keep-out (d822fb9), which a drop probe put at 1.8% on VDD and 1.9% on VSS against 12.2% and 2.6% for run 018's grid, and clock leaves split by spread (184671e), which left no register clock pin over 60 ps at TT on the estimate against 14. Its global repair session stopped on the router's GRT-0229 (an edge usage count gone below zero), and again on the same database at 8 threads; with the grid change alone it stopped on GRT-0228. Both changes are out again (92090cb, 99494f5), so the flow at the head is run 018's (10ee11b) with the swap's corrected checks (1e50818), which run 018's second call carried, and the router's default set by name. The next full pass is to start from an empty build folder at the start of a session.
+Runs 019 and 020 (this machine, both from empty build folders) did not reach the detailed route. Run 019, at 84cd0c3 with the global router's 30% of critical nets (d00602b), repeated run 018 to the clock tree, took setup after the global repair to -40.9 ps (run 018: -68.2 ps), and stopped there because the incremental route after the repair overflowed (GRT-0116); fa921f1 sets the router's default of 10% again. Run 020, at 184671e, tried a grid with M8 straps across the SRAMs and M9 straps ending just above the keep-out (d822fb9), which a drop probe put at 1.8% on VDD and 1.9% on VSS against 12.2% and 2.6% for run 018's grid, and clock leaves split by spread (184671e), which left no register clock pin over 60 ps at TT on the estimate against 14. Its global repair session stopped on the router's GRT-0229 (an edge usage count gone below zero), and again on the same database at 8 threads; with the grid change alone it stopped on GRT-0228. Both changes are out again (92090cb, 99494f5), so the flow at the head is run 018's (10ee11b) with the swap's corrected checks (1e50818), which run 018's second call carried, and the router's default set by name. Beside run 021, each part of d822fb9 was tried alone on run 018's balanced database (recorded with run 021): the M8 straps across the SRAMs and the removal of grazing stacks each passed the whole repair session, and the M9 straps ending above the keep-out stopped it with overflow (GRT-0116) in the incremental route after the setup repair. A trial with the first two parts and the rows above the keep-out split as far up as the M9 straps end, which a drop probe put at 1.81% on VDD and 1.92% on VSS, placed and timed worse (setup at SS -608.0 ps on the first global routes against -376.0 ps) and stopped with overflow at the same point; none of it is in the flow.
 
 Run 015 (release clone at cac89b1, empty build folder) carried the fixes for run 013's misses (power grid via pitches and M9 width, rows short of the keep-out, port buffers and tie cells, the clock balance at global route) through the clock tree, and its global route stage passed once split in two sessions (0e7f37f). Run 016, in the same clone and build folder at 4ee5de6, added hold repair on the global routes: 1,520 buffers took hold from -57.3 ps (SS) and -69.4 ps (FF) to +1.5 and +0.5 ps, with setup at SS at -50.1 ps. Its detailed route then converged far more slowly than run 013's (4,322 markers after iteration 7, against 102) and was stopped, with 87% of the markers along the keep-out's west edge and above its north-west corner. So no layout of the new grid, rows and ports has been routed, and the layout figures in the table are still those of runs 013 and 014.
 
@@ -31,27 +31,27 @@ The RTL is frozen at b20e935, the last commit that changed rtl/, on the gatesim 
 | Setup at SS, func, after placement | WNS no worse than -0.047 ns (5% of the period) | -0.0283 ns, TNS -0.256 ns | run 015 (cac89b1); CI no longer places for timing |
 | Hold after the clock tree (placement parasitics) | no negative slack | SS +8.3 ps, FF +1.0 ps (1,338 hold buffers) | run 012 |
 | Clock skew and insertion, mclk, after the tree | | skew 68.8 ps at SS (insertion 439.0 to 507.8 ps), 49.1 ps at FF | run 012, clock report |
-| Clock skew and insertion, mclk, final | | skew 123.3 ps at SS (insertion 457.2 to 580.5 ps), 104.8 ps at FF | run 018, clock report on the extracted routes |
-| Global-route overflow | none | 0 (M2 58.99%, M3 58.47%, M7 13.31% used); M4 to M7 hold 37.1% of the guide area after repair | run 018 |
-| Hold at global route, after repair | no negative slack | SS -13.1 ps, FF -20.1 ps (the repair bounded at 1,000 iterations, RSZ-0064); setup at SS -68.2 ps | run 018 |
-| Detailed-route markers | none | 25 after iteration 20, all at the keep-out's north-west corner | run 018, route stage |
-| Setup after routing, func | no negative slack | SS -0.0634 ns (300 endpoints, TNS -7.11 ns); before the threshold swap -0.143 ns on the ECO stage's extraction | signoff slack, run 018 (10ee11b, ECO stage of 1e50818) |
-| Hold after routing, func and shift | no negative slack | SS met, FF -0.0119 ns (67 endpoints) | signoff slack, run 018 |
-| Clock port skew, mclk | at most 0.04685 ns from the mean | 0.0603 ns at SS, 1 of 3,113 registers over | signoff clocks, run 018 |
+| Clock skew and insertion, mclk, final | | skew 123.3 ps at SS (insertion 457.2 to 580.5 ps), 104.8 ps at FF | runs 018 and 021, clock report on the extracted routes |
+| Global-route overflow | none | 0 (M2 58.99%, M3 58.47%, M7 13.31% used); M4 to M7 hold 37.1% of the guide area after repair | runs 018 and 021 |
+| Hold at global route, after repair | no negative slack | SS -13.1 ps, FF -20.1 ps (the repair bounded at 1,000 iterations, RSZ-0064); setup at SS -68.2 ps | runs 018 and 021 |
+| Detailed-route markers | none | 25 after iteration 20, all at the keep-out's north-west corner | runs 018 and 021, route stage |
+| Setup after routing, func | no negative slack | SS -0.0634 ns (300 endpoints, TNS -7.11 ns); before the threshold swap -0.143 ns on the ECO stage's extraction | signoff slack, runs 018 (10ee11b, ECO stage of 1e50818) and 021 (3aa15ef) |
+| Hold after routing, func and shift | no negative slack | SS met, FF -0.0119 ns (67 endpoints) | signoff slack, runs 018 and 021 |
+| Clock port skew, mclk | at most 0.04685 ns from the mean | 0.0603 ns at SS, 1 of 3,113 registers over | signoff clocks, runs 018 and 021 |
 | Starting utilization | 54% | 53.91% | run 006 |
-| Placed utilization | at most 65% final | 62.27% | floorplan check, run 018 |
+| Placed utilization | at most 65% final | 62.27% | floorplan check, runs 018 and 021 |
 | Outline | 1.3:1, long side south | 234.3 x 180.4 um | run 006 |
-| SLVT share | at most 25% of cells | 10.9% of the final netlist's 113,589 cells | scripts/slvt_share.tcl, run 018 |
+| SLVT share | at most 25% of cells | 10.9% of the final netlist's 113,589 cells | scripts/slvt_share.tcl, runs 018 and 021 |
 | Cell count | planned 50,000, corrected to about 92,000 | 96,569 after synthesis | signoff size, run 013 |
-| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk; the shift simulation passes on the final netlist | floorplan check and scan-sim, run 018 |
-| Power at SS on the workload | | 77.9 mW, 3 mW for each SRAM included | signoff power, run 018 |
-| Static IR drop | at most 3% per rail | VDD 13.59% (85.6 mV), VSS 3.51% (22.1 mV); run 013 5.43% and 4.51% before the one-cut stacks | signoff ir, run 018 |
-| DRC | none | 3 M8.S.5 markers at x 46.30 um; 38,126 in run 014 | signoff drc, run 018 |
-| Routing check | no marker, no open or short | 15 items failed: 25 markers and 5 shorts at the keep-out's north-west corner | signoff routing, run 018 |
-| LVS | every pin on its net | fails on the 5 shorts at the keep-out | signoff lvs, run 018 |
-| Slew, capacitance, port buffers | per Liberty and the SDC | 304 pins over the slew limit at SS (worst 0.595 ns), 2 over capacitance; every port buffered | signoff electrical, run 018 |
+| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk; the shift simulation passes on the final netlist | floorplan check and scan-sim, runs 018 and 021 |
+| Power at SS on the workload | | 77.9 mW, 3 mW for each SRAM included | signoff power, runs 018 and 021 |
+| Static IR drop | at most 3% per rail | VDD 13.59% (85.6 mV), VSS 3.51% (22.1 mV); run 013 5.43% and 4.51% before the one-cut stacks | signoff ir, runs 018 and 021 |
+| DRC | none | 3 M8.S.5 markers at x 46.30 um; 38,126 in run 014 | signoff drc, runs 018 and 021 |
+| Routing check | no marker, no open or short | 15 items failed: 25 markers and 5 shorts at the keep-out's north-west corner | signoff routing, runs 018 and 021 |
+| LVS | every pin on its net | fails on the 5 shorts at the keep-out | signoff lvs, runs 018 and 021 |
+| Slew, capacitance, port buffers | per Liberty and the SDC | 304 pins over the slew limit at SS (worst 0.595 ns), 2 over capacitance; every port buffered | signoff electrical, runs 018 and 021 |
 
-Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair (run 015's two-session stage), detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, the clock balance measurement (`flow/clock_balance.tcl`), hold repair at global route, the threshold swap on the routes, a release pass from an empty build folder through the sign-off command and the project's scripts (run 018, in two calls), and CI within its 20-minute aim (placement mode ci).
+Closed so far: the RTL freeze, the specification, interface and register map in doc/, the design review table, the two Murphi ordering models, the reference model, the full RTL at TRACKED_LINES = 32, the testbench with twelve runs, constraints for func and shift, the flow from synthesis to GDS with scan stitching, the clock tree stage, global routing with repair (run 015's two-session stage), detailed routing bounded at 20 iterations, the finish and GDS stages, `make signoff` with its first full run, the sign-off configuration's crossings and structure entries, and the project's own checks (floorplan and scan check, SLVT share, four-state reset simulation, scan shift simulation, clock report, GDS via check), the marker map of the detailed router's reports, the clock balance measurement (`flow/clock_balance.tcl`), hold repair at global route, the threshold swap on the routes, a release pass from an empty build folder through the sign-off command and the project's scripts (run 018, in two calls), one call of `make signoff` from an empty build folder to the sign-off report (run 021), and CI within its 20-minute aim (placement mode ci).
 
 Open, each miss with its figure in `signoff/pending` where it is a figure:
 
@@ -63,10 +63,11 @@ Open, each miss with its figure in `signoff/pending` where it is a figure:
 - Timing after routing. Run 018's extracted routes read setup at SS -143.0 ps (TNS -39.9 ns) and hold +9.2 ps at SS and -18.1 ps at FF before any repair, against run 013's -251.7, -58.6 and -93.0 ps: the clock balance and the hold repair on the global routes held. The threshold swap brought setup to -71.8 ps, and sign-off read -63.4 ps with 300 failing endpoints (worst `sch_cmd_tag[5]` to `command_valid`) and hold -11.9 ps at FF on 67. Most of the setup gap between placement and routing comes from the nets that cross the keep-out (first item).
 - The ECO round is switched off (fcbd733). Its detailed route, on the routed database with 4,439 nets to route again, held 45.6 GB at 20% of its first iteration at 12 threads and was ended by the kernel for want of memory; at 4 threads it held 21.5 GB before its first 10%. A full detailed route of this block takes 2.5 hours at 12 threads (run 013). The clock roots are now balanced and hold repaired at global route, ahead of the one detailed route (runs 015 and 016). An ECO round on routed data needs the unchanged wiring held fixed. A round that only swaps cells between the LVT and SLVT flavours, which share outline and pins, would leave the wiring as routed; a trial of it on run 013's routed database and extracted parasitics (not committed) swapped 2,361 cells and took setup at SS from -251.7 to -226.8 ps (TNS -60.4 to -11.8 ns), but the resizer's flavour swap also picks function-equal cells of another outline (HB4xp67 LVT to BUFx4 SLVT), and the trial's own outline check stopped it there. The kit's Liberty has no cell_footprint, so `-match_cell_footprint` changed nothing. With every cell whose SLVT twin of the same name is barred held by set_dont_touch (26,346 cells), a second trial swapped 2,334 cells and passed the outline check, but its wiring check then found 5,009 fewer routed nets: closing the incremental global route session strips the detailed wires of the nets that the swaps marked. The swap therefore joined the ECO stage as a session of its own (`flow/eco_swap.tcl`, d0ed179) that calls `replace_cell` alone, with no resizer and no router: on run 013's routed database and parasitics it swapped 7,541 cells in three passes and took setup at SS from -251.7 to -228.0 ps (TNS -60.44 to -8.94 ns), with hold at FF from -93.0 to -90.5 ps and every wire kept. The worst paths left have no LVT cell whose twin is allowed; the hold misses and the clock skew behind them still need the round that routes again. Run 018 carried it to sign-off: its first pass swapped 7,666 cells (setup at SS -143.0 to -71.8 ps, TNS -39.9 to -9.70 ns), and its second pass, which made setup worse (-81.2 ps), was undone by 1e50818.
 - The ECO stage saved the database after extraction, which drops the router's patches, so run 013's routing check found minimum-area markers on M2 to M6 (22,903 on M2) and corner spacing markers, and its DRC deck V1.M2.EN.2, M3.S.6 and 12 missing M2 shapes. 014aee9 copies the routed database unread, and in run 014 all of those were gone. With the round on, the ECO stage would still have to time in a session of its own.
-- The power grid: with the one-cut stacks (6ef274b) the DRC deck's grid markers fell from 38,126 (run 014) to 3 M8.S.5 markers at x 46.30 um (run 018), but the static drop on VDD rose to 13.59% (85.6 mV at `u_capture_log`'s SRAM) against 3% and run 013's 5.43%; VSS reads 3.51%. A drop probe recorded with run 020 found the causes: pdngen cuts every M8 strap at the SRAMs, so the M9 straps over `u_capture_log`, where no VDD bump lands, were fed only from the macro's south edge, 84 um away; pdngen keeps the M9 straps 1 um clear of the keep-out, so the rails just above it get no stacks; and the three M8.S.5 markers are stacks on an M9 strap that only grazes `u_region_table`'s west edge. A grid with M8 straps carried across the SRAMs, M9 straps ending 0.2 um above the keep-out and no grazing stacks (d822fb9) read 1.8% on VDD and 1.9% on VSS in that probe, but with it the global repair session stopped on the router's GRT-0229 and GRT-0228 (run 020), so it is out again (99494f5). Its bridge code also stopped on an empty strap list when run on a clock tree database instead of the floorplan.
+- The power grid: with the one-cut stacks (6ef274b) the DRC deck's grid markers fell from 38,126 (run 014) to 3 M8.S.5 markers at x 46.30 um (run 018), but the static drop on VDD rose to 13.59% (85.6 mV at `u_capture_log`'s SRAM) against 3% and run 013's 5.43%; VSS reads 3.51%. A drop probe recorded with run 020 found the causes: pdngen cuts every M8 strap at the SRAMs, so the M9 straps over `u_capture_log`, where no VDD bump lands, were fed only from the macro's south edge, 84 um away; pdngen keeps the M9 straps 1 um clear of the keep-out, so the rails just above it get no stacks; and the three M8.S.5 markers are stacks on an M9 strap that only grazes `u_region_table`'s west edge. A grid with M8 straps carried across the SRAMs, M9 straps ending 0.2 um above the keep-out and no grazing stacks (d822fb9) read 1.8% on VDD and 1.9% on VSS in that probe, but with it the global repair session stopped on the router's GRT-0229 and GRT-0228 (run 020), so it is out again (99494f5). Its bridge code also stopped on an empty strap list when run on a clock tree database instead of the floorplan. Tried part by part on run 018's balanced database beside run 021, only the M9 straps ending above the keep-out stopped the repair session (overflow); the M8 straps across the SRAMs change nothing that the global router uses, and the removal of grazing stacks passed, with setup at SS after the hold repair at -180.2 ps against -68.2 ps. In the drop probe, run at weights at which it reads run 018's grid at 12.17% on VDD and 2.60% on VSS (sign-off: 13.59% and 3.51%), those two parts read 1.95% on VDD and 2.46% on VSS, the VSS worst in the rows at y 58.86 to 59.40 um above the keep-out, whose rails lie below the M9 straps' ends at 59.59 um and get no stack; with those rows' 203 cells taken out of the power map, 1.81% and 1.92%. The trial that split those rows stopped in the incremental route (item below). Sign-off's own drop at VSS, 3.51%, lies in the first of those rows, at `clkbuf_leaf_21_mclk` (123.93, 58.86 um) in run 021.
 - Run 018's detailed route left 25 markers and 5 shorts, all at the keep-out's north-west corner (x 87.5 to 88.4 um, y 57.9 to 59.4 um), where the nets that cross the keep-out turn round it; the routing and lvs checks fail on them.
 - Clock slew: 98 register clock pins over 60 ps at TT (worst 178.65 ps); signal slew 304 pins over at SS (worst 0.595 ns), 2 pins over capacitance (run 018). Every port now has its buffer. The worst signal slew pins are on nets that cross the keep-out (a buffer at x 158.8 um driving sinks at x 76 um), and the worst capacitance on 60 um nets over the keep-out's top. The clock pins over the limit sit mostly on the tracker entries' gated leaves, up to 100 um wide. Splitting every clock net wider than 25 um into groups of at most 15 um behind buffers of their own (184671e) left no pin over 60 ps at TT on the placement estimate (14 before, worst 32.5 ps), for setup after the tree at -37.5 ps against -24.4 ps and mclk skew 109.3 ps against 103.9 ps; it went out again with the grid change after run 020. On run 018's grid it passed the whole global route stage in a trial (recorded with run 020), with hold at +4.1 ps (SS) and -15.4 ps (FF) against run 018's -13.1 and -20.1 ps, but setup at SS at -99.5 ps against -68.2 ps; no detailed route has carried it.
-- Run 018 ran from an empty build folder at 03:26 to the GDS at 07:45 on this machine (synthesis to clock tree 42 minutes, global route 53, detailed route 130, ECO 10, final and GDS 7, besides the first call's failed ECO stage of 11 minutes and 6 minutes between the calls), and the sign-off command took 45 minutes beside the project's scripts, so a pass fits one session when it starts at the session's start. No single call has yet run from empty to the sign-off report: run 018's first call stopped in the ECO stage on the swap's own hold check.
+- Run time: run 021 ran from an empty build folder at 14:52 to the GDS at 18:56 on this machine (synthesis to clock tree 45 minutes, global route 59, detailed route 123, ECO 10, final and GDS 7), and the sign-off command took 46 minutes beside the project's scripts, so a pass fits one session when it starts at the session's start.
+- The incremental global route after the setup repair is the global route stage's weak point. Three configurations stopped there with overflow (GRT-0116) while the fresh route at the start of the same session passed: run 019 (30% critical nets), the M9 straps ending above the keep-out on run 018's placement, and the trial of the rows split above the keep-out (all recorded with runs 019 and 021). Run 020 stopped in the same session on usage counts gone below zero (GRT-0229, GRT-0228). Allowing the incremental routes to end with overflow and routing all nets afresh after each repair passed in a trial, but the fresh routes lost most of the setup repair's gain (-90.8 ps on the repair's routes, -435.6 ps afresh).
 - Cells flush with the keep-out's west and east edges leave markers that the router cannot clear; the floorplan should end the rows short of the keep-out. Holding back more of M2 to M4 from the global router (0.5 and 0.4 on M2 against 0.25) left overflow after 50 congestion iterations in run 011, so the flow keeps 0.25. Stack pads put on the routing grid (`add_pdn_connect -ongrid`) halved the markers on the via-stack columns in a routing test case (run 012); that is not in the flow yet.
 - The rtl check proves all but 240 of its 43,462 compare points on run 013's final netlist (SRAM inputs of the write buffer's metadata macro among them), which rest on 20,000 random cycles.
 - The 19 bits of `u_correct.table_solver` that are the same for every device have no flop after synthesis and stand under `[[retimed]]` in signoff/mdp.toml, so what they feed rests on the rtl check's random runs, not on a proof.
