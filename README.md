@@ -133,6 +133,6 @@ Flow group, in order:
 3. `make check-floorplan`, the floorplan and scan check on the placed database.
 4. `make scan-sim`, the scan shift simulation of the placed netlist through all sixteen chains.
 
-Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode, clean-clone dry runs of `.ci/run` with an empty HOME passed 10 of 10 in 1,070 s at 15fb0bf (beside run 016's global repair and detailed route) in 1,084 s at ab9732d (beside a probe at 4 threads), in 1,117 s at 5b963ad (beside run 017's global repair and the start of its detailed route), in 1,560 s at d396e4f (beside run 018's sign-off command and project scripts), in 1,158 s at 184671e (beside run 020's placement), and in 887 s at 99494f5 (beside a global route trial), the flow step at 796, 804, 850, 697, 864 and 657 s. Later commits change only documents.
+Before the ci mode, `make test` took 2,180 s in the landing of 3e4aa22, nearly all of it the flow group, whose placement stage alone took about 20 minutes. In the ci mode, clean-clone dry runs of `.ci/run` with an empty HOME passed 10 of 10 in 1,070 s at 15fb0bf (beside run 016's global repair and detailed route) in 1,084 s at ab9732d (beside a probe at 4 threads), in 1,117 s at 5b963ad (beside run 017's global repair and the start of its detailed route), in 1,560 s at d396e4f (beside run 018's sign-off command and project scripts), in 1,158 s at 184671e (beside run 020's placement), in 887 s at 99494f5 (beside a global route trial), and in 790 s at 95c7151 (with nothing beside it), the flow step at 796, 804, 850, 697, 864, 657 and 593 s. Later commits change only documents.
 
 Each of the project's own checks was seen to fail once on a bad input made by hand and not committed: the flow on a misspelled SDC port, resets without an input delay and an unconnected supply; the floorplan check on a write-buffer macro turned to R0, a cell in the keep-out, a host port on the south edge and a utilization of 60%; its chain checks on two swapped scan outputs, an mclk flop swapped with a cfg_clk flop, a chain ending on a synchronizer's first stage, a flop dropped from a chain and an unstitched database; the scan shift simulation on a dropped flop, a clock-domain swap and a wrong parity in the chain report; the GDS via check on a GDS with the V2 cuts removed; the marker map on a report with an unreadable marker line and on an empty report; the SLVT share on an all-SLVT netlist; the four-state simulation on a forced unknown output; the unit tests on broken copies of the reference model, the codec and the tracker; `make model` on its eight broken ordering variants, which it requires to fail. Two checks carry a fault switch of their own instead, since their bad inputs are states of a session: the threshold swap's checks failed on run 013's routed database with `ECO_SWAP_FAULT` set to outline, move, wire and hold, and the global repair's guide check failed on run 016's balanced database with `GLOBAL_REPAIR_FAULT=guides` (upper layers 38.0% of the guide area before the repair, 30.6% after).
