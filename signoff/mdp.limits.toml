@@ -1,7 +1,7 @@
 # Davenport-MDP: the specification's limits for the block mdp.
 kind = "block"
 kit = "asap7"
-cells = 100000                   # twice the planned 50,000 cells
+cells = 184000                   # twice the corrected estimate of about 92,000 cells
 
 [timing]
 
@@ -90,3 +90,7 @@ max = 2.0
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"
+max = 42300                      # outline at RTL freeze: 54% starting utilization, 1.3:1, 234.25 x 180.36 um
