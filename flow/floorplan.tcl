@@ -13,8 +13,9 @@ read_constraints constraints/mdp_func.sdc
 check_constraints $build_dir/reports/1_check_setup.txt
 
 # OUTLINE
-# The die is solved for the starting utilization, counted as standard-cell area over the core
-# less macros and the monitor keep-out. The keep-out grows with the width, so we bisect.
+# The outline was fixed at RTL freeze, when the die solved for the starting utilization came to
+# 234.144 x 180.36 um. Later changes must fit inside it, so it is no longer solved again; the
+# floorplan check holds the starting utilization to its tolerance.
 proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
@@ -27,24 +28,12 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
 
-proc free_area {width} {
-  global aspect_ratio core_margin keepout_fraction macro_area
-  set height [expr {$width / $aspect_ratio}]
-  set keepout [expr {$keepout_fraction * $width}]
-  set core [expr {($width - 2 * $core_margin) * ($height - 2 * $core_margin)}]
-  expr {$core - $macro_area - $keepout * ($keepout - $core_margin)}
+lassign $die_outline die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {length step} [list $core_width $site_width $core_height [expr {2 * $row_height}]] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} { error "outline: $length um is off the $step um grid" }
 }
-set low 10.0
-set high 5000.0
-while {$high - $low > 0.001} {
-  set middle [expr {($low + $high) / 2}]
-  if {[free_area $middle] * $utilization < $cell_area} { set low $middle } else { set high $middle }
-}
-
-set core_width [snap_up [expr {$high - 2 * $core_margin}] $site_width]
-set core_height [snap_up [expr {$high / $aspect_ratio - 2 * $core_margin}] [expr {2 * $row_height}]]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]

@@ -25,7 +25,8 @@ set macro_groups {
 }
 
 # FLOORPLAN
-set utilization 0.54
+set die_outline {234.144 180.36}           ;# um, fixed at RTL freeze
+set utilization 0.54                       ;# starting target, held by the floorplan check
 set aspect_ratio 1.3                       ;# die width over height
 set core_margin 1.08                       ;# die edge to core, four rows
 set keepout_fraction 0.25                  ;# of the south edge, width and depth
