@@ -181,18 +181,41 @@ results already in the table, leaving out the line in D1.
 Degraded rate
 ~~~~~~~~~~~~~
 
-With a marked failed device every read needs the correction unit. The
-bench measures 7.24 cycles a line at r = 8, 6 and 4 (bench, marked run),
-against the 4 cycles planned from the rate of the erasure-only path. The
-unit is not the limit:
+With a marked failed device every read needs the correction unit, and the
+block reaches about 7 cycles a line. The 4 cycles a line first planned
+came from the rate of the erasure-only path alone and is not a
+requirement. The unit is not the limit. The reads come in batches, and
+within a batch the DFI stream and the drain cannot overlap:
 
-* A read stream at one line per two cycles uses the read/merge buffer in
-  every cycle (E2 and E3), so D0 cannot start while it lasts. The unit
-  corrects only as many lines as the result table holds and then waits.
-* The first buffered host read raises the read stop, which holds new
-  read requests while any buffered host read is queued or waits in D2.
-  The issued reads run out, the drain empties the table, and the next
-  batch of reads starts a DRAM round trip later.
+* The first buffered host read of a batch raises the read stop at its E5,
+  so a batch holds the reads requested in the R + 5 cycles before, where R
+  is the time from a request's transfer to its E0. Reads of allocated
+  entries leave one a cycle, so a batch holds about R + 5 reads.
+* The batch arrives at one line per two cycles. Its E2 and E3 use the
+  read/merge buffer in every cycle, so D0 cannot start until the stream
+  has passed. The unit meanwhile corrects as many lines as the result table
+  holds (4) and then waits.
+* Once the stream has passed, the four results in the table leave at one
+  line per two cycles and the rest at the pace of the erasure-only path.
+  A line is fed to the unit only when a host read frees its table entry,
+  so the pace is about 4.3 cycles a line rather than the unit's 4.00.
+* The read stop falls when the last read of the batch loads its
+  response, and the next batch is requested a round trip later.
+
+A line therefore costs its 2 cycles on DFI, about 4.3 cycles in the drain
+and a share of the round trip, which is about one cycle because the batch
+is as long as the round trip in requests. For a batch of B lines the
+period is about R + 2B + 13 + 4.3(B - 4) cycles, which gives 7.0 cycles a
+line at the bench's R of 22 and tends to 7.3 as R grows.
+
+The bench's marked run measures 7.24 cycles a line at r = 8, 6 and 4
+(bench, marked run, run 021). Traced at seed 1 on run 021's bench build,
+each stream of 80 reads ran in batches of 14, 27, 27 and 12 reads, and the
+two full batches took 187 and 190 cycles from first request to first
+request (6.93 and 7.04 cycles a line), the same at every r. The first
+batch is short because its reads are allocated as the host offers them,
+one every other cycle, and the bench's figure spans that batch and the
+last one.
 
 Write pipeline
 --------------
@@ -931,3 +954,10 @@ The planned size is corrected to about 92,000 cells. The codec and the
 correction unit are larger than estimated, because the check maps for
 three r and the two decoders are not shared, and the design is neither
 padded nor cut to meet the estimate.
+
+Sign-off counts 96,569 cells after synthesis at 32 lines (runs 018 and
+021, where the flow's own report reads 96,578), 5% above the corrected
+estimate, and 89,113 of them with buffers and ties set aside. The locked limits plan 100,000
+cells, and the size check allows 1.5 times that in logic cells. Placement
+and the repairs bring the final netlist to 113,589 cells (runs 018 and
+021).
