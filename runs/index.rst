@@ -297,6 +297,9 @@ sign-off command and the project's scripts, with every figure as in run
 018. Its record also holds trials of run 020's grid change part by part,
 a drop probe, and a trial of the rows split above the keep-out.
 
+The status of the block as the README told it up to run 021, with the
+open items of that time, is kept in "Davenport-MDP run history".
+
 Records:
 
 * "Run 001: first synthesis of the full design"
