@@ -234,3 +234,6 @@ its record:
 * The die measured 234.144 x 180.36 um.
 * Setup in the shift mode was met at every corner, which is why
   ``signoff/pending`` holds a setup row for func only.
+* The mean clock arrival at the ``mclk`` port registers was 490.6 ps at
+  SS, 387.6 ps at TT and 331.9 ps at FF, and at the ``cfg_clk`` port
+  registers 105.6, 77.8 and 62.8 ps.
