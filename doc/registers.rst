@@ -3,24 +3,53 @@ Davenport-MDP register map
 
 Firmware reaches the block through the register port, a four-phase
 request and acknowledge handshake on ``cfg_clk`` described in
-"Davenport-MDP interface", section "Register port". The registers
-themselves live in the ``mclk`` domain.
+"Davenport-MDP interface", section "Register port". The registers live in
+the ``mclk`` domain. The bridge carries one access at a time into
+``mclk``, executes it there once and returns the answer, so accesses take
+effect in the order of the port and a read always sees every earlier
+write.
 
-Addresses are byte addresses of 32-bit registers and must be word aligned.
-An access to an unmapped or unaligned address, or a write to a read-only
-register, acknowledges with ``reg_err`` = 1 and has no effect. A read of a
-write-only register returns 0 without error. Bits not listed read as 0 and
-ignore writes. Every value below is a reset value of ``mrst_n``.
+Access rules
+------------
 
-Access types: RO read only, RW read and write, WO write only, W1C write 1
-to clear, WC any write clears.
+* Addresses are 12-bit byte addresses of 32-bit registers and must be
+  word aligned.
+* An access answers with ``reg_err`` = 1 and has no effect when its
+  address is unaligned or unmapped, when it writes a read-only register,
+  or when a register below refuses it.
+* A write answers with ``reg_rdata`` = 0. A read of a write-only register
+  returns 0 without error.
+* Bits 31:30 of every register are reserved and the port does not carry
+  them. Other bits not listed read as 0 and ignore writes.
+* Reset values are those after ``mrst_n``. ``cfg_rst_n`` resets only the
+  bridge and leaves every register as it is.
+* An access to REGION_DESC, DESC_COMMIT or SWEEP_CMD waits until the
+  region table has been initialized after ``mrst_n`` (STATUS
+  ``init_done``). Every other register answers during initialization.
+
+.. list-table:: Access types
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Type
+     - Behaviour
+   * - RO
+     - Read only. A write is an error
+   * - RW
+     - Read and write. Reads return the value written
+   * - WO
+     - Write only, a command. Reads return 0
+   * - W1C
+     - A 1 written to a bit clears it, a 0 leaves it
+   * - WC
+     - Any write clears the register, whatever the value
 
 Register summary
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 8 14 44
+   :widths: 14 22 8 14 42
 
    * - Address
      - Name
@@ -31,142 +60,142 @@ Register summary
      - ID
      - RO
      - 0x4D445031
-     - Block identifier
+     - Block identifier ("MDP1")
    * - 0x004
      - PARAMS
      - RO
-     - TRACKED_LINES
-     - [7:0] TRACKED_LINES
+     - 0x00000020
+     - TRACKED_LINES of the build (32)
    * - 0x008
      - STATUS
      - RO
      - 0
-     - [0] init_done, [1] sweep_busy, [2] capture_frozen
+     - Initialization, sweep and capture state
    * - 0x00C
      - IRQ_STATUS
      - W1C
      - 0
-     - Interrupt causes (table below)
+     - Interrupt causes
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - Same bits as IRQ_STATUS
+     - Interrupt enables, same bits as IRQ_STATUS
    * - 0x014
      - MARK
      - RW
      - 0
-     - [4] valid, [3:0] marked device 0 to 9
+     - Marked failed device
    * - 0x020
      - DESC_STAGE0
      - RW
      - 0
-     - [1:0] r code, [13:8] tag offset, [20:16] tag width
+     - Staged r code and tag field
    * - 0x024
      - DESC_STAGE1
      - RW
      - 0
-     - [5:0] key offset, [12:8] key width, [21:16] dir offset, [29:24] dir width
+     - Staged key and directory fields
    * - 0x028
      - DESC_COMMIT
      - WO
      -
-     - [2:0] descriptor to write from the staged values
+     - Writes the staged descriptor
    * - 0x02C
      - DESC_RESULT
      - RO
      - 0
-     - [0] overlap, [1] size, [2] in use, of the last commit
+     - Outcome of the last commit
    * - 0x040
      - REGION_SEL
      - RW
      - 0
-     - [7:0] region
+     - Region for REGION_DESC
    * - 0x044
      - REGION_DESC
      - RO
      - 0
-     - [2:0] descriptor of the selected region
+     - Descriptor of the selected region
    * - 0x050
      - SWEEP_REGION
      - RW
      - 0
-     - [7:0] region to sweep
+     - Region of the next sweep
    * - 0x054
      - SWEEP_DESC
      - RW
      - 0
-     - [2:0] new descriptor
+     - New descriptor of the next sweep
    * - 0x058
      - SWEEP_START
      - RW
      - 0
-     - [24:0] start offset
+     - Start offset of the next sweep
    * - 0x05C
      - SWEEP_CMD
      - WO
      -
-     - [0] start
+     - Starts a sweep
    * - 0x060
      - SWEEP_STATUS
      - RO
      - 0
-     - [0] busy, [1] done, [2] a line was poisoned
+     - Sweep state
    * - 0x064
      - SWEEP_POINTER
      - RO
      - 0
-     - [24:0] P
+     - Sweep pointer P
    * - 0x080
      - CAP_CTRL
      - RW
      - 0x3
-     - [0] logging enable, [1] freeze on uncorrectable
+     - Capture log control
    * - 0x084
      - CAP_CMD
      - WO
      -
-     - [0] freeze now, [1] unfreeze
+     - Freezes or unfreezes the capture log
    * - 0x088
      - CAP_STATUS
      - RO
      - 0
-     - [0] frozen, [15:8] next write index, [16] wrapped
+     - Capture log state
    * - 0x08C
      - CAP_INDEX
      - RW
      - 0
-     - [7:0] entry, [9:8] word
+     - Entry and word for CAP_DATA
    * - 0x090
      - CAP_DATA
      - RO
-     -
+     - none
      - Selected word of the selected entry
    * - 0x0A0
      - CNT_CORRECTED
      - WC
      - 0
-     - [15:0] reads with final status 1 or 2
+     - Reads with final status 1 or 2
    * - 0x0A4
      - CNT_UNCORRECTABLE
      - WC
      - 0
-     - [15:0] reads with final status 3
+     - Reads with final status 3
    * - 0x0A8
      - CNT_FIELD_DROP
      - WC
      - 0
-     - [15:0] field values dropped for an absent field
+     - Field values dropped for an absent field
    * - 0x0AC
      - CNT_DFI_DROP
      - WC
      - 0
-     - [15:0] stray DFI halves and incomplete bursts
+     - Stray DFI halves and incomplete bursts
    * - 0x0B0
      - CNT_MERGE_DROP
      - WC
      - 0
-     - [15:0] merges and partial writes dropped
+     - Field merges and partial writes dropped
    * - 0x100 + 8n
      - DESC_n_0
      - RO
@@ -178,13 +207,359 @@ Register summary
      - 0
      - Descriptor n in DESC_STAGE1 format
 
+Every other address up to 0xFFF is unmapped.
+
+Fields
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 18 9 46
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - PARAMS
+     - 31:0
+     - tracked_lines
+     - 32
+     - Tracked lines, and so the number of slots
+   * - STATUS
+     - 0
+     - init_done
+     - 0
+     - The region table has been initialized after ``mrst_n``
+   * -
+     - 1
+     - sweep_busy
+     - 0
+     - A sweep runs, as SWEEP_STATUS bit 0
+   * -
+     - 2
+     - capture_frozen
+     - 0
+     - The capture log is frozen, as CAP_STATUS bit 0
+   * - IRQ_STATUS, IRQ_ENABLE
+     - 6:0
+     - causes
+     - 0
+     - One bit per cause, see `Interrupts`_
+   * - MARK
+     - 3:0
+     - device
+     - 0
+     - Marked device, 0 to 9
+   * -
+     - 4
+     - valid
+     - 0
+     - The device is marked as failed
+   * - DESC_STAGE0, DESC_n_0
+     - 1:0
+     - rcode
+     - 0
+     - Checks per codeword: 0 r = 8, 1 r = 6, 2 r = 4. 3 is refused by the commit
+   * -
+     - 13:8
+     - tag_offset
+     - 0
+     - First metadata bit of the tag field
+   * -
+     - 20:16
+     - tag_width
+     - 0
+     - Tag field width in bits, 0 to 16, 0 for no field
+   * - DESC_STAGE1, DESC_n_1
+     - 5:0
+     - key_offset
+     - 0
+     - First metadata bit of the key-ID field
+   * -
+     - 12:8
+     - key_width
+     - 0
+     - Key-ID field width, 0 to 16
+   * -
+     - 21:16
+     - dir_offset
+     - 0
+     - First metadata bit of the directory field
+   * -
+     - 29:24
+     - dir_width
+     - 0
+     - Directory field width, 0 to 32
+   * - DESC_COMMIT
+     - 2:0
+     - descriptor
+     -
+     - Descriptor to write from DESC_STAGE0 and DESC_STAGE1
+   * - DESC_RESULT
+     - 0
+     - overlap
+     - 0
+     - The last commit was refused for overlapping fields
+   * -
+     - 1
+     - size
+     - 0
+     - The last commit was refused for a width or r code
+   * -
+     - 2
+     - in_use
+     - 0
+     - The last commit was refused because the descriptor is in use
+   * - REGION_SEL
+     - 7:0
+     - region
+     - 0
+     - Region read through REGION_DESC
+   * - REGION_DESC
+     - 2:0
+     - descriptor
+     - 0
+     - Region table entry of REGION_SEL's region
+   * - SWEEP_REGION
+     - 7:0
+     - region
+     - 0
+     - Region that SWEEP_CMD sweeps
+   * - SWEEP_DESC
+     - 2:0
+     - descriptor
+     - 0
+     - Descriptor that the region takes
+   * - SWEEP_START
+     - 24:0
+     - offset
+     - 0
+     - Line offset of the first step, 0 to 0x1000000
+   * - SWEEP_CMD
+     - 0
+     - start
+     -
+     - 1 starts a sweep. 0 does nothing
+   * - SWEEP_STATUS
+     - 0
+     - busy
+     - 0
+     - From the start until the window closes
+   * -
+     - 1
+     - done
+     - 0
+     - The last sweep's window has closed
+   * -
+     - 2
+     - poisoned
+     - 0
+     - A step of the last sweep wrote the poison burst
+   * - SWEEP_POINTER
+     - 24:0
+     - pointer
+     - 0
+     - Offset of the next step. Keeps its value after a sweep
+   * - CAP_CTRL
+     - 0
+     - enable
+     - 1
+     - Final read results are logged
+   * -
+     - 1
+     - freeze_on_error
+     - 1
+     - A result with status 3 freezes the log after its own entry
+   * - CAP_CMD
+     - 0
+     - freeze
+     -
+     - 1 freezes the log
+   * -
+     - 1
+     - unfreeze
+     -
+     - 1 unfreezes the log and restarts it at entry 0. Wins over bit 0
+   * - CAP_STATUS
+     - 0
+     - frozen
+     - 0
+     - The log is frozen
+   * -
+     - 15:8
+     - next
+     - 0
+     - Entry that the next result will take
+   * -
+     - 16
+     - wrapped
+     - 0
+     - The log has written entry 255 since it was last started
+   * - CAP_INDEX
+     - 7:0
+     - entry
+     - 0
+     - Entry read through CAP_DATA
+   * -
+     - 9:8
+     - word
+     - 0
+     - Word of the entry, 0 for entry bits 31:0
+   * - CNT_*
+     - 15:0
+     - count
+     - 0
+     - Events counted, saturating at 0xFFFF
+
+Side effects
+------------
+
+MARK
+~~~~
+
+Setting bit 4 marks device [3:0] as failed, so that its four symbols in
+each codeword are decoded as erasures and every read needs the correction
+unit. A write with bit 4 set and a device above 9 is refused and changes
+nothing. A write with bit 4 clear removes the mark, and the device field
+keeps whatever was written. Reads in flight while MARK changes are decoded
+with either the old or the new mark, and their capture entries show the
+mark as it stood when the entry was made.
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is written in two steps. Firmware stages the fields in
+DESC_STAGE0 and DESC_STAGE1, then writes the descriptor number to
+DESC_COMMIT. The commit checks the staged values and writes them only when
+every check passes. A refused commit answers with ``reg_err``, changes no
+descriptor and sets IRQ bit ``desc_refused``. Every commit, accepted or
+not, writes its outcome to DESC_RESULT (0 when accepted), and more than one
+bit can be set. The staged values stay as written, so a later commit to
+another descriptor can reuse them.
+
+.. list-table:: Commit checks
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bit
+     - Name
+     - Refused when
+   * - 0
+     - overlap
+     - Two fields of nonzero width share a metadata bit
+   * - 1
+     - size
+     - The r code is 3, a width is over its maximum (tag 16, key 16, dir 32), or a field of nonzero width ends above the metadata bits of its r (offset + width over 64 at r = 4, over 32 at r = 6, any field at r = 8)
+   * - 2
+     - in_use
+     - A region, a running sweep (as its old or new descriptor) or a tracked line refers to the descriptor
+
+Offsets of fields with width 0 are not checked. Every descriptor resets to
+r = 8 with all widths 0. After ``mrst_n`` every region refers to
+descriptor 0, which is therefore in use until every region has been
+switched to another descriptor. DESC_n_0 and DESC_n_1 read back the stored
+descriptor.
+
+Regions
+~~~~~~~
+
+REGION_DESC returns the region table entry of REGION_SEL's region. Only a
+sweep changes a region's descriptor. During a sweep the swept region reads
+its old descriptor until the table write at the end of the sweep.
+
+Sweep
+~~~~~
+
+SWEEP_CMD bit 0 starts a sweep of SWEEP_REGION to SWEEP_DESC from
+SWEEP_START. The sweeper copies the three registers at the start, so they
+can be written for the next sweep while one runs. The command is refused
+while a sweep runs or when SWEEP_START is above 0x1000000. A start offset
+of 0x1000000 switches the region at once without re-encoding a line. A
+sweep whose new descriptor equals the region's current one re-encodes the
+region under its own layout, which rewrites every line corrected.
+
+The start clears SWEEP_STATUS bits 1 and 2. Bit 0 is high from the start
+until the window closes, and at the close bit 1 and IRQ bit ``sweep_done``
+are set. Bit 2 is set when a step wrote the poison burst because its line
+was uncorrectable. SWEEP_POINTER shows P and keeps its last value after the
+sweep (0x1000000 after a complete sweep).
+
+Capture log
+~~~~~~~~~~~
+
+The log is a circular memory of 256 entries, written in the order in which
+read results become final. CAP_STATUS[15:8] is the entry that the next
+result will take, and bit 16 is set once entry 255 has been written. A
+freeze stops the log from taking new results, and the result it already
+holds is still written. CAP_CMD bit 0 freezes the log and sets IRQ bit
+``capture_frozen``, and has no effect when the log is already frozen. Bit
+1 unfreezes the log, or restarts a running one, and clears the next entry
+and the wrapped bit. A write with both bits set unfreezes. Neither an
+unfreeze nor ``mrst_n`` clears the memory.
+
+CAP_DATA returns word CAP_INDEX[9:8] of entry CAP_INDEX[7:0]. It answers
+with ``reg_err`` unless the log is frozen.
+
+.. list-table:: Capture entry
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Entry bits
+     - Contents
+   * - [31:0]
+     - Line address
+   * - [39:32]
+     - Host ID (0 for a read the block made for itself)
+   * - [41:40]
+     - Status, as in "Davenport-MDP interface", section "Status codes"
+   * - [43:42]
+     - Source: 0 host read, 1 partial write, 2 field merge, 3 sweep step
+   * - [46:44]
+     - Descriptor used for the read
+   * - [47]
+     - A device was marked
+   * - [51:48]
+     - Marked device
+   * - [57:52]
+     - Slot
+   * - [63:58]
+     - 0
+   * - [95:64]
+     - S_0 to S_3 of codeword 0, S_0 in bits 71:64. Zero on the bypass
+   * - [127:96]
+     - S_0 to S_3 of codeword 1, S_0 in bits 103:96. Zero on the bypass
+
+Counters
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Counter
+     - Counts
+   * - CNT_CORRECTED
+     - Final results with status 1 or 2, of every request kind
+   * - CNT_UNCORRECTABLE
+     - Final results with status 3, of every request kind
+   * - CNT_FIELD_DROP
+     - Client updates to a field that their line's descriptor lacks, and full or partial host writes that carry a nonzero value for such a field, one for each, up to three in a cycle
+   * - CNT_DFI_DROP
+     - DFI halves that found no outstanding read, and incomplete bursts
+   * - CNT_MERGE_DROP
+     - Field merges and partial writes dropped after an uncorrectable read
+
+A first attempt that is retried reaches CNT_CORRECTED and
+CNT_UNCORRECTABLE only through its final result.
+
 Interrupts
 ----------
 
-An event sets its IRQ_STATUS bit, and writing 1 to the bit clears it.
-``reg_irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, synchronized into
-``cfg_clk``, so it follows a change after two ``cfg_clk`` edges. When an
-event and a clearing write meet in one ``mclk`` cycle, the event wins.
+An event sets its IRQ_STATUS bit, whatever IRQ_ENABLE holds. ``reg_irq`` is
+high while any bit is set in both IRQ_STATUS and IRQ_ENABLE. It is
+registered in ``mclk`` and synchronized into ``cfg_clk``, so it follows a
+change one ``mclk`` cycle and two ``cfg_clk`` edges later.
 
 .. list-table::
    :header-rows: 1
@@ -215,120 +590,26 @@ event and a clearing write meet in one ``mclk`` cycle, the event wins.
      - desc_refused
      - A DESC_COMMIT is refused
 
-Counters saturate at 0xFFFF. A write of any value clears a counter. An
-event in the cycle of the clearing write is lost.
+Where accesses and events meet
+------------------------------
 
-Register details
-----------------
+Each of these rules holds within one ``mclk`` cycle:
 
-MARK
-~~~~
-
-Setting bit 4 marks device [3:0] as failed, so that its four symbols in each
-codeword are decoded as erasures. A write with bit 4 set and a device above
-9 is refused with ``reg_err`` and changes nothing. A write with bit 4 clear
-removes the mark. Reads in flight while MARK changes are decoded with either
-the old or the new mark.
-
-Descriptors
-~~~~~~~~~~~
-
-A descriptor is written in two steps. Firmware stages the fields in
-DESC_STAGE0 and DESC_STAGE1, then writes the descriptor number to
-DESC_COMMIT. The commit checks the staged values and writes them only when
-all checks pass. Otherwise it answers with ``reg_err``, changes nothing and
-sets IRQ bit ``desc_refused``. DESC_RESULT holds the outcome of every commit
-(0 when accepted). More than one bit can be set.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 76
-
-   * - Bit
-     - Name
-     - Refused when
-   * - 0
-     - overlap
-     - Two fields of nonzero width share a metadata bit
-   * - 1
-     - size
-     - The r code is 3, a width is over its maximum (tag 16, key 16, dir 32), or a field of nonzero width ends above the metadata bits of its r (offset + width over 64 for r = 4, 32 for r = 6, 0 for r = 8)
-   * - 2
-     - in use
-     - A region, a running sweep (as old or new descriptor) or a tracked line refers to the descriptor
-
-Offsets of fields with width 0 are not checked. Every descriptor resets to
-r = 8 with all widths 0. After ``mrst_n`` every region refers to descriptor
-0, which is therefore in use until every region has been switched to
-another descriptor. DESC_n_0 and DESC_n_1 read back the stored descriptor.
-
-Regions
-~~~~~~~
-
-REGION_DESC returns the region table entry selected by REGION_SEL. Only a
-sweep changes a region's descriptor. During a sweep the swept region reads
-its old descriptor until the table write at the end of the sweep.
-
-Sweep
-~~~~~
-
-SWEEP_CMD bit 0 starts a sweep of SWEEP_REGION to SWEEP_DESC from
-SWEEP_START. The command is refused with ``reg_err`` while a sweep runs or
-when SWEEP_START is above 0x1000000. A start offset of 0x1000000 switches
-the region at once without re-encoding a line. A sweep whose new descriptor
-equals the region's current one re-encodes the region under its own layout,
-which rewrites every line corrected.
-
-SWEEP_STATUS bit 0 is high from the start until the window closes. Bit 1 is
-set when the window closes and stays set until the next start. Bit 2 is set
-when a step wrote the poison burst and is cleared by the next start.
-SWEEP_POINTER shows P, the offset of the next step, and keeps its last
-value after the sweep (0x1000000 after a complete sweep).
-
-REGION_DESC, DESC_COMMIT and SWEEP_CMD wait for the region table
-initialization after ``mrst_n``. Other registers are served during it.
-
-Capture log
-~~~~~~~~~~~
-
-The log is a circular memory of 256 entries. CAP_STATUS[15:8] is the index
-that the next entry will take, and bit 16 is set once the index has
-wrapped. CAP_CMD bit 0 freezes the log and sets IRQ bit ``capture_frozen``
-(no effect when already frozen). Bit 1 unfreezes it and clears the index
-and the wrapped bit. A write with both bits set unfreezes. The memory
-contents are not cleared by unfreeze or by ``mrst_n``.
-
-CAP_DATA returns word CAP_INDEX[9:8] (word 0 is entry bits 31:0) of entry
-CAP_INDEX[7:0]. It answers with ``reg_err`` unless the log is frozen.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Entry bits
-     - Contents
-   * - [31:0]
-     - Line address
-   * - [39:32]
-     - Host ID (0 for a read the block made for itself)
-   * - [41:40]
-     - Status, as in "Davenport-MDP interface", section "Status codes"
-   * - [43:42]
-     - Source: 0 host read, 1 partial write, 2 field merge, 3 sweep step
-   * - [46:44]
-     - Descriptor used for the read
-   * - [47]
-     - A device was marked
-   * - [51:48]
-     - Marked device
-   * - [57:52]
-     - Slot
-   * - [63:58]
-     - 0
-   * - [95:64]
-     - S_0 to S_3 of codeword 0, S_0 in bits 71:64
-   * - [127:96]
-     - S_0 to S_3 of codeword 1, S_0 in bits 103:96
+* An event and a write that clears its IRQ_STATUS bit: the event wins and
+  the bit stays set.
+* An event and a write that clears its counter: the write wins and the
+  event is lost.
+* A CAP_CMD unfreeze and a freeze on an uncorrectable result: the unfreeze
+  wins and the log runs on.
+* A write to IRQ_STATUS or IRQ_ENABLE that leaves no enabled bit set:
+  ``reg_irq`` has fallen by the ``cfg_clk`` edge at which ``reg_ack``
+  rises for that write, so firmware can return from its handler once the
+  write has been acknowledged.
+* A DESC_COMMIT is checked against the regions, the sweep and the tracked
+  lines as they stand in the cycle in which it executes.
+* A sweep start and a lookup for the same region: requests allocated before
+  the step for line P keep the old layout, and later ones use the new
+  layout below P ("Davenport-MDP interface", section "Sweeps").
 
 Programming sequences
 ---------------------
@@ -338,8 +619,9 @@ Mark a failed device
 
 #. Write MARK = 0x10 | d, preferably with little traffic, because reads in
    flight may use either mark.
-#. Expect status 2 on every r = 4 read while the mark is set, and a read
-   rate of one line per 4 cycles while the device stays bad.
+#. Expect status 2 on every r = 4 read while the mark is set. Every read
+   then needs the correction unit, and a stream of reads runs at about one
+   line every 7 cycles (7.24 in the bench's marked run).
 #. Write MARK = 0 to remove the mark after the device has been replaced.
 
 Program a descriptor
