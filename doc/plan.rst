@@ -200,7 +200,8 @@ within a batch the DFI stream and the drain cannot overlap:
   A line is fed to the unit only when a host read frees its table entry,
   so the pace is about 4.3 cycles a line rather than the unit's 4.00.
 * The read stop falls when the last read of the batch loads its
-  response, and the next batch is requested a round trip later.
+  response. The next batch's requests leave two cycles later, and its
+  data arrives a round trip after that.
 
 A line therefore costs its 2 cycles on DFI, about 4.3 cycles in the drain
 and a share of the round trip, which is about one cycle because the batch
@@ -209,13 +210,14 @@ period is about R + 2B + 13 + 4.3(B - 4) cycles, which gives 7.0 cycles a
 line at the bench's R of 22 and tends to 7.3 as R grows.
 
 The bench's marked run measures 7.24 cycles a line at r = 8, 6 and 4
-(bench, marked run, run 021). Traced at seed 1 on run 021's bench build,
-each stream of 80 reads ran in batches of 14, 27, 27 and 12 reads, and the
+(bench, marked run, run 021). Traced with the bench's ``+trace`` option at
+seed 1 on run 021's bench build, each stream of 80 reads ran in batches of 14, 27, 27 and 12 reads, and the
 two full batches took 187 and 190 cycles from first request to first
 request (6.93 and 7.04 cycles a line), the same at every r. The first
 batch is short because its reads are allocated as the host offers them,
-one every other cycle, and the bench's figure spans that batch and the
-last one.
+one every other cycle. The bench's figure leaves out the first and last
+tenth of the responses and still spans part of the short first and last
+batches.
 
 Write pipeline
 --------------
