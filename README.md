@@ -20,7 +20,7 @@ The final database of run 021 (3aa15ef), drawn by `scripts/layout_image.tcl` wit
 
 ## Status
 
-The block is not signed off. Run 021, a release clone at 3aa15ef built by one call of `RECORD=1 make signoff THREADS=8` from an empty build folder, ended with SIGNOFF OPEN: 21 checks passed, and routing, ir, drc, lvs, slack, clocks and electrical are open, every miss under a row of `signoff/pending`. Run 018 at 10ee11b gave the same figures, and `runs/signoff.csv` holds them. The table takes its figures from run 021 unless a row names another run.
+The block is not signed off. Run 021, a release clone at 3aa15ef built by one call of `RECORD=1 make signoff THREADS=8` from an empty build folder, ended with SIGNOFF OPEN: 21 checks passed, and routing, ir, drc, lvs, slack, clocks and electrical are open, every miss under a row of `signoff/pending`. Run 018 at 10ee11b gave the same figures, and `runs/signoff.csv` holds them. The table's figures come from run 021 at 3aa15ef where its Run column says 021, and from the record of the run named otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
