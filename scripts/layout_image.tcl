@@ -1,5 +1,3 @@
-# Writes a picture of a database: openroad -gui -no_init scripts/layout_image.tcl, with DB and IMG set,
-# SHOW_LAYERS if any layer is to be drawn, and UNITS=1 to colour the cells by unit.
 read_db $::env(DB)
 
 # A window that was never opened has no size, so the die is given as the area.
@@ -70,7 +68,8 @@ if {[info exists ::env(UNITS)] && $::env(UNITS)} {
   foreach name [array names unit] {
     gui::highlight_inst $name $unit($name)
   }
-  # The keep-out has no cell and no shape to draw, so it gets a label.
+
+  # With the layers hidden the keep-out is only an empty square, so it gets a label.
   set keepout [lindex [$block getBlockages] 0]
   set box [$keepout getBBox]
   set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
