@@ -4,7 +4,7 @@ Davenport-MDP is the ECC and metadata data path of one DDR5 sub-channel, placed 
 
 ![Final database of run 021, cells coloured by unit](runs/units_021.png)
 
-The final database of run 021 (3aa15ef), drawn by `scripts/layout_image.tcl` with `UNITS=1` and reduced to 640 pixels and 64 colours by ImageMagick. The black columns are the SRAMs, named in yellow, and the monitor keep-out is the empty square on the south edge. A register is coloured by its instance name, and every unnamed cell takes the colour of the first named register that it feeds.
+The final database of run 021 (3aa15ef), drawn by `QT_QPA_PLATFORM=offscreen DB=6_final.odb IMG=units.png UNITS=1 openroad -gui -no_init scripts/layout_image.tcl` and reduced by `convert -resize 640x -colors 64`. The black columns are the SRAMs, named in yellow, and the monitor keep-out is the empty square on the south edge. A register is coloured by its instance name, and every unnamed cell takes the colour of the first named register that it feeds.
 
 | Colour | Cells |
 |---|---|
