@@ -215,6 +215,11 @@ These were the open items at e107999, each miss with its figure in
 
 - A burst lost whole on ``dfi_rddata``, with neither half, leaves its read at the head of the read-order FIFO until the next retry drain. From that read on, each read takes the burst of the read after it, with a clean status where that burst decodes clean, and the last one never completes. In a trial with the fourth burst of the DFI run's gap case dropped whole, the bench reported a read answered with another line's data and a host read left open for 30,000 cycles. The interface rules such a burst out. The bench's scheduler model ends reads without data whenever the drain condition holds, with or without a retry, so it agrees with the RTL only under legal inputs.
 
+The flow as described at e107999
+--------------------------------
+
+Each flow stage saves its database under ``build/flow`` (``FLOW_BUILD`` selects another folder, ``THREADS`` the thread count) and reruns when the content of its inputs changes, through checksum stamps. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route (bounded at 20 iterations), the ECO stage, finish and GDS. The global route stage runs in two sessions: the first routes and balances the clock roots, the second routes the nets afresh, repairs setup and hold on those routes, and fails if the repair's routes lose more than a tenth of the upper layers' share of the guide area. The ECO stage times the extracted routes; its repair round (clock balance, setup and hold repair, incremental route) is switched off, and a session of its own (``flow/eco_swap.tcl``) then gives each LVT cell on a failing setup path its SLVT twin of the same outline and pins, touching no wire. Detailed routing runs at a fixed 12 threads, with a marker report after each iteration; run 013 peaked at 41.0 GB of this machine's 47, so nothing heavy may run beside it. ``python3 scripts/marker_map.py REPORT --png FILE`` maps a marker report. ``make`` builds the GDS. ``make signoff`` builds the level from a clean checkout to GDS, runs ``signoff run signoff/mdp.toml`` (with ``--record`` when ``RECORD=1``), then the four-state simulation, and on the final database the scan shift simulation, the floorplan and scan check, the SLVT share and the clock report, and ends with a line ``N passed, N failed``. ``make model`` reruns both ordering models and their eight broken variants every time.
+
 CI timings and checks seen to fail
 ----------------------------------
 
