@@ -27,13 +27,13 @@ The block is not signed off. Run 021, a release clone at 3aa15ef built by one ca
 | Read throughput, no correction | at most 2.0 cycles a line | 2.0 | 021, bench |
 | No-error read latency | at most 7 cycles | 5 | 021, bench |
 | Degraded rate, marked failed device | none (the planned 4 is withdrawn) | 7.24 cycles a line, about 7 by the specification's section "Degraded rate" | 021, bench |
-| Clocks | mclk 0.937 ns in func, cfg_clk 10 ns, every clock 10 ns in shift, uncertainty 28 ps setup and 8 ps hold | constrained so, sdc check passes | 021 |
+| Clocks | mclk 0.937 ns in func, cfg_clk 10 ns, every clock 10 ns in shift, uncertainty 28 ps setup and 8 ps hold | as constrained, and the sdc check passes | 021 |
 | Setup | no negative slack | func at SS -63.4 ps on 300 endpoints (TNS -7.11 ns), worst `sch_cmd_tag[5]` to `command_valid`, shift met | 021, open |
 | Hold | no negative slack | -11.9 ps at FF on 67 endpoints in func and shift, SS met | 021, open |
 | Port budgets | DFI and scheduler 375 ps, clients 420 ps, host and others 470 ps, register port 5 ns, every port 3 ns in shift, with BUFx4 drivers and 10 fF loads | output setup and hold met, every port buffered | 018 |
 | Cell count | 100,000 in the locked limits, and the size check allows 1.5 times that in logic cells (requirements about 50,000, corrected estimate about 92,000) | 96,569 after synthesis (89,113 logic cells), 113,589 final | 021 |
 | Static IR drop | at most 3% per rail at SS, 3 mW for each SRAM | VDD 13.59% (85.6 mV at `u_capture_log`), VSS 3.51% | 021, open |
-| Power | at SS on the workload | 77.9 mW | 021 |
+| Power | none, measured at SS on the workload | 77.9 mW | 021 |
 | Routing layers | signals up to M7, supply up to M9 | signal wires within M1 to M7 (floorplan check) | 018 |
 | Coverage | at least 90% of lines and branches | 99.67% and 98.82% | 013, passed again in 018 and 021 |
 | Mutants caught | at least 85%, and 70% in control logic | 26 of 30, 19 of 20 | 013, passed again in 018 and 021 |
