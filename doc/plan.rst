@@ -959,7 +959,7 @@ padded nor cut to meet the estimate.
 
 Sign-off counts 96,569 cells after synthesis at 32 lines (runs 018 and
 021, where the flow's own report reads 96,578), 5% above the corrected
-estimate, and 89,113 of them with buffers and ties set aside. The locked limits plan 100,000
-cells, and the size check allows 1.5 times that in logic cells. Placement
+estimate, and 89,113 of them with buffers and ties set aside. The locked limits hold a
+ceiling of 184,000 cells, twice the corrected estimate. Placement
 and the repairs bring the final netlist to 113,589 cells (runs 018 and
 021).

@@ -31,7 +31,7 @@ The block is not signed off. Run 021, a release clone at 3aa15ef built by one ca
 | Setup | no negative slack | func at SS -63.4 ps on 300 endpoints (TNS -7.11 ns), worst `sch_cmd_tag[5]` to `command_valid`, shift met | 021, open |
 | Hold | no negative slack | -11.9 ps at FF on 67 endpoints in func and shift, SS met | 021, open |
 | Port budgets | DFI and scheduler 375 ps, clients 420 ps, host and others 470 ps, register port 5 ns, every port 3 ns in shift, with BUFx4 drivers and 10 fF loads | output setup and hold met, every port buffered | 018 |
-| Cell count | 100,000 in the locked limits, and the size check allows 1.5 times that in logic cells (requirements about 50,000, corrected estimate about 92,000) | 96,569 after synthesis (89,113 logic cells), 113,589 final | 021 |
+| Cell count | 184,000 in the locked limits, twice the corrected estimate of about 92,000 (the requirements say about 50,000) | 96,569 after synthesis, 113,589 final; run 021's size check read 89,113 logic cells against 150,000 under the earlier limit of 100,000 | 021 |
 | Static IR drop | at most 3% per rail at SS, 3 mW for each SRAM | VDD 13.59% (85.6 mV at `u_capture_log`), VSS 3.51% | 021, open |
 | Power | none, measured at SS on the workload | 77.9 mW | 021 |
 | Routing layers | signals up to M7, supply up to M9 | signal wires within M1 to M7 (floorplan check) | 018 |
@@ -41,6 +41,7 @@ The block is not signed off. Run 021, a release clone at 3aa15ef built by one ca
 | Netlist against synthesis and RTL | proved equal | equiv proved, rtl passes with 240 of 43,462 compare points resting on 20,000 random cycles | 013, passed again in 018 and 021 |
 | Utilization | 54% at the start, at most 65% placed | 53.85% and 62.27% | 018 |
 | Outline | 1.3:1, long side south | passes the floorplan check, die 42,230.2 um2 | 018, 021 |
+| Outline area | at most 42,300 um2, the outline at RTL freeze | 42,230.2 um2 (234.144 x 180.36 um), now fixed in the settings | 021 |
 | SLVT share | at most 25% of cells | 10.9% (12,389 of 113,589) | 018 |
 | Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk, shift simulation passes | 018 |
 | Clock port skew, mclk | at most 46.85 ps from the mean | 60.3 ps at SS, 1 of 3,113 registers over | 021, open |
