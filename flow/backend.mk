@@ -18,10 +18,13 @@ clock-report:
 	$(call flow_stage,$(CLOCK_STAGE)_clocks,env CLOCK_STAGE=$(CLOCK_STAGE) openroad -no_init -exit scripts/clock_report.tcl)
 
 # GLOBAL ROUTE
-$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/global_route_settings.tcl flow/global_repair.tcl flow/clock_balance.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call content_stamp,global_route,flow/global_route.tcl flow/global_route_settings.tcl flow/global_repair.tcl flow/clock_balance.tcl flow/slack.tcl scripts/keepout_crossing.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(FLOW_BUILD)/5_2_global_route.odb: $(FLOW_BUILD)/5_1_cts.odb $(FLOW_STAMPS)/global_route.sha
 	$(call flow_stage,5_2_global_route,openroad -no_init -exit flow/global_route.tcl)
 	$(call flow_stage,5_2_global_repair,openroad -no_init -exit flow/global_repair.tcl)
+	$(call flow_stage,5_2_keepout_crossing,env CROSSING_DB=$@ CROSSING_REPORT_ONLY=1 \
+	  CROSSING_REPORT=$(FLOW_BUILD)/reports/5_2_keepout_crossing.txt openroad -no_init -exit scripts/keepout_crossing.tcl)
+	@grep -E '^NOTE' $(FLOW_BUILD)/logs/5_2_keepout_crossing.log
 
 # DETAILED ROUTE
 $(eval $(call content_stamp,route,flow/route.tcl $(FLOW_COMMON)))

@@ -62,6 +62,8 @@ layout_step() {
 }
 layout_step scan_sim make --no-print-directory scan-sim FLOW_BUILD="$build" SCAN_DB="$build/6_final.odb"
 layout_step floorplan_check env PLACED_DB="$build/6_final.odb" make --no-print-directory check-floorplan FLOW_BUILD="$build"
+layout_step keepout_crossing env CROSSING_DB="$build/6_final.odb" CROSSING_REPORT="$build/reports/6_keepout_crossing.txt" \
+  openroad -no_init -exit scripts/keepout_crossing.tcl
 layout_step slvt_share tclsh scripts/slvt_share.tcl "$build/6_final.v"
 layout_step clock_report make --no-print-directory clock-report FLOW_BUILD="$build" CLOCK_STAGE=6_final
 
