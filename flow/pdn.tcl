@@ -44,9 +44,100 @@ add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts \
 pdn::allow_repair_channels 1
 pdngen
 
+# SRAM EDGES
+# An M9 strap that overlaps an SRAM's edge by a sliver (0.098 um at u_region_table) crosses the
+# ends of its M4 pins, and the macro grid drops a stack there. The stack's M8 pad is stretched to
+# the M8 minimum area (0.188 um long), so it sticks out of the SRAM and ends 19 nm from the mesh
+# strap that pdngen cuts 40 nm short of the SRAM, which the kit deck flags as M8.S.5 (run 021:
+# three markers at x 46.30 um). Every stack on such a strap is removed, and the straps further
+# over the SRAM feed it.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set m9 [$tech findLayer M9]
+proc dbu {microns} { expr {round($microns * $::dbu)} }
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set small [dbu 0.3]                             ;# stack cuts and pads are smaller
+set removed 0
+foreach net {VDD VSS} {
+  set grazing {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      foreach macro $macros {
+        lassign $macro left bottom right top
+        set inside [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+        if {$inside > 0 && $inside < [dbu $sram_graze_width]} {
+          lappend grazing [list [expr {max([$box xMin], $left)}] $bottom [expr {min([$box xMax], $right)}] $top]
+        }
+      }
+    }
+  }
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getDX] >= $small || [$box getDY] >= $small} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach strip $grazing {
+        lassign $strip left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed shapes of stacks on straps at SRAM edges removed"
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build_dir/reports/3_pdn_$net.txt
+}
+
+set faults {}
+
+# No stack may stand on a strap that only grazes an SRAM.
+set grazing_stacks 0
+foreach net {VDD VSS} {
+  set strips {}
+  set vias {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        if {[$box getDX] < $small} { lappend vias [$box getViaXY] }
+        continue
+      }
+      if {[$box getTechLayer] ne $m9} continue
+      foreach macro $macros {
+        lassign $macro left bottom right top
+        set inside [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+        if {$inside > 0 && $inside < [dbu $sram_graze_width]} {
+          lappend strips [list [expr {max([$box xMin], $left)}] $bottom [expr {min([$box xMax], $right)}] $top]
+        }
+      }
+    }
+  }
+  foreach point $vias {
+    lassign $point x y
+    foreach strip $strips {
+      lassign $strip left bottom right top
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} { incr grazing_stacks }
+    }
+  }
+}
+if {$grazing_stacks} { lappend faults "$grazing_stacks stack vias on M9 straps that only graze an SRAM" }
+
+if {[llength $faults]} {
+  puts [join $faults \n]
+  error "power grid: [llength $faults] faults"
 }
 
 save_stage 3_pdn
