@@ -97,6 +97,134 @@ foreach net {VDD VSS} {
 }
 puts "pdn: $removed shapes of stacks on straps at SRAM edges removed"
 
+# M8 ACROSS THE SRAMS
+# pdngen also cuts the mesh's M8 straps at each SRAM, so the M9 straps over an SRAM met the mesh
+# only at their ends (run 021: 13.59% on u_capture_log, whose VDD straps get no bump). Each M8
+# strap that clears every stack pad over the SRAM by the mesh's own strap-to-pad gap is carried
+# across it, with mesh vias on the M9 straps of its net. About three in ten qualify.
+set m8 [$tech findLayer M8]
+set strap_height [dbu $m8_width]
+set clearance [dbu $sram_pad_clearance]
+set overlap [dbu 0.2]                           ;# into the cut strap on each side
+set reach [dbu 8.0]                             ;# beyond the SRAM, past the cut strap ends
+
+# Straps, pads and mesh via near each SRAM
+set mesh_via ""
+foreach macro $macros { set nearby($macro) {} }
+foreach net {VDD VSS} {
+  dict set straps $net {}
+  dict set m9_straps $net {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![string match {via[78]_*} [$via getName]]} continue
+        if {[$box getDX] == [dbu $m9_width] && [$box getDY] == $strap_height
+            && [string match "*_1_*_[dbu $mesh_cut_pitch]_*" [$via getName]]} {
+          set mesh_via $via
+        }
+        lassign [$box getViaXY] x y
+        foreach part [$via getBoxes] {
+          if {[$part getTechLayer] eq $m8} {
+            set corners [list [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+              [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m9} {
+        dict lappend m9_straps $net $corners
+        continue
+      } elseif {[$box getTechLayer] ne $m8} {
+        continue
+      } elseif {[$box getDY] == $strap_height && [$box getDX] > $small} {
+        dict lappend straps $net [list [$box yMin] [$box xMin] [$box xMax]]
+      }
+      lassign $corners x1 y1 x2 y2
+      foreach macro $macros {
+        lassign $macro left bottom right top
+        if {$x2 > $left - $reach && $x1 < $right + $reach && $y2 > $bottom - $reach && $y1 < $top + $reach} {
+          lappend nearby($macro) $corners
+        }
+      }
+    }
+  }
+}
+if {$mesh_via eq ""} { error "no M8-M9 mesh via found" }
+
+# Straps carried across
+set bridges 0
+set skipped 0
+foreach net {VDD VSS} {
+  set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  set levels [dict create]
+  foreach strap [dict get $straps $net] {
+    lassign $strap y x1 x2
+    dict lappend levels $y [list $x1 $x2]
+  }
+  foreach macro $macros {
+    lassign $macro left bottom right top
+    dict for {y segments} $levels {
+      if {$y < $bottom || $y + $strap_height > $top} continue
+      set west ""
+      set east ""
+      foreach segment $segments {
+        lassign $segment x1 x2
+        if {$x2 <= $left && ($west eq "" || $x2 > $west)} { set west $x2 }
+        if {$x1 >= $right && ($east eq "" || $x1 < $east)} { set east $x1 }
+      }
+      if {$west eq "" && $east eq ""} continue
+
+      # An SRAM against the core edge is crossed as far as its outermost strap of the net.
+      set inner {}
+      foreach strap [dict get $m9_straps $net] {
+        lassign $strap x1 y1 x2 y2
+        if {$x1 >= $left - $reach && $x2 <= $right + $reach && $y1 <= $y && $y2 >= $y + $strap_height} {
+          lappend inner [list $x1 $x2]
+        }
+      }
+      if {$west eq ""} {
+        set start [lindex [lsort -integer -index 0 $inner] 0 0]
+        set west_overlap 0
+      } else {
+        set start $west
+        set west_overlap $overlap
+      }
+      if {$east eq ""} {
+        set end [lindex [lsort -integer -index 1 $inner] end 1]
+        set east_overlap 0
+      } else {
+        set end $east
+        set east_overlap $overlap
+      }
+
+      set clear 1
+      foreach shape $nearby($macro) {
+        lassign $shape x1 y1 x2 y2
+        if {$y1 == $y && $y2 == $y + $strap_height} continue
+        if {$x2 > $start - $clearance && $x1 < $end + $clearance
+            && $y2 > $y - $clearance && $y1 < $y + $strap_height + $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        incr skipped
+        continue
+      }
+      odb::dbSBox_create $wire $m8 [expr {$start - $west_overlap}] $y [expr {$end + $east_overlap}] \
+        [expr {$y + $strap_height}] STRIPE
+      foreach strap $inner {
+        lassign $strap x1 x2
+        if {$x1 >= $start && $x2 <= $end} {
+          odb::dbSBox_create $wire $mesh_via [expr {($x1 + $x2) / 2}] [expr {$y + $strap_height / 2}] STRIPE
+        }
+      }
+      incr bridges
+    }
+  }
+}
+puts "pdn: $bridges M8 straps carried across the SRAMs, $skipped left cut beside stack pads"
+
 # CHECKS
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $build_dir/reports/3_pdn_$net.txt

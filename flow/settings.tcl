@@ -54,6 +54,7 @@ set mesh_cut_pitch 0.114
 set stack_cuts 1                           ;# cut columns of a via stack: one keeps its pads small
 set stack_cut_pitch 0.1                    ;# um, V8 cuts of 40 nm need 57 nm between them
 set sram_graze_width 0.2                   ;# um, a strap overlapping an SRAM by less gets no stacks
+set sram_pad_clearance 0.075               ;# um, M8 strap over an SRAM to a stack pad, as in the mesh
 
 # PLACEMENT
 set threads 8
