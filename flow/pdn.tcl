@@ -39,10 +39,66 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -g
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns $stack_cuts \
   -cut_pitch [list $stack_cut_pitch $stack_cut_pitch]
 
+# KEEP-OUT FEEDS
+# pdngen holds the 1.6 um M9 straps 1 um clear of the keep-out's M9 obstruction, so over the
+# keep-out's width they end at 59.59 um and the three rails below (58.86, 59.13 and 59.40 um) got
+# no stack (run 021: 3.51% on VSS there). A few straps of each net are let down to just above the
+# keep-out through notches in a stand-in obstruction, so their stacks feed those rails at spans of
+# at most keepout_feed_span. Every strap reaching the rails drops one stack on each rail of its
+# net, and these stacks stand in the corridor that the keep-out's crossing nets share, so the count
+# is kept to what the span needs. The keep-out's obstruction is put back after pdngen.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set m9 [$tech findLayer M9]
+proc dbu {microns} { expr {round($microns * $::dbu)} }
+
+set keepout_box {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m9} continue
+  lappend keepout_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength $keepout_box] != 4} { error "expected the keep-out as the only M9 obstruction" }
+lassign $keepout_box keep_left keep_bottom keep_right keep_top
+set strap_end [expr {$keep_top + [dbu $keepout_m9_clearance]}]
+set notch_bottom [expr {$strap_end - [dbu $m9_obstruction_spacing]}]
+set clear [dbu [expr {$m9_obstruction_spacing + $m9_width / 2}]]   ;# strap centre to a blocked edge
+set core_left [[$block getCoreArea] xMin]
+
+# Straps that reach the die's bottom on either side, and the feeds between them
+set notches {}
+foreach {net shift} [list VSS 0.0 VDD [expr {$m9_pitch / 2}]] {
+  set first [expr {$core_left + [dbu [expr {$m9_offset + $shift}]]}]
+  set pitch [dbu $m9_pitch]
+  set west [expr {$first + (($keep_left - $clear - $first) / $pitch) * $pitch}]
+  set east [expr {$west + $pitch * int(ceil(double($keep_right + $clear - $west) / $pitch))}]
+  set feeds [expr {int(ceil(double($east - $west) / [dbu $keepout_feed_span])) - 1}]
+  for {set i 1} {$i <= $feeds} {incr i} {
+    set target [expr {$west + ($east - $west) * $i / ($feeds + 1)}]
+    lappend notches [expr {$west + round(double($target - $west) / $pitch) * $pitch}]
+  }
+}
+set walls [list $keep_left]
+foreach centre [lsort -integer $notches] {
+  lappend walls [expr {$centre - $clear - [dbu 0.05]}] [expr {$centre + $clear + [dbu 0.05]}]
+}
+lappend walls $keep_right
+odb::dbObstruction_create $block $m9 $keep_left $keep_bottom $keep_right $notch_bottom
+foreach {left right} $walls {
+  if {$right > $left} { odb::dbObstruction_create $block $m9 $left $notch_bottom $right $keep_top }
+}
+
 # Rows that no M9 strap of a net crosses are only reported here, since the stock repair would
 # add straps. check_power_grid below fails the stage on any rail left unconnected.
 pdn::allow_repair_channels 1
 pdngen
+
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $m9} { odb::dbObstruction_destroy $obstruction }
+}
+odb::dbObstruction_create $block $m9 {*}$keepout_box
 
 # SRAM EDGES
 # An M9 strap that overlaps an SRAM's edge by a sliver (0.098 um at u_region_table) crosses the
@@ -51,12 +107,6 @@ pdngen
 # strap that pdngen cuts 40 nm short of the SRAM, which the kit deck flags as M8.S.5 (run 021:
 # three markers at x 46.30 um). Every stack on such a strap is removed, and the straps further
 # over the SRAM feed it.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set m9 [$tech findLayer M9]
-proc dbu {microns} { expr {round($microns * $::dbu)} }
-
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -231,6 +281,53 @@ foreach net {VDD VSS} {
 }
 
 set faults {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMax] > $keep_left && [$box xMin] < $keep_right && [$box yMin] < $keep_top} {
+        lappend faults "$net shape in the keep-out at ([$box xMin], [$box yMin])"
+      }
+    }
+  }
+}
+
+# Each rail across the keep-out's width must meet a stack at least every keepout_feed_span.
+set via23 [$tech findVia VIA23]
+set rails 0
+foreach net {VDD VSS} {
+  set feeds [dict create]
+  set crossing {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        if {[$box getTechVia] eq $via23} { dict lappend feeds [expr {([$box yMin] + [$box yMax]) / 2}] [lindex [$box getViaXY] 0] }
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box xMin] < $keep_left && [$box xMax] > $keep_right} {
+        lappend crossing [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  foreach y $crossing {
+    incr rails
+    set points {}
+    if {[dict exists $feeds $y]} { set points [lsort -integer [dict get $feeds $y]] }
+    set span 0
+    set last ""
+    foreach x $points {
+      if {$x <= $keep_left} { set last $x; continue }
+      if {$last eq ""} break
+      set span [expr {max($span, $x - $last)}]
+      set last $x
+      if {$x >= $keep_right} break
+    }
+    if {$last eq "" || $last < $keep_right} {
+      lappend faults [format "%s rail at y %.3f um has no stack on one side of the keep-out" $net [expr {$y / double($dbu)}]]
+    } elseif {$span > [dbu $keepout_feed_span]} {
+      lappend faults [format "%s rail at y %.3f um runs %.1f um between stacks above the keep-out" $net \
+        [expr {$y / double($dbu)}] [expr {$span / double($dbu)}]]
+    }
+  }
+}
+puts "pdn: $rails rails across the keep-out's width checked for stacks every $keepout_feed_span um"
 
 # No stack may stand on a strap that only grazes an SRAM.
 set grazing_stacks 0

@@ -55,6 +55,9 @@ set stack_cuts 1                           ;# cut columns of a via stack: one ke
 set stack_cut_pitch 0.1                    ;# um, V8 cuts of 40 nm need 57 nm between them
 set sram_graze_width 0.2                   ;# um, a strap overlapping an SRAM by less gets no stacks
 set sram_pad_clearance 0.075               ;# um, M8 strap over an SRAM to a stack pad, as in the mesh
+set keepout_m9_clearance 0.2               ;# um, feed strap ends above the keep-out
+set m9_obstruction_spacing 1.0             ;# um, pdngen's spacing of the 1.6 um straps to an obstruction
+set keepout_feed_span 22.0                 ;# um, longest rail run between stacks above the keep-out
 
 # PLACEMENT
 set threads 8
