@@ -79,15 +79,25 @@ pads stay inside the SRAM and clear of the strap ends.
 The fix removes the 55 stacks (440 shapes) on that strap. A geometric scan
 of the grid alone for M8 edges of different shapes closer than 40 nm
 found 13 such pairs on run 021's grid, all at x 46.29 um, and none on the
-new grid. The kit deck was not run on the new grid.
+new grid.
+
+Sign-off's drc check was also run (``--only drc``) on run 021's final
+database with the new grid rebuilt, streamed to GDS as the flow does. It
+drew the same 92 windows as run 021's sign-off and found no M8.S.5 or
+M8.S.3 marker. It found 25 markers in ten rules on M4 to M6, V3 and V4,
+all at x 105.0 um and y 58.9 to 59.5 um, on the feed stacks of the VSS
+strap at 105.03 um, the only feed that a drawn window holds. Run 021's
+routes pass there (62 wire pieces on M3 to M7 cross the 0.26 by 0.7 um
+box round those stacks in ``6_final.def``), so these markers come from routes that were
+made before the stacks existed and do not judge the grid.
 
 Drop
 ----
 
-The sign-off command cannot judge a grid before routing, so each grid was
-rebuilt on a copy of run 021's ``6_final.odb``: the supply wires and pins
-were taken off and ``flow/pdn.tcl`` was run on it, then ``signoff run
-CONFIG --only ir`` was run with a configuration that differs from
+The sign-off command's ir check reads a final database, so each grid was
+rebuilt on a copy of run 021's ``6_final.odb``. The supply wires and pins
+were taken off, ``flow/pdn.tcl`` was run on it, and ``signoff run CONFIG
+--only ir`` was run with a configuration that differs from
 ``signoff/mdp.toml`` only in ``[files]``. The same procedure with the head
 of main (e107999) gave run 021's own figures, so the rebuild itself
 changes nothing. The results are trial figures. Such a database is not a
@@ -159,8 +169,9 @@ The stacks take routing resources from the nets that go round the
 keep-out's north side. The tracks were counted on the grid alone (pdn
 stage on run 021's floorplan) in x 80 to 155 um and y 58.5 to 75 um: a
 track is taken in a 0.57 um global-route cell where a grid shape,
-widened by the layer's spacing and half its width, lies across it.
-Rows 58.5 to 59.85 um are the two cells next to the keep-out.
+widened by the layer's spacing and half its width, lies across it. The
+last column counts y 58.5 to 59.85 um alone, which holds the three rails
+that run 021's grid left without stacks.
 
 .. list-table::
    :header-rows: 1
@@ -199,22 +210,30 @@ of the stage with one part taken out, run on run 021's floorplan:
 * the feed straps ending 0.3 um inside the keep-out: "VSS shape in the
   keep-out at (104230, 58290)" and four more.
 
-``check_power_grid`` found both nets in one piece on every grid. The
-floorplan check (``scripts/check_floorplan.tcl``) passed all 33 items on
+The new shapes use only the grid's own vias, the one-cut stacks of pdngen
+and the mesh via with its 0.114 um cut pitch, so no M6 to M7 or M8 to M9
+cut array changes. ``check_power_grid`` found both nets in one piece on
+every grid. The floorplan check (``scripts/check_floorplan.tcl``) passed all 33 items on
 run 021's placement with the new grid, among them ``supply_layers`` (no
-shape on M3 to M7 longer than a stack pad) and ``keepout_metal``.
+shape on M3 to M7 longer than a stack pad) and ``keepout_metal``. ``make
+flow-ci THREADS=2 PLACE_MODE=ci`` in a build folder of its own ran at
+2ff594f from synthesis through the CI placement and the floorplan check
+(33 items passed), with the same grid counts as above.
 
 What was not checked
 --------------------
 
-* No placement, global route or detailed route ran on the new grid. Run
+* No release placement, global route or detailed route ran on the new
+  grid (only CI's placement, which is not timing-driven). Run
   020, and run 021's trial of the keep-out part alone, stopped in the
   global repair session with the 34 stacks of d822fb9 above the keep-out.
   Whether the seven stacks of this grid let that session pass is open. It
   is best judged together with the logic that is being moved out of the
   corridor.
-* The kit's DRC deck was not run on the new grid, and neither were the
-  routing and LVS checks.
+* The drc check saw one of the seven feed stacks, and only on a database
+  whose routes did not know of it. The other six, the M8 straps over the
+  SRAMs outside the drawn windows, and the routing and LVS checks are
+  unchecked.
 * The drop figures come from run 021's final database with the grid
   rebuilt, not from a routed layout of this grid. Cells, power and bumps
   are run 021's, and the M9 straps do not move, so the bump points of
