@@ -6,7 +6,8 @@ Run 024 is a trial of the power grid stage, not a pass. The grid of
 databases (``/var/cache/mdp/rel11``) and judged by the grid's own checks,
 by the floorplan check, and by the sign-off command's ir check on run
 021's final database with its grid rebuilt. No stage after the power grid
-ran on the new grid.
+ran on the new grid except CI's placement and one global repair session
+on run 021's balanced database.
 
 The grid
 --------
@@ -154,6 +155,10 @@ runs:
 
 So seven stacks bring the rows above the keep-out well inside the budget
 of 18.9 mV, and the worst drop of each net now lies at an SRAM elsewhere.
+With ``keepout_feed_span`` at 33 um (one VSS and two VDD feed straps, 4
+stacks) the same check read the same worst figures, and 9.7 mV (VDD) and
+8.4 mV (VSS) in the rows above the keep-out. That setting is held in
+reserve in case the corridor needs every track.
 
 A PDNSim probe of our own (not in the repository) was also built on run
 021's placed database with 24.5 mW over the cells and 6 mW for each SRAM.
@@ -185,6 +190,9 @@ that run 021's grid left without stacks.
    * - New grid
      - 17,301 (+84, +0.5%)
      - 941
+   * - New grid, ``keepout_feed_span`` 33 um
+     - 17,264 (+47)
+     - 904
    * - d822fb9
      - 17,601 (+384, +2.2%)
      - 1,241
@@ -192,6 +200,49 @@ that run 021's grid left without stacks.
 M2 is unchanged (the rails), so the difference lies on M3 to M7 at the
 seven stacks. Of the 219,186 track-cells on M3 to M7 in the window, the
 grid takes 9,268 in run 021 and 9,352 on the new grid.
+
+The global repair session
+-------------------------
+
+Run 021's balanced database (``5_2_balanced.odb``) got the new grid in
+place of its own, and ``flow/global_repair.tcl`` of 2ff594f then ran as
+written at two threads, as in run 021's trials of d822fb9's parts. For the
+rebuild only, the 4,517 fixed cells were set to placed and back, and the
+stage's connectivity check was not applied. On that database the rebuilt
+grid leaves one M1 rail piece of 0.97 um at (108.16, 113.94) um, under
+two clock balance buffers, unconnected. Built on the floorplan, as the
+flow does, the grid has no such piece. The cause was not looked into.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 021
+     - M9 straps let down over the whole keep-out (run 021's trial)
+     - New grid
+   * - Fresh routes, setup at SS
+     - -300.0 ps (TNS -115.8 ns)
+     - -338.0 ps (TNS -116.2 ns)
+     - -338.3 ps (TNS -114.9 ns)
+   * - Incremental route after the setup repair
+     - passed, setup -68.2 ps
+     - overflow (GRT-0116), stopped
+     - passed, setup -72.8 ps (TNS -16.0 ns)
+   * - After the hold repair: setup at SS, hold at SS and FF
+     - -68.2, -13.1 and -20.1 ps (122 buffers)
+     - not reached
+     - -72.8, -3.2 and -27.1 ps (176 buffers)
+   * - M4 to M7 share of the guide area, after routing and after repair
+     - 37.5% and 37.1%
+     - not reached
+     - 37.4% and 36.9%
+
+Neither incremental route overflowed, and the session saved its
+database. The first global routes already differ from run 021's because
+the grid changed at the SRAM edges too (run 021's trial of that part
+alone read -308.1 ps there), so the slack figures move with the routes and
+do not rank the grids. One session on one placement does not show that
+the corridor has room to spare.
 
 Checks
 ------
@@ -223,13 +274,11 @@ flow-ci THREADS=2 PLACE_MODE=ci`` in a build folder of its own ran at
 What was not checked
 --------------------
 
-* No release placement, global route or detailed route ran on the new
-  grid (only CI's placement, which is not timing-driven). Run
-  020, and run 021's trial of the keep-out part alone, stopped in the
-  global repair session with the 34 stacks of d822fb9 above the keep-out.
-  Whether the seven stacks of this grid let that session pass is open. It
-  is best judged together with the logic that is being moved out of the
-  corridor.
+* No release placement, clock tree or detailed route ran on the new grid,
+  and the global repair session ran once, on run 021's placement. Whether
+  the detailed route closes at the keep-out's north-west corner with the
+  feed stacks in place is open, and is best judged together with the
+  logic that is being moved out of the corridor.
 * The drc check saw one of the seven feed stacks, and only on a database
   whose routes did not know of it. The other six, the M8 straps over the
   SRAMs outside the drawn windows, and the routing and LVS checks are
