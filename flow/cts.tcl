@@ -220,6 +220,79 @@ foreach pin $sram_clock_pins {
   incr index
 }
 
+# LEAF SPLITS
+# A leaf net still wider than split_span, driver included, has its registers parted into groups
+# no wider than group_span, each behind a buffer of its own at its centre. In run 021 every routed
+# leaf over 60 ps at TT spanned more than 30 um, and none under 25 um reached 45 ps. SRAM clock
+# pins are left alone, since each already has a buffer of its own beside the macro.
+set split_span 25.0                        ;# um, half-perimeter
+set group_span 15.0
+set group_sinks 16
+set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+# Halve a list of {pin x y} across its longer side until each part fits.
+proc sink_groups {sinks span limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span && [llength $sinks] <= $limit} { return [list $sinks] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_groups [lrange $sorted 0 $half-1] $span $limit] \
+    [sink_groups [lrange $sorted $half end] $span $limit]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins] { dict set register_pins [[sta::sta_to_db_pin $pin] getId] 1 }
+
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getFirstOutput] eq "NULL"} continue
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs $x
+    lappend ys $y
+    if {[dict exists $register_pins [$pin getId]] && ![[[$pin getInst] getMaster] isBlock]} { lappend sinks [list $pin $x $y] }
+  }
+  if {![llength $sinks]} continue
+  set half_perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$half_perimeter > round($split_span * $dbu)} { lappend wide_nets [list $net $sinks] }
+}
+
+set index 0
+foreach entry $wide_nets {
+  lassign $entry net sinks
+  foreach group [sink_groups $sinks [expr {round($group_span * $dbu)}] $group_sinks] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set buffer [odb::dbInst_create $block $split_master clock_split_$index]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set group_net [odb::dbNet_create $block clock_split_net_$index]
+    $group_net setSigType CLOCK
+    [$buffer findITerm Y] connect $group_net
+    foreach sink $group {
+      set pin [lindex $sink 0]
+      $pin disconnect
+      $pin connect $group_net
+    }
+    incr index
+  }
+}
+puts [format "cts: %d clock nets wider than %.0f um split, %d buffers added" [llength $wide_nets] $split_span $index]
+
 # KEEP-OUT CROSSINGS
 # Clock nets with their driver or sinks low on both sides of the keep-out, for the record.
 set crossings {}
@@ -249,6 +322,197 @@ read_constraints constraints/mdp_func.sdc
 estimate_parasitics -placement
 read_constraints_again constraints/mdp_func.sdc {estimate_parasitics -placement}
 report_clock_latency > $build_dir/reports/5_1_clock_latency.txt
+
+# GATED TREE BALANCE
+# The tree builder leaves most clock gate trees early against the ungated registers (run 021, on
+# the estimate at SS: the read path's input gate 32.6 ps, the encoder stage twin 24.5 ps, and the
+# ungated registers 14.6 ps after the mean). Each gate whose registers arrive early gets buffers
+# in front of its clock pin, one for every gate_step of the gap at SS.
+set gate_step 13.0                         ;# ps at SS for one buffer beside a gate
+set gate_buffers_max 4
+
+# Mean late arrival at SS of every n-th clock pin of a list, in ps.
+proc mean_arrival {pins step} {
+  set total 0.0
+  set count 0
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    sta::redirect_string_begin
+    report_arrival -scene slow -digits 3 [lindex $pins $i]
+    set text [sta::redirect_string_end]
+    if {![regexp {\(mclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "cts: no rising mclk arrival at [get_full_name [lindex $pins $i]]"
+    }
+    set total [expr {$total + $late}]
+    incr count
+  }
+  expr {$total / $count}
+}
+proc register_clock_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach pin [$net getITerms] {
+      if {[string match SDF* [[[$pin getInst] getMaster] getName]] && [[$pin getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [[$pin getInst] getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+set ungated [register_clock_pins [buffered_nets $port_net]]
+set reference [mean_arrival $ungated 5]
+set gaps {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set pins [register_clock_pins [buffered_nets [[$gate findITerm GCLK] getNet]]]
+  if {[llength $pins]} { lappend gaps $gate [expr {$reference - [mean_arrival $pins 1]}] }
+}
+
+set gate_master [[ord::get_db] findMaster $trunk_buffer]
+set gate_buffers 0
+foreach {gate gap} $gaps {
+  set count [expr {min($gate_buffers_max, int(floor($gap / $gate_step + 0.5)))}]
+  if {$count <= 0} continue
+  set clock_pin [$gate findITerm CLK]
+  set driver_net [$clock_pin getNet]
+  $clock_pin disconnect
+  lassign [$gate getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $gate_master mclk_gate_balance_$gate_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block mclk_gate_balance_net_$gate_buffers]
+    $driver_net setSigType CLOCK
+    [$buffer findITerm Y] connect $driver_net
+    incr gate_buffers
+  }
+  $clock_pin connect $driver_net
+  puts [format "cts: %s registers %.1f ps early at SS, %d buffers" [$gate getName] $gap $count]
+}
+puts [format "cts: %d buffers ahead of clock gates, ungated registers at %.1f ps at SS" $gate_buffers $reference]
+if {$gate_buffers} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# PORT REGISTERS
+# The port budgets count from the mean clock arrival, and a port register must stay within 5% of
+# the period of it at sign-off. Routing moved port registers by up to 46 ps from the placement
+# estimate in run 021, so here each is held within port_window at SS. Early ones are moved, a
+# leaf's worth at a time, behind a buffer of their own on the same leaf net. A late one is moved
+# to the leaf net of its own clock gate (or of the ungated tree) within port_reach that arrives
+# nearest the mean, if that leaf stays within split_span.
+set port_window 20.0                       ;# ps
+set port_reach 20.0                        ;# um
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+set data_inputs [lmap port [all_inputs] {
+  expr {[regexp {^(mclk|cfg_clk|mrst_n|cfg_rst_n|scan_en|test_mode|scan_in.*)$} [get_full_name $port]] ? [continue] : $port}
+}]
+set data_outputs [lmap port [all_outputs] {
+  expr {[string match scan_out* [get_full_name $port]] ? [continue] : $port}
+}]
+set port_cells {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+                     [get_fanin -to $data_outputs -startpoints_only -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
+# Middle of the early and late arrival at SS, as sign-off takes it, in ps.
+proc middle_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(mclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no rising mclk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Leaf nets by the clock gate above them, or "" for the ungated tree.
+set leaf_parent {}
+foreach net [buffered_nets $port_net] { dict set leaf_parent [$net getName] "" }
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] { dict set leaf_parent [$net getName] [$gate getName] }
+}
+
+set mean [mean_clock_arrival mclk slow]
+set early {}
+set late {}
+foreach pin [all_registers -clock mclk -edge_triggered -clock_pins] {
+  if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
+  set offset [expr {[middle_arrival $pin] - $mean}]
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$offset < -$port_window} { dict lappend early [[$db_pin getNet] getName] $db_pin }
+  if {$offset > $port_window} { lappend late [list $db_pin $offset] }
+}
+
+set index 0
+dict for {name pins} $early {
+  set net [$block findNet $name]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $port_master mclk_port_delay_$index]
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net_new [odb::dbNet_create $block mclk_port_delay_net_$index]
+  $port_net_new setSigType CLOCK
+  [$buffer findITerm Y] connect $port_net_new
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $port_net_new
+  }
+  incr index
+}
+
+set moved 0
+foreach entry $late {
+  lassign $entry pin offset
+  set from [[$pin getNet] getName]
+  if {![dict exists $leaf_parent $from]} continue
+  set parent [dict get $leaf_parent $from]
+  lassign [[$pin getInst] getLocation] x y
+  set best ""
+  foreach candidate [dict keys $leaf_parent] {
+    if {$candidate eq $from || [dict get $leaf_parent $candidate] ne $parent} continue
+    set net [$block findNet $candidate]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > round($port_reach * $dbu)} continue
+    set sinks [lmap sink [$net getITerms] { expr {[string match SDF* [[[$sink getInst] getMaster] getName]] ? $sink : [continue]} }]
+    if {![llength $sinks]} continue
+    set box [$pin getBBox]
+    set xs [list [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set ys [list [expr {([$box yMin] + [$box yMax]) / 2}]]
+    foreach sink [$net getITerms] {
+      set box [$sink getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > round($split_span * $dbu)} continue
+    set arrival [middle_arrival [get_pins [[[lindex $sinks 0] getInst] getName]/CLK]]
+    if {$best eq "" || abs($arrival - $mean) < abs($best_arrival - $mean)} { set best $net; set best_arrival $arrival }
+  }
+  if {$best eq "" || abs($best_arrival - $mean) >= $offset} continue
+  $pin disconnect
+  $pin connect $best
+  incr moved
+}
+puts [format "cts: port registers within %.0f ps of the mean %.1f ps at SS: %d early ones behind %d buffers, %d of %d late ones moved" \
+  $port_window $mean [tcl::mathop::+ 0 {*}[lmap pins [dict values $early] {llength $pins}]] $index $moved [llength $late]]
+if {$index || $moved} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # TIMING REPAIR
 # Setup repair works on the worst 5% of failing endpoints. With all of them (7,098 after the

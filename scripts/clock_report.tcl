@@ -185,9 +185,9 @@ foreach net [dict values $leaf_nets] {
   set xs {}
   set ys {}
   foreach pin [$net getITerms] {
-    lassign [[$pin getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    set box [$pin getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$span > round(25.0 * [$block getDbUnitsPerMicron])} { incr wide }
