@@ -514,6 +514,31 @@ if {$index || $moved} {
   estimate_parasitics -placement
 }
 
+# CLOCK CELLS HELD
+# The tree's buffers and gates are held from every later repair, here and on the global routes.
+# In the first trial of the gate balance the setup repair swapped 22 of them to SLVT (the trunk,
+# the gate tree's root and seven balance buffers), which moved the gated registers 33 ps against
+# the rest and left 296 port registers over 22 ps from the mean at SS.
+set clock_cells {}
+foreach net [concat [buffered_nets $port_net] [buffered_nets [[$block findBTerm cfg_clk] getNet]]] {
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} { lappend clock_cells $inst }
+  }
+}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] {
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} { lappend clock_cells $inst }
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+foreach inst $clock_cells { $inst setDoNotTouch 1 }
+puts "cts: [llength $clock_cells] clock buffers and gates held from repair"
+
 # TIMING REPAIR
 # Setup repair works on the worst 5% of failing endpoints. With all of them (7,098 after the
 # tree, TNS -1.5 us) it had not finished its first report line after 20 minutes.
