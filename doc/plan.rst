@@ -864,13 +864,110 @@ sources are generated from the database by scripts/bump_sources.tcl.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``mclk`` enters on the south edge by the west corner of the keep-out. Its
-trunk runs north along the keep-out's west side to the center of the core
-and branches from there to the quadrants. Clock gates stand by the
-register groups they gate. The SRAM clock pins hang on the register tree,
-not on a separate macro tree. The port registers take short branches (see
-`Timing budgets`_). ``cfg_clk`` enters on the west edge and drives a small
-tree for the ``cfg_clk`` half of the bridge, placed by the register pins.
+``mclk`` enters on the south edge by the west corner of the keep-out. A
+trunk of BUFx12f buffers, one every 25 um, runs north along the keep-out's
+west side to the center of the core, where the register tree and the clock
+gate tree hang. The tree builder makes both as H-trees of BUFx12f and
+BUFx16f buffers with BUFx8 leaves, and chooses its own leaf clusters. Held
+to 20 sinks and 20 um, the clusters gave a wider skew and no narrower
+leaves (run 023, trial A).
+Clock gates stand by the register groups they gate, and a gate whose
+registers lie low on both sides of the keep-out gets a twin for the far
+side. The SRAM clock pins hang on the register tree, each behind a buffer
+of its own beside the macro, not on a separate macro tree. The port
+registers hang on the same trees as the rest and are held to the mean
+arrival (see the targets below) rather than on short branches.
+``cfg_clk`` enters on the west edge and drives a small tree for the
+``cfg_clk`` half of the bridge, placed by the register pins.
+
+Three steps follow the tree builder:
+
+* A leaf net that still spans more than 25 um (half-perimeter, driver
+  included) has its registers split into groups of at most 15 um, each
+  behind a BUFx8 of its own.
+* A clock gate whose registers arrive early against the ungated registers
+  at SS gets one BUFx12f ahead of its clock pin for each 13 ps of the gap,
+  at most four.
+* A port register more than 20 ps early at SS moves behind a BUFx4f on
+  its own leaf net, and one more than 20 ps late moves to the leaf of its
+  own gate (or of the ungated tree) within 20 um that arrives nearest the
+  mean.
+
+Two buffers stand ahead of the clock gate tree's root. On the global routes
+the clock balance lengthens that chain until the registers of both roots
+arrive within 5 ps of each other at SS and FF. Every clock buffer and gate
+is held from the repairs of the clock tree and global route stages (dont
+touch), because the setup repair's threshold swaps on the trunk and the
+gate tree's root undo the balance.
+
+The clock report (``make clock-report CLOCK_STAGE=...``) measures every
+figure below on the stage's parasitics and fails when one is missed. On
+routes, extracted or global, it holds the tree to the limits; on the
+placement estimate it holds the tree to the limits less the change that
+routing brought in run 021 (between its clock tree database and its
+global routes and final database).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Figure (mclk unless named)
+     - Placement estimate
+     - Routes
+     - Source
+   * - Clock-pin slew at TT, every register and SRAM
+     - 40 ps
+     - 60 ps
+     - sign-off limit for ASAP7
+   * - Leaf net span, half-perimeter
+     - 25 um
+     - not held
+     - run 021's routed leaves
+   * - Port register from the mean arrival, SS, TT and FF
+     - 22 ps
+     - 46.85 ps
+     - sign-off: 5% of the period, at least 30 ps
+   * - Skew at SS
+     - 74 ps
+     - 93.7 ps
+     - twice the port limit
+   * - Skew at FF
+     - 64 ps
+     - 93.7 ps
+     - twice the port limit
+   * - Insertion of the latest register at SS
+     - 530 ps
+     - 580 ps
+     - OCV charge within 5% of the period
+
+The targets are derived as follows.
+
+* Slew. Sign-off allows 60 ps at TT on every clock pin. In run 021 the
+  placement estimate read at most 63 ps where the routes gave 178.65 ps,
+  and all 98 pins over the limit sat on leaf nets wider than 30 um. Routed
+  leaves under 25 um reached at most 43 ps. The estimate alone cannot show
+  a bad leaf, so the span is held as well.
+* Port registers. Sign-off takes each port register's arrival as the middle
+  of its early and late arrival and holds it within 46.85 ps of the mean
+  arrival that the port budgets count from. Between run 021's tree and its
+  routes the port registers moved by -23 to +46 ps against the mean, with
+  a standard deviation of 12.7 ps. Two deviations (25 ps) are kept back on
+  the estimate.
+* Skew. A register tree whose spread is within twice the port limit, 93.7
+  ps, holds every register, ports included, within the limit of the mean
+  when the mean lies near the middle of the spread. Routing widened run 021's skew by 19.4 ps at SS (103.9 to 123.3 ps)
+  and by 30.0 ps at FF (74.8 to 104.8 ps), which sets the estimate's
+  targets.
+* Insertion. The derates of 5% early and late charge 10% of the insertion
+  that a launch and a capture register do not share, on setup at SS and on
+  hold at FF. Registers across the die share only the trunk, which takes
+  about 115 ps at SS on the routes. We allow that charge 5% of the period
+  (46.85 ps), so the latest register may sit 468 ps below the trunk, and
+  580 ps in all. Routing added 50 ps to run 021's latest register.
+* Uncertainty. The limits' clock uncertainty (setup 28 ps, hold 8 ps) is in
+  the constraints and is not part of the tree's budget. Note that each hold
+  check between registers on separate branches at FF pays the 8 ps and the
+  OCV charge on top of the skew, which the hold repair then has to meet.
 
 Sizing and cell estimate
 ------------------------
