@@ -865,7 +865,7 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 ``mclk`` enters on the south edge by the west corner of the keep-out. A
-trunk of BUFx12f buffers, one every 25 um, runs north along the keep-out's
+trunk of SLVT BUFx12f buffers, one every 25 um, runs north along the keep-out's
 west side to the center of the core, where the register tree and the clock
 gate tree hang. The tree builder makes both as H-trees of BUFx12f and
 BUFx16f buffers with BUFx8 leaves, and chooses its own leaf clusters. Held
@@ -886,19 +886,20 @@ Three steps follow the tree builder:
   included) has its registers split into groups of at most 15 um, each
   behind a BUFx8 of its own.
 * A clock gate whose registers arrive early against the ungated registers
-  at SS gets one BUFx12f ahead of its clock pin for each 13 ps of the gap,
+  at SS gets one BUFx12f ahead of its clock pin for each 18 ps of the gap,
   at most four.
 * A port register more than 20 ps early at SS moves behind a BUFx4f on
   its own leaf net, and one more than 20 ps late moves to the leaf of its
-  own gate (or of the ungated tree) within 20 um that arrives nearest the
-  mean.
+  own gate (or of the ungated tree) within 30 um that arrives nearest the
+  mean, where that leaf stays within 25 um.
 
 Two buffers stand ahead of the clock gate tree's root. On the global routes
 the clock balance lengthens that chain until the registers of both roots
-arrive within 5 ps of each other at SS and FF. Every clock buffer and gate
-is held from the repairs of the clock tree and global route stages (dont
-touch), because the setup repair's threshold swaps on the trunk and the
-gate tree's root undo the balance.
+arrive within 5 ps of each other at SS and FF. Every clock buffer is held
+from the repairs of the clock tree and global route stages (dont touch),
+because the setup repair's threshold swaps on the gate tree's root and on
+balance buffers undo the balance. The clock gates stay free, since the
+repair must be able to buffer their enables.
 
 The clock report (``make clock-report CLOCK_STAGE=...``) measures every
 figure below on the stage's parasitics and fails when one is missed. On
