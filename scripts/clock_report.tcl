@@ -38,8 +38,8 @@ if {[file exists $spef]} {
 report_wns > /dev/null
 
 # TARGETS
-# The limits on extracted routes are sign-off's. On the placement estimate the tree must leave
-# room for what routing added in run 021 (see the plan's clock structure section).
+# On routes the limits are sign-off's. On the placement estimate the tree must leave room for what
+# routing added in run 021, between its clock tree database and its global and detailed routes.
 set targets {
   estimated {slew 40.0 span 25.0 port 22.0 skew_slow 74.0 skew_fast 64.0 insertion 530.0}
   global    {slew 60.0 span {} port 46.85 skew_slow 93.7 skew_fast 93.7 insertion 580.0}
