@@ -108,12 +108,8 @@ proc balance_gate_tree {} {
     set previous_gaps $gaps
 
     # One more buffer behind the chain's last, at the chain's place; legalisation moves it.
-    # The clock tree stage holds the tree's cells (dont touch), and odb refuses to disconnect a
-    # pin of a held cell (ODB-0370), so the loads are released for the move and held again.
     set net [[$last findITerm Y] getNet]
     set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-    set held [lmap pin $loads { expr {[[$pin getInst] isDoNotTouch] ? [$pin getInst] : [continue]} }]
-    foreach inst $held { $inst setDoNotTouch 0 }
     foreach pin $loads { $pin disconnect }
     set name mclk_gate_delay_[llength $chain]
     set buffer [odb::dbInst_create $block $master $name]
@@ -124,8 +120,6 @@ proc balance_gate_tree {} {
     $new_net setSigType CLOCK
     [$buffer findITerm Y] connect $new_net
     foreach pin $loads { $pin connect $new_net }
-    foreach inst $held { $inst setDoNotTouch 1 }
-    $buffer setDoNotTouch [$last isDoNotTouch]
     lappend chain $name
   }
   return $lines

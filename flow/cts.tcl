@@ -8,8 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set root_buffer BUFx16f_ASAP7_75t_L
-set trunk_buffer BUFx12f_ASAP7_75t_SL          ;# shared by every register, so SLVT costs no skew
-set delay_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 25.0                        ;# um between trunk buffers
 set hold_margin 10                         ;# ps, for the flat view at sign-off
 
@@ -166,7 +165,7 @@ lassign [[$gate_root getInst] getLocation] root_x root_y
 $gate_root disconnect
 set driver_net [[[$block findInst mclk_trunk_[expr {$index - 1}]] findITerm Y] getNet]
 for {set delay 0} {$delay < $gate_delays} {incr delay} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] mclk_gate_delay_$delay]
+  set buffer [odb::dbInst_create $block $trunk_master mclk_gate_delay_$delay]
   $buffer setLocation $root_x $root_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driver_net
@@ -329,7 +328,7 @@ report_clock_latency > $build_dir/reports/5_1_clock_latency.txt
 # the estimate at SS: the read path's input gate 32.6 ps, the encoder stage twin 24.5 ps, and the
 # ungated registers 14.6 ps after the mean). Each gate whose registers arrive early gets buffers
 # in front of its clock pin, one for every gate_step of the gap at SS.
-set gate_step 18.0                         ;# ps at SS for one buffer beside a gate
+set gate_step 13.0                         ;# ps at SS for one buffer beside a gate
 set gate_buffers_max 4
 
 # Mean late arrival at SS of every n-th clock pin of a list, in ps.
@@ -369,7 +368,7 @@ foreach gate [$block getInsts] {
   if {[llength $pins]} { lappend gaps $gate [expr {$reference - [mean_arrival $pins 1]}] }
 }
 
-set gate_master [[ord::get_db] findMaster $delay_buffer]
+set gate_master [[ord::get_db] findMaster $trunk_buffer]
 set gate_buffers 0
 foreach {gate gap} $gaps {
   set count [expr {min($gate_buffers_max, int(floor($gap / $gate_step + 0.5)))}]
@@ -405,7 +404,7 @@ if {$gate_buffers} {
 # to the leaf net of its own clock gate (or of the ungated tree) within port_reach that arrives
 # nearest the mean, if that leaf stays within split_span.
 set port_window 20.0                       ;# ps
-set port_reach 30.0                        ;# um
+set port_reach 20.0                        ;# um
 set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 set data_inputs [lmap port [all_inputs] {
@@ -514,32 +513,6 @@ if {$index || $moved} {
   detailed_placement
   estimate_parasitics -placement
 }
-
-# CLOCK BUFFERS HELD
-# The tree's buffers are held from every later repair, here and on the global routes. In a build
-# without this the setup repair swapped 22 of them to SLVT (the trunk, the gate tree's root and
-# seven balance buffers), which moved the gated registers 33 ps against the rest. The clock gates
-# stay free: held, they stopped repair_design on the global routes when it buffered an enable
-# net (RSZ-3006).
-set held_buffers {}
-foreach root [list $port_net [[$block findBTerm cfg_clk] getNet]] {
-  foreach net [buffered_nets $root] {
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} { lappend held_buffers [$pin getInst] }
-    }
-  }
-}
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  foreach net [buffered_nets [[$gate findITerm GCLK] getNet]] {
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} { lappend held_buffers [$pin getInst] }
-    }
-  }
-}
-set held_buffers [lsort -unique $held_buffers]
-foreach inst $held_buffers { $inst setDoNotTouch 1 }
-puts "cts: [llength $held_buffers] clock buffers held from repair"
 
 # TIMING REPAIR
 # Setup repair works on the worst 5% of failing endpoints. With all of them (7,098 after the

@@ -220,4 +220,6 @@ set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-if {$missed} { error "clock report: $missed targets missed, see $report" }
+# The flow's own stages only report, so that a missed target does not stop a release pass before
+# sign-off; the sign-off runner calls the report on the final database without CLOCK_REPORT_ONLY.
+if {$missed && ![info exists ::env(CLOCK_REPORT_ONLY)]} { error "clock report: $missed targets missed, see $report" }
