@@ -29,9 +29,20 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_global_route.odb $(FLOW_STAMPS)/r
 	$(call flow_stage,5_2_route,openroad -no_init -exit flow/route.tcl)
 
 # ECO ON THE DETAILED ROUTES
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_swap.tcl flow/clock_balance.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+# The routed database is extracted and timed in a session that saves no database. With the round
+# on (ECO_ROUND=1), the repair session works on those parasitics, the route session routes the
+# changed nets, and the result is extracted again for the threshold swap. ECO_ROUND=0 passes the
+# routes on as they are.
+ECO_ROUND ?= 1
+export ECO_ROUND
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_time.tcl flow/eco_swap.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC),eco round $(ECO_ROUND)))
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
+	$(call flow_stage,5_3_eco_time_route,env ECO_TIME_STAGE=5_2_route openroad -no_init -exit flow/eco_time.tcl)
 	$(call flow_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)
+ifeq ($(ECO_ROUND),1)
+	$(call flow_stage,5_3_eco_route,openroad -no_init -exit flow/eco_route.tcl)
+	$(call flow_stage,5_3_eco_time_round,env ECO_TIME_STAGE=5_3_eco openroad -no_init -exit flow/eco_time.tcl)
+endif
 	$(call flow_stage,5_3_eco_swap,openroad -no_init -exit flow/eco_swap.tcl)
 
 # FINISH

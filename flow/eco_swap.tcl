@@ -2,8 +2,8 @@ source flow/setup.tcl
 source flow/slack.tcl
 
 # THRESHOLD SWAP ON THE ROUTES
-# The ECO round that routes again is off (flow/eco.tcl), so this session repairs setup on the
-# detailed routes without touching a wire: each LVT cell on a failing setup path at SS becomes its
+# After the ECO round (flow/eco.tcl), this session repairs the setup left on the detailed routes
+# without touching a wire: each LVT cell on a failing setup path at SS becomes its
 # SLVT twin of the same name, which has the same outline and pin shapes, so the routing and the
 # extracted parasitics stay valid. The resizer's own flavour swap is not used: it also picks
 # function-equal cells of another outline (HB4xp67 LVT to BUFx4 SLVT in a trial on run 013's
