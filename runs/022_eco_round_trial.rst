@@ -121,12 +121,20 @@ block in run 021). The route stage clears them in 20 passes over the whole
 die, and here each pass in the large tiles costs about as long as the
 first.
 
-The marker pass in the large tiles reached 10% after 4 min 05 s with
-16.7 GB, so a pass over the first pass's markers takes about 40 minutes at
-4 threads. The round is therefore off by default (``ECO_ROUND ?= 0`` in
-``flow/backend.mk``) until its route clears its markers within a session.
+The marker pass in the large tiles holds up to 17.3 GB and is slow:
 
-MARKER_RESULTS
+.. code-block:: text
+
+   Completing 10% with 4502 violations.  elapsed time = 00:04:05, memory = 13433.72 (MB).
+   Completing 20% with 4502 violations.  elapsed time = 00:12:43, memory = 15595.09 (MB).
+   Completing 30% with 3785 violations.  elapsed time = 00:30:08, memory = 15667.89 (MB).
+
+So one pass over the first pass's markers takes well over an hour at 4
+threads, and the route stage needs about 20 of them. The round is
+therefore off by default (``ECO_ROUND ?= 0`` in ``flow/backend.mk``) until
+its route clears its markers within a session. When this draft was
+written the marker pass was still running, so the round's database, its
+wiring check and its extracted timing were not reached.
 
 .. list-table::
    :header-rows: 1
@@ -138,23 +146,23 @@ MARKER_RESULTS
    * - Setup at SS
      - -143.0 ps, TNS -39.90 ns, 1,283 endpoints
      - -45.0 ps, TNS -3.63 ns
-     - ROUND_SETUP
+     - not reached
    * - Hold at SS
      - +9.2 ps
      - +19.1 ps
-     - ROUND_HOLD_SS
+     - not reached
    * - Hold at FF
      - -18.1 ps, TNS -0.52 ns, 93 endpoints
      - +10.0 ps
-     - ROUND_HOLD_FF
+     - not reached
    * - Pins over the slew limit, any corner
      - 409
      - not counted
-     - ROUND_SLEW
+     - not reached
    * - Pins over the capacitance limit
      - 2
      - not counted
-     - ROUND_CAP
+     - not reached
    * - Cells new, resized or moved
      -
      - 1,120 (579 hold cells, 98 buffers, 337 resized, the rest moved)
@@ -162,11 +170,11 @@ MARKER_RESULTS
    * - Router markers
      - 25 (route stage)
      -
-     - ROUND_MARKERS
+     - 4,502 after the first pass, 3,785 at 30% of the marker pass
    * - Time and peak memory
      - not measured
      - 10 min 16 s, 6.4 GB
-     - ROUND_TIME
+     - pin access 9 min 08 s, first pass 29 min 29 s, 16.3 GB; marker pass over 30 min, 17.3 GB
 
 The first column is run 021's ECO stage before its threshold swap, which
 took setup at SS to -71.8 ps and sign-off read -63.4 ps after the final
@@ -236,6 +244,18 @@ What failed or went unchecked
   (``drt::check_drc``) on run 021's routed database reached 24.3 GB in 90 s
   and was ended, so whether those markers were in run 021's routes already
   is not known.
+- The round's route session was still in its marker pass when this draft
+  was written. Its database, the wiring check (every net that had wires
+  keeps them, every net of two or more pins is routed, count of kept nets
+  whose wires moved), the round's extracted timing and the swap after it
+  were not reached. The wiring check was seen to fail on the pre-route
+  trial database against the routed one (5 nets without their wires, 8
+  unrouted).
+- The hold repair met its margin, so the delay cells for what it leaves
+  (``insert_buffer -load_pins``) were not exercised on this database.
+- With ``ECO_ROUND=0`` the stage's swap was not run again on the new
+  timing session's parasitics; that session repeated run 021's figures
+  (-143.0 ps, +9.2 ps, -18.1 ps).
 - Fillers are not placed in the stage: the final stage writes the netlist
   before its own fillers, so that the SLVT share can name every cell.
 - The sign-off command was not run on the round's database, and the final
