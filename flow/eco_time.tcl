@@ -24,7 +24,6 @@ read_constraints_again constraints/mdp_func.sdc \
 write_slack_report $build_dir/reports/${stage}_slack.txt
 set report [open $build_dir/reports/${stage}_slack.txt a]
 foreach scene {slow fast} {
-  set endpoints 0
   foreach delay {max min} {
     set count [llength [find_timing_paths -path_delay $delay -scenes $scene -slack_max 0 \
       -group_path_count 100000 -endpoint_path_count 1]]
@@ -38,8 +37,9 @@ puts [exec cat $build_dir/reports/${stage}_slack.txt]
 
 # HOLD AT FF BY KIND
 # Each endpoint within hold_watch of a miss at FF is counted by what it is: an SRAM input, a
-# register fed straight from an input port, or any other register. Each hold buffer (a delay cell,
-# or a buffer named by the hold repair) is counted by the endpoint that its chain ends on.
+# register fed straight from an input port, or any other register. Each hold cell (a delay cell,
+# or a buffer named by the hold repair) is counted by what drives its chain and what the chain
+# feeds, since the repair logs undercount them (149 and 122 for run 021's 10,559 cells).
 set hold_watch 10e-12                      ;# s
 proc endpoint_kind {pin from_port} {
   set cell [get_cells -of_objects $pin]
@@ -53,7 +53,7 @@ foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_wa
   set end [get_property $path endpoint]
   if {[get_property $end direction] ne "input"} continue
   set start [get_property $path startpoint]
-  set from_port [expr {[get_property $start is_port]}]
+  set from_port [get_property $start is_port]
   dict incr kinds [endpoint_kind $end $from_port]
 }
 set block [ord::get_db_block]
