@@ -49,10 +49,10 @@ not lower it:
 
    trial 1, 5 nets to route, standard tiles, 4 threads
    [INFO DRT-0195] Start 0th optimization iteration.
-   21:04:47 rss 13.5 GB, no 10% report after 3 min 50 s (ended by hand)
+   21:04:47 rss 13.5 GB, no 10% report about 4 min into the pass (ended by hand)
 
    trial 3, the same with tiles of 3 gcells
-   21:44:39 rss 16.2 GB, no 10% report after 5 min 30 s (ended by hand)
+   21:44:39 rss 16.2 GB, no 10% report about 5 min into the pass (ended by hand)
 
 This is what run 013's round met at 12 threads (45.6 GB at 20%) and at
 4 threads (21.5 GB before 10%).
