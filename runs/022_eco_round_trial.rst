@@ -121,13 +121,14 @@ block in run 021). The route stage clears them in 20 passes over the whole
 die, and here each pass in the large tiles costs about as long as the
 first.
 
-The marker pass in the large tiles holds up to 17.3 GB and is slow:
+The marker pass in the large tiles held up to 17.9 GB and is slow:
 
 .. code-block:: text
 
    Completing 10% with 4502 violations.  elapsed time = 00:04:05, memory = 13433.72 (MB).
    Completing 20% with 4502 violations.  elapsed time = 00:12:43, memory = 15595.09 (MB).
    Completing 30% with 3785 violations.  elapsed time = 00:30:08, memory = 15667.89 (MB).
+   Completing 50% with 3785 violations.  elapsed time = 00:41:09, memory = 12488.82 (MB).
 
 So one pass over the first pass's markers takes well over an hour at 4
 threads, and the route stage needs about 20 of them. The round is
@@ -170,11 +171,11 @@ wiring check and its extracted timing were not reached.
    * - Router markers
      - 25 (route stage)
      -
-     - 4,502 after the first pass, 3,785 at 30% of the marker pass
+     - 4,502 after the first pass, 3,785 at half the marker pass
    * - Time and peak memory
      - not measured
      - 10 min 16 s, 6.4 GB
-     - pin access 9 min 08 s, first pass 29 min 29 s, 16.3 GB; marker pass over 30 min, 17.3 GB
+     - pin access 9 min 08 s, first pass 29 min 29 s, 16.3 GB; marker pass 50% after 41 min, 17.9 GB
 
 The first column is run 021's ECO stage before its threshold swap, which
 took setup at SS to -71.8 ps and sign-off read -63.4 ps after the final
