@@ -18,6 +18,7 @@ include tests/unit/ref/ref.mk
 include tests/unit/tracker/tracker.mk
 include tests/xprop/xprop.mk
 include tests/scan/scan.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command and the project's own scripts.
