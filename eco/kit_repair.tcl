@@ -84,7 +84,7 @@ if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
   # On the global routes each hold buffer started the incremental router again on the whole dirty
   # set, and the first session had not reached its tenth iteration after 25 minutes at 2 threads.
   # With the router's incremental session held open over the hold repair instead, its closing
-  # route of the 4,548 buffers' nets was still in maze routing after 35 minutes. All nets are
+  # route of the 4,548 buffers' nets was still in maze routing after 50 minutes. All nets are
   # therefore routed afresh after the legalization, and the figures come from those routes.
   # The repair stops with RSZ-0060 once the buffer bound is reached, which ends it here and not the
   # session: at 2% it placed 2,601 buffers and left hold at -29.4 ps (TNS -20.9 ns) on these
@@ -107,9 +107,11 @@ if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  # Overflow left here is reported (GRT-0115) and the session goes on to the timing, since the
-  # detailed route that follows is the shared round's.
-  global_route -congestion_iterations 50 -critical_nets_percentage $critical_nets_percentage -verbose \
+  # The 4,548 hold buffers crowd this route: with 50 congestion iterations it was at its 24th
+  # after 30 minutes at 2 threads. With 10 the router still starts its iterations again each time
+  # it takes the non-default rule off a clock net, and on run 021's database that session had not
+  # ended either when the trial stopped. Overflow left is reported (GRT-0115).
+  global_route -congestion_iterations 10 -critical_nets_percentage $critical_nets_percentage -verbose \
     -allow_congestion -congestion_report_file $build_dir/reports/7_2_congestion_repair.rpt
 }
 
