@@ -6,11 +6,8 @@
 # - forward from each dfi_rddata pin to the input register and on to the next registers;
 # - backward from each dfi_wrdata pin to the output register and on to the registers before it;
 # - from the pins of macros that face the core below the keep-out's top, to the nearest registers.
-# Cells of one side are fenced in that side's pocket, below the keep-out's top, between the
-# keep-out and the macro column. Cells that both
-# sides reach (the syndrome and check trees' upper levels, the poison and enable logic) are fenced
-# just north of the keep-out. Every other cell stays out of the three fences. The fences hold only
-# through global placement; repair and legalisation later move cells a little.
+# The DFI registers are fenced by their pins, and the cells that both sides reach are fenced just
+# north of the keep-out. The fences hold only through global placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -68,7 +65,9 @@ proc label {inst side} {
   return 1
 }
 
-proc walk {net side direction registers_left} {
+set dfi_registers [dict create W [dict create] E [dict create]]
+proc walk {net side direction registers_left {from_pin 0}} {
+  global dfi_registers
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} return
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -77,14 +76,18 @@ proc walk {net side direction registers_left} {
     if {$direction eq "backward" && ![$iterm isOutputSignal]} continue
     set left $registers_left
     if {[is_register $inst]} {
-      if {$left == 0} continue
+      if {$left == 0} {
+        label $inst $side
+        continue
+      }
       incr left -1
+      if {$from_pin} { dict set dfi_registers $side [$inst getName] $inst }
     }
     if {![label $inst $side]} continue
     foreach pin [$inst getITerms] {
       if {![is_data_pin $pin]} continue
-      if {$direction eq "forward" && [$pin isOutputSignal]} { walk [$pin getNet] $side forward $left }
-      if {$direction eq "backward" && [$pin isInputSignal]} { walk [$pin getNet] $side backward $left }
+      if {$direction eq "forward" && [$pin isOutputSignal]} { walk [$pin getNet] $side forward $left $from_pin }
+      if {$direction eq "backward" && [$pin isInputSignal]} { walk [$pin getNet] $side backward $left $from_pin }
     }
   }
 }
@@ -97,8 +100,8 @@ foreach bterm [$block getBTerms] {
   set side [pin_side {*}[box_center [$bterm getBBox]]]
   if {$side eq ""} continue
   switch -glob [$bterm getName] {
-    dfi_rddata* { walk [$bterm getNet] $side forward 1 }
-    dfi_wrdata* { walk [$bterm getNet] $side backward 1 }
+    dfi_rddata* { walk [$bterm getNet] $side forward 1 1 }
+    dfi_wrdata* { walk [$bterm getNet] $side backward 1 1 }
   }
 }
 
@@ -116,21 +119,26 @@ foreach inst [$block getInsts] {
 }
 
 # FENCES
-# Each pocket fence fills its pocket, from the keep-out to the macro column's halo, so that no
-# other logic stands low beside the keep-out. A trial with pocket fences only as tall as their
-# cells needed at half density let the write buffer's logic into the rest of the pockets, and
-# setup at placement fell from -23.7 to -155.8 ps. The join fence spans the keep-out's width just
-# north of it and holds its cells at join_density. A fence's own placement sees only blockages,
-# not macros, so the pocket fences stop at the macro columns' halos.
-set join_density 0.5
-set members [dict create W {} E {} EW {}]
-set member_area [dict create W 0.0 E 0.0 EW 0.0]
+# The DFI registers of each side are fenced in a strip along the south edge of their pocket, as
+# tall as they need at fence_density, and the cells that both sides reach in a strip just north
+# of the keep-out, across its width. Every other cell is free. Trials t3b and t4 fenced the
+# whole pockets with their sides' cones instead: the rest of the core rose to 73%, placement's
+# wirelength grew by a third (1,154,692 um against run 021's 869,986 um), and the global route
+# overflowed on every layer. A fence's own placement sees only blockages, not macros, so the
+# pocket strips stop at the macro columns' halos.
+set fence_density 0.5
+set members [dict create W [dict values [dict get $dfi_registers W]] E [dict values [dict get $dfi_registers E]] EW {}]
 foreach {name side} [array get side_of] {
-  set side [join [lsort [split $side ""]] ""]
-  set inst [$block findInst $name]
-  set master [$inst getMaster]
-  dict lappend members $side $inst
-  dict set member_area $side [expr {[dict get $member_area $side] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[join [lsort [split $side ""]] ""] eq "EW"} { dict lappend members EW [$block findInst $name] }
+}
+set member_area [dict create]
+foreach side {W E EW} {
+  set area 0.0
+  foreach inst [dict get $members $side] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  dict set member_area $side $area
 }
 
 set halo [expr {round($macro_halo * $dbu)}]
@@ -145,12 +153,18 @@ foreach inst [$block getInsts] {
 }
 
 set row_dbu [expr {round($row_height * $dbu)}]
-set join_width [expr {($keepout_right - $keepout_left) / double($dbu)}]
-set join_rows [expr {int(ceil([dict get $member_area EW] / $join_density / $join_width / $row_height))}]
+proc fence_top {bottom left right area} {
+  global fence_density row_dbu dbu row_height
+  set rows [expr {int(ceil($area / $fence_density / (($right - $left) / double($dbu)) / $row_height))}]
+  expr {$bottom + $rows * $row_dbu}
+}
 set fences [dict create \
-  W [list $west_edge [$core yMin] $keepout_left $keepout_top] \
-  E [list $keepout_right [$core yMin] $east_edge $keepout_top] \
-  EW [list $keepout_left $keepout_top $keepout_right [expr {$keepout_top + $join_rows * $row_dbu}]]]
+  W [list $west_edge [$core yMin] $keepout_left \
+    [fence_top [$core yMin] $west_edge $keepout_left [dict get $member_area W]]] \
+  E [list $keepout_right [$core yMin] $east_edge \
+    [fence_top [$core yMin] $keepout_right $east_edge [dict get $member_area E]]] \
+  EW [list $keepout_left $keepout_top $keepout_right \
+    [fence_top $keepout_top $keepout_left $keepout_right [dict get $member_area EW]]]]
 set fence_names [dict create W dfi_west E dfi_east EW dfi_join]
 
 foreach side {W E EW} {

@@ -16,9 +16,11 @@ if {$place_mode ni {release ci}} { error "PLACE_MODE $place_mode is neither rele
 set timing_driven [expr {$place_mode eq "release" ? "-timing_driven" : ""}]
 
 # GLOBAL PLACEMENT
-source flow/dataflow_regions.tcl
+# The data flow fences (flow/dataflow_regions.tcl) are switched by a setting: in their trials
+# they cleared the nets across the keep-out but cost placement wirelength and timing.
+if {$dataflow_fences} { source flow/dataflow_regions.tcl }
 global_placement -density $place_density {*}$timing_driven
-remove_dataflow_fences
+if {$dataflow_fences} { remove_dataflow_fences }
 save_stage 4_1_global_place
 source flow/scan_stitch.tcl
 
@@ -26,7 +28,7 @@ source flow/scan_stitch.tcl
 source flow/port_buffers.tcl
 split_tie_nets
 buffer_bare_ports
-split_pocket_nets
+if {$dataflow_fences} { split_pocket_nets }
 
 # DESIGN REPAIR
 estimate_parasitics -placement
@@ -36,7 +38,7 @@ if {$place_mode eq "release"} {
   # Setup repair works on the worst path only and leaves threshold voltages alone, so that
   # the SLVT share stays as synthesis set it. It adds about three minutes at four threads.
   repair_timing -setup -repair_tns 0 -skip_vt_swap -skip_crit_vt_swap
-  split_pocket_nets
+  if {$dataflow_fences} { split_pocket_nets }
 }
 report_worst_slack -max > $build_dir/reports/4_slack.txt
 report_tns >> $build_dir/reports/4_slack.txt
@@ -45,7 +47,7 @@ report_tns >> $build_dir/reports/4_slack.txt
 # Buffers that timing-driven placement added can stand inside the keep-out until legalisation
 # moves them to a pocket, so the pocket nets are split once more after it.
 detailed_placement
-if {[split_pocket_nets]} { detailed_placement }
+if {$dataflow_fences && [split_pocket_nets]} { detailed_placement }
 check_placement -verbose -report_file_name $build_dir/reports/4_check_placement.txt
 optimize_mirroring
 

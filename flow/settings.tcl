@@ -62,4 +62,5 @@ set keepout_feed_span 22.0                 ;# um, longest rail run between stack
 
 # PLACEMENT
 set threads 8
+set dataflow_fences 0                      ;# fences round the keep-out, off after run 025's trials
 set place_density 0.62
