@@ -232,6 +232,46 @@ Stages not yet reached are left empty.
      - as run 018: 25 router markers, 3 DRC markers (M8.S.5), 5 shorts
      - 62.27% placed utilization
      - 96,578 synthesized, 113,589 final
+   * - 022 ECO round trial on run 021's routes
+     - h14 ECO branch (5cae23d), run 021's databases
+     - ECO repair and the round's first route pass
+     - -0.045 (repair estimate)
+     - -3.63 (repair estimate)
+     - FF +0.010 (repair estimate)
+     - 0
+     - 4,502 router markers after the round's first pass
+     - as run 021
+     - 1,120 cells changed
+   * - 023 clock tree trial on run 021's placement
+     - 40fea3c (build E)
+     - global route and repair
+     - -0.0630
+     - not read
+     - SS +0.0104, FF -0.0010
+     - 0
+     - not routed
+     - as run 021
+     - as run 021 with the tree's buffers
+   * - 024 grid trial on run 021's databases
+     - 2ff594f
+     - global repair on run 021's balanced database; ir and drc on the final one with the grid rebuilt
+     - -0.0728
+     - not read
+     - SS -0.0032, FF -0.0271
+     - 0
+     - no M8.S.5 in the 92 drawn windows
+     - as run 021
+     - as run 021
+   * - 025 data flow fences
+     - eba90c5 to e326a5b (trials t1 to t5)
+     - placement; t3b to the first global route
+     - -0.0237 (t3b), -0.0539 (t5)
+     - -0.19 (t3b), -6.39 (t5)
+     - not timed at placement
+     - t3b: 202,163 (probe, three extra iterations)
+     - not routed
+     - 73% outside the fences (t3b)
+     - as run 021 with the split buffers
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -297,6 +337,14 @@ sign-off command and the project's scripts, with every figure as in run
 018. Its record also holds trials of run 020's grid change part by part,
 a drop probe, and a trial of the rows split above the keep-out.
 
+Runs 022 to 025 are trials on run 021's databases, made side by side at
+two to four threads, with no detailed route or sign-off of a new layout:
+the ECO round on the routed database (022), the clock tree (023), the
+power grid and its drop (024), and the fences that move the DFI logic to
+its pins' side of the keep-out (025). The grid of 024 and the tree of
+023's build E are in the flow; the ECO round and the fences are switched
+off by a setting.
+
 The status of the block as the README told it up to run 021, with the
 open items of that time, is kept in "Davenport-MDP run history".
 
@@ -320,3 +368,7 @@ Records:
 * "Run 019: a release pass stopped by overflow in the global repair"
 * "Run 020: the new grid and split clock leaves, stopped in the global repair"
 * "Run 021: one call from an empty build folder to the sign-off report"
+* "Run 022: the ECO round on the routed database (trial)"
+* "Run 023: clock tree trial, leaf slew, clock gate balance and port registers"
+* "Run 024: a power grid for the SRAMs and the rows above the keep-out"
+* "Run 025: data flow fences round the monitor keep-out, judged at placement and global route"

@@ -20,7 +20,7 @@ The final database of run 021 (3aa15ef), drawn by `QT_QPA_PLATFORM=offscreen DB=
 
 ## Status
 
-The block is not signed off. Run 021, a release clone at 3aa15ef built by one call of `RECORD=1 make signoff THREADS=8` from an empty build folder, ended with SIGNOFF OPEN: 21 checks passed, and routing, ir, drc, lvs, slack, clocks and electrical are open, every miss under a row of `signoff/pending`. Run 018 at 10ee11b gave the same figures, and `runs/signoff.csv` holds them. The table's figures come from run 021 at 3aa15ef where its Run column says 021, and from the record of the run named otherwise.
+The block is not signed off. The latest full pass is run 021, a release clone at 3aa15ef built by one call of `RECORD=1 make signoff THREADS=8` from an empty build folder. It ended with SIGNOFF OPEN: 21 checks passed, and routing, ir, drc, lvs, slack, clocks and electrical are open, every miss under a row of `signoff/pending`. Run 018 at 10ee11b gave the same figures, and `runs/signoff.csv` holds them. The table's figures come from run 021 at 3aa15ef where its Run column says 021, and from the record of the run named otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,24 +51,38 @@ The block is not signed off. Run 021, a release clone at 3aa15ef built by one ca
 | DRC | no marker | 3 M8.S.5 markers at x 46.30 um | 021, open |
 | Clock tree, mclk, final | none | skew 123.3 ps at SS (insertion 457.2 to 580.5 ps), 104.8 ps at FF | 018 |
 
+The flow at the head of `main` differs from run 021's and has not yet been through a full pass. Its grid (run 024) and clock tree (run 023, build E) are new and were judged on run 021's databases up to the global repair. Each trial's figures are in its record:
+
+| Change since run 021 | Trial figures | Run |
+|---|---|---|
+| Grid: M8 straps across the SRAMs, no stacks on straps that graze an SRAM, feed straps down to the rows above the keep-out | sign-off's ir check with the grid rebuilt on run 021's final database read VDD 1.85% and VSS 2.02% (13.59% and 3.51% before); no M8.S.5 marker in the drawn windows; the global repair passed with no overflow | 024 |
+| Clock tree: wide leaves split, clock gates balanced, port registers moved to nearer leaves | clock-pin slew at TT on the global routes 48.5 ps (186.3 ps before), hold +10.4 ps at SS and -1.0 ps at FF, setup -63.0 ps at SS; skew, latest register and port skew still over | 023 |
+| ECO round on the routed database, scripted (`ECO_ROUND=1`), switched off | repair on the routes took setup at SS to -45.0 ps and hold at FF to +10.0 ps on the resizer's estimate, but the round's route left 4,502 markers after its first pass, and each further pass takes over an hour | 022 |
+| Data flow fences round the keep-out, scripted (`dataflow_fences`), switched off | nets across the keep-out from 426 to 0 at placement, but wirelength up by a third and the global route overflowed | 025 |
+| Nets across the keep-out measured by `scripts/keepout_crossing.tcl` | 426 at run 021's placement; a sign-off step fails above zero | 025 |
+| Outline fixed at RTL freeze in the settings | the floorplan stage on run 021's netlist gave the same die, 234.144 x 180.36 um at 53.86% | 025 |
+
+The kit update of the last milestone is scripted but has not run end to end. Its ban list (256 cells, drive below x1 and four-input AOI and OAI gates in every Vt) finds 11,630 banned instances of 7 masters in run 021's final netlist, 10,517 of them HB4xp67 delay cells from the hold repair (`doc/kit_update.rst`). `signoff/mdp_eco.toml` holds the ECO level's configuration, `make eco-checks` its own checks, and `make handoff` the hand-off views, which built from run 021's final database in 11 minutes.
+
 Closed:
 
 - RTL frozen at b20e935, with bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings passing (runs 013, 018 and 021).
 - Throughput and latency goals met in the bench (run 021).
 - One call of `make signoff` from an empty build folder to the sign-off report, in 4 h 53 min (run 021).
 - Placement, macros, grid, power, corners, parasitics, sdc, constrained and exceptions checks pass (run 021).
-- CI passes 10 of 10 steps in 790 s on a clean clone at 95c7151.
 - The cell count and the degraded rate are settled in the specification, and their pending rows are gone.
+- CI passes 10 of 10 steps on a clean clone (see the Test section for the commit and time).
 
 Open, each with its row in `signoff/pending`:
 
-- Setup at SS, caused mostly by the nets that cross the monitor keep-out (`mdp:slack:setup/func/*`, run 018's record).
-- Hold at FF after the bounded hold repair, with the ECO round switched off (`mdp:slack:hold/*`, runs 016 and 018).
-- Clock port skew and clock slew on wide leaf nets (`mdp:clocks:*`, runs 018 and 020).
-- Signal slew and capacitance on the nets round the keep-out (`mdp:electrical:*`, run 018).
-- Router markers and shorts at the keep-out's north-west corner (`mdp:routing:*`, `mdp:lvs:shorts`, runs 017 and 018).
-- M8.S.5 markers at the region table's edge (`mdp:drc:rule/*`, run 020).
-- VDD and VSS drop at the SRAMs and above the keep-out (`mdp:ir:drop/*`, runs 020 and 021).
+- Setup at SS, caused mostly by the nets that cross the monitor keep-out (`mdp:slack:setup/func/*`, runs 021 and 025).
+- Hold at FF after the bounded hold repair, with the ECO round switched off (`mdp:slack:hold/*`, runs 021 and 022). Of run 021's 10,559 hold cells, 4,889 sit on scan shift paths stitched across clock leaves (run 022).
+- Clock port skew and clock slew on wide leaf nets (`mdp:clocks:*`, runs 021 and 023).
+- Signal slew and capacitance on the nets round the keep-out (`mdp:electrical:*`, run 021).
+- Router markers and shorts at the keep-out's north-west corner (`mdp:routing:*`, `mdp:lvs:shorts`, runs 021 and 025).
+- M8.S.5 markers at the region table's edge (`mdp:drc:rule/*`, runs 021 and 024).
+- VDD and VSS drop at the SRAMs and above the keep-out (`mdp:ir:drop/*`, runs 021 and 024).
+- The ECO round's detailed route on the routed database (run 022), and the kit update's ECO, which has not run past its repair (`doc/kit_update.rst`).
 
 The history of each item, the probes tried and the survivors of the mutant run are in "Davenport-MDP run history" under `runs/`, and each run has its record there, listed in "Davenport-MDP runs".
 
@@ -79,6 +93,8 @@ The project needs the `signoff` command, which is the project's sign-off (only S
 ## Build
 
 `make` builds the GDS. Each stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and runs again only when the content of its inputs changes. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route (at most 20 iterations), ECO, final and GDS. Detailed routing runs at 12 threads and peaked at 42.1 GB in run 018, so nothing heavy may run beside it on a 47 GB machine. A pass from empty takes about 4 hours (run 021).
+
+The ECO round on the routed database runs with `ECO_ROUND=1` and is off by default (run 022). The kit update and its ECO are separate targets that start from a frozen final database without changing it: `make kit-update` writes the scaled extraction rules and checks the ban list, `make eco-kit` replaces the banned cells and repairs, `make eco-kit-route` routes the changes, `make eco-checks` runs the ECO level's own checks, and `make handoff` writes the hand-off views of a build folder (GDS, LEF abstract, netlist, SPEF per corner, SDC of each mode, Liberty models at SS, TT and FF). None of their outputs is committed.
 
 ## Test
 
