@@ -37,7 +37,9 @@ signoff_in() {
 # in a folder of its own.
 function_steps() {
   step lock signoff lock
-  step function signoff_in build/signoff/function --only lock,design,bench,goals,coverage,mutants
+  # goals stays out: the outline's goal (die_area_um2) is measured only on a layout, so the
+  # check fails here; the bench's goals are judged in the whole sign-off run.
+  step function signoff_in build/signoff/function --only lock,design,bench,coverage,mutants
   step ref_unit make --no-print-directory ref-unit
   step codec_unit make --no-print-directory codec-unit
   step tracker_unit make --no-print-directory tracker-unit

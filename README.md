@@ -104,7 +104,7 @@ make test
 
 CI calls it through `.ci/run`, which installs what the steps use. It runs ten steps in two groups side by side and ends with a line `N passed, N failed`, failing unless all ten pass:
 
-- function group: `signoff lock`, `signoff run signoff/mdp.toml --only lock,design,bench,goals,coverage,mutants`, `make ref-unit`, `make codec-unit`, `make tracker-unit` and `make xprop`;
+- function group: `signoff lock`, `signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants` (the goals check stays out, because the outline's goal is measured only on a layout; the whole sign-off run judges every goal), `make ref-unit`, `make codec-unit`, `make tracker-unit` and `make xprop`;
 - flow group: `make flow-ci THREADS=8 FLOW_BUILD=build/ci/flow PLACE_MODE=ci` (placement without timing, in its own build folder), `signoff run signoff/mdp.toml --early build/ci/flow/4_place.odb`, `make check-floorplan` and `make scan-sim`.
 
 ## Sign-off
