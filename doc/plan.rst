@@ -695,9 +695,11 @@ width, so the width is solved rather than read off.
      - 18,514 um^2, 54.0%
 
 The standard-cell area rests on the cell estimate below (x1 XOR2 0.175
-um^2, SDFHx1 0.365 um^2, other cells about 0.1 um^2). The floorplan script
-solves the same equation with the synthesized area, so every figure in
-this table moves with it, and it reports the utilization it reached.
+um^2, SDFHx1 0.365 um^2, other cells about 0.1 um^2). Up to RTL freeze the
+floorplan script solved the same equation with the synthesized area, which
+gave 234.144 x 180.36 um (42,230 um^2) at 53.86%. That outline is now fixed
+in the settings, and a later change must fit inside it with the starting
+utilization within the floorplan check's tolerance of 54%.
 
 Macros
 ~~~~~~
@@ -834,17 +836,29 @@ that its pads stay small for the router.
 
 The M9 straps over an SRAM meet the mesh only where M8 joins them, and the
 power grid generator cuts every M8 strap at the SRAM's edges. Over
-``u_capture_log``'s SRAM no VDD bump lands, so in run 018 its current ran
-84 um along three straps from the macro's south edge, and sign-off read
-85.6 mV there (13.59%). The generator also holds the 1.6 um M9 straps 1 um
-clear of the keep-out, so the rails just above it get no stacks and are fed
-along 58 um of rail. M8 straps carried across each SRAM wherever they clear
-the stack pads by 75 nm, and M9 straps ending 0.2 um above the keep-out,
-took the worst drop from 12.2% to 1.8% on VDD and from 2.6% to 1.9% on VSS
-in a drop probe on run 018's placement (recorded with run 020). With that
-grid, the global repair session stopped twice on the global router's edge
-usage errors (run 020), so the change is not in the flow until that is
-understood.
+``u_capture_log``'s SRAM no VDD bump lands, so in runs 018 and 021 its
+current ran 84 um along three straps from the macro's south edge, and
+sign-off read 85.6 mV there (13.59%). The generator also holds the 1.6 um
+M9 straps 1 um clear of the keep-out, so the rails just above it got no
+stacks and were fed along 58 um of rail. The grid as built has three
+changes against those runs:
+
+- M8 straps are carried across each SRAM wherever they clear the stack
+  pads by 75 nm (493 carried across, 1,091 left cut).
+- An M9 strap that overlaps an SRAM by less than 0.2 um gets no stacks.
+  Such a stack's M8 pad, stretched to the minimum area, stood 19 nm from
+  the cut mesh strap at ``u_region_table``'s west edge, which gave the 3
+  M8.S.5 markers of runs 018 and 021.
+- A few M9 feed straps end 0.2 um above the keep-out, so that no rail in
+  the rows just above it runs more than 22 um between stacks (three VDD
+  and two VSS straps, seven stacks). The keep-out's own M9 obstruction is
+  replaced by a notched one while the grid is built and put back after.
+  Letting every strap down over the keep-out (34 stacks) overflowed the
+  global repair's incremental route in run 021's trial.
+
+With this grid rebuilt on run 021's final database, sign-off's ir check
+read 1.85% on VDD and 2.02% on VSS (run 024). That database's routes were
+made before the new stacks, so the figure waits for a full pass.
 
 
 Bumps for the drop analysis
