@@ -361,5 +361,5 @@ Not checked
   on short branches with 80 ps of insertion. The clock structure section
   now says otherwise, and that paragraph was not edited.
 - The trials ran side by side, up to three sessions of four threads beside
-  other engineers' routes, so their run times are not comparable with run
+  other trials' routes, so their run times are not comparable with run
   021's. CI (``make test``) was not run; it does not reach the clock tree.

@@ -233,7 +233,7 @@ Stages not yet reached are left empty.
      - 62.27% placed utilization
      - 96,578 synthesized, 113,589 final
    * - 022 ECO round trial on run 021's routes
-     - h14 ECO branch (5cae23d), run 021's databases
+     - 5cae23d, on run 021's databases
      - ECO repair and the round's first route pass
      - -0.045 (repair estimate)
      - -3.63 (repair estimate)
