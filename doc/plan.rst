@@ -655,10 +655,12 @@ Inputs are driven by BUFx4_ASAP7_75t_R and outputs load 10 fF. Setup
 uncertainty is 28 ps and hold uncertainty 8 ps, with 5% OCV, setup at SS
 0.63 V 100 C and hold at SS and FF. A cycle holds 12 to 14 levels of
 2-input logic after the SRAM clock-to-output of 218 ps where a macro
-starts the path. With 0 ps minimum input delay, every input register needs
-hold delay of about its clock insertion delay, so the port registers hang
-on short branches of the clock tree (planned insertion delay at most 80 ps)
-to keep hold buffering small. SLVT cells are held to at most 25% of cells.
+starts the path. Port delays count from the mean clock arrival at the port
+registers, so with 0 ps minimum input delay an input register needs hold
+delay of about its own lateness against that mean plus the hold
+uncertainty. The port registers are therefore held within 46.85 ps (5% of
+the period) of the mean, and the clock tree's own targets are derived
+under "Clock structure". SLVT cells are held to at most 25% of cells.
 
 Floorplan
 ---------
