@@ -110,7 +110,8 @@ leaves clock nets out (three at placement, before the tree).
      - 78
      - -53.87 ps (TNS -6.39 ns)
      - 1,024,079 um
-     - not reached when the session ended
+     - not run; after the clock tree (of 40fea3c) setup at SS -74.3 ps
+       (TNS -3.53 ns), hold +9.7 ps at SS and +1.3 ps at FF
 
 Two tool matters decided the script's form. OpenROAD's global placement
 places a region's cells only through a group of the region
@@ -189,7 +190,10 @@ Not checked
 
 - No trial reached the global repair session or a detailed route, so the
   router's markers at the keep-out's corners with the fences are not
-  known.
+  known. t5 stopped after its clock tree, whose clock report missed
+  targets and, run outside make, ended the trial's script; its tree was
+  run 023's build E, not run 021's, so its figures after the tree do not
+  compare with run 021's alone.
 - t2 and t4 were stopped at placement; their crossing counts were not
   taken.
 - The trials used run 021's power grid, not the grid of run 024.
