@@ -71,7 +71,7 @@ Closed:
 - One call of `make signoff` from an empty build folder to the sign-off report, in 4 h 53 min (run 021).
 - Placement, macros, grid, power, corners, parasitics, sdc, constrained and exceptions checks pass (run 021).
 - The cell count and the degraded rate are settled in the specification, and their pending rows are gone.
-- CI passes 10 of 10 steps on a clean clone (see the Test section for the commit and time).
+- CI passes 10 of 10 steps in 979 s on a clean clone at 241b9de, with an empty HOME (flow step 725 s); later commits change only documents and run records.
 
 Open, each with its row in `signoff/pending`:
 
