@@ -272,6 +272,16 @@ Stages not yet reached are left empty.
      - not routed
      - 73% outside the fences (t3b)
      - as run 021 with the split buffers
+   * - 026 flow at 225fdad to the global route
+     - 225fdad (empty build folder)
+     - global route and repair
+     - -0.1306
+     - -47.6
+     - SS +0.0247, FF -0.0113
+     - 0
+     - not routed
+     - as run 021
+     - 112,708 at the global repair
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -343,7 +353,9 @@ the ECO round on the routed database (022), the clock tree (023), the
 power grid and its drop (024), and the fences that move the DFI logic to
 its pins' side of the keep-out (025). The grid of 024 and the tree of
 023's build E are in the flow; the ECO round and the fences are switched
-off by a setting.
+off by a setting. Run 026 took the flow with the grid and tree from an
+empty build folder to the global route stage: no overflow and better
+hold, but setup 62 ps worse than run 021's.
 
 The status of the block as the README told it up to run 021, with the
 open items of that time, is kept in "Davenport-MDP run history".
@@ -372,3 +384,4 @@ Records:
 * "Run 023: clock tree trial, leaf slew, clock gate balance and port registers"
 * "Run 024: a power grid for the SRAMs and the rows above the keep-out"
 * "Run 025: data flow fences round the monitor keep-out, judged at placement and global route"
+* "Run 026: the flow at 225fdad from an empty build folder to the global route"

@@ -60,6 +60,7 @@ The flow at the head of `main` differs from run 021's and has not yet been throu
 | ECO round on the routed database, scripted (`ECO_ROUND=1`), switched off | repair on the routes took setup at SS to -45.0 ps and hold at FF to +10.0 ps on the resizer's estimate, but the round's route left 4,502 markers after its first pass, and each further pass takes over an hour | 022 |
 | Data flow fences round the keep-out, scripted (`dataflow_fences`), switched off | nets across the keep-out from 426 to 0 at placement, but wirelength up by a third and the global route overflowed | 025 |
 | Nets across the keep-out measured by `scripts/keepout_crossing.tcl` | 426 at run 021's placement; a sign-off step fails above zero | 025 |
+| All of the above together, from an empty build folder to the global route | no overflow; hold after the repair +24.7 ps at SS and -11.3 ps at FF (run 021: -13.1 and -20.1 ps); setup at SS -130.6 ps (run 021: -68.2 ps), cause not yet traced | 026 |
 | Outline fixed at RTL freeze in the settings | the floorplan stage on run 021's netlist gave the same die, 234.144 x 180.36 um at 53.86% | 025 |
 
 The kit update of the last milestone is scripted but has not run end to end. Its ban list (256 cells, drive below x1 and four-input AOI and OAI gates in every Vt) finds 11,630 banned instances of 7 masters in run 021's final netlist, 10,517 of them HB4xp67 delay cells from the hold repair (`doc/kit_update.rst`). `signoff/mdp_eco.toml` holds the ECO level's configuration, `make eco-checks` its own checks, and `make handoff` the hand-off views, which built from run 021's final database in 11 minutes.
