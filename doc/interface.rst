@@ -672,7 +672,7 @@ Throughput
    * - Partial writes, field merges, sweep steps (a read and a write each)
      - one line every 4 cycles
    * - Reads with a marked device whose data is wrong on every read, erasures only
-     - about one line every 7.3 cycles (7.24 in the bench's marked run)
+     - about one line every 7.0 cycles at a round trip of 22 cycles, nearer 7.3 with a longer one (7.24 in the bench's marked run)
    * - Reads with an error beyond the erasures
      - about one line every 9 cycles in the correction unit, less when the drain is held by a read stream
 

@@ -609,9 +609,9 @@ qualified by the request and the acknowledge), and the two resets.
 Test
 ----
 
-Full scan with 16 chains. Chains 0 to 14 hold the ``mclk`` flops (about
-10,400, so about 690 per chain) and chain 15 holds the ``cfg_clk`` flops
-(about 120), so no chain mixes clocks. Shift runs at 100 MHz on both clock
+Full scan with 16 chains. Chains 0 to 14 hold the ``mclk`` flops (13,431
+in run 026, 895 or 896 per chain) and chain 15 holds the 84 ``cfg_clk``
+flops, so no chain mixes clocks. Shift runs at 100 MHz on both clock
 ports with ``test_mode`` high, which bypasses both reset synchronizers.
 Every clock gate is an ICG behind ``mdp_clock_gate`` with ``scan_en`` on its
 test enable, so all flops shift. Gates sit on the DFI input registers, the
@@ -777,7 +777,7 @@ Pins
      - M5
    * - West
      - Scheduler, register port, ``cfg_clk``, ``cfg_rst_n``, on the northern half
-     - 131
+     - 132
      - M4
    * - East
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, on the middle half

@@ -55,6 +55,7 @@ the RTL register by register:
      - 64 of 13,724, every one fed by the unpaired registers
      - none, 12 undecided
      - 19 (``u_correct.table_solver``)
+     - 96,569
    * - the same, with the 19 under ``[[retimed]]``
      - none, the check passes
      - none
