@@ -67,6 +67,22 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_con
 estimate_parasitics -global_routing
 write_slack_report $build_dir/reports/5_2_repaired_slack.txt
 
+# SETUP ROUNDS
+# The first repair changes over a thousand nets, and their new routes take back most of its gain
+# (run 026: -45.8 ps on the repair's own parasitics, -130.5 ps on the routes that followed). A
+# repair on the new routes changes few nets and keeps what it gains. On run 026's repaired routes
+# one more round read -46.9 ps after its incremental route, a second -39.8 ps and a third -39.0
+# ps, so two rounds are run.
+set setup_rounds 2
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 5
+  detailed_placement -max_displacement {1500 300}
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion_setup$round.rpt
+  estimate_parasitics -global_routing
+  write_slack_report $build_dir/reports/5_2_setup${round}_slack.txt
+}
+
 # HOLD
 # The ECO round on the routed design is off (flow/eco.tcl), so hold is mended here, ahead of the one
 # detailed route. On run 015's repaired global routes hold read -57.3 ps at SS and -69.4 ps at FF
