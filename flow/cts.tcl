@@ -514,6 +514,12 @@ if {$index || $moved} {
   estimate_parasitics -placement
 }
 
+# SCAN ORDER BY CLOCK LEAF
+# Placement stitched the chains by place, before any leaf existed, so a shift path that steps to a
+# later-clocked leaf became a hold repair. The chains are stitched again here by leaf.
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Setup repair works on the worst 5% of failing endpoints. With all of them (7,098 after the
 # tree, TNS -1.5 us) it had not finished its first report line after 20 minutes.

@@ -463,8 +463,14 @@ dict for {name inst} $scan_flops {
 verdict scan_chain_coverage [expr {![llength $missing]}] \
   "[dict size $on_chain] of [dict size $scan_flops] scan flops on a chain, missing [lrange $missing 0 4]"
 
-# The stitching step's report gives the order and parity that the shift simulation expects.
+# The chain report gives the order and parity that the shift simulation expects. Past the clock
+# tree, scan_chains.txt holds the chains stitched again by leaf, and 4_place.odb keeps the order of
+# 4_scan_chains.txt until placement runs again.
 set chain_report $build_dir/reports/scan_chains.txt
+set placed_report $build_dir/reports/4_scan_chains.txt
+if {[file tail $placed_db] eq "4_place.odb" && [file exists $placed_report] && [file mtime $placed_report] > [file mtime $placed_db]} {
+  set chain_report $placed_report
+}
 if {[info exists ::env(SCAN_CHAINS)]} { set chain_report $::env(SCAN_CHAINS) }
 set report_faults {}
 if {![file exists $chain_report]} {

@@ -1,6 +1,15 @@
 FLOW_BUILD ?= build/flow
 SCAN_DB ?= $(FLOW_BUILD)/4_place.odb
-SCAN_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
+# Past the clock tree, scan_chains.txt holds the chains stitched again by leaf, and
+# 4_scan_chains.txt the order that 4_place.odb keeps until placement runs again.
+ifeq ($(origin SCAN_CHAINS),undefined)
+SCAN_CHAINS := $(FLOW_BUILD)/reports/scan_chains.txt
+ifneq ($(filter %4_place.odb,$(SCAN_DB)),)
+ifneq ($(shell test $(FLOW_BUILD)/reports/4_scan_chains.txt -nt $(SCAN_DB) && echo newer),)
+SCAN_CHAINS := $(FLOW_BUILD)/reports/4_scan_chains.txt
+endif
+endif
+endif
 SCAN_BUILD ?= build/scan/sim
 SCAN_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_CELL_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
