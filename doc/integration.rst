@@ -268,6 +268,13 @@ with 895 or 896 flops each, and chain 15 holds the 84 ``cfg_clk`` flops
 (run 018). Shift runs at 100 MHz on both clock ports with ``test_mode``
 and ``scan_en`` high. The SRAMs are not scanned.
 
+The chains are stitched by place after global placement and stitched
+again after the clock tree, so that the flops of one clock leaf follow
+one another. The second stitching deals the ``mclk`` flops to chains 0 to
+14 leaf by leaf, so a flop can change chains, but every chain keeps its
+ports and its length. The order and the inversion at each flop are
+written to ``reports/scan_chains.txt`` in the build folder.
+
 Hand-off
 --------
 

@@ -87,7 +87,7 @@ reason = "these bits of the erasure table's solver row are the same for all ten 
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after synthesis and stitched after global placement into sixteen chains, each from its scan_in bit to the scan_out bit that replaced a tie"
+reason = "scan flops are swapped in after synthesis, stitched after global placement into sixteen chains, each from its scan_in bit to the scan_out bit that replaced a tie, and stitched again by clock leaf after the clock tree"
 
 # POWER
 # Modeled bumps, 16 um pads on a 40 um array for each net, VSS half a pitch from VDD in x and y,
