@@ -67,24 +67,18 @@ def read_cells(path):
     return {name: {pin: tuple(value) for pin, value in pins.items()} for name, pins in cells.items()}
 
 
-def read_delays(path, cells):
-    """Mean of cell_rise and cell_fall at the table's third slew and second load, in ps, for the
-    first arc of each named cell."""
+def read_areas(path, cells):
+    """Liberty area of each named cell, in square microns."""
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
         text = handle.read()
-    delays = {}
+    areas = {}
     for cell in cells:
         start = text.find(f"cell ({cell})")
-        if start < 0:
-            continue
-        values = []
-        for table in ("cell_rise", "cell_fall"):
-            match = re.compile(table + r"\s*\([^)]*\)\s*\{[^}]*?values\s*\(([^)]*)\)", re.S).search(text, start)
-            rows = [re.findall(r"[-\d.e]+", row) for row in re.findall(r"\"([^\"]*)\"", match.group(1))]
-            values.append(float(rows[2][1]))
-        delays[cell] = sum(values) / len(values)
-    return delays
+        match = re.compile(r"area\s*:\s*([\d.]+)").search(text, start) if start >= 0 else None
+        if match:
+            areas[cell] = float(match.group(1))
+    return areas
 
 
 # BOOLEAN FUNCTIONS
@@ -293,11 +287,13 @@ def replacement(cell, banned, info):
              and truth_table(data["outputs"][pin], own["inputs"]) == table]
     if equal:
         chosen = smallest(equal)
-        # A delay cell (HB*) is there for hold, so a buffer takes its place in a chain of about
-        # its delay at FF, the hold corner; one buffer would lose about 20 ps on each HB4xp67.
+        # A delay cell (HB*) is there for hold. Its twin is the allowed buffer of the same area,
+        # hence of the same footprint, and the ECO keeps the twin alone, adds the smallest buffer
+        # behind it, or removes both, as the cell's chain needs for hold.
         if own["inputs"] == ["A"] and function.strip(" ()") == "A":
-            delays = read_delays(own["fast"], [cell, chosen])
-            return "equal", [chosen] * max(1, round(delays[cell] / delays[chosen]))
+            areas = read_areas(own["fast"], [cell] + equal)
+            twins = [name for name in equal if abs(areas[name] - areas[cell]) < 1e-6]
+            return "hold", [smallest(twins) if twins else chosen, chosen]
         return "equal", [chosen]
     complement = tuple(not value for value in table)
     twins = [name for name, data in allowed.items()
