@@ -3,10 +3,9 @@ KIT_DIR := $(FLOW_BUILD)/kit
 ECO_DIR := $(FLOW_BUILD)/eco
 ECO_FROZEN ?= $(FLOW_BUILD)/6_final.odb
 ECO_ROUND ?=
-ECO_ROUTE ?=
 export ECO_ROUND ECO_FROZEN
 
-.PHONY: kit-update eco-kit eco-kit-route eco-checks eco-frozen handoff
+.PHONY: kit-update eco-kit eco-kit-repair eco-kit-route eco-kit-final eco-checks eco-frozen handoff
 
 # KIT UPDATE
 # The barred cells are derived from the kit's Liberty files and must equal the committed list.
@@ -23,24 +22,37 @@ eco-frozen:
 	@sha256sum $(ECO_FROZEN) > $(ECO_DIR)/frozen.sha256
 
 # ECO ON THE FROZEN DATABASE
-eco-kit: kit-update eco-frozen
-	$(call flow_stage,7_1_kit_replace,openroad -no_init -exit eco/kit_replace.tcl)
-	@grep '^kit replace:' $(FLOW_BUILD)/logs/7_1_kit_replace.log
+# Extraction of the frozen routes under the kit's rules, replacements and repair, the route of the
+# changed nets with fill, then timing and the GDS. Each stage can be run again alone.
+eco-kit: kit-update eco-frozen eco-kit-repair eco-kit-route eco-kit-final
+	sha256sum -c $(ECO_DIR)/frozen.sha256
+
+eco-kit-repair:
+	$(call flow_stage,7_1_kit_extract,openroad -no_init -exit eco/kit_extract.tcl)
+	@tail -n 2 $(FLOW_BUILD)/reports/7_1_frozen_kit_slack.txt
 	$(call flow_stage,7_2_kit_repair,openroad -no_init -exit eco/kit_repair.tcl)
 	@grep '^kit repair:' $(FLOW_BUILD)/logs/7_2_kit_repair.log
 	@cat $(FLOW_BUILD)/reports/7_2_replaced_slack.txt $(FLOW_BUILD)/reports/7_2_repaired_slack.txt
-	$(call flow_stage,7_2_kit_merge,openroad -no_init -exit eco/kit_merge.tcl)
-	@grep '^kit merge:' $(FLOW_BUILD)/logs/7_2_kit_merge.log
-	sha256sum -c $(ECO_DIR)/frozen.sha256
+	$(call flow_stage,7_2_kit_guides,openroad -no_init -exit eco/kit_guides.tcl)
+	@grep -E '^kit guides:|GRT-0(018|115|116)' $(FLOW_BUILD)/logs/7_2_kit_guides.log
 
-# The incremental detailed route is the shared ECO round's; ECO_ROUTE names its script, which
-# reads $(FLOW_BUILD)/7_2_kit_repair.odb.
 eco-kit-route:
-	@test -n "$(ECO_ROUTE)" || { echo "eco: no incremental detailed route, set ECO_ROUTE"; exit 1; }
-	$(call flow_stage,7_3_kit_route,openroad -no_init -exit $(ECO_ROUTE))
+	$(call flow_stage,7_3_kit_route,openroad -no_init -exit eco/kit_route.tcl)
+	@grep '^kit route:' $(FLOW_BUILD)/logs/7_3_kit_route.log
+
+KIT_STREAM_ARGS = -rd design_name=mdp -rd in_def=$(FLOW_BUILD)/7_3_kit_route.def -rd in_files="$(GDS_CELLS)" \
+  -rd seal_file="" -rd out_file=$(FLOW_BUILD)/7_3_kit_route.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map=""
+
+eco-kit-final:
+	$(call flow_stage,7_4_kit_final,openroad -no_init -exit eco/kit_final.tcl)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+	$(call flow_stage,7_4_stream,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz $(KIT_STREAM_ARGS) -r $(FLOW_HOME)/util/def2stream.py)
+	$(call flow_stage,7_4_gds_vias,$(PYTHON_EXE) scripts/check_gds_vias.py $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  $(FLOW_BUILD)/7_3_kit_route.def $(FLOW_BUILD)/7_3_kit_route.gds $(GDS_LEFS))
 
 # ECO CHECKS
-ECO_DB ?= $(FLOW_BUILD)/7_2_kit_repair.odb
+ECO_DB ?= $(FLOW_BUILD)/7_3_kit_route.odb
 ECO_NETLIST ?= $(FLOW_BUILD)/7_kit.v
 
 eco-checks:
