@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Builds the level to GDS, runs the sign-off command, then the project's own scripts.
+# Builds the level to GDS, runs the sign-off command and the project's own scripts, then builds the
+# kit update's ECO from the final database and judges it by its own configuration and checks.
 set -u
 cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
@@ -76,7 +77,33 @@ else
   failed=$((failed + 1))
   failures+=(signoff)
 fi
+frozen_verdict=$(tail -n 1 build/signoff/mdp/report.txt 2>/dev/null || echo "no report")
 
+# ECO LEVEL
+# The kit update's ECO starts from the frozen final database, which it reads and never writes,
+# and is judged by its own configuration and checks after the frozen level has finished.
+eco_verdict() {
+  signoff run signoff/mdp_eco.toml -D build="$build" --out build/signoff_eco
+  local status=$?
+  tail -n 1 build/signoff_eco/report.txt 2>/dev/null
+  return $status
+}
+failed_before_eco=$failed
+layout_step eco make --no-print-directory eco-kit THREADS="$threads" KIT_ROUTE_THREADS="$threads" FLOW_BUILD="$build"
+if [ "$flow_failed" -eq 0 ] && [ "$failed" -ne "$failed_before_eco" ]; then
+  for name in eco_checks eco_signoff; do
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (not run, the ECO failed)"
+  done
+else
+  layout_step eco_checks make --no-print-directory eco-checks FLOW_BUILD="$build"
+  layout_step eco_signoff eco_verdict
+fi
+eco_level=$(tail -n 1 build/signoff_eco/report.txt 2>/dev/null || echo "no report")
+
+echo "frozen level (signoff/mdp.toml): $frozen_verdict"
+echo "ECO level (signoff/mdp_eco.toml): $eco_level"
 echo "steps failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
