@@ -81,11 +81,12 @@ proc output_term {inst} {
 }
 
 # A cell after the last one of a replacement: it takes the old output net, and a new net joins it.
+# The net's name differs from the cell's, since a netlist cannot give both one name.
 proc append_cell {inst last cell index} {
   set name [$inst getName]
   set output [output_term $last]
   set load_net [$output getNet]
-  set link [odb::dbNet_create $::block ${name}_kit_$index]
+  set link [odb::dbNet_create $::block ${name}_kit_link_$index]
   $output disconnect
   $output connect $link
   set next [odb::dbInst_create $::block [master_of $cell] ${name}_kit_$index]
