@@ -73,9 +73,6 @@ foreach net [$block getNets] {
 }
 puts [format "kit route: %d router violations left, %d routed nets, %d kept nets with moved wires" \
   $left [dict size $wires_after] $rewired]
-if {[llength $lost] || [llength $open]} {
-  error "kit route: [llength $lost] nets lost their wires and [llength $open] nets are left unrouted ([lrange [concat $lost $open] 0 9])"
-}
 check_antennas -report_file $build_dir/reports/7_3_antennas.rpt
 
 # FILLERS AND SUPPLY
@@ -89,3 +86,8 @@ foreach net {VDD VSS} {
 }
 save_stage 7_3_kit_route
 write_def $build_dir/7_3_kit_route.def
+
+# The database is saved first, so that an hour of routing can be looked at when the check fails.
+if {[llength $lost] || [llength $open]} {
+  error "kit route: [llength $lost] nets lost their wires and [llength $open] nets are left unrouted ([lrange [concat $lost $open] 0 9])"
+}
