@@ -282,6 +282,26 @@ Stages not yet reached are left empty.
      - not routed
      - as run 021
      - 112,708 at the global repair
+   * - 027 setup rounds, full pass
+     - edf118e (run 026's folder from its tree)
+     - sign-off (SIGNOFF FAIL on five stale pending rows, OPEN once they went)
+     - -0.0526
+     - -0.52
+     - SS -0.0149, FF -0.0222
+     - 0
+     - passes; 6 router markers, no short
+     - 62.16% after layout
+     - 112,787
+   * - 028 kit update ECO on run 021 (trial)
+     - 57792fe
+     - ECO repair and guides; detailed route ended by the OOM killer
+     - -0.0481 (repair's estimate)
+     - -0.78
+     - SS +0.0050, FF -0.0039 (estimate)
+     - 0 (guides at 0.10)
+     - not routed
+     - as run 021
+     - 118,106 standard cells
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -357,6 +377,11 @@ off by a setting. Run 026 took the flow with the grid and tree from an
 empty build folder to the global route stage: no overflow and better
 hold, but setup 62 ps worse than run 021's.
 
+Run 027 took run 026's build folder on from its clock tree stage with two
+more setup rounds in the global repair session, through the detailed
+route and sign-off. Run 028 is a trial of the kit update's ECO on run
+021's final database, beside it.
+
 The status of the block as the README told it up to run 021, with the
 open items of that time, is kept in "Davenport-MDP run history".
 
@@ -385,3 +410,5 @@ Records:
 * "Run 024: a power grid for the SRAMs and the rows above the keep-out"
 * "Run 025: data flow fences round the monitor keep-out, judged at placement and global route"
 * "Run 026: the flow at 225fdad from an empty build folder to the global route"
+* "Run 027: setup rounds at the global route, and a full pass to sign-off"
+* "Run 028: the kit update's ECO on run 021's final database (trial)"

@@ -39,9 +39,6 @@ verdict() {
   local record=()
   [ "${RECORD:-0}" = 1 ] && record=(--record)
   signoff run signoff/mdp.toml "${record[@]}" "$@"
-  local status=$?
-  tail -n 1 build/signoff/mdp/report.txt 2>/dev/null
-  return $status
 }
 # The command runs in the background beside the project's own scripts, which read the same final
 # database and write only under build/; its step's lines are shown once it has ended.
@@ -77,16 +74,15 @@ else
   failed=$((failed + 1))
   failures+=(signoff)
 fi
-frozen_verdict=$(tail -n 1 build/signoff/mdp/report.txt 2>/dev/null || echo "no report")
+# The command writes report.json, not a text report, so the verdict is read from its output.
+verdict_line() { grep -h '^SIGNOFF ' "$1" 2>/dev/null | tail -n 1 | grep . || echo "no verdict in $1"; }
+frozen_verdict=$(verdict_line build/signoff_all/signoff.log)
 
 # ECO LEVEL
 # The kit update's ECO starts from the frozen final database, which it reads and never writes,
 # and is judged by its own configuration and checks after the frozen level has finished.
 eco_verdict() {
   signoff run signoff/mdp_eco.toml -D build="$build" --out build/signoff_eco
-  local status=$?
-  tail -n 1 build/signoff_eco/report.txt 2>/dev/null
-  return $status
 }
 failed_before_eco=$failed
 layout_step eco make --no-print-directory eco-kit THREADS="$threads" KIT_ROUTE_THREADS="$threads" FLOW_BUILD="$build"
@@ -100,7 +96,7 @@ else
   layout_step eco_checks make --no-print-directory eco-checks FLOW_BUILD="$build"
   layout_step eco_signoff eco_verdict
 fi
-eco_level=$(tail -n 1 build/signoff_eco/report.txt 2>/dev/null || echo "no report")
+eco_level=$(verdict_line build/signoff_all/eco_signoff.log)
 
 echo "frozen level (signoff/mdp.toml): $frozen_verdict"
 echo "ECO level (signoff/mdp_eco.toml): $eco_level"
