@@ -611,7 +611,9 @@ Test
 
 Full scan with 16 chains. Chains 0 to 14 hold the ``mclk`` flops (13,431
 in run 026, 895 or 896 per chain) and chain 15 holds the 84 ``cfg_clk``
-flops, so no chain mixes clocks. Shift runs at 100 MHz on both clock
+flops, so no chain mixes clocks. The chains are stitched by location after
+global placement and stitched again by clock leaf once the tree is built,
+so that most shift paths stay within one leaf and need no hold cells. Shift runs at 100 MHz on both clock
 ports with ``test_mode`` high, which bypasses both reset synchronizers.
 Every clock gate is an ICG behind ``mdp_clock_gate`` with ``scan_en`` on its
 test enable, so all flops shift. Gates sit on the DFI input registers, the
