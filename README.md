@@ -67,7 +67,7 @@ Closed:
 - Static drop, drc, lvs and clock-pin slew pass at sign-off with the grid of run 024 and the clock tree of run 023 (run 027).
 - Placement, macros, grid, power, corners, parasitics, sdc, constrained and exceptions checks pass (run 027).
 - The cell count and the degraded rate are settled in the specification.
-- CI passes 10 of 10 steps on a clean clone at 1ac8e8e, with an empty HOME; later commits change the ECO scripts, the sign-off runner, documents and run records, which CI does not run.
+- CI passes 10 of 10 steps on a clean clone at 06f62aa, with an empty HOME (function step 431 s, flow step 780 s); later commits change only documents and run records.
 
 Open, each with its row in `signoff/pending`:
 
