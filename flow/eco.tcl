@@ -72,7 +72,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 # The hold repair can stop with endpoints still short (RSZ-0064), where each of its moves cost
 # setup. Each one left gets a delay cell in front of its pin if its setup slack at SS is at least
 # setup_guard, for at most three rounds.
-set setup_guard 60e-12                     ;# s
+set setup_guard 60                        ;# ps, as get_property returns slack
 set delay_cell [get_full_name [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]]
 set added 0
 for {set pass 1} {$pass <= 3} {incr pass} {

@@ -18,11 +18,11 @@ source flow/slack.tcl
 # the total) is undone and ends the swap: in run 018 the second pass of 82 cells took the worst
 # slack from -71.8 to -81.2 ps and the total from -9.70 to -11.54 ns, since each twin loads its
 # driver more. Any change of cell count, location, orientation, outline or pins, any change of the
-# wiring, and any hold miss made or deepened by more than 0.5 ps stop the stage. Hold that stays
-# met may fall: run 018's first call stopped here on hold at SS going from +9.2 to +7.3 ps, when
-# the check still asked for no fall at all.
+# wiring, any hold miss made or deepened by more than 0.5 ps, and any rise in the count of endpoints
+# failing hold stop the stage. Hold that stays met may fall: run 018's first call stopped here on
+# hold at SS going from +9.2 to +7.3 ps, when the check still asked for no fall at all.
 set swap_passes 3
-set swap_hold_guard 10e-12          ;# s
+set swap_hold_guard 10              ;# ps, as get_property returns slack
 if {[info exists ::env(ECO_SWAP_PASSES)]} { set swap_passes $::env(ECO_SWAP_PASSES) }   ;# for the checks' trials
 
 read_db $build_dir/5_3_eco.odb
@@ -79,6 +79,15 @@ write_slack_report $build_dir/reports/5_3_swap_before_slack.txt
 set cells_before [cell_state $block]
 set wiring_before [wiring $block]
 set hold_before [list [scene_slack slow min] [scene_slack fast min]]
+proc hold_misses {scene} {
+  set count 0
+  foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property [get_property $path endpoint] direction] eq "input"} { incr count }
+  }
+  return $count
+}
+set misses_before [list [hold_misses slow] [hold_misses fast]]
 
 proc scene_tns {scene} { sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max }
 
@@ -124,7 +133,8 @@ for {set pass 1} {$pass <= $swap_passes && [scene_slack slow max] < 0} {incr pas
 # CHECKS
 # ECO_SWAP_FAULT makes one bad change here, so that each check below can be seen to fail: outline
 # (a cell takes a master of another width), move (a cell moves by one site), wire (a net loses its
-# wires) or hold (each corner's hold limit is set 1 ps above its hold after the swap).
+# wires) or hold (each corner's hold limit is set 1 ps above its hold after the swap, and one more
+# endpoint is counted as failing hold).
 if {[info exists ::env(ECO_SWAP_FAULT)]} {
   set fault $::env(ECO_SWAP_FAULT)
   foreach inst [$block getInsts] {
@@ -170,6 +180,13 @@ foreach scene {slow fast} before $hold_before {
   if {[info exists hold_fault]} { set limit [expr {$after + 1e-12}] }
   if {$after < $limit} {
     error [format "eco swap: hold at %s went from %.1f to %.1f ps" $scene [expr {$before * 1e12}] [expr {$after * 1e12}]]
+  }
+}
+foreach scene {slow fast} before $misses_before {
+  set after [hold_misses $scene]
+  if {[info exists hold_fault]} { incr after }
+  if {$after > $before} {
+    error "eco swap: endpoints failing hold at $scene went from $before to $after"
   }
 }
 puts "eco swap: $swapped cells took their SLVT twin; outline, pins, places and wiring kept ([lindex $wiring_after 0] routed nets)"

@@ -40,7 +40,7 @@ puts [exec cat $build_dir/reports/${stage}_slack.txt]
 # register fed straight from an input port, or any other register. Each hold cell (a delay cell,
 # or a buffer named by the hold repair) is counted by what drives its chain and what the chain
 # feeds, since the repair logs undercount them (149 and 122 for run 021's 10,559 cells).
-set hold_watch 10e-12                      ;# s
+set hold_watch 10                         ;# ps, in the library's time unit
 proc endpoint_kind {pin from_port} {
   set cell [get_cells -of_objects $pin]
   if {[string match fakeram* [get_property $cell ref_name]]} { return sram }
@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
   dict incr chains "[chain_source $inst]->[chain_sinks $inst]"
 }
 set report [open $build_dir/reports/${stage}_hold_kinds.txt w]
-puts $report "endpoints within [expr {$hold_watch * 1e12}] ps of a hold miss at FF: $kinds"
+puts $report "endpoints within $hold_watch ps of a hold miss at FF: $kinds"
 puts $report "hold cells by what drives and what ends their chain: [lsort -stride 2 -integer -decreasing -index 1 $chains]"
 close $report
 puts [exec cat $build_dir/reports/${stage}_hold_kinds.txt]
