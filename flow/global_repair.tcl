@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_constraints constraints/mdp_func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+keepout_halo
 
 # GLOBAL ROUTES OF THE SESSION
 # The nets are routed again here rather than taken from the guides saved in 5_2_balanced.odb. Taken
@@ -93,14 +94,14 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
 # printed its first line after twelve minutes; the balance above removed most of that skew.
 # In run 017, on fresh routes with setup at -97.0 ps, the repair found 3,498 endpoints, ran about
 # 4,000 iterations in 45 minutes and stopped on RSZ-0064 with hold at -27.9 ps (SS) and -43.9 ps
-# (FF): most moves were refused for the setup they cost. The iterations are bounded at 1,000, so
-# that a release pass from an empty build folder fits one working session; what is left stands as
-# a hold miss at sign-off.
+# (FF): most moves were refused for the setup they cost. Run 027 bounded the repair at 1,000
+# iterations and stopped at -27.4 ps (FF) with 273 buffers. The chains are now stitched by clock
+# leaf after the tree, which takes most hold cells off the shift paths, so the repair runs
+# unbounded until it meets the margin or stops on RSZ-0064.
 set hold_margin 10                         ;# ps
-set hold_iterations 1000
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_iterations $hold_iterations -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -verbose
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_2_congestion_hold.rpt
 
