@@ -941,7 +941,7 @@ A register transfer in flight recovers as follows.
    * - Event
      - Outcome
    * - ``mrst_n`` while ``reg_ack`` has not yet risen
-     - The transfer waits. It is executed after the reset on the reset state, and then acknowledged. REGION_DESC, DESC_COMMIT and SWEEP_CMD also wait for initialization
+     - The transfer is either executed before the internal reset takes hold, or it waits. In the first case it is acknowledged, possibly while ``mrst_n`` is still asserted, and the reset clears its effect like that of any earlier write. In the second it is executed after the reset on the reset state and then acknowledged. REGION_DESC, DESC_COMMIT and SWEEP_CMD also wait for initialization. The transfer is never executed twice
    * - ``mrst_n`` after ``reg_ack`` has risen
      - The transfer has completed before the reset and is not executed again
    * - ``cfg_rst_n`` during a transfer
