@@ -641,7 +641,7 @@ Status codes
      - Meaning
    * - 0
      - clean
-     - Syndromes zero, data as read
+     - Syndromes zero, data as read, also with a device marked except at r = 4
    * - 1
      - corrected
      - Errors or erasures were corrected within 2e + f <= r in each codeword

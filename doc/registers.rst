@@ -419,12 +419,12 @@ MARK
 ~~~~
 
 Setting bit 4 marks device [3:0] as failed, so that its four symbols in
-each codeword are decoded as erasures and every read needs the correction
-unit. A write with bit 4 set and a device above 9 is refused and changes
-nothing. A write with bit 4 clear removes the mark, and the device field
-keeps whatever was written. Reads in flight while MARK changes are decoded
-with either the old or the new mark, and their capture entries show the
-mark as it stood when the entry was made.
+each codeword are decoded as erasures and every read whose syndromes are
+not zero needs the correction unit. A write with bit 4 set and a device
+above 9 is refused and changes nothing. A write with bit 4 clear removes
+the mark, and the device field keeps whatever was written. Reads in flight
+while MARK changes are decoded with either the old or the new mark, and
+their capture entries show the mark as it stood when the entry was made.
 
 Descriptors
 ~~~~~~~~~~~
