@@ -510,7 +510,7 @@ with ``reg_err`` unless the log is frozen.
    * - [31:0]
      - Line address
    * - [39:32]
-     - Host ID (0 for a read the block made for itself)
+     - Host ID of a host read or a partial write, 0 for a field merge or a sweep step
    * - [41:40]
      - Status, as in "Davenport-MDP interface", section "Status codes"
    * - [43:42]
@@ -520,7 +520,7 @@ with ``reg_err`` unless the log is frozen.
    * - [47]
      - A device was marked
    * - [51:48]
-     - Marked device
+     - MARK bits 3:0 as they stood, also while bit 47 is clear
    * - [57:52]
      - Slot
    * - [63:58]
@@ -544,7 +544,7 @@ Counters
    * - CNT_UNCORRECTABLE
      - Final results with status 3, of every request kind
    * - CNT_FIELD_DROP
-     - Client updates to a field that their line's descriptor lacks, and full or partial host writes that carry a nonzero value for such a field, one for each, up to three in a cycle
+     - Client updates to a field that their line's descriptor lacks, and full or partial host writes that carry a nonzero value for such a field. Each update or host write counts once, however many of its fields are dropped, and up to three count in a cycle
    * - CNT_DFI_DROP
      - DFI halves that found no outstanding read, and incomplete bursts
    * - CNT_MERGE_DROP
