@@ -581,11 +581,13 @@ Client updates
 
 A client update replaces one field of one line. The three ports share one
 client queue of 128 entries and enter it in acceptance order. A port's
-ready is low while the queue is full. Each update is read back from the
-queue and becomes a field merge: a DRAM read, correction, the new field
-value and a DRAM write. A later update to a line whose tail entry is a
-merge that has not yet taken its read data is folded into that merge
-instead. A later value of one field replaces an earlier one.
+ready is low while the queue is full. Because the queue takes one update a
+cycle, a port's ready can also be low while updates from the other ports
+enter it. Each update is read back from the queue and becomes a field
+merge: a DRAM read, correction, the new field value and a DRAM write. A
+later update to a line whose tail entry is a merge whose drain has not
+started is folded into that merge instead. A later value of one field
+replaces an earlier one.
 
 ``clt_<c>_done`` pulses for one cycle per update accepted on that port, in
 acceptance order, in the cycle after the update is allocated in the request

@@ -308,7 +308,7 @@ Folding
 ~~~~~~~
 
 A client update to line L is folded into L's tail entry when that entry is
-a field merge whose drain (D0) has not started. The update's value is then
+a merge whose drain has not started. The update's value is then
 written into the merge's metadata row and the later value of one field
 replaces the earlier one. In every other case the update takes a new entry
 behind the tail. Folding into any other entry would let it overtake a
