@@ -540,9 +540,11 @@ next cycle when ``host_rrsp_ready`` is high.
 Let E0 be the cycle in which ``dfi_rddata_valid`` is high with the first
 half of the line's burst (beats 0 to 7), and E1 the cycle with the second
 half. When the syndromes are zero and the host port is free, beat 0 is
-offered in E5 and beat 1 in E6. This no-error latency of 5 cycles is
-planned. The limit is 7. A read that needs correction, a retry, or a host
-port blocked by ``host_rrsp_ready`` takes longer (see `Buffered reads`_).
+offered in E5 and beat 1 in E6. The port is free when no response is
+offered in E4, or when beat 1 of the response offered transfers in E4.
+The no-error latency of 5 cycles is planned, against a limit of 7. A read
+that needs correction, a retry, or a host port blocked by
+``host_rrsp_ready`` takes longer (see `Buffered reads`_).
 
 Responses to different lines can leave in any order, and the host matches
 them by ID and address. Responses to one line leave in request order.

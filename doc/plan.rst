@@ -118,8 +118,9 @@ The no-error latency is 5 cycles against the limit of 7. The two spare
 cycles are held for the syndrome trees and the crossbar and are used only
 when a timing report shows the need. A line takes the bypass only when it
 is a host read, its syndromes are zero, its burst is complete and does not
-match the poison burst, and the host port is free in E4. Every other line
-stays in its slot of the read/merge buffer and leaves through the drain.
+match the poison burst, and the host port is free as defined in the
+interface, section "Host read". Every other line stays in its slot of the
+read/merge buffer and leaves through the drain.
 
 Drain
 -----
