@@ -654,7 +654,7 @@ Status codes
      - A device is marked and r = 4. The four syndromes solve the four erasures and leave nothing to detect a further error. Every such read has this code unless it is uncorrectable
    * - 3
      - uncorrectable
-     - The decoder failed, an error position fell outside 0 to 39, the burst matched the poison burst or the burst was incomplete, each after the retry. Data and fields are returned as read, without correction
+     - The decoder failed, an error position fell outside 0 to 39, the burst matched the poison burst or the burst was incomplete, each after the retry. Data and fields are returned as read, without correction. For an incomplete burst, the bytes and field bits of the missing half are undefined
 
 A marked device gives 4 erasures in each codeword. CNT_CORRECTED counts
 final results with code 1 or 2 and CNT_UNCORRECTABLE those with code 3, for
