@@ -678,7 +678,7 @@ Throughput
    * - Reads with a marked device whose data is wrong on every read, erasures only
      - about one line every 7.0 cycles at a round trip of 22 cycles, nearer 7.3 with a longer one (7.24 in the bench's marked run)
    * - Reads with an error beyond the erasures
-     - about one line every 9 cycles in the correction unit, less when the drain is held by a read stream
+     - about one line every 11.4 cycles at a round trip of 22 cycles
 
 Requests to one line are served one at a time, each after the previous one
 has retired. Repeated reads of a few lines therefore run at the DRAM round
