@@ -803,7 +803,7 @@ every request kind. The block then:
 #. clears the half counter and ends every issued read still without data
    as incomplete;
 #. requests every read that ended uncorrectable or incomplete on its first
-   attempt once more, and resumes normal requests.
+   attempt once more, in any order with the normal requests, which resume.
 
 Only the second result stands. An incomplete or uncorrectable second
 result is final with status 3.
