@@ -540,9 +540,11 @@ next cycle when ``host_rrsp_ready`` is high.
 Let E0 be the cycle in which ``dfi_rddata_valid`` is high with the first
 half of the line's burst (beats 0 to 7), and E1 the cycle with the second
 half. When the syndromes are zero and the host port is free, beat 0 is
-offered in E5 and beat 1 in E6. This no-error latency of 5 cycles is
-planned. The limit is 7. A read that needs correction, a retry, or a host
-port blocked by ``host_rrsp_ready`` takes longer (see `Buffered reads`_).
+offered in E5 and beat 1 in E6. The port is free when no response is
+offered in E4, or when beat 1 of the response offered transfers in E4.
+The no-error latency of 5 cycles is planned, against a limit of 7. A read
+that needs correction, a retry, or a host port blocked by
+``host_rrsp_ready`` takes longer (see `Buffered reads`_).
 
 Responses to different lines can leave in any order, and the host matches
 them by ID and address. Responses to one line leave in request order.
@@ -581,11 +583,13 @@ Client updates
 
 A client update replaces one field of one line. The three ports share one
 client queue of 128 entries and enter it in acceptance order. A port's
-ready is low while the queue is full. Each update is read back from the
-queue and becomes a field merge: a DRAM read, correction, the new field
-value and a DRAM write. A later update to a line whose tail entry is a
-merge that has not yet taken its read data is folded into that merge
-instead. A later value of one field replaces an earlier one.
+ready is low while the queue is full. Because the queue takes one update a
+cycle, a port's ready can also be low while updates from the other ports
+enter it. Each update is read back from the queue and becomes a field
+merge: a DRAM read, correction, the new field value and a DRAM write. A
+later update to a line whose tail entry is a merge whose drain has not
+started is folded into that merge instead. A later value of one field
+replaces an earlier one.
 
 ``clt_<c>_done`` pulses for one cycle per update accepted on that port, in
 acceptance order, in the cycle after the update is allocated in the request
@@ -641,7 +645,7 @@ Status codes
      - Meaning
    * - 0
      - clean
-     - Syndromes zero, data as read
+     - Syndromes zero, data as read, also with a device marked except at r = 4
    * - 1
      - corrected
      - Errors or erasures were corrected within 2e + f <= r in each codeword
@@ -650,7 +654,7 @@ Status codes
      - A device is marked and r = 4. The four syndromes solve the four erasures and leave nothing to detect a further error. Every such read has this code unless it is uncorrectable
    * - 3
      - uncorrectable
-     - The decoder failed, an error position fell outside 0 to 39, the burst matched the poison burst or the burst was incomplete, each after the retry. Data and fields are returned as read, without correction
+     - The decoder failed, an error position fell outside 0 to 39, the burst matched the poison burst or the burst was incomplete, each after the retry. Data and fields are returned as read, without correction. For an incomplete burst, the bytes and field bits of the missing half are undefined
 
 A marked device gives 4 erasures in each codeword. CNT_CORRECTED counts
 final results with code 1 or 2 and CNT_UNCORRECTABLE those with code 3, for
@@ -674,7 +678,7 @@ Throughput
    * - Reads with a marked device whose data is wrong on every read, erasures only
      - about one line every 7.0 cycles at a round trip of 22 cycles, nearer 7.3 with a longer one (7.24 in the bench's marked run)
    * - Reads with an error beyond the erasures
-     - about one line every 9 cycles in the correction unit, less when the drain is held by a read stream
+     - about one line every 11.4 cycles at a round trip of 22 cycles
 
 Requests to one line are served one at a time, each after the previous one
 has retired. Repeated reads of a few lines therefore run at the DRAM round
@@ -799,7 +803,7 @@ every request kind. The block then:
 #. clears the half counter and ends every issued read still without data
    as incomplete;
 #. requests every read that ended uncorrectable or incomplete on its first
-   attempt once more, and resumes normal requests.
+   attempt once more, in any order with the normal requests, which resume.
 
 Only the second result stands. An incomplete or uncorrectable second
 result is final with status 3.
@@ -941,7 +945,7 @@ A register transfer in flight recovers as follows.
    * - Event
      - Outcome
    * - ``mrst_n`` while ``reg_ack`` has not yet risen
-     - The transfer waits. It is executed after the reset on the reset state, and then acknowledged. REGION_DESC, DESC_COMMIT and SWEEP_CMD also wait for initialization
+     - The transfer is either executed before the internal reset takes hold, or it waits. In the first case it is acknowledged, possibly while ``mrst_n`` is still asserted, and the reset clears its effect like that of any earlier write. In the second it is executed after the reset on the reset state and then acknowledged. REGION_DESC, DESC_COMMIT and SWEEP_CMD also wait for initialization. The transfer is never executed twice
    * - ``mrst_n`` after ``reg_ack`` has risen
      - The transfer has completed before the reset and is not executed again
    * - ``cfg_rst_n`` during a transfer

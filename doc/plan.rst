@@ -118,8 +118,9 @@ The no-error latency is 5 cycles against the limit of 7. The two spare
 cycles are held for the syndrome trees and the crossbar and are used only
 when a timing report shows the need. A line takes the bypass only when it
 is a host read, its syndromes are zero, its burst is complete and does not
-match the poison burst, and the host port is free in E4. Every other line
-stays in its slot of the read/merge buffer and leaves through the drain.
+match the poison burst, and the host port is free as defined in the
+interface, section "Host read". Every other line stays in its slot of the
+read/merge buffer and leaves through the drain.
 
 Drain
 -----
@@ -308,7 +309,7 @@ Folding
 ~~~~~~~
 
 A client update to line L is folded into L's tail entry when that entry is
-a field merge whose drain (D0) has not started. The update's value is then
+a merge whose drain has not started. The update's value is then
 written into the merge's metadata row and the later value of one field
 replaces the earlier one. In every other case the update takes a new entry
 behind the tail. Folding into any other entry would let it overtake a
