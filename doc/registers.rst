@@ -620,8 +620,9 @@ Mark a failed device
 #. Write MARK = 0x10 | d, preferably with little traffic, because reads in
    flight may use either mark.
 #. Expect status 2 on every r = 4 read while the mark is set. Every read
-   then needs the correction unit, and a stream of reads runs at about one
-   line every 7 cycles (7.24 in the bench's marked run).
+   whose syndromes are not zero then needs the correction unit. While the
+   device returns wrong data, that is every read, and a stream of reads runs
+   at about one line every 7 cycles (7.24 in the bench's marked run).
 #. Write MARK = 0 to remove the mark after the device has been replaced.
 
 Program a descriptor
