@@ -84,7 +84,7 @@
       "+test=commands,collisions",
       "+test=registers",
       "+test=resets",
-      "+test=clients",
+      "+test=clients,rmw",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -372,6 +372,11 @@ module mdp_tb;
     sch_payload = {sch_req_write, sch_req_addr, sch_req_tag};
   end
 
+  // WORKLOAD STREAMS
+  localparam int  STREAM_LINES        = 160;
+  localparam int  STREAM_ROUND_TRIP   = 20;    // read command to first DFI half
+  localparam real RMW_CYCLES_PER_LINE = 4.0;
+
   // CASE REPORTING
   longint       watchdog_cycles = 400000;
 
@@ -930,50 +935,148 @@ module mdp_tb;
     endfunction
 
     // WORKLOAD
+    // Each stream of distinct lines runs alone, timed by its read commands (reads) or
+    // write commands (the rest) over the middle 80%. The scheduler model takes every
+    // request at once, issues the oldest request every 2 cycles and returns read data
+    // STREAM_ROUND_TRIP cycles after the read command.
+    static task automatic stream_settings();
+      plain_settings();
+      u_dram.ready_percent = 100;
+      u_dram.gap_min = 2;
+      u_dram.gap_max = 2;
+      u_dram.latency_min = STREAM_ROUND_TRIP;
+      u_dram.latency_max = STREAM_ROUND_TRIP;
+      u_dram.oldest_first = 1;
+    endtask
+
+    static task automatic stream_begin(bit write_commands);
+      wait_idle();
+      u_dram.command_times.delete();
+      u_dram.time_writes = write_commands;
+      u_dram.time_commands = 1;
+    endtask
+
+    static task automatic stream_end(string name, output real rate);
+      wait_idle();
+      u_dram.time_commands = 0;
+      rate = -1.0;
+      if (u_dram.command_times.size() != STREAM_LINES) begin
+        tb_fail($sformatf("%s stream: %0d commands timed for %0d lines", name, u_dram.command_times.size(),
+                          STREAM_LINES));
+        return;
+      end
+      rate = steady_rate(u_dram.command_times);
+      $display("FIGURE %s_cycles_per_line %0.3f", name, rate);
+    endtask
+
+    // The read and full-write rates are judged by the sign-off goal on cycles_per_line, not
+    // here. The sign-off takes no figure from a failing run, so a miss must not fail this one.
     static task automatic run_workload();
       logic [31:0] reads[$];
-      logic [31:0] writes[$];
+      logic [31:0] full[$];
       logic [31:0] mixed[$];
-      real rate;
+      real read_rate;
+      real write_rate;
 
-      case_begin("workload");
       program_layouts();
+      stream_settings();
       /* verilator unroll_disable */
-      for (int i = 0; i < 320; i++)
-        reads.push_back(line_addr(1, 16'h100 + i));
-      /* verilator unroll_disable */
-      for (int i = 0; i < 160; i++)
-        writes.push_back(line_addr(2, 16'h200 + i));
-      preload_lines(reads);
-      preload_lines(writes);
-
-      // sustained reads of distinct lines and full writes at full rate
-      u_dram.oldest_first = 1;
-      u_dram.burst_times.delete();
-      u_dram.count_bursts = 1;
-      /* verilator unroll_disable */
-      for (int i = 0; i < 320; i++) begin
-        u_host.push_read(reads[i]);
-        if (i % 2 == 0)
-          push_full_write(writes[i / 2]);
+      for (int i = 0; i < STREAM_LINES; i++) begin
+        reads.push_back(line_addr(1, 16'h1000 + i));
+        full.push_back(line_addr(2, 16'h2000 + i));
       end
-      wait_idle();
-      u_dram.count_bursts = 0;
-      rate = steady_rate(u_dram.burst_times);
-      $display("FIGURE cycles_per_line %0.3f", rate);
-      if (rate > 2.0 || rate < 0.0)
-        tb_fail($sformatf("steady rate %0.3f cycles per line, the target is 2.0", rate));
+      preload_lines(reads);
+      preload_lines(full);
 
-      // mixed traffic with merges and partial writes
+      // FULL-RATE STREAMS
+      case_begin("workload_reads");
+      stream_begin(0);
+      foreach (reads[i])
+        u_host.push_read(reads[i]);
+      stream_end("read", read_rate);
+      case_end();
+
+      case_begin("workload_full_writes");
+      stream_begin(1);
+      foreach (full[i])
+        push_full_write(full[i]);
+      stream_end("full_write", write_rate);
+      case_end();
+
+      if (read_rate >= 0.0 && write_rate >= 0.0)
+        $display("FIGURE cycles_per_line %0.3f", read_rate > write_rate ? read_rate : write_rate);
+
+      // MIXED TRAFFIC
+      case_begin("workload_mixed");
       /* verilator unroll_disable */
       for (int i = 0; i < 64; i++)
         mixed.push_back(line_addr(1 + i % 2, 16'h100 + 3 * i));
+      preload_lines(mixed);
       /* verilator unroll_disable */
       for (int i = 0; i < 400; i++)
         push_random(mixed[$urandom_range(mixed.size() - 1)], 50, 15, 15);
       wait_idle();
       read_back(mixed);
       check_counters("workload");
+      case_end();
+    endtask
+
+    // READ-MODIFY-WRITE STREAMS
+    static task automatic expect_rmw_rate(string name, real rate);
+      if (rate > RMW_CYCLES_PER_LINE)
+        tb_fail($sformatf("%s stream at %0.3f cycles per line, slower than %0.1f", name, rate, RMW_CYCLES_PER_LINE));
+    endtask
+
+    static task automatic run_rmw();
+      logic [31:0] partial[$];
+      logic [31:0] merged[$];
+      logic [31:0] swept[$];
+      real rate;
+      bit err;
+
+      program_layouts();
+      stream_settings();
+
+      // Region 1 holds all three fields, so that no merge is dropped.
+      /* verilator unroll_disable */
+      for (int i = 0; i < STREAM_LINES; i++) begin
+        partial.push_back(line_addr(3, 16'h3000 + i));
+        merged.push_back(line_addr(1, 16'h4000 + i));
+        swept.push_back(line_addr(40, END_OFFSET - STREAM_LINES + i));
+      end
+      preload_lines(partial);
+      preload_lines(merged);
+      switch_region(40, 1);
+      preload_lines(swept);
+
+      case_begin("rmw_partial_writes");
+      stream_begin(1);
+      foreach (partial[i])
+        push_partial_write(partial[i]);
+      stream_end("partial_write", rate);
+      expect_rmw_rate("partial write", rate);
+      read_back(partial);
+      case_end();
+
+      case_begin("rmw_merges");
+      stream_begin(1);
+      foreach (merged[i])
+        push_update(i % 3, merged[i], $urandom());
+      stream_end("merge", rate);
+      expect_rmw_rate("merge", rate);
+      read_back(merged);
+      case_end();
+
+      case_begin("rmw_sweep");
+      stream_begin(1);
+      start_sweep(40, 3, END_OFFSET - STREAM_LINES, err);
+      if (err)
+        tb_fail("sweep of region 40 refused");
+      wait_sweep_done();
+      stream_end("sweep", rate);
+      expect_rmw_rate("sweep", rate);
+      read_back(swept);
+      check_counters("read-modify-write streams");
       case_end();
     endtask
 
@@ -3064,6 +3167,7 @@ module mdp_tb;
       "resets":     bench::run_resets();
       "clients":    bench::run_clients();
       "random":     bench::run_random(seed);
+      "rmw":        bench::run_rmw();
       default:      tb_fail($sformatf("unknown +test=%s", test));
     endcase
   endtask

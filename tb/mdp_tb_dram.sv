@@ -94,8 +94,9 @@ module mdp_tb_dram
   longint      last_read_command = -100;
   longint      last_stray = -100;
   int          reads_in_flight = 0;
-  longint      burst_times[$];          // command cycles while counting
-  bit          count_bursts = 0;
+  longint      command_times[$];        // cycles of the timed commands
+  bit          time_commands = 0;
+  bit          time_writes = 0;         // time write commands, else read commands
 
   // pairing
   bit          half_open = 0;
@@ -346,8 +347,8 @@ module mdp_tb_dram
       sch_cmd_write <= request.write;
       sch_cmd_tag <= request.tag;
       last_command = next;
-      if (count_bursts)
-        burst_times.push_back(next);
+      if (time_commands && request.write == time_writes)
+        command_times.push_back(next);
       if (request.write) begin
         automatic tb_event e = new;
         write_t pending;
