@@ -81,7 +81,7 @@
       "+test=marked",
       "+test=errors",
       "+test=dfi",
-      "+test=commands,collisions",
+      "+test=commands,collisions,write_rate",
       "+test=registers",
       "+test=resets",
       "+test=clients",

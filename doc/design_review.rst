@@ -131,3 +131,24 @@ Second review
      - serious
      - Before finalizing such a read the block stops issuing reads, drains, clears the half counter and reissues the read once
      - ``c5_lost_first_half``
+
+Changes after layout
+--------------------
+
+These cases were found in simulation of the laid-out RTL. The plan was
+changed for them, and each has its bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Full writes of distinct lines ran at 2.25 cycles a line. Beat 0 of a line was written only at the head of the beat FIFO, so the next line's beat 0 could not share a cycle with beat 1 of the line before, and ``host_wreq_ready`` fell one cycle in nine
+     - serious
+     - Beat 1 of one line and beat 0 of the next are written in the same cycle, to the two data macros. Beat 0 still never goes ahead of the previous line's beat 1
+     - ``full_write_rate``

@@ -536,8 +536,11 @@ no ready. W1 reads are at least two cycles apart, so a line info read that
 loses in E1 is granted in E2. Line info of a new allocation waits in a
 queue of two entries until the port is free, and a line info read finds
 its entry there when it has not yet been written. Host beats wait in a
-FIFO of three beats, and two beats of different macros can be written in
-one cycle, so the port keeps up with a beat per cycle. The drain waits
+FIFO of three beats. Two beats of different macros can be written in one
+cycle, either both beats of one line or beat 1 of one line with beat 0 of
+the next, so the port keeps up with a beat per cycle while W1 takes every
+other cycle. Beat 0 is never written ahead of beat 1 of the line before it,
+because one set of registers holds the line whose beat 1 is due. The drain waits
 while W1, a line info read or a queued line info write holds the port.
 
 On the read/merge buffer the E2 and E3 accesses have fixed priority

@@ -90,6 +90,7 @@ module mdp_host_write
   logic       header_tail;
   logic       accept;
   logic [1:0] taken;
+  logic       write_zero;                     // a beat 0 leaves the FIFO
 
   function automatic logic [1:0] next(input logic [1:0] pointer);
     return pointer == 2'd2 ? 2'd0 : pointer + 2'd1;
@@ -161,7 +162,7 @@ module mdp_host_write
       end
       if (taken == 2'd2)
         beat_head <= next(next(beat_head));
-      if (taken != 2'd0 && !head_second)
+      if (write_zero)
         header_head <= !header_head;
       beat_count <= beat_count + 2'(accept) - taken;
       host_wreq_ready <= active && beat_count + 2'(accept) - taken != 2'd3;
@@ -173,31 +174,31 @@ module mdp_host_write
   // which completes the line and raises its request.
   beat_t   first;
   beat_t   second;
-  logic    line_open;                         // beat 0 written, beat 1 not yet
-  logic [5:0] line_slot;
+  beat_t   zero;
+  beat_t   one;
+  logic [5:0] line_slot;                      // line whose beat 0 is written and beat 1 is not
   logic [31:0] line_strb;
   header_t line_header;
-  logic    write_zero;
+  logic    one_free;
   logic    write_one;
-  logic    one_with_zero;                     // beat 1 of the line whose beat 0 goes now
-  beat_t   one;
   header_t one_header;
   logic [31:0] one_strb0;
   logic [5:0] one_slot;
-  logic    one_ready;
   logic [1:0] request_count;
 
   assign first = beats[beat_head];
   assign second = beats[next(beat_head)];
 
-  // Beat 0 of a line waits for a reserved slot and for the previous line to be complete.
-  assign write_zero = beat_count != '0 && !head_second && half0_free && slot_valid && !line_open;
-  assign one_with_zero = write_zero && beat_count >= 2'd2;
-  assign one_ready = request_count != 2'd2;
-  assign write_one = one_ready && half1_free
-                  && ((beat_count != '0 && head_second) || one_with_zero);
+  // Two beats share a cycle when they are both beats of one line, or beat 1 of the open
+  // line and beat 0 of the next. Beat 0 is never written ahead of the open line's beat 1,
+  // because the line registers hold one line only.
+  assign one_free = request_count != 2'd2 && half1_free;
+  assign write_zero = half0_free && slot_valid
+                   && (head_second ? beat_count >= 2'd2 && one_free : beat_count != '0);
+  assign write_one = one_free && (head_second ? beat_count != '0 : write_zero && beat_count >= 2'd2);
   assign taken = 2'(write_zero) + 2'(write_one);
 
+  assign zero = head_second ? second : first;
   assign one = head_second ? first : second;
   assign one_header = head_second ? line_header : headers[header_head];
   assign one_strb0 = head_second ? line_strb : first.strb;
@@ -206,7 +207,7 @@ module mdp_host_write
   assign slot_take = write_zero;
   assign half0_write = write_zero;
   assign half0_slot = slot;
-  assign half0_wdata = first.data;
+  assign half0_wdata = zero.data;
   assign half1_write = write_one;
   assign half1_slot = one_slot;
   assign half1_wdata = one.data;
@@ -222,15 +223,6 @@ module mdp_host_write
                         word: {one_header.dir, one_header.key, one_header.tag},
                         mask: {one.strb, one_strb0}};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      line_open <= 1'b0;
-    else if (write_zero && !write_one)
-      line_open <= 1'b1;
-    else if (write_one && !write_zero)
-      line_open <= 1'b0;
-  end
-
   logic line_clk;
 
   mdp_clock_gate u_line_gate (
@@ -242,7 +234,7 @@ module mdp_host_write
 
   always_ff @(posedge line_clk) begin
     line_slot <= slot;
-    line_strb <= first.strb;
+    line_strb <= zero.strb;
     line_header <= headers[header_head];
   end
 

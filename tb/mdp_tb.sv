@@ -2996,6 +2996,53 @@ module mdp_tb;
       case_end();
     endtask
 
+    // FULL WRITE RATE
+    static task automatic run_write_rate();
+      logic [31:0] lines[$];
+      int base;
+      int steady_cycles = 0;
+      int ready_low = 0;
+      real rate;
+
+      case_begin("full_write_rate");
+      plain_settings();
+      /* verilator unroll_disable */
+      for (int i = 0; i < 400; i++)
+        lines.push_back(line_addr(3, 16'h800 + i));
+
+      base = u_host.writes_accepted;
+      u_dram.burst_times.delete();
+      u_dram.count_bursts = 1;
+      foreach (lines[i])
+        push_full_write(lines[i]);
+
+      // ready is sampled between the 40th and the 360th accepted write
+      fork
+        wait_idle();
+        begin
+          wait (u_host.writes_accepted >= base + 40);
+          while (u_host.writes_accepted < base + 360 && steady_cycles < 4000) begin
+            @(negedge mclk);
+            steady_cycles++;
+            if (host_wreq_valid && !host_wreq_ready)
+              ready_low++;
+          end
+        end
+      join
+      u_dram.count_bursts = 0;
+
+      rate = steady_rate(u_dram.burst_times);
+      $display("full_write_rate: %0.3f cycles per write command, host_wreq_ready low in %0d of %0d cycles", rate,
+               ready_low, steady_cycles);
+      if (rate > 2.0 || rate < 0.0)
+        tb_fail($sformatf("full writes of distinct lines at %0.3f cycles per line, the rate is 2", rate));
+      if (ready_low != 0)
+        tb_fail($sformatf("host_wreq_ready low in %0d steady cycles of a full write stream", ready_low));
+      read_back(lines);
+      check_counters("full write rate");
+      case_end();
+    endtask
+
     // RANDOM
     static task automatic run_random(int seed);
       logic [31:0] lines[$];
@@ -3064,6 +3111,7 @@ module mdp_tb;
       "resets":     bench::run_resets();
       "clients":    bench::run_clients();
       "random":     bench::run_random(seed);
+      "write_rate": bench::run_write_rate();
       default:      tb_fail($sformatf("unknown +test=%s", test));
     endcase
   endtask
