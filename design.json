@@ -82,7 +82,7 @@
       "+test=errors",
       "+test=dfi",
       "+test=commands,collisions,write_rate",
-      "+test=registers",
+      "+test=registers,bridge",
       "+test=resets",
       "+test=clients",
       "+test=random +seed=1",

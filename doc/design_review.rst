@@ -152,3 +152,8 @@ changed for them, and each has its bench case.
      - serious
      - Beat 1 of one line and beat 0 of the next are written in the same cycle, to the two data macros. Beat 0 still never goes ahead of the previous line's beat 1
      - ``full_write_rate``
+   * - L2
+     - After a ``cfg_rst_n`` that abandoned an access still running in ``mclk``, the next transfer took the abandoned one's acknowledge and result and was never executed, and its payload was loaded while the old access ran
+     - serious
+     - The ``mclk`` half holds its acknowledge until an abandoned access ends, and the acknowledge synchronizer is left out of ``cfg_rst_n``, so the next transfer starts only once the ``mclk`` half is idle
+     - ``bridge_abandon``

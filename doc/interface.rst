@@ -929,8 +929,10 @@ A bridge acknowledge sent just before the reset takes up to 3 ``cfg_clk``
 cycles (about 30 ns) to be seen and answered by the fall of the request.
 Holding ``mrst_n`` for 48 cycles (45 ns) makes sure that by the end of the
 reset the acknowledge has either been answered or was never seen, so a
-transfer is never completed twice. ``cfg_rst_n`` needs only its
-synchronizer and one cycle.
+transfer is never completed twice. ``cfg_rst_n`` needs its synchronizer
+and two more cycles, in which the ``mclk`` half sees the request fall and,
+when it is still running the abandoned access, raises its acknowledge to
+hold off the next transfer.
 
 A register transfer in flight recovers as follows.
 
@@ -945,6 +947,6 @@ A register transfer in flight recovers as follows.
    * - ``mrst_n`` after ``reg_ack`` has risen
      - The transfer has completed before the reset and is not executed again
    * - ``cfg_rst_n`` during a transfer
-     - The transfer is abandoned with no acknowledge. It may or may not have been executed in ``mclk``. The next transfer starts only after the ``mclk`` half has dropped its acknowledge
+     - The transfer is abandoned with no acknowledge. It may or may not have been executed in ``mclk``. The ``mclk`` half keeps its acknowledge high until an access that it is still running has ended, and the next transfer starts only after the ``mclk`` half has dropped its acknowledge
    * - Both resets together
      - Both halves start idle and nothing is executed

@@ -568,6 +568,9 @@ behind clock gates, so no gate has to open during reset. After release the
 sequencer writes descriptor 0 into the 256 region table entries and sets
 ``init_done``. ``cfg_rst_n`` passes through its own ``mdp_reset_sync`` and
 resets the ``cfg_clk`` half of the bridge and the ``reg_irq`` synchronizer.
+The two flops of the acknowledge synchronizer have no reset. They keep
+sampling through ``cfg_rst_n``, so the ``cfg_clk`` half sees the state of
+the ``mclk`` half in the first cycle after it.
 
 The minimum lengths, 48 ``mclk`` cycles for ``mrst_n`` and 4 ``cfg_clk``
 cycles for ``cfg_rst_n``, and the reason for the first are given in the
@@ -591,12 +594,22 @@ The bridge carries a four-phase handshake of its own:
 * The ``mclk`` half synchronizes the request with ``mdp_sync``. On a high
   request with its acknowledge low it executes the access once, holds the
   result steady and raises its acknowledge. It lowers the acknowledge when
-  the request is low.
+  the request is low and no access is running. A request that falls while
+  an access runs has been abandoned by ``cfg_rst_n``, and the acknowledge
+  is then held high until the access ends.
 * The ``cfg_clk`` half synchronizes the acknowledge, then latches the
   result into ``reg_rdata`` and ``reg_err`` and raises ``reg_ack``. It
   lowers the internal request in the same edge. When ``reg_req`` falls it
   lowers ``reg_ack``, and the next transfer waits until the synchronized
   acknowledge is low.
+
+After ``cfg_rst_n`` the ``cfg_clk`` half is idle and sees the acknowledge
+of an abandoned access, so the next transfer and its payload wait until
+that access has ended. The request falls at the first edge of the
+internal reset, and the ``mclk`` half raises its acknowledge about
+4 ``mclk`` cycles later. That is well inside the 2 ``cfg_clk`` cycles that
+the 4-cycle minimum of ``cfg_rst_n`` leaves before the synchronizer must
+show it.
 
 The internal request falls with the rise of ``reg_ack`` and not when the
 master lowers ``reg_req``. An acknowledge caught just before an ``mclk``

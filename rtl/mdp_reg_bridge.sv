@@ -38,14 +38,16 @@ module mdp_reg_bridge (
   logic        answer_err;
 
   // CFG_CLK HANDSHAKE
-  // A new transfer starts only after the mclk side has dropped its acknowledge, which
-  // also covers the end of a cfg_rst_n that abandoned a transfer.
+  // A transfer starts only while the synchronized acknowledge is low. The mclk half keeps
+  // its acknowledge high while an access abandoned by cfg_rst_n runs on, and this
+  // synchronizer is left out of cfg_rst_n, so after the reset the next transfer and its
+  // payload wait until that access has ended.
   // The request falls in the edge that raises reg_ack, not when the master lowers reg_req.
   // An acknowledge caught just before an mclk reset is then withdrawn within 3 cfg_clk
   // cycles, so the mclk half never runs the transfer again after the reset.
   mdp_sync u_ack_sync (
     .clk   (cfg_clk),
-    .rst_n (cfg_rst_n),
+    .rst_n (1'b1),
     .d     (acknowledge),
     .q     (ack_seen)
   );
@@ -105,12 +107,12 @@ module mdp_reg_bridge (
       access_valid <= request_seen && !acknowledge && !busy;
       if (request_seen && !acknowledge && !busy)
         busy <= 1'b1;
-      if (access_done) begin
+      if (access_done)
         busy <= 1'b0;
-        acknowledge <= 1'b1;
-      end
-      if (!request_seen && acknowledge)
-        acknowledge <= 1'b0;
+      if (request_seen)
+        acknowledge <= acknowledge || access_done;
+      else
+        acknowledge <= busy && !access_done;     // request withdrawn by cfg_rst_n
     end
   end
 

@@ -65,12 +65,12 @@ reason = "cfg_rst_n is asynchronous and synchronized into cfg_clk (interface, se
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.request", "u_bridge.acknowledge", "irq"]
-reason = "the register bridge's request and acknowledge cross by a two-flop synchronizer each way, and the interrupt by its own synchronizer into cfg_clk (interface, section on the register port)"
+reason = "the register bridge's request and acknowledge cross by a two-flop synchronizer each way, and the interrupt by its own synchronizer into cfg_clk (interface, section on the register port). The acknowledge synchronizer has no reset, so that it shows the mclk half's state as soon as cfg_rst_n ends (specification, section Resets)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["access_write", "access_addr", "access_wdata"]
-reason = "the access is held in cfg_clk from the start of a transfer until its acknowledge is seen, and mclk takes it only under access_valid, which follows from the synchronized request"
+reason = "the access is held in cfg_clk from the start of a transfer until its acknowledge is seen, and mclk takes it only under access_valid, which follows from the synchronized request. A transfer starts only while the synchronized acknowledge is low, and the mclk half keeps its acknowledge high until an access abandoned by cfg_rst_n has ended, so the payload never changes under a running access"
 
 [[crossing]]
 scheme = "qualified"

@@ -3043,6 +3043,76 @@ module mdp_tb;
       case_end();
     endtask
 
+    // BRIDGE AFTER CFG_RST_N
+    // A REGION_DESC read waits in mclk for initialization and is abandoned by cfg_rst_n
+    // after edges cfg_clk edges. The master then writes IRQ_ENABLE or reads ID, either
+    // with reg_req kept high through the reset or raised gap cycles after it.
+    static task automatic bridge_abandon(int edges, bit hold, int gap, bit write, inout int slowest);
+      string what = $sformatf("%0s after cfg_rst_n at edge %0d (hold %0d, gap %0d)", write ? "write" : "ID read",
+                              edges, hold, gap);
+      logic [31:0] value;
+      bit acked;
+      bit err;
+      bit fell;
+      int waited;
+
+      write_ok(REG_IRQ_ENABLE, 0);
+      mclk_reset(MRST_MIN_CYCLES);
+      u_regs.raise(0, REG_REGION_DESC, 0);
+      repeat (edges) @(posedge cfg_clk);
+
+      #(cfg_period_ns * (real'($urandom_range(90)) + 0.5) / 100.0);
+      cfg_rst_n = 0;
+      if (hold)
+        u_regs.raise(write, write ? REG_IRQ_ENABLE : REG_ID, 32'h55);
+      else
+        u_regs.abandon();
+      repeat (CFG_RST_MIN) @(posedge cfg_clk);
+      #(cfg_period_ns * (real'($urandom_range(90)) + 0.5) / 100.0);
+      cfg_rst_n = 1;
+
+      if (!hold) begin
+        repeat (gap - 1) @(negedge cfg_clk);
+        u_regs.raise(write, write ? REG_IRQ_ENABLE : REG_ID, 32'h55);
+      end
+      waited = 0;
+      /* verilator unroll_disable */
+      for (acked = 0; !acked && waited < 60; waited++)
+        u_regs.wait_ack(1, acked, value, err);
+      if (waited > slowest)
+        slowest = waited;
+      if (!acked) begin
+        tb_fail($sformatf("%s not acknowledged", what));
+        u_regs.wait_ack(2000, acked, value, err);
+      end else if (err || value != (write ? 32'h0 : 32'h4D44_5031)) begin
+        tb_fail($sformatf("%s answered 0x%08h, reg_err %0d", what, value, err));
+      end
+      u_regs.lower(10, fell);
+      if (!fell)
+        tb_fail($sformatf("reg_ack did not fall after the %s", what));
+
+      u_regs.access(0, REG_ID, 0, value, err);
+      if (err || value != 32'h4D44_5031)
+        tb_fail($sformatf("next ID read after the %s: 0x%08h, reg_err %0d", what, value, err));
+      expect_reg(REG_IRQ_ENABLE, write ? 32'h55 : 32'h0, '1, what);
+      wait_init();
+    endtask
+
+    static task automatic run_bridge();
+      int slowest = 0;
+
+      case_begin("bridge_abandon");
+      /* verilator unroll_disable */
+      for (int edges = 0; edges < 34; edges++) begin
+        bridge_abandon(edges, 1, 0, 1, slowest);
+        bridge_abandon(edges, 0, 1 + edges % 5, 1, slowest);
+        bridge_abandon(edges, edges % 2, 1 + edges % 5, 0, slowest);
+      end
+      $display("bridge_abandon: first transfer acknowledged at most %0d cfg_clk cycles after cfg_rst_n", slowest);
+      write_ok(REG_IRQ_ENABLE, 0);
+      case_end();
+    endtask
+
     // RANDOM
     static task automatic run_random(int seed);
       logic [31:0] lines[$];
@@ -3112,6 +3182,7 @@ module mdp_tb;
       "clients":    bench::run_clients();
       "random":     bench::run_random(seed);
       "write_rate": bench::run_write_rate();
+      "bridge":     bench::run_bridge();
       default:      tb_fail($sformatf("unknown +test=%s", test));
     endcase
   endtask
