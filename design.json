@@ -81,8 +81,8 @@
       "+test=marked",
       "+test=errors",
       "+test=dfi",
-      "+test=commands,collisions",
-      "+test=registers",
+      "+test=commands,collisions,write_rate",
+      "+test=registers,bridge",
       "+test=resets",
       "+test=clients,rmw",
       "+test=random +seed=1",
