@@ -77,7 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=sweep",
+      "+test=sweep,fairness",
       "+test=marked",
       "+test=errors",
       "+test=dfi",

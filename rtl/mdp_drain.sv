@@ -140,7 +140,7 @@ module mdp_drain
 
   // HOST READ ORDER AND CORRECTION QUEUE
   // Host reads are fed to the unit from a FIFO in E4 order. The other lines are fed
-  // from the unfed vector, lowest slot first, only while no host read waits for the feed.
+  // from the unfed vector round robin, only while no host read waits for the feed.
   logic [5:0] host_fifo [TRACKED_LINES];
   logic [5:0] host_head;
   logic [5:0] host_tail;
@@ -162,6 +162,23 @@ module mdp_drain
     onehot = '0;
     onehot[slot] = 1'b1;
     return onehot;
+  endfunction
+
+  // Round robin over the slots, from the one after the slot taken last
+  function automatic logic [5:0] rotate_pick(input logic [TRACKED_LINES-1:0] candidates,
+                                             input logic [5:0] last);
+    logic [TRACKED_LINES-1:0] above;
+    logic [5:0]               pick;
+    for (int s = 0; s < TRACKED_LINES; s++)
+      above[s] = candidates[s] && 6'(s) > last;
+    pick = '0;
+    for (int s = TRACKED_LINES - 1; s >= 0; s--)
+      if (candidates[s])
+        pick = SLOT_BITS'(s);
+    for (int s = TRACKED_LINES - 1; s >= 0; s--)
+      if (above[s])
+        pick = SLOT_BITS'(s);
+    return pick;
   endfunction
 
   assign push_host = buffered_valid && buffered_source == SOURCE_HOST_READ;
@@ -258,6 +275,7 @@ module mdp_drain
   logic [5:0]               unfed_slot;
   logic                     pop_other;
   logic [TRACKED_LINES-1:0] unfed_candidates;
+  logic [5:0]               unfed_last;
 
   assign feed_room = in_unit != COUNT_BITS'(RESULT_ENTRIES) && !meta_busy && !start && !feed_loaded;
   // A host read that finds the FIFO empty is fed in its E4 push cycle, which no E3
@@ -306,9 +324,11 @@ module mdp_drain
   end
 
   always_ff @(posedge clk) begin
-    for (int s = TRACKED_LINES - 1; s >= 0; s--)
-      if (unfed_candidates[s])
-        unfed_slot <= SLOT_BITS'(s);
+    if (!rst_n)
+      unfed_last <= '0;
+    else if (pop_other)
+      unfed_last <= req_tag;
+    unfed_slot <= rotate_pick(unfed_candidates, unfed_last);
   end
 
   // RESULT TABLE
@@ -387,7 +407,7 @@ module mdp_drain
   end
 
   // D0 SELECTION
-  // Host reads leave in E4 order ahead of the others, which go lowest slot first. A host
+  // Host reads leave in E4 order ahead of the others, which go round robin. A host
   // read may start while the one before it waits for the port in D2; if that one is
   // still waiting in D1, the new one is dropped there and starts again later.
   //
@@ -398,6 +418,7 @@ module mdp_drain
   logic [TRACKED_LINES-1:0]  other_candidates;
   logic [RESULT_ENTRIES-1:0] host_entry;
   logic [RESULT_ENTRIES-1:0] other_entry;
+  logic [5:0]                other_last;
 
   assign host_resolved = !pending[host_slot] || done[host_slot] || (result_new && rsp_tag == host_slot);
   assign host_ready = host_queued && host_resolved;
@@ -411,9 +432,11 @@ module mdp_drain
   end
 
   always_ff @(posedge clk) begin
-    for (int s = TRACKED_LINES - 1; s >= 0; s--)
-      if (other_candidates[s])
-        other_slot <= SLOT_BITS'(s);
+    if (!rst_n)
+      other_last <= '0;
+    else if (drain_take)
+      other_last <= other_slot;
+    other_slot <= rotate_pick(other_candidates, other_last);
   end
 
   always_comb begin

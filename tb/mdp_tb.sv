@@ -433,6 +433,50 @@ module mdp_tb;
       watch_armed = 0;
     end
 
+  // DRAIN MONITOR
+  // A step, partial write or merge is timed from its read request to its write command,
+  // by tag, and a host read from its acceptance to the first offer of beat 0.
+  bit          drain_watch = 0;
+  longint      tag_request [64];
+  logic [31:0] tag_line [64];
+  longint      tag_worst = 0;
+  logic [31:0] tag_worst_line = '0;
+  longint      write_times[$];
+  longint      read_accept [logic [31:0]];
+  longint      read_worst = 0;
+  logic [31:0] read_worst_line = '0;
+  int          reads_timed = 0;
+
+  initial
+    foreach (tag_request[t])
+      tag_request[t] = -1;
+
+  always @(posedge mclk)
+    if (drain_watch) begin
+      if (sch_req_valid && sch_req_ready && !sch_req_write) begin
+        tag_request[sch_req_tag] = cycle;
+        tag_line[sch_req_tag] = sch_req_addr;
+      end
+      if (sch_cmd_valid && sch_cmd_write) begin
+        write_times.push_back(cycle);
+        if (tag_request[sch_cmd_tag] >= 0 && cycle - tag_request[sch_cmd_tag] > tag_worst) begin
+          tag_worst = cycle - tag_request[sch_cmd_tag];
+          tag_worst_line = tag_line[sch_cmd_tag];
+        end
+        tag_request[sch_cmd_tag] = -1;
+      end
+      if (host_rreq_valid && host_rreq_ready)
+        read_accept[host_rreq_addr] = cycle;
+      if (host_rrsp_valid && !host_rrsp_last && read_accept.exists(host_rrsp_addr)) begin
+        if (cycle - read_accept[host_rrsp_addr] > read_worst) begin
+          read_worst = cycle - read_accept[host_rrsp_addr];
+          read_worst_line = host_rrsp_addr;
+        end
+        read_accept.delete(host_rrsp_addr);
+        reads_timed++;
+      end
+    end
+
   // DRAIN WAIT
   // One process waits until every request has its outcome and then takes the
   // final orders, for every caller.
@@ -3047,6 +3091,72 @@ module mdp_tb;
       case_end();
     endtask
 
+
+    // DRAIN FAIRNESS
+    // A sweep fills every slot, and every 400 cycles a host read goes to a line whose step
+    // holds an upper slot. A ready line waits for at most one turn of the slots in the
+    // drain, and its read and write for at most one more at the scheduler. At 4 cycles a
+    // line and a round trip R of 22 cycles, a step takes at most 8 x TRACKED_LINES + 2R
+    // from read request to write command, and the host read behind it at most R + 16 more.
+    static task automatic run_fairness();
+      logic [31:0] lines[$];
+      int first = 'hFFE890;
+      int slots = u_dram.tracked_lines;
+      longint step_bound = 2 * 4 * slots + 2 * 22;
+      longint read_bound = step_bound + 22 + 16;
+      bit picked [logic [31:0]];
+      bit err;
+
+      case_begin("drain_fairness");
+      program_layouts();
+      u_dram.oldest_first = 1;
+      /* verilator unroll_disable */
+      for (int offset = first; offset < END_OFFSET; offset++)
+        lines.push_back(line_addr(20, offset));
+      preload_lines(lines);
+      tag_worst = 0;
+      read_worst = 0;
+      reads_timed = 0;
+      drain_watch = 1;
+      start_sweep(20, 2, first, err);
+      if (err)
+        tb_fail("sweep of region 20 refused");
+      fork
+        wait_sweep_done(2000);
+        /* verilator unroll_disable */
+        for (int round = 0; round < 80 && board.sweep_active; round++) begin
+          longint oldest = -1;
+          int pick = -1;
+          clocks(400);
+          /* verilator unroll_disable */
+          for (int t = slots / 2; t < slots; t++)
+            if (tag_request[t] >= 0 && tag_line[t][31:24] == 8'd20 && !picked.exists(tag_line[t]) &&
+                (oldest < 0 || tag_request[t] < oldest)) begin
+              oldest = tag_request[t];
+              pick = t;
+            end
+          if (pick >= 0) begin
+            picked[tag_line[pick]] = 1;
+            u_host.push_read(tag_line[pick]);
+          end
+        end
+      join
+      wait_idle();
+      drain_watch = 0;
+      $display("drain_fairness: %0d slots, worst step %0d cycles (line %h, bound %0d), worst of %0d host reads %0d cycles (line %h, bound %0d)",
+               slots, tag_worst, tag_worst_line, step_bound, reads_timed, read_worst, read_worst_line, read_bound);
+      if (reads_timed < 10)
+        tb_fail($sformatf("only %0d host reads behind sweep steps were timed", reads_timed));
+      if (tag_worst > step_bound)
+        tb_fail($sformatf("a sweep step took %0d cycles from its read request to its write command, bound %0d",
+                          tag_worst, step_bound));
+      if (read_worst > read_bound)
+        tb_fail($sformatf("a host read behind a sweep step took %0d cycles to beat 0, bound %0d", read_worst, read_bound));
+      plain_settings();
+      check_counters("drain fairness");
+      case_end();
+    endtask
+
   endclass
 
   // RUN SELECTION
@@ -3064,6 +3174,7 @@ module mdp_tb;
       "resets":     bench::run_resets();
       "clients":    bench::run_clients();
       "random":     bench::run_random(seed);
+      "fairness":   bench::run_fairness();
       default:      tb_fail($sformatf("unknown +test=%s", test));
     endcase
   endtask
