@@ -77,7 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=sweep,fairness",
+      "+test=sweep,fairness,drain_rate",
       "+test=marked",
       "+test=errors",
       "+test=dfi",

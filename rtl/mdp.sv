@@ -571,8 +571,9 @@ module mdp
 
   // ALLOCATION INFO QUEUE
   // Every allocation except a host write leaves its line info for the write buffer's
-  // metadata row here. A host read's info read in E1 or E2 takes an entry still queued
-  // for its slot directly; the drain starts only with the queue empty.
+  // metadata row here, and a new merge its first value for half 0 as well. A host read's
+  // info read in E1 or E2 takes an entry still queued for its slot directly; the drain
+  // starts only with the queue empty.
   typedef struct packed {
     logic [5:0]  slot;
     logic [1:0]  source;
@@ -580,6 +581,8 @@ module mdp
     logic [2:0]  wdesc;
     logic [7:0]  host_id;
     logic [31:0] addr;
+    logic [1:0]  field;                 // merge value
+    logic [31:0] value;
   } info_t;
 
   info_t      info_queue [2];
@@ -601,7 +604,9 @@ module mdp
                  rdesc: alloc_desc,
                  wdesc: alloc_source == SOURCE_SWEEP ? window_new_desc : alloc_desc,
                  host_id: '0,
-                 addr: hr_addr};
+                 addr: hr_addr,
+                 field: mg_field,
+                 value: mg_value};
     if (alloc_source == SOURCE_HOST_READ)
       info_new.host_id = hr_id;
     if (alloc_source == SOURCE_MERGE)
@@ -650,8 +655,9 @@ module mdp
   end
 
   // MERGE VALUES
-  // A new merge writes its first value into half 0 of its slot; a fold reads that row
-  // and writes it back with the new value, because the macro has no bit mask.
+  // A new merge's first value is written into half 0 of its slot with its line info. A
+  // fold reads that row and writes it back with the new value, because the macro has no
+  // bit mask, and reads it only once the info queue is empty.
   typedef enum logic [1:0] {
     VALUE_IDLE,
     VALUE_READ,
@@ -667,6 +673,7 @@ module mdp
   logic         value_read;
   logic         value_write;
   logic         value_half0_free;
+  logic         info_value_write;
   merge_row_t   stored_row;
 
   function automatic merge_row_t merge_value(input merge_row_t row, input logic [1:0] field,
@@ -702,8 +709,6 @@ module mdp
         VALUE_IDLE: begin
           if (fold_valid)
             value_state <= VALUE_READ;
-          else if (alloc_valid && alloc_source == SOURCE_MERGE)
-            value_state <= VALUE_WRITE;
         end
         VALUE_READ: begin
           if (value_half0_free)
@@ -722,24 +727,23 @@ module mdp
 
   always_ff @(posedge mclk) begin
     if (value_state == VALUE_IDLE) begin
-      value_slot <= fold_valid ? fold_slot : alloc_slot;
+      value_slot <= fold_slot;
       value_field <= mg_field;
       value_data <= mg_value;
-      value_row <= merge_value('0, mg_field, mg_value);
     end
     if (value_state == VALUE_MERGE)
       value_row <= merge_value(stored_row, value_field, value_data);
   end
 
-  // Allocation waits for room in the info queue and for the merge value path, so that a
-  // merge placed now always finds both free.
+  // Allocation waits for room in the info queue and for a fold to finish, so that a fold
+  // placed now always finds the value path free.
   always_ff @(posedge mclk) begin
     if (!rst_n)
       alloc_ready <= 1'b0;
     else
       alloc_ready <= active
                   && info_count + 2'(info_push) - 2'(info_write) != 2'd2
-                  && value_state == VALUE_IDLE && !fold_valid && !(alloc_valid && alloc_source == SOURCE_MERGE);
+                  && value_state == VALUE_IDLE && !fold_valid;
   end
 
   // TRACKER
@@ -973,6 +977,8 @@ module mdp
   logic         drain_buffer_read;
   logic [5:0]   drain_buffer_slot;
   logic         drain_wbuf_busy;
+  logic         beat0_write;
+  logic         beat1_write;
   logic         drain_wbuf_read;
   logic         drain_wbuf_read_data;
   logic         drain_wbuf_write;
@@ -1058,6 +1064,7 @@ module mdp
     .buffer_half1_rdata  (rmbuf_half1_rdata),
     .buffer_meta_rdata   (rmbuf_meta_rdata),
     .wbuf_busy           (drain_wbuf_busy),
+    .beat_busy           (beat0_write || beat1_write),
     .fold_busy           (value_state != VALUE_IDLE),
     .wbuf_read           (drain_wbuf_read),
     .wbuf_read_data      (drain_wbuf_read_data),
@@ -1166,9 +1173,7 @@ module mdp
   );
 
   // HOST WRITE PORT
-  logic         beat0_write;
   logic [5:0]   beat0_slot;
-  logic         beat1_write;
   logic [5:0]   beat1_slot;
   logic [255:0] beat0_wdata;
   logic [255:0] beat1_wdata;
@@ -1232,7 +1237,9 @@ module mdp
 
   // WRITE BUFFER PORTS
   // Priority: W1 read, line info read of a host read in E1 or E2, allocation info
-  // write, drain, host beats, merge values, response ID read.
+  // write with a new merge's value, drain D0, host beats, drain D3, folds, response ID
+  // read. D3 gives way to the beats, because a partial write whose beats wait also holds
+  // back its allocation and read request.
   logic drain_meta;
   logic drain_half;
 
@@ -1241,9 +1248,10 @@ module mdp
   assign drain_wbuf_busy = w1 || info_request || info_count != '0;
   assign drain_meta = drain_wbuf_read || drain_wbuf_write;
   assign drain_half = drain_wbuf_read_data || drain_wbuf_write;
-  assign half0_free = !w1 && !drain_half;
-  assign half1_free = !w1 && !info_request && !info_write && !drain_meta && !drain_half;
-  assign value_half0_free = !w1 && !drain_half && !beat0_write;
+  assign info_value_write = info_write && info_queue[info_head].source == SOURCE_MERGE;
+  assign half0_free = !w1 && !info_value_write && !drain_wbuf_read;
+  assign half1_free = !w1 && !info_request && !info_write && !drain_wbuf_read;
+  assign value_half0_free = !w1 && !drain_half && !beat0_write && info_count == '0;
   assign fetch_free = !w1 && !info_request && !info_write && !drain_meta && !beat1_write;
 
   always_comb begin
@@ -1253,6 +1261,10 @@ module mdp
     wbuf_half0_wdata = drain_half0_wdata;
     if (w1) begin
       wbuf_half0_addr = command_tag;
+    end else if (info_value_write) begin
+      wbuf_half0_we = 1'b1;
+      wbuf_half0_addr = info_queue[info_head].slot;
+      wbuf_half0_wdata = 256'(merge_value('0, info_queue[info_head].field, info_queue[info_head].value));
     end else if (drain_half) begin
       wbuf_half0_we = drain_wbuf_write;
       wbuf_half0_addr = drain_wbuf_slot;

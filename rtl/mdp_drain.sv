@@ -48,6 +48,7 @@ module mdp_drain
 
   // WRITE BUFFER
   input  logic                     wbuf_busy,          // W1 or the line info read uses it this cycle
+  input  logic                     beat_busy,          // host beats take it this cycle, D3 waits
   input  logic                     fold_busy,          // a merge value write is pending
   output logic                     wbuf_read,          // D0
   output logic                     wbuf_read_data,     // D0, the two data macros too
@@ -98,10 +99,9 @@ module mdp_drain
 
   localparam int SLOT_BITS = 6;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     STAGE_EMPTY,
-    STAGE_HOLD,                       // D2
-    STAGE_WRITE                       // D3
+    STAGE_HOLD                        // D2
   } stage_t;
 
   // Line info kept from the write buffer's metadata row
@@ -128,8 +128,11 @@ module mdp_drain
   logic                     d1_take;
   stage_t                   stage;
   logic                     stage_host;
-  logic [5:0]               write_slot;
+  logic                     hold_open;        // a line started now finds the hold registers free in D1
+  logic [5:0]               hold_slot;
   logic                     host_done;
+  logic                     write_valid;      // D3
+  logic [5:0]               write_slot;
 
   // SLOT STATE
   logic [TRACKED_LINES-1:0] waiting;          // merge, partial write or sweep step in the buffer
@@ -182,6 +185,14 @@ module mdp_drain
   endfunction
 
   assign push_host = buffered_valid && buffered_source == SOURCE_HOST_READ;
+
+  // The pop follows host_rrsp_ready, which arrives late, so both counts are formed from
+  // the push alone and the pop only selects between them.
+  logic [6:0] host_count_kept;
+  logic [6:0] host_count_popped;
+
+  assign host_count_kept = push_host ? host_count + 7'd1 : host_count;
+  assign host_count_popped = push_host ? host_count : host_count - 7'd1;
   assign push_other = buffered_valid && buffered_source != SOURCE_HOST_READ;
   assign push_feed = push_host && buffered_correct;
 
@@ -208,8 +219,7 @@ module mdp_drain
         host_tail <= advance(host_tail);
       if (pop_host)
         host_head <= advance(host_head);
-      if (push_host != pop_host)
-        host_count <= push_host ? host_count + 7'd1 : host_count - 7'd1;
+      host_count <= pop_host ? host_count_popped : host_count_kept;
       if (push_feed)
         feed_tail <= advance(feed_tail);
       if (pop_feed)
@@ -449,8 +459,8 @@ module mdp_drain
 
   assign host_pick = host_ready;
   assign start = !buffer_busy && !wbuf_busy && !d1_valid
-              && ((host_ready && (stage == STAGE_EMPTY || (stage == STAGE_HOLD && stage_host)))
-               || (!host_ready && other_ready && !fold_busy && stage == STAGE_EMPTY));
+              && ((host_ready && (hold_open || stage_host))
+               || (!host_ready && other_ready && !fold_busy && hold_open));
   assign buffer_read = start;
   assign buffer_slot = host_pick ? host_slot : other_slot;
 
@@ -636,29 +646,22 @@ module mdp_drain
 
   assign retry_any = d1_retry;
 
-  // D2 AND D3
-  // A host read waits in D2 for the response port. The others extract the old fields in
-  // D2 and write the repacked line in D3, waiting while W1 holds the write buffer.
+  // D2
+  // A host read waits here for the response port. The others extract the old fields and
+  // move to the write registers with their new ones, waiting while D3 is full.
   layout_t     rdesc;
-  layout_t     wdesc;
   logic [15:0] old_tag;
   logic [15:0] old_key;
   logic [31:0] old_dir;
-  logic [15:0] new_tag;
-  logic [15:0] new_key;
-  logic [31:0] new_dir;
-  logic [63:0] packed_word;
-  logic [63:0] field_mask;
-  layout_t     pack_layout;
-  logic [63:0] final_word;
   logic        is_partial;
   logic        is_sweep;
   logic        drop;
+  logic        hold_move;
+  logic        write_room;
   logic        write_done;
   logic        lost_fields;
 
   assign rdesc = descriptors[info.rdesc].layout;
-  assign wdesc = descriptors[info.wdesc].layout;
   assign is_partial = info.source == SOURCE_HOST_WRITE;
   assign is_sweep = info.source == SOURCE_SWEEP;
   assign drop = line_failed && !is_sweep;
@@ -676,17 +679,88 @@ module mdp_drain
     .field_mask ()
   );
 
+  // Host fields that the layout leaves out are counted once per partial write.
+  assign lost_fields = (rdesc.tag_width == '0 && update_word[15:0] != '0)
+                    || (rdesc.key_width == '0 && update_word[31:16] != '0)
+                    || (rdesc.dir_width == '0 && update_word[63:32] != '0);
+
+  // A line may start while the one before it is still in D2 or D3, as long as the hold
+  // registers are free by its D1. A line in D2 other than a host read leaves them only
+  // into empty write registers, since a write in this cycle would need the port.
+  assign hold_open = stage == STAGE_EMPTY || (!stage_host && (drop || !write_valid));
+  assign host_done = stage == STAGE_HOLD && stage_host && response_free;
+  assign write_room = !write_valid || write_done;
+  assign hold_move = stage == STAGE_HOLD && !stage_host && !drop && write_room;
+
   always_ff @(posedge clk) begin
-    if (stage == STAGE_HOLD && !stage_host) begin
-      new_tag <= is_sweep || !update_valid[0] ? old_tag : update_word[15:0];
-      new_key <= is_sweep || !update_valid[1] ? old_key : update_word[31:16];
-      new_dir <= is_sweep || !update_valid[2] ? old_dir : update_word[63:32];
-    end
+    if (!rst_n)
+      stage <= STAGE_EMPTY;
+    else if (hold_load)
+      stage <= STAGE_HOLD;
+    else if (host_done || hold_move || (stage == STAGE_HOLD && !stage_host && drop))
+      stage <= STAGE_EMPTY;
+  end
+
+  // The slot of the line in D2, kept apart from d1_slot, which moves on.
+  always_ff @(posedge clk) begin
+    if (hold_load)
+      hold_slot <= d1_slot;
+  end
+
+  // D3 REGISTERS
+  logic [255:0] write_half0;
+  logic [255:0] write_half1;
+  logic [63:0]  write_meta;
+  line_info_t   write_info;
+  logic         write_failed;
+  logic [15:0]  new_tag;
+  logic [15:0]  new_key;
+  logic [31:0]  new_dir;
+  logic         write_clk;
+
+  mdp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (hold_move),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_half0 <= line_half0;
+    write_half1 <= line_half1;
+    write_meta <= meta_word;
+    write_info <= info;
+    write_failed <= line_failed;
+    write_slot <= hold_slot;
+    new_tag <= is_sweep || !update_valid[0] ? old_tag : update_word[15:0];
+    new_key <= is_sweep || !update_valid[1] ? old_key : update_word[31:16];
+    new_dir <= is_sweep || !update_valid[2] ? old_dir : update_word[63:32];
+  end
+
+  // D3
+  // The line is packed and written to its write buffer slot when no D0 or host beat takes
+  // the port.
+  logic        write_sweep;
+  layout_t     pack_layout;
+  logic [63:0] packed_word;
+  logic [63:0] field_mask;
+  logic [63:0] final_word;
+
+  assign write_done = write_valid && !wbuf_busy && !beat_busy && !start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else if (hold_move)
+      write_valid <= 1'b1;
+    else if (write_done)
+      write_valid <= 1'b0;
   end
 
   // A sweep step packs under the new layout and clears the other bits; a partial write
   // and a merge keep the bits outside the fields as read.
-  assign pack_layout = is_sweep ? wdesc : rdesc;
+  assign write_sweep = write_info.source == SOURCE_SWEEP;
+  assign pack_layout = write_sweep ? descriptors[write_info.wdesc].layout : descriptors[write_info.rdesc].layout;
 
   mdp_fields u_pack (
     .desc       (pack_layout),
@@ -701,43 +775,7 @@ module mdp_drain
     .field_mask (field_mask)
   );
 
-  assign final_word = is_sweep ? packed_word : (meta_word & ~field_mask) | packed_word;
-
-  // Host fields that the layout leaves out are counted once per partial write.
-  assign lost_fields = (rdesc.tag_width == '0 && update_word[15:0] != '0)
-                    || (rdesc.key_width == '0 && update_word[31:16] != '0)
-                    || (rdesc.dir_width == '0 && update_word[63:32] != '0);
-
-  assign host_done = stage == STAGE_HOLD && stage_host && response_free;
-  assign write_done = stage == STAGE_WRITE && !wbuf_busy;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      stage <= STAGE_EMPTY;
-    else begin
-      case (stage)
-        STAGE_EMPTY: begin
-          if (hold_load)
-            stage <= STAGE_HOLD;
-        end
-        STAGE_HOLD: begin
-          if (stage_host) begin
-            if (hold_load)
-              stage <= STAGE_HOLD;
-            else if (response_free)
-              stage <= STAGE_EMPTY;
-          end else if (drop)
-            stage <= STAGE_EMPTY;
-          else
-            stage <= STAGE_WRITE;
-        end
-        default: begin
-          if (!wbuf_busy)
-            stage <= STAGE_EMPTY;
-        end
-      endcase
-    end
-  end
+  assign final_word = write_sweep ? packed_word : (write_meta & ~field_mask) | packed_word;
 
   // HOST RESPONSE
   assign response_load = host_done;
@@ -755,25 +793,19 @@ module mdp_drain
   assign wbuf_read_data = start && !host_pick;
   assign wbuf_write = write_done;
   assign wbuf_slot = start ? buffer_slot : write_slot;
-  assign wbuf_half0_wdata = line_half0;
-  assign wbuf_half1_wdata = line_half1;
+  assign wbuf_half0_wdata = write_half0;
+  assign wbuf_half1_wdata = write_half1;
   assign wbuf_meta_wdata = '{spare: '0,
-                             poison: line_failed,
+                             poison: write_failed,
                              packed_word: 1'b1,
                              full: 1'b1,
-                             wdesc: info.wdesc,
-                             rdesc: info.rdesc,
-                             source: info.source,
-                             host_id: info.host_id,
-                             addr: info.addr,
+                             wdesc: write_info.wdesc,
+                             rdesc: write_info.rdesc,
+                             source: write_info.source,
+                             host_id: write_info.host_id,
+                             addr: write_info.addr,
                              word: final_word,
                              mask: '0};
-
-  // The slot of the line in D2 and D3, kept apart from d1_slot, which moves on.
-  always_ff @(posedge clk) begin
-    if (hold_load)
-      write_slot <= d1_slot;
-  end
 
   // TRACKER EVENTS AND COUNTS
   always_comb begin
@@ -782,20 +814,20 @@ module mdp_drain
     if (write_done)
       write_ready[write_slot] = 1'b1;
     if (stage == STAGE_HOLD && !stage_host && drop && !is_partial)
-      retire[write_slot] = 1'b1;
+      retire[hold_slot] = 1'b1;
   end
 
   always_comb begin
     retire_offer = '0;
     if (stage == STAGE_HOLD && stage_host)
-      retire_offer[write_slot] = 1'b1;
+      retire_offer[hold_slot] = 1'b1;
   end
 
   assign dropped = stage == STAGE_HOLD && !stage_host && drop && is_partial;
-  assign dropped_slot = write_slot;
+  assign dropped_slot = hold_slot;
   assign event_merge_drop = stage == STAGE_HOLD && !stage_host && drop;
-  assign event_field_drop = stage == STAGE_HOLD && !stage_host && !drop && is_partial && lost_fields;
-  assign event_poisoned = write_done && is_sweep && line_failed;
+  assign event_field_drop = hold_move && is_partial && lost_fields;
+  assign event_poisoned = write_done && write_sweep && write_failed;
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -806,6 +838,7 @@ module mdp_drain
       assert (!feed_direct || push_feed);
       if (result_apply)
         assert (done[d1_slot] && (d1_entry & entry_valid) != '0 && (d1_entry & (d1_entry - 1'b1)) == '0);
+      assert (!d1_valid || d1_host || d1_take);
     end
   end
 

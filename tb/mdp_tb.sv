@@ -3157,6 +3157,67 @@ module mdp_tb;
       case_end();
     endtask
 
+    // READ-MODIFY-WRITE RATE
+    // Partial writes, then one client update to each of their lines, then a sweep, each
+    // timed by its DRAM write commands over the middle 80%.
+    static task automatic rmw_stream_rate(string what, output real rate);
+      wait_idle();
+      drain_watch = 0;
+      rate = steady_rate(write_times);
+      $display("drain_rate: %s %0.2f cycles a line over %0d writes", what, rate, write_times.size());
+      write_times.delete();
+      if (rate > 4.0 || rate < 0.0)
+        tb_fail($sformatf("%s at %0.2f cycles a line, the interface states 4", what, rate));
+    endtask
+
+    static task automatic run_drain_rate();
+      logic [31:0] lines[$];
+      logic [31:0] swept[$];
+      real rate;
+      bit err;
+
+      case_begin("drain_rate");
+      program_layouts();
+      // the sweep run has already programmed descriptor 6 and keeps it in use
+      if (board.descs[6] != layout[6])
+        program_desc(6, layout[6]);
+      u_dram.oldest_first = 1;
+      u_dram.latency_min = 20;
+      u_dram.latency_max = 20;
+      /* verilator unroll_disable */
+      for (int i = 0; i < 200; i++)
+        lines.push_back(line_addr(1, 16'h4000 + i));
+      /* verilator unroll_disable */
+      for (int i = 0; i < 200; i++)
+        swept.push_back(line_addr(2, END_OFFSET - 200 + i));
+      preload_lines(lines);
+      preload_lines(swept);
+
+      write_times.delete();
+      drain_watch = 1;
+      foreach (lines[i])
+        u_host.push_write(lines[i], board.random_line(), 64'h0F0F_0F0F_0F0F_0F0F, $urandom(), $urandom(), $urandom());
+      rmw_stream_rate("partial writes", rate);
+
+      drain_watch = 1;
+      foreach (lines[i])
+        push_update(i % 3, lines[i], $urandom());
+      rmw_stream_rate("field merges", rate);
+
+      drain_watch = 1;
+      start_sweep(2, 6, END_OFFSET - 200, err);
+      if (err)
+        tb_fail("sweep of region 2 refused");
+      wait_sweep_done();
+      rmw_stream_rate("sweep steps", rate);
+
+      plain_settings();
+      read_back(lines);
+      read_back(swept);
+      check_counters("drain rate");
+      case_end();
+    endtask
+
   endclass
 
   // RUN SELECTION
@@ -3175,6 +3236,7 @@ module mdp_tb;
       "clients":    bench::run_clients();
       "random":     bench::run_random(seed);
       "fairness":   bench::run_fairness();
+      "drain_rate": bench::run_drain_rate();
       default:      tb_fail($sformatf("unknown +test=%s", test));
     endcase
   endtask
