@@ -131,3 +131,29 @@ Second review
      - serious
      - Before finalizing such a read the block stops issuing reads, drains, clears the half counter and reissues the read once
      - ``c5_lost_first_half``
+
+After layout
+------------
+
+These faults were found in simulation after the block had been laid out.
+The fixes change the drain and write buffer schedule of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The drain picked partial writes, merges and sweep steps lowest slot first, in D0 and in the correction feed. During a sweep of 6,000 lines a step in slot 31 waited 36,876 cycles from its read request to its write, and a host read behind it 34,485 cycles
+     - serious
+     - Both picks go round robin over the slots. The worst step took 211 cycles and the worst host read 111 cycles at 32 tracked lines (315 and 173 at 64)
+     - ``drain_fairness``
+   * - L2
+     - A line other than a host read ran D0 to D3 alone, its D0 was refused in most cycles of a read-modify-write stream, and each new merge stopped allocation until its value was written. Partial writes, merges and sweep steps ran at 4.42, 6.04 and 6.07 cycles a line against the stated 4
+     - serious
+     - Write registers for D3, so that a line starts while the one before it is in D2 or D3. A new merge's value is written with its line info. Host beats go ahead of D3. At 32 tracked lines the streams run at 4.47, 4.58 and 4.58 cycles a line (4.17, 4.24 and 4.24 at 64), so the stated 4 is still not reached
+     - ``drain_rate``, fails

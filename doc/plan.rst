@@ -126,10 +126,23 @@ Drain
 
 Host reads leave the buffer in E4 order from a FIFO of slots and go ahead
 of every other line. Partial writes, field merges and sweep steps leave
-lowest slot first once their correction result is in the table or they
-need none. D0 starts at most every other cycle, and never while E2 or E3
-uses the read/merge buffer or while W1 or a line info access holds the
-write buffer.
+round robin over the slots, from the slot after the one taken last, once
+their correction result is in the table or they need none. A ready line
+therefore waits for at most TRACKED_LINES - 1 others, and a stream of lines
+in low slots cannot hold back a line in a high one.
+
+D0 starts at most every other cycle, and never while E2 or E3 uses the
+read/merge buffer or while W1, a line info access or the host beats hold
+the write buffer. A line may start while the line before it is still in
+D2 or D3. The hold registers take a line at the end of D1, and a line in
+D2 other than a host read hands them on to a second set, the write
+registers, when these are empty. D0 of a line other than a host read
+therefore starts only when the hold registers are empty or their line
+leaves in this cycle, so its D1 never waits. D3 waits in the write
+registers until the write buffer is free. The write registers hold the
+line (512 bits), the metadata word as read (64), the new field values (64),
+the line info (48), the failed bit and the slot, 695 flops behind one clock
+gate.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +155,9 @@ write buffer.
    * - D1
      - Correction from the result table applied and the result entry freed. Status, capture entry and counter events. An uncorrectable first attempt goes to the retry instead. A partial write takes the host bytes under its stored mask
    * - D2
-     - Fields extracted under the read descriptor. A host read waits here for the port and loads its response register. A partial write takes the host fields, a field merge its new values, and a sweep step keeps the old values. A failed partial write or merge is dropped
+     - Fields extracted under the read descriptor. A host read waits here for the port and loads its response register. A partial write takes the host fields, a field merge its new values, and a sweep step keeps the old values, and the line moves to the write registers once they are empty. A failed partial write or merge is dropped
    * - D3
-     - Host read: beat 0 on ``host_rrsp``, beat 1 in D4. Otherwise the fields are packed (under the new descriptor for a sweep step), the line is written to the write buffer slot (three macros) and the slot becomes ready for its DRAM write
+     - Host read: beat 0 on ``host_rrsp``, beat 1 in D4. Otherwise the fields are packed (under the new descriptor for a sweep step), the line is written to the write buffer slot (three macros) and the slot becomes ready for its DRAM write. The line waits here while W1, a line info access, a D0 or host beats hold the write buffer
 
 The bypass has priority on the host port, so a host read held in D2 stays
 there while a bypass line loads. A second host read may start D0 while the
@@ -166,8 +179,8 @@ the unit does not take is read again. The rules are:
 * Host reads that need correction are fed in E4 order from a FIFO. A host
   read that finds that FIFO empty is fed in its own E4 cycle. No E3 write
   can fall there, because the next read's E3 is in this one's E5.
-* Other lines are fed lowest slot first, picked a cycle ahead, and only
-  while no host read waits for the feed. At most one of them is in the
+* Other lines are fed round robin over the slots, picked a cycle ahead,
+  and only while no host read waits for the feed. At most one of them is in the
   unit or the table at a time, because their results wait at D0 behind
   every ready host read.
 * The feed takes the third row only in cycles without an E3 write or a D0
@@ -275,7 +288,7 @@ Because T1 writes everything that it decides, the request registered in
 the next cycle compares against the updated table. A request that cannot
 be allocated in T1 stays in the T1 register and is compared again in the
 next cycle against the new state. It waits for a free slot, for room in
-the line info queue and for the merge value path to be idle. A request
+the line info queue and for a fold in progress to finish. A request
 held across the close of a sweep window looks up its descriptor again, and
 nothing is placed in the cycle in which a window opens.
 The registered address is copied four times, each copy driving a quarter
@@ -309,11 +322,17 @@ Folding
 
 A client update to line L is folded into L's tail entry when that entry is
 a field merge whose drain (D0) has not started. The update's value is then
-written into the merge's metadata row and the later value of one field
+written into half 0 of the merge's slot and the later value of one field
 replaces the earlier one. In every other case the update takes a new entry
 behind the tail. Folding into any other entry would let it overtake a
-younger host write or a sweep step. A drain of a line other than a host
-read waits while any merge value is being written.
+younger host write or a sweep step.
+
+A new merge's first value travels with its line info and is written into
+half 0 in the same cycle as the metadata row, so it needs no cycle of its
+own and holds back no allocation. A fold reads and writes the row only
+once the line info queue is empty, so that it finds the merge's first value
+there. Allocation waits while a fold is in progress, and so does the drain
+of every line other than a host read.
 
 Sweep pointer and window
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -513,7 +532,7 @@ or written in the same cycle, so a line costs one cycle of each port.
    * - fakeram7_64x256 (write buffer)
      - 3
      - Bytes 0 to 31 (a merge's field values and valid bits until its drain), bytes 32 to 63, metadata row (line info, byte mask, field values or final metadata word, flags)
-     - W1 read, line info read (E1 or E2), line info write, drain read (D0) and write (D3), host beat writes, merge value writes and folds, response ID read
+     - W1 read, line info read (E1 or E2), line info write (with a new merge's first value in half 0), drain read (D0), host beat writes, drain write (D3), folds, response ID read
    * - fakeram7_64x256 (read/merge buffer)
      - 3
      - Bytes 0 to 31, bytes 32 to 63, third row (descriptor, r code, device 8 as read, 128 syndrome bits)
@@ -537,8 +556,19 @@ loses in E1 is granted in E2. Line info of a new allocation waits in a
 queue of two entries until the port is free, and a line info read finds
 its entry there when it has not yet been written. Host beats wait in a
 FIFO of three beats, and two beats of different macros can be written in
-one cycle, so the port keeps up with a beat per cycle. The drain waits
-while W1, a line info read or a queued line info write holds the port.
+one cycle, so the port keeps up with a beat per cycle. The drain's D0
+waits while W1, a line info read, a queued line info write or host beats
+hold the port, and D3 waits for D0 as well. D3 gives way to the host beats
+because a partial write whose beats wait holds back its allocation and its
+read request, and a stream of partial writes would then fall into batches
+of reads and of writes on the DRAM commands.
+
+A partial write, field merge or sweep step costs the write buffer four
+cycles: W1, its line info or host beats (both beats in one cycle when the
+FIFO holds them), D0 and D3. At the interface's rate of one such line
+every 4 cycles the port is therefore busy in every cycle, and D0 must also
+miss the E2 and E3 cycles of the read/merge buffer, so every idle cycle of
+the port is lost rate.
 
 On the read/merge buffer the E2 and E3 accesses have fixed priority
 because DFI data cannot be stopped. A read stream at full rate therefore
