@@ -77,14 +77,14 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=sweep",
+      "+test=sweep,fairness",
       "+test=marked",
       "+test=errors",
-      "+test=dfi",
-      "+test=commands,collisions,write_rate",
+      "+test=dfi,commands,collisions,write_rate",
       "+test=registers,bridge",
       "+test=resets",
-      "+test=clients,rmw",
+      "+test=clients",
+      "+test=rmw,drain_rate",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
