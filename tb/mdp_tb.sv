@@ -3158,8 +3158,9 @@ module mdp_tb;
         lines.push_back(line_addr(3, 16'h800 + i));
 
       base = u_host.writes_accepted;
-      u_dram.burst_times.delete();
-      u_dram.count_bursts = 1;
+      u_dram.command_times.delete();
+      u_dram.time_writes = 1;
+      u_dram.time_commands = 1;
       foreach (lines[i])
         push_full_write(lines[i]);
 
@@ -3176,9 +3177,9 @@ module mdp_tb;
           end
         end
       join
-      u_dram.count_bursts = 0;
+      u_dram.time_commands = 0;
 
-      rate = steady_rate(u_dram.burst_times);
+      rate = steady_rate(u_dram.command_times);
       $display("full_write_rate: %0.3f cycles per write command, host_wreq_ready low in %0d of %0d cycles", rate,
                ready_low, steady_cycles);
       if (rate > 2.0 || rate < 0.0)
