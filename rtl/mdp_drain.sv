@@ -167,21 +167,31 @@ module mdp_drain
     return onehot;
   endfunction
 
+  // Lowest set bit over a tree of two-way choices, six levels deep at 64 slots, where a
+  // scan from one end chained a mux per slot.
+  function automatic logic [5:0] lowest_set(input logic [TRACKED_LINES-1:0] bits);
+    logic [63:0] padded;
+    logic        node_any [1:127];
+    logic [5:0]  node_index [1:127];
+    padded = 64'(bits);
+    for (int i = 0; i < 64; i++) begin
+      node_any[64 + i] = padded[i];
+      node_index[64 + i] = 6'(i);
+    end
+    for (int k = 63; k >= 1; k--) begin
+      node_any[k] = node_any[2*k] || node_any[2*k+1];
+      node_index[k] = node_any[2*k] ? node_index[2*k] : node_index[2*k+1];
+    end
+    return node_index[1];
+  endfunction
+
   // Round robin over the slots, from the one after the slot taken last
   function automatic logic [5:0] rotate_pick(input logic [TRACKED_LINES-1:0] candidates,
                                              input logic [5:0] last);
     logic [TRACKED_LINES-1:0] above;
-    logic [5:0]               pick;
     for (int s = 0; s < TRACKED_LINES; s++)
       above[s] = candidates[s] && 6'(s) > last;
-    pick = '0;
-    for (int s = TRACKED_LINES - 1; s >= 0; s--)
-      if (candidates[s])
-        pick = SLOT_BITS'(s);
-    for (int s = TRACKED_LINES - 1; s >= 0; s--)
-      if (above[s])
-        pick = SLOT_BITS'(s);
-    return pick;
+    return above != '0 ? lowest_set(above) : lowest_set(candidates);
   endfunction
 
   assign push_host = buffered_valid && buffered_source == SOURCE_HOST_READ;
@@ -826,8 +836,15 @@ module mdp_drain
   assign dropped = stage == STAGE_HOLD && !stage_host && drop && is_partial;
   assign dropped_slot = hold_slot;
   assign event_merge_drop = stage == STAGE_HOLD && !stage_host && drop;
-  assign event_field_drop = hold_move && is_partial && lost_fields;
   assign event_poisoned = write_done && write_sweep && write_failed;
+
+  // The drop count is taken a cycle late, since hold_move waits on the write buffer grant.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      event_field_drop <= 1'b0;
+    else
+      event_field_drop <= hold_move && is_partial && lost_fields;
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin
