@@ -77,13 +77,13 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=sweep",
+      "+test=sweep,sweep_status",
       "+test=marked",
       "+test=errors",
       "+test=dfi",
       "+test=commands,collisions",
       "+test=registers",
-      "+test=resets",
+      "+test=resets,sweep_reset",
       "+test=clients",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -125,6 +125,20 @@ module mdp
     .rst_n_out (cfg_rst_sync_n)
   );
 
+  // The sweep record survives either reset alone and is cleared only when both are held
+  // together, as at power-up, so that a sweep cut off by mrst_n can be resumed.
+  logic cfg_rst_mclk_n;
+  logic record_rst_n;
+
+  mdp_reset_sync u_record_reset (
+    .clk       (mclk),
+    .rst_n_in  (cfg_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (cfg_rst_mclk_n)
+  );
+
+  assign record_rst_n = rst_n || cfg_rst_mclk_n;
+
   // REGION TABLE INITIALIZATION
   logic       active;                 // initialized; every port may work
   logic       initializing;
@@ -201,6 +215,8 @@ module mdp
   logic [N-1:0]    drain_offer;
   logic            drain_take;
   logic            read_hold;
+  logic            sent;
+  logic [5:0]      sent_slot;
 
   // tracker
   logic            hr_valid;
@@ -331,12 +347,21 @@ module mdp
 
   // REGISTER FILE
   logic         sweep_start;
+  logic         sweep_resume;
   logic [7:0]   sweep_region;
   logic [2:0]   sweep_desc;
   logic [24:0]  sweep_offset;
   logic         sweep_busy;
-  logic         sweep_close;
+  logic         sweep_done;
+  logic         sweep_finish;
   logic [7:0]   sweeper_in_use;
+  logic         record_interrupted;
+  logic [7:0]   record_region;
+  logic [2:0]   record_old_desc;
+  logic [2:0]   record_new_desc;
+  logic [24:0]  record_low;
+  logic [63:0]  record_retired;
+  logic         record_poisoned;
   logic         capture_enable;
   logic         capture_freeze_on_error;
   logic         capture_freeze;
@@ -381,13 +406,22 @@ module mdp
     .region_old              (window_old_desc),
     .region_new              (sweeper_table_wdesc),
     .sweep_start             (sweep_start),
+    .sweep_resume            (sweep_resume),
     .sweep_region            (sweep_region),
     .sweep_desc              (sweep_desc),
     .sweep_offset            (sweep_offset),
     .sweep_busy              (sweep_busy),
-    .sweep_close             (sweep_close),
+    .sweep_done              (sweep_done),
+    .sweep_finish            (sweep_finish),
     .sweep_pointer           (window_pointer),
     .sweep_poisoned          (event_poisoned),
+    .record_interrupted      (record_interrupted),
+    .record_region           (record_region),
+    .record_old_desc         (record_old_desc),
+    .record_new_desc         (record_new_desc),
+    .record_low              (record_low),
+    .record_retired          (record_retired),
+    .record_poisoned         (record_poisoned),
     .capture_enable          (capture_enable),
     .capture_freeze_on_error (capture_freeze_on_error),
     .capture_freeze          (capture_freeze),
@@ -450,29 +484,46 @@ module mdp
   );
 
   // SWEEPER
-  mdp_sweeper u_sweeper (
-    .clk             (mclk),
-    .rst_n           (rst_n),
-    .start           (sweep_start),
-    .start_region    (sweep_region),
-    .start_desc      (sweep_desc),
-    .start_offset    (sweep_offset),
-    .busy            (sweep_busy),
-    .close           (sweep_close),
-    .sw_valid        (sw_valid),
-    .sw_ready        (sw_ready),
-    .window_active   (window_active),
-    .window_region   (window_region),
-    .window_pointer  (window_pointer),
-    .window_old_desc (window_old_desc),
-    .window_new_desc (window_new_desc),
-    .table_valid     (sweeper_table_valid),
-    .table_write     (sweeper_table_write),
-    .table_region    (sweeper_table_region),
-    .table_wdesc     (sweeper_table_wdesc),
-    .table_grant     (sweeper_table_grant),
-    .table_rdesc     (table_rdata[2:0]),
-    .desc_in_use     (sweeper_in_use)
+  // A step's slot and its write's W2 come from the tracker and the write path.
+  mdp_sweeper #(
+    .TRACKED_LINES (N)
+  ) u_sweeper (
+    .clk                (mclk),
+    .rst_n              (rst_n),
+    .record_rst_n       (record_rst_n),
+    .start              (sweep_start),
+    .resume             (sweep_resume),
+    .start_region       (sweep_region),
+    .start_desc         (sweep_desc),
+    .start_offset       (sweep_offset),
+    .busy               (sweep_busy),
+    .done               (sweep_done),
+    .finish             (sweep_finish),
+    .sw_valid           (sw_valid),
+    .sw_ready           (sw_ready),
+    .step_slot          (alloc_slot),
+    .written            (sent),
+    .written_slot       (sent_slot),
+    .poisoned           (event_poisoned),
+    .window_active      (window_active),
+    .window_region      (window_region),
+    .window_pointer     (window_pointer),
+    .window_old_desc    (window_old_desc),
+    .window_new_desc    (window_new_desc),
+    .record_interrupted (record_interrupted),
+    .record_region      (record_region),
+    .record_old_desc    (record_old_desc),
+    .record_new_desc    (record_new_desc),
+    .record_low         (record_low),
+    .record_retired     (record_retired),
+    .record_poisoned    (record_poisoned),
+    .table_valid        (sweeper_table_valid),
+    .table_write        (sweeper_table_write),
+    .table_region       (sweeper_table_region),
+    .table_wdesc        (sweeper_table_wdesc),
+    .table_grant        (sweeper_table_grant),
+    .table_rdesc        (table_rdata[2:0]),
+    .desc_in_use        (sweeper_in_use)
   );
 
   // CLIENT ARBITER AND QUEUE
@@ -1134,8 +1185,6 @@ module mdp
   assign response_status = bypass_candidate ? bypass_status : drain_status;
 
   // WRITE PIPELINE
-  logic       sent;
-  logic [5:0] sent_slot;
   logic       sent_host;
   logic [7:0] sent_id;
   logic       write_field_drop;

@@ -36,13 +36,22 @@ module mdp_regs
 
   // SWEEP
   output logic            sweep_start,
+  output logic            sweep_resume,
   output logic [7:0]      sweep_region,
   output logic [2:0]      sweep_desc,
   output logic [24:0]     sweep_offset,
   input  logic            sweep_busy,
-  input  logic            sweep_close,
+  input  logic            sweep_done,
+  input  logic            sweep_finish,
   input  logic [24:0]     sweep_pointer,
   input  logic            sweep_poisoned,
+  input  logic            record_interrupted,
+  input  logic [7:0]      record_region,
+  input  logic [2:0]      record_old_desc,
+  input  logic [2:0]      record_new_desc,
+  input  logic [24:0]     record_low,
+  input  logic [63:0]     record_retired,
+  input  logic            record_poisoned,
 
   // CAPTURE LOG
   output logic            capture_enable,
@@ -90,7 +99,6 @@ module mdp_regs
   layout_t     stage;
   logic [2:0]  desc_result;
   logic [7:0]  region_select;
-  logic        sweep_done;
   logic        sweep_poison;
   logic [1:0]  capture_control;
   logic [9:0]  capture_index;
@@ -120,6 +128,9 @@ module mdp_regs
   logic sel_sweep_cmd;
   logic sel_sweep_status;
   logic sel_sweep_pointer;
+  logic sel_sweep_record;
+  logic sel_sweep_low;
+  logic sel_sweep_retired;
   logic sel_cap_ctrl;
   logic sel_cap_cmd;
   logic sel_cap_status;
@@ -148,6 +159,9 @@ module mdp_regs
   assign sel_sweep_cmd     = word == 10'h017;
   assign sel_sweep_status  = word == 10'h018;
   assign sel_sweep_pointer = word == 10'h019;
+  assign sel_sweep_record  = word == 10'h01A;
+  assign sel_sweep_low     = word == 10'h01B;
+  assign sel_sweep_retired = word >= 10'h01C && word <= 10'h01F;
   assign sel_cap_ctrl      = word == 10'h020;
   assign sel_cap_cmd       = word == 10'h021;
   assign sel_cap_status    = word == 10'h022;
@@ -157,8 +171,8 @@ module mdp_regs
   assign sel_descriptor    = word >= 10'h040 && word <= 10'h04F;
 
   assign read_only = sel_id || sel_params || sel_status || sel_result || sel_region_desc
-                  || sel_sweep_status || sel_sweep_pointer || sel_cap_status || sel_cap_data
-                  || sel_descriptor;
+                  || sel_sweep_status || sel_sweep_pointer || sel_sweep_record || sel_sweep_low
+                  || sel_sweep_retired || sel_cap_status || sel_cap_data || sel_descriptor;
   assign mapped = read_only || sel_irq_status || sel_irq_enable || sel_mark || sel_stage0
                || sel_stage1 || sel_commit || sel_region_sel || sel_sweep_region
                || sel_sweep_desc || sel_sweep_start || sel_sweep_cmd || sel_cap_ctrl
@@ -248,6 +262,13 @@ module mdp_regs
       read_value = {29'd0, sweep_poison, sweep_done, sweep_busy};
     if (sel_sweep_pointer)
       read_value = {7'd0, sweep_pointer};
+    if (sel_sweep_record)
+      read_value = {14'd0, record_poisoned, record_interrupted, 1'b0, record_new_desc, 1'b0, record_old_desc,
+                    record_region};
+    if (sel_sweep_low)
+      read_value = {7'd0, record_low};
+    if (sel_sweep_retired)
+      read_value = {16'd0, record_retired[16*word[1:0] +: 16]};
     if (sel_cap_ctrl)
       read_value = {30'd0, capture_control};
     if (sel_cap_status)
@@ -279,7 +300,10 @@ module mdp_regs
                 || (write && read_only)
                 || (write && sel_mark && wdata[4] && wdata[3:0] > 4'd9)
                 || (write && sel_commit && commit_refused)
-                || (write && sel_sweep_cmd && wdata[0] && (sweep_busy || sweep_offset > 25'h100_0000))
+                || (write && sel_sweep_cmd && wdata[1] && (sweep_busy || !record_interrupted))
+                || (write && sel_sweep_cmd && wdata[0] && !wdata[1]
+                    && (sweep_busy || sweep_offset > 25'h100_0000
+                        || (record_interrupted && sweep_offset != 25'h100_0000)))
                 || (!write && sel_cap_data && !capture_frozen);
   assign execute_write = fire && write && !refused;
   assign commit_now = fire && write && sel_commit && !misaligned;
@@ -413,24 +437,23 @@ module mdp_regs
   end
 
   // COMMANDS
-  assign sweep_start = execute_write && sel_sweep_cmd && wdata[0];
+  assign sweep_start = execute_write && sel_sweep_cmd && wdata[0] && !wdata[1];
+  assign sweep_resume = execute_write && sel_sweep_cmd && wdata[1];
   assign capture_freeze = execute_write && sel_cap_cmd && wdata[0] && !wdata[1];
   assign capture_unfreeze = execute_write && sel_cap_cmd && wdata[1];
   assign capture_enable = capture_control[0];
   assign capture_freeze_on_error = capture_control[1];
 
   // SWEEP STATUS
+  // A resumed sweep carries on the poison flag of the steps before the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sweep_done <= 1'b0;
       sweep_poison <= 1'b0;
     end else begin
-      if (sweep_start) begin
-        sweep_done <= 1'b0;
+      if (sweep_start)
         sweep_poison <= 1'b0;
-      end
-      if (sweep_close)
-        sweep_done <= 1'b1;
+      if (sweep_resume)
+        sweep_poison <= record_poisoned;
       if (sweep_poisoned)
         sweep_poison <= 1'b1;
     end
@@ -457,7 +480,7 @@ module mdp_regs
                        event_merge_drop,
                        event_dfi_drop,
                        |event_field_drop,
-                       sweep_close,
+                       sweep_finish,
                        capture_froze,
                        event_uncorrectable};
   assign irq_clear = execute_write && sel_irq_status ? wdata[6:0] : '0;

@@ -63,6 +63,13 @@ modes = ["func"]
 reason = "cfg_rst_n is asynchronous and synchronized into cfg_clk (interface, section Resets)"
 
 [[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_record_reset.stage1"]
+modes = ["func"]
+reason = "cfg_rst_n is also synchronized into mclk, where together with the mclk reset it clears the sweep record, the only mclk state that mrst_n alone keeps (interface, section Resets)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.request", "u_bridge.acknowledge", "irq"]
 reason = "the register bridge's request and acknowledge cross by a two-flop synchronizer each way, and the interrupt by its own synchronizer into cfg_clk (interface, section on the register port)"

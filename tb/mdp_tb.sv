@@ -22,6 +22,9 @@ module mdp_tb;
   localparam logic [11:0] REG_SWEEP_CMD     = 12'h05C;
   localparam logic [11:0] REG_SWEEP_STATUS  = 12'h060;
   localparam logic [11:0] REG_SWEEP_POINTER = 12'h064;
+  localparam logic [11:0] REG_SWEEP_RECORD  = 12'h068;
+  localparam logic [11:0] REG_SWEEP_LOW     = 12'h06C;
+  localparam logic [11:0] REG_SWEEP_RETIRED = 12'h070;
   localparam logic [11:0] REG_CAP_CTRL      = 12'h080;
   localparam logic [11:0] REG_CAP_CMD       = 12'h084;
   localparam logic [11:0] REG_CAP_STATUS    = 12'h088;
@@ -3047,6 +3050,272 @@ module mdp_tb;
       case_end();
     endtask
 
+    // SWEEP STATUS AND RESUME
+    // SWEEP_STATUS read until done. Every read between the start and done shows busy
+    // or done, never both and never neither.
+    static int status_reads = 0;
+    static int status_gaps = 0;
+
+    static task automatic poll_sweep_status(string what, output logic [31:0] status, input int limit = 600);
+      /* verilator unroll_disable */
+      for (int tries = 0; tries < limit; tries++) begin
+        read_ok(REG_SWEEP_STATUS, status);
+        status_reads++;
+        if (status[1:0] == 2'b00) begin
+          status_gaps++;
+          tb_fail($sformatf("%s: SWEEP_STATUS 0x%0h shows neither busy nor done", what, status));
+        end
+        if (status[1:0] == 2'b11)
+          tb_fail($sformatf("%s: SWEEP_STATUS 0x%0h shows busy and done", what, status));
+        if (status[1])
+          return;
+      end
+      tb_fail($sformatf("%s: sweep never reported done", what));
+    endtask
+
+    static task automatic run_sweep_status();
+      logic [31:0] lines[$];
+      logic [31:0] clean[$];
+      logic [31:0] value;
+      logic [31:0] bad;
+      bit err;
+
+      program_layouts();
+
+      // done waits for the last step's write, so that bit 2 is final when done is read
+      case_begin("sweep_done_retired");
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++) begin
+        lines.push_back(line_addr(12, END_OFFSET - 16 + i));
+        clean.push_back(line_addr(13, END_OFFSET - 16 + i));
+      end
+      preload_lines(lines);
+      preload_lines(clean);
+      bad = line_addr(12, END_OFFSET - 1);
+      board.corrupt(bad, board.uncorrectable_pattern(bad));
+      clear_irq(32'h7F);
+      u_dram.hold_requests = 1;
+      start_sweep(12, 1, END_OFFSET - 16, err);
+      if (err)
+        tb_fail("sweep of region 12 refused");
+      /* verilator unroll_disable */
+      for (int tries = 0; tries < 40; tries++) begin
+        read_ok(REG_SWEEP_POINTER, value);
+        if (value[24:0] == 25'(END_OFFSET))
+          break;
+      end
+      if (value[24:0] != 25'(END_OFFSET))
+        tb_fail("the sweep did not allocate its last step while the scheduler held its commands");
+      board.sweep_pointer_seen(END_OFFSET, cycle);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++)
+        expect_reg(REG_SWEEP_STATUS, 32'h1, '1, "SWEEP_STATUS with every step allocated and none written");
+      expect_reg(REG_IRQ_STATUS, 32'h0, 32'h4, "sweep_done before any step was written");
+
+      // a second sweep is refused until the first one's steps have been written
+      write_ok(REG_SWEEP_REGION, 13);
+      write_ok(REG_SWEEP_DESC, 2);
+      write_reg(REG_SWEEP_CMD, 1, err);
+      if (!err)
+        tb_fail("a sweep was accepted while the steps of the last one were held");
+      u_dram.hold_requests = 0;
+      poll_sweep_status("sweep of region 12", value);
+      if (value != 32'h6)
+        tb_fail($sformatf("SWEEP_STATUS 0x%0h at the first read with done, expected 0x6", value));
+      expect_reg(REG_IRQ_STATUS, 32'h4, 32'h4, "sweep_done after the last step was written");
+      board.sweep_active = 0;
+      board.irq_expect[IRQ_SWEEP_DONE] = 1;
+      wait_idle();
+      if (board.stored_burst(bad) != ref_poison(board.descs[1].rcode))
+        tb_fail("the uncorrectable line does not hold the poison burst");
+
+      // the next sweep starts with bit 2 clear and keeps it
+      start_sweep(13, 2, END_OFFSET - 16, err);
+      if (err)
+        tb_fail("sweep of region 13 refused");
+      poll_sweep_status("sweep of region 13", value);
+      if (value != 32'h2)
+        tb_fail($sformatf("SWEEP_STATUS 0x%0h after a clean sweep that followed a poisoned one", value));
+      board.sweep_active = 0;
+      wait_idle();
+      read_back(lines);
+      read_back(clean);
+      expect_read(bad, 2'd3, "poisoned line");
+      check_counters("sweep done");
+      case_end();
+
+      // SWEEP_STATUS read back to back over many sweeps between two r = 4 layouts
+      case_begin("sweep_status_close");
+      lines.delete();
+      status_reads = 0;
+      status_gaps = 0;
+      switch_region(20, 1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 48; i++)
+        lines.push_back(line_addr(20, END_OFFSET - 48 + i));
+      preload_lines(lines);
+      write_ok(REG_SWEEP_REGION, 20);
+      write_ok(REG_SWEEP_START, END_OFFSET - 48);
+
+      // Register reads are executed at cfg_clk steps of about 10.7 mclk cycles after the
+      // start. A read latency of 20 to 40 cycles and a pause of up to five cfg_clk cycles
+      // before the first read move the end of the sweep against them, so that some read
+      // falls in the cycle at which busy falls.
+      u_dram.latency_min = 20;
+      u_dram.latency_max = 40;
+      /* verilator unroll_disable */
+      for (int round = 0; round < 192; round++) begin
+        int desc = round % 2 == 0 ? 3 : 1;
+        write_ok(REG_SWEEP_DESC, desc);
+        board.sweep_begin(20, END_OFFSET - 48, board.region_desc[20], desc);
+        write_reg(REG_SWEEP_CMD, 1, err);
+        if (err)
+          tb_fail($sformatf("sweep %0d of region 20 refused", round));
+        repeat ($urandom_range(5)) @(posedge cfg_clk);
+        poll_sweep_status($sformatf("sweep %0d of region 20", round), value);
+        board.sweep_active = 0;
+        if (round % 32 == 31)
+          wait_idle();
+      end
+      $display("sweep_status_close: %0d SWEEP_STATUS reads, %0d with neither busy nor done", status_reads, status_gaps);
+      plain_settings();
+      wait_idle();
+      write_ok(REG_REGION_SEL, 20);
+      expect_reg(REG_REGION_DESC, 1, '1, "region 20 after the last sweep");
+      read_back(lines);
+      board.irq_expect[IRQ_SWEEP_DONE] = 1;
+      check_counters("sweep status");
+      case_end();
+    endtask
+
+    // mrst_n that keeps the scheduler contract and loads nothing again, since the lines
+    // of an interrupted sweep are what the restore works on.
+    static task automatic sweep_reset(int length);
+      logic [31:0] undefined[$];
+      #(period_ns * (real'($urandom_range(90)) + 0.5) / 100.0);
+      mrst_n = 0;
+      drop_pending_requests();
+      clocks(5);
+      board.reset_flush(undefined);
+      u_host.flush_responses();
+      clocks(length - 5);
+      /* verilator unroll_disable */
+      for (int waited = 0; u_dram.reads_in_flight != 0 && waited < 200; waited++)
+        @(posedge mclk);
+      #(period_ns * (real'($urandom_range(90)) + 0.5) / 100.0);
+      mrst_n = 1;
+      release_cycle = cycle;
+      ready_seen_after_release = 0;
+    endtask
+
+    // A sweep from r = 8 to r = 4 cut off by mrst_n, then the register map's restore.
+    static task automatic run_sweep_reset();
+      ref_desc_t wide = make_desc(2, 0, 16, 16, 16, 32, 32);
+      int regions [3] = '{30, 31, 32};
+
+      case_begin("sweep_reset");
+      foreach (regions[k]) begin
+        int region = regions[k];
+        logic [31:0] lines[$];
+        ref_line_t data [logic [31:0]];
+        logic [31:0] value;
+        logic [31:0] record;
+        logic [31:0] low;
+        logic [63:0] retired;
+        int delay = 450 + $urandom_range(300);
+        int stepped = 0;
+        int lost = 0;
+        int failed = 0;
+        bit err;
+
+        // descriptor 1 is in use from the second round, by the region restored before
+        if (k == 0)
+          program_desc(1, wide);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 240; i++) begin
+          logic [31:0] addr = line_addr(region, END_OFFSET - 240 + i);
+          lines.push_back(addr);
+          data[addr] = board.random_line();
+          board.preload(addr, data[addr], $urandom(), $urandom(), $urandom());
+        end
+        u_dram.ready_percent = 60;
+        u_dram.latency_min = 20;
+        u_dram.latency_max = 40;
+        start_sweep(region, 1, END_OFFSET - 240, err);
+        if (err)
+          tb_fail($sformatf("sweep of region %0d refused", region));
+        clocks(delay);
+        sweep_reset(MRST_MIN_CYCLES);
+        wait_init();
+
+        // restore: the record names the region and both descriptors
+        read_ok(REG_SWEEP_RECORD, record);
+        if (record[16] != 1'b1 || record[7:0] != 8'(region) || record[10:8] != 3'd0 || record[14:12] != 3'd1)
+          tb_fail($sformatf("SWEEP_RECORD 0x%0h after mrst_n in a sweep of region %0d from 0 to 1", record, region));
+        read_ok(REG_SWEEP_LOW, low);
+        /* verilator unroll_disable */
+        for (int n = 0; n < 4; n++) begin
+          read_ok(REG_SWEEP_RETIRED + 12'(4 * n), value);
+          retired[16*n +: 16] = value[15:0];
+        end
+        program_desc(1, wide);
+        write_ok(REG_SWEEP_START, 0);
+        write_reg(REG_SWEEP_CMD, 1, err);
+        if (!err)
+          tb_fail("a sweep with re-encoding was accepted while another one is interrupted");
+        switch_region(region, 0);
+
+        // the resume steps every line from L that has not retired
+        board.sweep_active = 1;
+        board.sweep_region = region;
+        board.sweep_start = int'(low);
+        board.sweep_old = 0;
+        board.sweep_new = 1;
+        board.sweep_ops.delete();
+        foreach (lines[i]) begin
+          int offset = int'(lines[i][23:0]);
+          if (offset >= int'(low) && !(offset - int'(low) < 64 && retired[offset % 64])) begin
+            tb_op op = board.new_op(SRC_SWEEP, lines[i]);
+            op.old_desc = 0;
+            op.new_desc = 1;
+            board.sweep_ops.push_back(op);
+            board.add_op(op);
+            stepped++;
+          end
+        end
+        board.region_desc[region] = 1;
+        sweep_region_now = region;
+        sweep_desc_now = 1;
+        sweep_start_now = int'(low);
+        write_reg(REG_SWEEP_CMD, 2, err);
+        if (err)
+          tb_fail("resume refused");
+        wait_sweep_done();
+        expect_reg(REG_SWEEP_STATUS, 32'h2, '1, "SWEEP_STATUS after the resume");
+        expect_reg(REG_SWEEP_RECORD, 32'h0, 32'h1_0000, "SWEEP_RECORD interrupted bit after the resume");
+        wait_idle();
+
+        // every line holds its data under r = 4, with the fields that r = 8 lacked at 0
+        foreach (lines[i]) begin
+          ref_burst_t want = ref_encode(data[lines[i]], ref_fields_put('0, wide, 0, 0, 0), wide.rcode);
+          if (board.stored_burst(lines[i]) != want)
+            lost++;
+        end
+        read_back(lines);
+        foreach (lines[i])
+          if (board.last_read.exists(lines[i]) && board.last_read[lines[i]].status == 2'd3)
+            failed++;
+        $display("sweep_reset: region %0d, mrst_n %0d cycles after the start, L 0x%0h, %0d of 240 lines stepped by the resume, %0d lines lost, %0d reads with status 3",
+                 region, delay, low, stepped, lost, failed);
+        if (lost != 0 || failed != 0)
+          tb_fail($sformatf("region %0d: %0d lines not in the new layout and %0d reads with status 3 after the restore",
+                            region, lost, failed));
+        plain_settings();
+      end
+      check_counters("sweep reset");
+      case_end();
+    endtask
+
   endclass
 
   // RUN SELECTION
@@ -3064,6 +3333,8 @@ module mdp_tb;
       "resets":     bench::run_resets();
       "clients":    bench::run_clients();
       "random":     bench::run_random(seed);
+      "sweep_status": bench::run_sweep_status();
+      "sweep_reset": bench::run_sweep_reset();
       default:      tb_fail($sformatf("unknown +test=%s", test));
     endcase
   endtask
