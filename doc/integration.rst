@@ -164,7 +164,11 @@ takes hold by the 4th ``mclk`` edge after ``mrst_n`` falls. After
 entries and then raises its first ready and STATUS ``init_done``, within
 272 ``mclk`` cycles. A reset of ``mclk`` clears the layouts, so firmware
 must program them again before traffic resumes. With ``test_mode`` high
-both synchronizers are bypassed.
+the synchronizers are bypassed.
+
+At power-up both resets must be held together for at least 48 ``mclk``
+cycles with ``mclk`` running. That is the only event that clears the
+sweep record, which lets firmware finish a sweep cut off by ``mrst_n``.
 
 The 48 cycles cover the synchronizer, the reset distribution and the
 clock gates (7 cycles) and let a register bridge acknowledge sent just

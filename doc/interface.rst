@@ -765,11 +765,19 @@ request into region R whose offset is below P uses N, every other one the
 region's old descriptor. The sweeper allocates a sweep step for offset P
 and advances P by one in that same cycle, up to 0x1000000. It then writes N
 into the region table and closes the window once no lookup made before that
-write is still in flight. SWEEP_STATUS then shows done and IRQ bit
-``sweep_done`` is set. The old and the new descriptor count as in use until
-the last step has retired. With S = 0x1000000 the region switches to N at
-once and no line is re-encoded. Lines below S are taken to be already in
+write is still in flight. The sweep ends when the window has closed and the
+write burst of every step has been sent in full. SWEEP_STATUS then shows
+done and IRQ bit ``sweep_done`` is set. The old and the new descriptor
+count as in use until the end. With S = 0x1000000 the region switches to N
+at once and no line is re-encoded. Lines below S are taken to be already in
 the new layout.
+
+Steps are written in the order in which the scheduler commands them, not
+in pointer order. The sweeper therefore keeps the lowest offset L whose
+step has not been written, and flags the written steps of the 64 lines
+from L on. P runs at most 64 lines ahead of L. This sweep record is kept
+through ``mrst_n``, so that a sweep cut off by the reset can be resumed
+(see `Resets`_ and "Davenport-MDP register map", section "Sweep record").
 
 A sweep step that reads an uncorrectable line (after the retry) writes the
 poison burst of N's r and sets SWEEP_STATUS bit 2. The sweep goes on.
@@ -901,7 +909,7 @@ synchronized into its own domain and used synchronously. With
      - Effect
    * - ``mrst_n``
      - 48 ``mclk`` cycles
-     - Every ``mclk`` control register: tracker, queues, pipeline valid bits, descriptors, mark, sweep, capture state, counters, registers and the ``mclk`` half of the register bridge. Data registers behind a cleared valid bit and memory contents are not cleared. After release a sequencer writes descriptor 0 into all 256 region table entries
+     - Every ``mclk`` control register: tracker, queues, pipeline valid bits, descriptors, mark, sweep, capture state, counters, registers and the ``mclk`` half of the register bridge. Data registers behind a cleared valid bit and memory contents are not cleared. The sweep record is kept. After release a sequencer writes descriptor 0 into all 256 region table entries
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
      - Only the ``cfg_clk`` half of the register bridge and the ``reg_irq`` synchronizer
@@ -922,6 +930,17 @@ response or done pulse. Writes whose command came within 7 cycles before
 the internal reset may not be sent in full, so such lines are undefined in
 DRAM afterwards. The descriptors and region table return to their reset
 state, so firmware must program the layouts again before traffic resumes.
+
+The sweep record (SWEEP_RECORD, SWEEP_LOW and SWEEP_RETIRED_n) keeps its
+value through either reset alone. It is cleared only when both resets are
+held together for at least 48 ``mclk`` cycles with ``mclk`` running, as
+they must be at power-up. A sweep step counts as written in the record at
+the edge at which the second half of its burst has been on the DFI, so a
+step cut off by the reset is not flagged. Its line then holds the old
+layout, or is undefined when the reset cut its burst. The resumed sweep
+re-encodes such a line from the old layout. An undefined line usually
+reads as uncorrectable and then takes the poison burst, which SWEEP_STATUS
+bit 2 reports. Every line flagged as written holds the new layout.
 
 The minimum length of ``mrst_n`` covers the synchronizer, the reset
 distribution and the clock gates (7 cycles), and also the register bridge.

@@ -329,6 +329,18 @@ that write, because the tracker compares a cycle after its lookup, and a
 request held longer looks up its descriptor again. The old and new
 descriptors stay in use until the last step retires.
 
+The sweep ends, and SWEEP_STATUS shows done, once the window has closed
+and the retired watermark L has reached 0x1000000. L is the lowest offset
+whose step has not had its burst sent in full. The sweeper keeps the
+offset modulo 64 of each slot that holds a step, carries it from W2 with
+the write to W6, and sets that line's flag in a 64-bit mask there. L moves
+up one line a cycle over set flags and clears them. P stalls while it is
+64 lines ahead of L. The region, the old and new descriptor, L, the mask
+and the poison flag form the sweep record, which only a power-up reset
+(``mrst_n`` and ``cfg_rst_n`` together, with ``cfg_rst_n`` synchronized
+into ``mclk`` by ``u_record_reset``) clears. A resume starts P at L and
+moves P past flagged lines without a step.
+
 A descriptor is in use while a region table entry, a running sweep or a
 tracked line refers to it. A count of regions per descriptor is kept beside
 the table for this check.

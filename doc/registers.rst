@@ -22,7 +22,10 @@ Access rules
 * Bits 31:30 of every register are reserved and the port does not carry
   them. Other bits not listed read as 0 and ignore writes.
 * Reset values are those after ``mrst_n``. ``cfg_rst_n`` resets only the
-  bridge and leaves every register as it is.
+  bridge and leaves every register as it is. The sweep record
+  (SWEEP_RECORD, SWEEP_LOW and SWEEP_RETIRED_n) is the exception: it keeps
+  its value through either reset alone and takes its reset value only
+  when both resets are held together.
 * An access to REGION_DESC, DESC_COMMIT or SWEEP_CMD waits until the
   region table has been initialized after ``mrst_n`` (STATUS
   ``init_done``). Every other register answers during initialization.
@@ -146,6 +149,21 @@ Register summary
      - RO
      - 0
      - Sweep pointer P
+   * - 0x068
+     - SWEEP_RECORD
+     - RO
+     - 0
+     - Region, descriptors and state of the recorded sweep
+   * - 0x06C
+     - SWEEP_LOW
+     - RO
+     - 0
+     - Lowest offset of the recorded sweep whose step has not been written
+   * - 0x070 + 4n
+     - SWEEP_RETIRED_n
+     - RO
+     - 0
+     - Written steps from SWEEP_LOW on (n = 0 to 3)
    * - 0x080
      - CAP_CTRL
      - RW
@@ -341,16 +359,21 @@ Fields
      - start
      -
      - 1 starts a sweep. 0 does nothing
+   * -
+     - 1
+     - resume
+     -
+     - 1 resumes the interrupted sweep of SWEEP_RECORD. Wins over bit 0
    * - SWEEP_STATUS
      - 0
      - busy
      - 0
-     - From the start until the window closes
+     - From the start until done is set
    * -
      - 1
      - done
      - 0
-     - The last sweep's window has closed
+     - The last sweep has ended: its window has closed and every step has been written
    * -
      - 2
      - poisoned
@@ -361,6 +384,41 @@ Fields
      - pointer
      - 0
      - Offset of the next step. Keeps its value after a sweep
+   * - SWEEP_RECORD
+     - 7:0
+     - region
+     - 0
+     - Region of the recorded sweep
+   * -
+     - 10:8
+     - old_desc
+     - 0
+     - Descriptor that the region held when the recorded sweep opened
+   * -
+     - 14:12
+     - new_desc
+     - 0
+     - New descriptor of the recorded sweep
+   * -
+     - 16
+     - interrupted
+     - 0
+     - The recorded sweep was cut off by ``mrst_n`` and has not been resumed to its end
+   * -
+     - 17
+     - poisoned
+     - 0
+     - A step of the recorded sweep wrote the poison burst
+   * - SWEEP_LOW
+     - 24:0
+     - low
+     - 0
+     - L, the lowest offset of the recorded sweep whose step has not been written. 0x1000000 once every step has been written
+   * - SWEEP_RETIRED_n
+     - 15:0
+     - retired
+     - 0
+     - Bit b is set when the step for the offset x from L to L + 63 with x mod 64 = 16n + b has been written
    * - CAP_CTRL
      - 0
      - enable
@@ -474,16 +532,50 @@ Sweep
 SWEEP_CMD bit 0 starts a sweep of SWEEP_REGION to SWEEP_DESC from
 SWEEP_START. The sweeper copies the three registers at the start, so they
 can be written for the next sweep while one runs. The command is refused
-while a sweep runs or when SWEEP_START is above 0x1000000. A start offset
+while a sweep runs, when SWEEP_START is above 0x1000000, or when an
+interrupted sweep waits and SWEEP_START is below 0x1000000 (see `Sweep
+record`_). A start offset
 of 0x1000000 switches the region at once without re-encoding a line. A
 sweep whose new descriptor equals the region's current one re-encodes the
 region under its own layout, which rewrites every line corrected.
 
-The start clears SWEEP_STATUS bits 1 and 2. Bit 0 is high from the start
-until the window closes, and at the close bit 1 and IRQ bit ``sweep_done``
-are set. Bit 2 is set when a step wrote the poison burst because its line
-was uncorrectable. SWEEP_POINTER shows P and keeps its last value after the
-sweep (0x1000000 after a complete sweep).
+The start clears SWEEP_STATUS bits 1 and 2 and sets bit 0. The sweep ends
+when its window has closed and the write burst of every step has been sent
+in full. Bit 0 then falls and bit 1 rises at the same edge, and IRQ bit
+``sweep_done`` is set, so a read between the start and the end shows
+exactly one of the two. Bit 2 is set when a step wrote the poison burst
+because its line was uncorrectable, and it is final when bit 1 is read as
+set. The next sweep can start only after the end, so no step of one sweep
+reaches the status of the next. SWEEP_POINTER shows P and keeps its last
+value after the sweep (0x1000000 after a complete sweep).
+
+Sweep record
+~~~~~~~~~~~~
+
+The sweep record lets a sweep cut off by ``mrst_n`` be finished
+afterwards. It is loaded when a sweep's window opens and holds the region,
+the old and new descriptor, the watermark L in SWEEP_LOW and the written
+steps above L in SWEEP_RETIRED_n. A step counts as written once its burst
+has been sent in full on the DFI. Because the scheduler may write steps in
+any order, single lines above L can be written before L. P runs at most 64
+lines ahead of L, so the step for line L + 64 waits until the step for L
+has been written. That wait costs sweep rate only when one step is held
+much longer than the steps allocated after it.
+
+When ``mrst_n`` falls in mid-sweep, SWEEP_RECORD bit ``interrupted`` is set
+after the reset. Every line below L and every line flagged in
+SWEEP_RETIRED_n then holds the new layout, and every other line of the
+region from L up holds the old one. A line whose write was cut off by the
+reset either still holds the old layout or is undefined
+("Davenport-MDP interface", section "Resets"). SWEEP_CMD bit 1 resumes
+such a sweep from L under the recorded region and new descriptor and skips
+the lines flagged as written. The region's table entry must then be the
+old descriptor, because the resumed steps read under the table's
+descriptor. A resume is refused unless bit ``interrupted`` is set and no
+sweep runs. While bit ``interrupted`` is set, a new sweep is accepted only
+with SWEEP_START = 0x1000000, and such a switch at once leaves the record
+as it is. A resumed sweep sets SWEEP_STATUS bit 2 when a step of the
+recorded sweep, before or after the reset, wrote the poison burst.
 
 Capture log
 ~~~~~~~~~~~
@@ -576,7 +668,7 @@ change one ``mclk`` cycle and two ``cfg_clk`` edges later.
      - The capture log freezes, on an uncorrectable read or by command
    * - 2
      - sweep_done
-     - A sweep window closes
+     - A sweep ends and SWEEP_STATUS bit 1 is set
    * - 3
      - field_drop
      - A client update or a nonzero host field value meets an absent field
@@ -639,7 +731,8 @@ Sweep a region to a new layout
 #. Program the new descriptor N as above.
 #. Write SWEEP_REGION = R, SWEEP_DESC = N and SWEEP_START = 0 (or
    0x1000000 for a region holding no data, to switch at once).
-#. Write SWEEP_CMD = 1. A ``reg_err`` means a sweep is still running.
+#. Write SWEEP_CMD = 1. A ``reg_err`` means that a sweep is still running
+   or that an interrupted sweep waits to be resumed.
 #. Wait for IRQ bit ``sweep_done`` or poll SWEEP_STATUS until bit 1 is set.
 #. Read SWEEP_STATUS bit 2. When set, some lines were uncorrectable and now
    hold the poison burst. The capture log has their addresses while it has
@@ -652,12 +745,21 @@ Restore the layouts after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. Poll STATUS until ``init_done`` is set.
-#. Program descriptors 1 to 7 as before the reset.
+#. Read SWEEP_RECORD. When bit ``interrupted`` is set, region R =
+   [7:0] was being swept from descriptor O = [10:8] to N = [14:12]. Keep
+   host and client traffic to R stopped until the last step below.
+#. Program descriptors 1 to 7 as before the reset. O and N must have their
+   old contents.
 #. For every region not on descriptor 0, run a sweep with SWEEP_START =
-   0x1000000 to its descriptor.
-#. For a region whose sweep was interrupted at pointer P0, first switch it
-   at once to its old descriptor, then sweep it to the new one from
-   SWEEP_START = P0.
+   0x1000000 to its descriptor. Switch R in the same way to O, not to N.
+#. Write SWEEP_CMD = 2 to resume the sweep of R. Wait until SWEEP_STATUS
+   bit 1 is set, then read bit 2 as after any sweep. Traffic to R may
+   start again.
+
+A sweep that had been started but whose window had not opened changed no
+line, and its region keeps the old layout. When bit ``interrupted`` is
+clear, the sweep named in SWEEP_RECORD has ended, and a sweep started
+before the reset that SWEEP_RECORD does not name had not opened.
 
 Freeze and read the capture log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
