@@ -3147,6 +3147,7 @@ module mdp_tb;
       // SWEEP_STATUS read back to back over many sweeps between two r = 4 layouts
       case_begin("sweep_status_close");
       lines.delete();
+      clean.delete();
       status_reads = 0;
       status_gaps = 0;
       switch_region(20, 1);
@@ -3157,20 +3158,27 @@ module mdp_tb;
       write_ok(REG_SWEEP_REGION, 20);
       write_ok(REG_SWEEP_START, END_OFFSET - 48);
 
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++)
+        clean.push_back(line_addr(21, END_OFFSET - 16 + i));
+      preload_lines(clean);
+
       // Register reads are executed at cfg_clk steps of about 10.7 mclk cycles after the
-      // start. A read latency of 20 to 40 cycles and a pause of up to five cfg_clk cycles
-      // before the first read move the end of the sweep against them, so that some read
-      // falls in the cycle at which busy falls.
+      // start. Host reads of another region, a read latency of 20 to 40 cycles and a pause
+      // of up to five cfg_clk cycles before the first read move the end of the sweep
+      // against them, so that some read falls in the cycle at which busy falls.
       u_dram.latency_min = 20;
       u_dram.latency_max = 40;
       /* verilator unroll_disable */
-      for (int round = 0; round < 192; round++) begin
+      for (int round = 0; round < 256; round++) begin
         int desc = round % 2 == 0 ? 3 : 1;
         write_ok(REG_SWEEP_DESC, desc);
         board.sweep_begin(20, END_OFFSET - 48, board.region_desc[20], desc);
         write_reg(REG_SWEEP_CMD, 1, err);
         if (err)
           tb_fail($sformatf("sweep %0d of region 20 refused", round));
+        repeat ($urandom_range(6))
+          u_host.push_read(clean[$urandom_range(15)]);
         repeat ($urandom_range(5)) @(posedge cfg_clk);
         poll_sweep_status($sformatf("sweep %0d of region 20", round), value);
         board.sweep_active = 0;
@@ -3183,6 +3191,7 @@ module mdp_tb;
       write_ok(REG_REGION_SEL, 20);
       expect_reg(REG_REGION_DESC, 1, '1, "region 20 after the last sweep");
       read_back(lines);
+      read_back(clean);
       board.irq_expect[IRQ_SWEEP_DONE] = 1;
       check_counters("sweep status");
       case_end();
