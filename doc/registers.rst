@@ -534,10 +534,10 @@ SWEEP_START. The sweeper copies the three registers at the start, so they
 can be written for the next sweep while one runs. The command is refused
 while a sweep runs, when SWEEP_START is above 0x1000000, or when an
 interrupted sweep waits and SWEEP_START is below 0x1000000 (see `Sweep
-record`_). A start offset
-of 0x1000000 switches the region at once without re-encoding a line. A
-sweep whose new descriptor equals the region's current one re-encodes the
-region under its own layout, which rewrites every line corrected.
+record`_). A start offset of 0x1000000 switches the region at once without
+re-encoding a line. A sweep whose new descriptor equals the region's
+current one re-encodes the region under its own layout, which rewrites
+every line corrected.
 
 The start clears SWEEP_STATUS bits 1 and 2 and sets bit 0. The sweep ends
 when its window has closed and the write burst of every step has been sent
@@ -756,10 +756,9 @@ Restore the layouts after a reset
    bit 1 is set, then read bit 2 as after any sweep. Traffic to R may
    start again.
 
-A sweep that had been started but whose window had not opened changed no
-line, and its region keeps the old layout. When bit ``interrupted`` is
-clear, the sweep named in SWEEP_RECORD has ended, and a sweep started
-before the reset that SWEEP_RECORD does not name had not opened.
+When bit ``interrupted`` is clear, a sweep that had not reported done
+before the reset either ended, and SWEEP_RECORD then names its region and
+new descriptor, or its window had not opened, and it changed no line.
 
 Freeze and read the capture log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
