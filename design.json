@@ -77,12 +77,12 @@
     "plusargs": [
       "+test=workload",
       "+test=ordering",
-      "+test=sweep,fairness",
+      "+test=sweep,fairness,sweep_status",
       "+test=marked",
       "+test=errors",
       "+test=dfi,commands,collisions,write_rate",
       "+test=registers,bridge",
-      "+test=resets",
+      "+test=resets,sweep_reset",
       "+test=clients",
       "+test=rmw,drain_rate",
       "+test=random +seed=1",
