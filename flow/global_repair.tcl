@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 read_constraints constraints/mdp_func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-keepout_halo
 
 # GLOBAL ROUTES OF THE SESSION
 # The nets are routed again here rather than taken from the guides saved in 5_2_balanced.odb. Taken

@@ -12,7 +12,6 @@ read_constraints constraints/mdp_func.sdc
 # Signals stay on M2 to M7 and clocks on M4 to M7. M1 carries the rails and the cell pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-keepout_halo
 
 # GLOBAL ROUTE
 # No -allow_congestion, so any overflow left after the congestion iterations stops the stage.

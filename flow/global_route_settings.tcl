@@ -10,33 +10,3 @@
 # incremental route that follows the repair ended with overflow (GRT-0116) and stopped the stage,
 # so the router's default is back until an incremental route with 30 has been seen to pass.
 set critical_nets_percentage 10
-
-# ROUTING HALO AT THE KEEP-OUT
-# Every marker that run 027's detailed route left (six, after 20 iterations) sat on the monitor
-# keep-out's west edge or north-west corner, spacing on M2, M4 and M5 against its obstruction, where
-# wires that go round the keep-out meet the pins of the cells beside it. The global router counts
-# full capacity in the gcells along its edges, so M2 to M5 lose part of it in a band round the
-# west, north and east edges, and routes spread before they reach the detailed router.
-set keepout_halo_width 2.16                ;# um
-set keepout_halo_adjustment 0.5
-proc keepout_halo {} {
-  global keepout_halo_width keepout_halo_adjustment
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set box [[lindex [$block getBlockages] 0] getBBox]
-  set left [expr {double([$box xMin]) / $dbu}]
-  set right [expr {double([$box xMax]) / $dbu}]
-  set top [expr {double([$box yMax]) / $dbu}]
-  set width $keepout_halo_width
-  set bands [list \
-    [list [expr {$left - $width}] 0 $left [expr {$top + $width}]] \
-    [list $right 0 [expr {$right + $width}] [expr {$top + $width}]] \
-    [list $left $top $right [expr {$top + $width}]]]
-  foreach band $bands {
-    foreach layer {M2 M3 M4 M5} {
-      set_global_routing_region_adjustment $band -layer $layer -adjustment $keepout_halo_adjustment
-    }
-  }
-  puts [format "keep-out halo: %.2f um bands at %.3f, %.3f and y %.3f um, adjustment %.2f on M2 to M5" \
-    $width $left $right $top $keepout_halo_adjustment]
-}
