@@ -620,6 +620,17 @@ module mdp
       info_queue[info_tail] <= info_new;
   end
 
+  // A slot whose line info is still queued must not start its drain.
+  logic [N-1:0] info_queued;
+
+  always_comb begin
+    info_queued = '0;
+    if (info_count != '0)
+      info_queued[info_queue[info_head].slot] = 1'b1;
+    if (info_count == 2'd2)
+      info_queued[info_queue[!info_head].slot] = 1'b1;
+  end
+
   logic        forward;
   logic        forward_head;
   logic        forward_other;
@@ -979,6 +990,10 @@ module mdp
   logic         drain_wbuf_busy;
   logic         beat0_write;
   logic         beat1_write;
+  logic         write_blocking;
+  logic         info_first;
+  logic         info_due;
+  logic         info_merge;
   logic         drain_wbuf_read;
   logic         drain_wbuf_read_data;
   logic         drain_wbuf_write;
@@ -1064,8 +1079,10 @@ module mdp
     .buffer_half1_rdata  (rmbuf_half1_rdata),
     .buffer_meta_rdata   (rmbuf_meta_rdata),
     .wbuf_busy           (drain_wbuf_busy),
-    .beat_busy           (beat0_write || beat1_write),
+    .beat_busy           (beat0_write || beat1_write || (info_count != '0 && info_first)),
+    .write_blocking      (write_blocking),
     .fold_busy           (value_state != VALUE_IDLE),
+    .info_queued         (info_queued),
     .wbuf_read           (drain_wbuf_read),
     .wbuf_read_data      (drain_wbuf_read_data),
     .wbuf_write          (drain_wbuf_write),
@@ -1244,13 +1261,16 @@ module mdp
   logic drain_half;
 
   assign info_grant = !w1;
-  assign info_write = info_count != '0 && !w1 && !info_request;
-  assign drain_wbuf_busy = w1 || info_request || info_count != '0;
+  assign info_first = info_count == 2'd2 || !write_blocking;
+  assign info_due = info_count != '0 && !w1 && !info_request && !drain_wbuf_read;
+  assign info_merge = info_queue[info_head].source == SOURCE_MERGE;
+  assign info_write = info_due && (info_first || (!drain_wbuf_write && !beat0_write && !beat1_write));
+  assign drain_wbuf_busy = w1 || info_request;
   assign drain_meta = drain_wbuf_read || drain_wbuf_write;
   assign drain_half = drain_wbuf_read_data || drain_wbuf_write;
-  assign info_value_write = info_write && info_queue[info_head].source == SOURCE_MERGE;
-  assign half0_free = !w1 && !info_value_write && !drain_wbuf_read;
-  assign half1_free = !w1 && !info_request && !info_write && !drain_wbuf_read;
+  assign info_value_write = info_write && info_merge;
+  assign half0_free = !w1 && !(info_due && info_first && info_merge) && !drain_wbuf_read;
+  assign half1_free = !w1 && !info_request && !(info_due && info_first) && !drain_wbuf_read;
   assign value_half0_free = !w1 && !drain_half && !beat0_write && info_count == '0;
   assign fetch_free = !w1 && !info_request && !info_write && !drain_meta && !beat1_write;
 

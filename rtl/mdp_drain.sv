@@ -50,6 +50,8 @@ module mdp_drain
   input  logic                     wbuf_busy,          // W1 or the line info read uses it this cycle
   input  logic                     beat_busy,          // host beats take it this cycle, D3 waits
   input  logic                     fold_busy,          // a merge value write is pending
+  input  logic [TRACKED_LINES-1:0] info_queued,        // line info not yet written
+  output logic                     write_blocking,     // the line in D2 waits for D3
   output logic                     wbuf_read,          // D0
   output logic                     wbuf_read_data,     // D0, the two data macros too
   output logic                     wbuf_write,         // three macros
@@ -459,8 +461,8 @@ module mdp_drain
 
   assign host_pick = host_ready;
   assign start = !buffer_busy && !wbuf_busy && !d1_valid
-              && ((host_ready && (hold_open || stage_host))
-               || (!host_ready && other_ready && !fold_busy && hold_open));
+              && ((host_ready && (hold_open || stage_host) && info_queued == '0)
+               || (!host_ready && other_ready && !fold_busy && hold_open && !info_queued[other_slot]));
   assign buffer_read = start;
   assign buffer_slot = host_pick ? host_slot : other_slot;
 
@@ -690,6 +692,7 @@ module mdp_drain
   assign hold_open = stage == STAGE_EMPTY || (!stage_host && (drop || !write_valid));
   assign host_done = stage == STAGE_HOLD && stage_host && response_free;
   assign write_room = !write_valid || write_done;
+  assign write_blocking = write_valid && ((stage == STAGE_HOLD && !stage_host) || (d1_valid && !d1_host));
   assign hold_move = stage == STAGE_HOLD && !stage_host && !drop && write_room;
 
   always_ff @(posedge clk) begin
