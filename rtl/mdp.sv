@@ -572,8 +572,8 @@ module mdp
   // ALLOCATION INFO QUEUE
   // Every allocation except a host write leaves its line info for the write buffer's
   // metadata row here, and a new merge its first value for half 0 as well. A host read's
-  // info read in E1 or E2 takes an entry still queued for its slot directly; the drain
-  // starts only with the queue empty.
+  // info read in E1 or E2 takes an entry still queued for its slot directly. A drain
+  // start waits for its own slot's entry, and a host read for the whole queue.
   typedef struct packed {
     logic [5:0]  slot;
     logic [1:0]  source;
@@ -991,6 +991,10 @@ module mdp
   logic         beat0_write;
   logic         beat1_write;
   logic         write_blocking;
+  logic         beat_pair;
+  logic         hold_blocked;
+  logic         pair_first;               // a pair of beats goes ahead of D3
+  logic         write_claim;              // D3 goes ahead of the info write and the beats
   logic         info_first;
   logic         info_due;
   logic         info_merge;
@@ -1079,8 +1083,10 @@ module mdp
     .buffer_half1_rdata  (rmbuf_half1_rdata),
     .buffer_meta_rdata   (rmbuf_meta_rdata),
     .wbuf_busy           (drain_wbuf_busy),
-    .beat_busy           (beat0_write || beat1_write || (info_count != '0 && info_first)),
+    .beat_busy           (pair_first || (!write_blocking && (beat0_write || beat1_write))
+                          || (info_count != '0 && info_first)),
     .write_blocking      (write_blocking),
+    .hold_blocked        (hold_blocked),
     .fold_busy           (value_state != VALUE_IDLE),
     .info_queued         (info_queued),
     .wbuf_read           (drain_wbuf_read),
@@ -1236,6 +1242,7 @@ module mdp
     .half0_slot      (beat0_slot),
     .half1_write     (beat1_write),
     .half1_slot      (beat1_slot),
+    .pair_ready      (beat_pair),
     .half0_wdata     (beat0_wdata),
     .half1_wdata     (beat1_wdata),
     .meta_wdata      (beat1_meta),
@@ -1253,10 +1260,13 @@ module mdp
   );
 
   // WRITE BUFFER PORTS
-  // Priority: W1 read, line info read of a host read in E1 or E2, allocation info
-  // write with a new merge's value, drain D0, host beats, drain D3, folds, response ID
-  // read. D3 gives way to the beats, because a partial write whose beats wait also holds
-  // back its allocation and read request.
+  // Priority: W1 read, line info read of a host read in E1 or E2, drain D0, then the
+  // allocation info write, host beats and D3, then folds and the response ID read.
+  // Normally the info write and the beats go ahead of D3, because a partial write whose
+  // beats wait holds back its allocation and read request. While a line in D1 or D2
+  // waits for the write registers, D3 goes ahead of the info write and of a single beat,
+  // and once the line in D2 holds back the next D0 it also passes a pair of beats. A
+  // full info queue always goes before D3.
   logic drain_meta;
   logic drain_half;
 
@@ -1269,8 +1279,11 @@ module mdp
   assign drain_meta = drain_wbuf_read || drain_wbuf_write;
   assign drain_half = drain_wbuf_read_data || drain_wbuf_write;
   assign info_value_write = info_write && info_merge;
-  assign half0_free = !w1 && !(info_due && info_first && info_merge) && !drain_wbuf_read;
-  assign half1_free = !w1 && !info_request && !(info_due && info_first) && !drain_wbuf_read;
+  assign pair_first = beat_pair && !hold_blocked;
+  assign write_claim = write_blocking && !w1 && !info_request && !drain_wbuf_read && !pair_first
+                    && info_count != 2'd2;
+  assign half0_free = !w1 && !(info_due && info_first && info_merge) && !drain_wbuf_read && !write_claim;
+  assign half1_free = !w1 && !info_request && !(info_due && info_first) && !drain_wbuf_read && !write_claim;
   assign value_half0_free = !w1 && !drain_half && !beat0_write && info_count == '0;
   assign fetch_free = !w1 && !info_request && !info_write && !drain_meta && !beat1_write;
 
@@ -1513,6 +1526,8 @@ module mdp
       assert (bypass_load == (bypass_candidate && response_free));
       assert (!(bypass_candidate && drain_capture));
       assert (!(w1 && w1_before));
+      assert (!(drain_wbuf_write && (drain_wbuf_read || info_write || beat0_write || beat1_write)));
+      assert (!(drain_wbuf_read && (info_write || beat0_write || beat1_write)));
       assert (!(read_data_we && read_data_re));
     end
   end

@@ -51,7 +51,8 @@ module mdp_drain
   input  logic                     beat_busy,          // host beats take it this cycle, D3 waits
   input  logic                     fold_busy,          // a merge value write is pending
   input  logic [TRACKED_LINES-1:0] info_queued,        // line info not yet written
-  output logic                     write_blocking,     // the line in D2 waits for D3
+  output logic                     write_blocking,     // a line in D1 or D2 needs the write registers
+  output logic                     hold_blocked,       // and holds back the next D0
   output logic                     wbuf_read,          // D0
   output logic                     wbuf_read_data,     // D0, the two data macros too
   output logic                     wbuf_write,         // three macros
@@ -693,6 +694,7 @@ module mdp_drain
   assign host_done = stage == STAGE_HOLD && stage_host && response_free;
   assign write_room = !write_valid || write_done;
   assign write_blocking = write_valid && ((stage == STAGE_HOLD && !stage_host) || (d1_valid && !d1_host));
+  assign hold_blocked = write_valid && stage == STAGE_HOLD && !stage_host;
   assign hold_move = stage == STAGE_HOLD && !stage_host && !drop && write_room;
 
   always_ff @(posedge clk) begin

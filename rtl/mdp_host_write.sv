@@ -43,6 +43,7 @@ module mdp_host_write
   output logic [5:0]               half0_slot,
   output logic                     half1_write,        // with the metadata row
   output logic [5:0]               half1_slot,
+  output logic                     pair_ready,         // two beats can be written together
   output logic [255:0]             half0_wdata,
   output logic [255:0]             half1_wdata,
   output wbuf_meta_t               meta_wdata,
@@ -197,6 +198,7 @@ module mdp_host_write
                    && (head_second ? beat_count >= 2'd2 && one_free : beat_count != '0);
   assign write_one = one_free && (head_second ? beat_count != '0 : write_zero && beat_count >= 2'd2);
   assign taken = 2'(write_zero) + 2'(write_one);
+  assign pair_ready = beat_count >= 2'd2 && slot_valid && request_count != 2'd2;
 
   assign zero = head_second ? second : first;
   assign one = head_second ? first : second;
