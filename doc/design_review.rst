@@ -166,5 +166,5 @@ the plan, and each fix has its bench case.
    * - L4
      - A line other than a host read ran D0 to D3 alone, its D0 was refused in most cycles of a read-modify-write stream, and each new merge stopped allocation until its value was written. Partial writes, merges and sweep steps ran at 4.42, 6.04 and 6.07 cycles a line against the stated 4
      - serious
-     - Write registers for D3, so that a line starts while the one before it is in D2 or D3. A new merge's value is written with its line info. Host beats go ahead of D3. At 32 tracked lines the streams run at 4.47, 4.58 and 4.58 cycles a line (4.17, 4.24 and 4.24 at 64), so the stated 4 is still not reached
+     - Write registers for D3, so that a line starts while the one before it is in D2 or D3. A new merge's value is written with its line info. D0 goes ahead of the line info write and waits only for its own slot's entry. D3 goes ahead of the info write and of single beats while a line behind it needs the write registers, and ahead of a pair of beats once the next D0 waits for it. Merges and sweep steps now run at 3.99 cycles a line at 32 tracked lines (3.79 at 64). Partial writes run at 4.31 cycles a line at 32 and 4.04 at 64, so they still miss the stated 4
      - ``drain_rate``, fails

@@ -133,8 +133,12 @@ therefore waits for at most TRACKED_LINES - 1 others, and a stream of lines
 in low slots cannot hold back a line in a high one.
 
 D0 starts at most every other cycle, and never while E2 or E3 uses the
-read/merge buffer or while W1, a line info access or the host beats hold
-the write buffer. A line may start while the line before it is still in
+read/merge buffer or while W1 or a host read's line info read holds the
+write buffer. It goes ahead of the line info write, the host beats and D3.
+A line other than a host read waits only while its own line info is still
+queued, and a host read waits until the info queue is empty, because a host
+read ahead of the info writes holds back allocation of the read stream.
+A line may start while the line before it is still in
 D2 or D3. The hold registers take a line at the end of D1, and a line in
 D2 other than a host read hands them on to a second set, the write
 registers, when these are empty. D0 of a line other than a host read
@@ -158,7 +162,7 @@ gate.
    * - D2
      - Fields extracted under the read descriptor. A host read waits here for the port and loads its response register. A partial write takes the host fields, a field merge its new values, and a sweep step keeps the old values, and the line moves to the write registers once they are empty. A failed partial write or merge is dropped
    * - D3
-     - Host read: beat 0 on ``host_rrsp``, beat 1 in D4. Otherwise the fields are packed (under the new descriptor for a sweep step), the line is written to the write buffer slot (three macros) and the slot becomes ready for its DRAM write. The line waits here while W1, a line info access, a D0 or host beats hold the write buffer
+     - Host read: beat 0 on ``host_rrsp``, beat 1 in D4. Otherwise the fields are packed (under the new descriptor for a sweep step), the line is written to the write buffer slot (three macros) and the slot becomes ready for its DRAM write. The line waits here for a write buffer cycle in the order that section "Memories and port schedules" gives
 
 The bypass has priority on the host port, so a host read held in D2 stays
 there while a bypass line loads. A second host read may start D0 while the
@@ -533,7 +537,7 @@ or written in the same cycle, so a line costs one cycle of each port.
    * - fakeram7_64x256 (write buffer)
      - 3
      - Bytes 0 to 31 (a merge's field values and valid bits until its drain), bytes 32 to 63, metadata row (line info, byte mask, field values or final metadata word, flags)
-     - W1 read, line info read (E1 or E2), line info write (with a new merge's first value in half 0), drain read (D0), host beat writes, drain write (D3), folds, response ID read
+     - W1 read, line info read (E1 or E2), drain read (D0), then line info write (with a new merge's first value in half 0), host beat writes and drain write (D3) in the order given below, then folds and the response ID read
    * - fakeram7_64x256 (read/merge buffer)
      - 3
      - Bytes 0 to 31, bytes 32 to 63, third row (descriptor, r code, device 8 as read, 128 syndrome bits)
@@ -560,19 +564,37 @@ FIFO of three beats. Two beats of different macros can be written in one
 cycle, either both beats of one line or beat 1 of one line with beat 0 of
 the next, so the port keeps up with a beat per cycle while W1 takes every
 other cycle. Beat 0 is never written ahead of beat 1 of the line before it,
-because one set of registers holds the line whose beat 1 is due. The
-drain's D0 waits while W1, a line info read, a queued line info write or
-host beats hold the port, and D3 waits for D0 as well. D3 gives way to the
-host beats because a partial write whose beats wait holds back its
-allocation and its read request, and a stream of partial writes would then
-fall into batches of reads and of writes on the DRAM commands.
+because one set of registers holds the line whose beat 1 is due.
+
+D0 waits only for W1 and a line info read. The line info write, the host
+beats and D3 share the cycles that are left, in an order set by what waits
+behind them:
+
+* Normally the info write goes first, then the beats, then D3. D3 gives way
+  to the beats because a partial write whose beats wait holds back its
+  allocation and its read request, and a stream of partial writes then
+  falls into batches of reads and of writes on the DRAM commands.
+* While a line in D1 or D2 needs the write registers, D3 goes ahead of the
+  info write and of a single beat, so that the hold registers are free for
+  the next D0. A full info queue still goes first, since it stops
+  allocation.
+* Once the line in D2 holds back the next D0, D3 also passes a pair of
+  beats.
+
+A line info write of a line other than a merge uses only the metadata
+macro and can share its cycle with a beat 0.
 
 A partial write, field merge or sweep step costs the write buffer four
 cycles: W1, its line info or host beats (both beats in one cycle when the
 FIFO holds them), D0 and D3. At the interface's rate of one such line
 every 4 cycles the port is therefore busy in every cycle, and D0 must also
 miss the E2 and E3 cycles of the read/merge buffer, so every idle cycle of
-the port is lost rate.
+the port is lost rate. Merges and sweep steps reach this rate. Partial
+writes fall short, most at 32 tracked lines. The drain is then the slowest
+stage, so every slot is held by a line that waits for D0 and beat 0 of the
+next line often finds no reserved slot. The port then stays idle where E2
+or E3 blocks D0 and no D3 is ready, and a line whose beats arrive one per
+cycle is sometimes written as two single beats.
 
 On the read/merge buffer the E2 and E3 accesses have fixed priority
 because DFI data cannot be stopped. A read stream at full rate therefore
