@@ -623,8 +623,8 @@ module mdp
   // ALLOCATION INFO QUEUE
   // Every allocation except a host write leaves its line info for the write buffer's
   // metadata row here, and a new merge its first value for half 0 as well. A host read's
-  // info read in E1 or E2 takes an entry still queued for its slot directly; the drain
-  // starts only with the queue empty.
+  // info read in E1 or E2 takes an entry still queued for its slot directly. A drain
+  // start waits for its own slot's entry, and a host read for the whole queue.
   typedef struct packed {
     logic [5:0]  slot;
     logic [1:0]  source;
@@ -669,6 +669,17 @@ module mdp
   always_ff @(posedge mclk) begin
     if (info_push)
       info_queue[info_tail] <= info_new;
+  end
+
+  // A slot whose line info is still queued must not start its drain.
+  logic [N-1:0] info_queued;
+
+  always_comb begin
+    info_queued = '0;
+    if (info_count != '0)
+      info_queued[info_queue[info_head].slot] = 1'b1;
+    if (info_count == 2'd2)
+      info_queued[info_queue[!info_head].slot] = 1'b1;
   end
 
   logic        forward;
@@ -1030,6 +1041,14 @@ module mdp
   logic         drain_wbuf_busy;
   logic         beat0_write;
   logic         beat1_write;
+  logic         write_blocking;
+  logic         beat_pair;
+  logic         hold_blocked;
+  logic         pair_first;               // a pair of beats goes ahead of D3
+  logic         write_claim;              // D3 goes ahead of the info write and the beats
+  logic         info_first;
+  logic         info_due;
+  logic         info_merge;
   logic         drain_wbuf_read;
   logic         drain_wbuf_read_data;
   logic         drain_wbuf_write;
@@ -1115,8 +1134,12 @@ module mdp
     .buffer_half1_rdata  (rmbuf_half1_rdata),
     .buffer_meta_rdata   (rmbuf_meta_rdata),
     .wbuf_busy           (drain_wbuf_busy),
-    .beat_busy           (beat0_write || beat1_write),
+    .beat_busy           (pair_first || (!write_blocking && (beat0_write || beat1_write))
+                          || (info_count != '0 && info_first)),
+    .write_blocking      (write_blocking),
+    .hold_blocked        (hold_blocked),
     .fold_busy           (value_state != VALUE_IDLE),
+    .info_queued         (info_queued),
     .wbuf_read           (drain_wbuf_read),
     .wbuf_read_data      (drain_wbuf_read_data),
     .wbuf_write          (drain_wbuf_write),
@@ -1268,6 +1291,7 @@ module mdp
     .half0_slot      (beat0_slot),
     .half1_write     (beat1_write),
     .half1_slot      (beat1_slot),
+    .pair_ready      (beat_pair),
     .half0_wdata     (beat0_wdata),
     .half1_wdata     (beat1_wdata),
     .meta_wdata      (beat1_meta),
@@ -1285,21 +1309,30 @@ module mdp
   );
 
   // WRITE BUFFER PORTS
-  // Priority: W1 read, line info read of a host read in E1 or E2, allocation info
-  // write with a new merge's value, drain D0, host beats, drain D3, folds, response ID
-  // read. D3 gives way to the beats, because a partial write whose beats wait also holds
-  // back its allocation and read request.
+  // Priority: W1 read, line info read of a host read in E1 or E2, drain D0, then the
+  // allocation info write, host beats and D3, then folds and the response ID read.
+  // Normally the info write and the beats go ahead of D3, because a partial write whose
+  // beats wait holds back its allocation and read request. While a line in D1 or D2
+  // waits for the write registers, D3 goes ahead of the info write and of a single beat,
+  // and once the line in D2 holds back the next D0 it also passes a pair of beats. A
+  // full info queue always goes before D3.
   logic drain_meta;
   logic drain_half;
 
   assign info_grant = !w1;
-  assign info_write = info_count != '0 && !w1 && !info_request;
-  assign drain_wbuf_busy = w1 || info_request || info_count != '0;
+  assign info_first = info_count == 2'd2 || !write_blocking;
+  assign info_due = info_count != '0 && !w1 && !info_request && !drain_wbuf_read;
+  assign info_merge = info_queue[info_head].source == SOURCE_MERGE;
+  assign info_write = info_due && (info_first || (!drain_wbuf_write && !beat0_write && !beat1_write));
+  assign drain_wbuf_busy = w1 || info_request;
   assign drain_meta = drain_wbuf_read || drain_wbuf_write;
   assign drain_half = drain_wbuf_read_data || drain_wbuf_write;
-  assign info_value_write = info_write && info_queue[info_head].source == SOURCE_MERGE;
-  assign half0_free = !w1 && !info_value_write && !drain_wbuf_read;
-  assign half1_free = !w1 && !info_request && !info_write && !drain_wbuf_read;
+  assign info_value_write = info_write && info_merge;
+  assign pair_first = beat_pair && !hold_blocked;
+  assign write_claim = write_blocking && !w1 && !info_request && !drain_wbuf_read && !pair_first
+                    && info_count != 2'd2;
+  assign half0_free = !w1 && !(info_due && info_first && info_merge) && !drain_wbuf_read && !write_claim;
+  assign half1_free = !w1 && !info_request && !(info_due && info_first) && !drain_wbuf_read && !write_claim;
   assign value_half0_free = !w1 && !drain_half && !beat0_write && info_count == '0;
   assign fetch_free = !w1 && !info_request && !info_write && !drain_meta && !beat1_write;
 
@@ -1542,6 +1575,8 @@ module mdp
       assert (bypass_load == (bypass_candidate && response_free));
       assert (!(bypass_candidate && drain_capture));
       assert (!(w1 && w1_before));
+      assert (!(drain_wbuf_write && (drain_wbuf_read || info_write || beat0_write || beat1_write)));
+      assert (!(drain_wbuf_read && (info_write || beat0_write || beat1_write)));
       assert (!(read_data_we && read_data_re));
     end
   end
