@@ -671,15 +671,17 @@ module mdp
       info_queue[info_tail] <= info_new;
   end
 
-  // A slot whose line info is still queued must not start its drain.
+  // A slot whose line info is still queued must not start its drain. The mask is kept in
+  // flops, set at the push and cleared at the write, since decoding it from the queue
+  // entries lay on the drain's start path.
   logic [N-1:0] info_queued;
 
-  always_comb begin
-    info_queued = '0;
-    if (info_count != '0)
-      info_queued[info_queue[info_head].slot] = 1'b1;
-    if (info_count == 2'd2)
-      info_queued[info_queue[!info_head].slot] = 1'b1;
+  always_ff @(posedge mclk) begin
+    if (!rst_n)
+      info_queued <= '0;
+    else
+      info_queued <= (info_queued & ~(info_write ? N'(1) << info_queue[info_head].slot : N'(0)))
+                   | (info_push ? N'(1) << alloc_slot : N'(0));
   end
 
   logic        forward;
@@ -1578,8 +1580,18 @@ module mdp
       assert (!(drain_wbuf_write && (drain_wbuf_read || info_write || beat0_write || beat1_write)));
       assert (!(drain_wbuf_read && (info_write || beat0_write || beat1_write)));
       assert (!(read_data_we && read_data_re));
+      assert (info_queued == queued_slots(info_count, info_queue[info_head].slot, info_queue[!info_head].slot));
     end
   end
+
+  function automatic logic [N-1:0] queued_slots(input logic [1:0] count, input logic [5:0] head_slot,
+                                                input logic [5:0] next_slot);
+    queued_slots = '0;
+    if (count != '0)
+      queued_slots[head_slot] = 1'b1;
+    if (count == 2'd2)
+      queued_slots[next_slot] = 1'b1;
+  endfunction
 
   // EVENTS
   assign event_corrected = (bypass_load && bypass_status == STATUS_NO_CHECK) || drain_corrected;
