@@ -1859,6 +1859,7 @@ module mdp_tb;
       write_ok(REG_CAP_CTRL, 32'h1);
 
       // host reads: correctable, transient uncorrectable on the first attempt, and uncorrectable
+      u_dram.read_commands.delete();
       foreach (lines[i]) begin
         case (i % 6)
           0, 1: u_dram.add_flip(lines[i], board.correctable_pattern(lines[i]));
@@ -1877,6 +1878,15 @@ module mdp_tb;
           4: expect_read(lines[i], 2'd3, "uncorrectable line");
           default: expect_read(lines[i], 2'd0, "clean line");
         endcase
+
+      // Only a read that ended uncorrectable on its first attempt is read again (interface,
+      // "Read retry"), so a retry that hides a wrong decode shows as a second command.
+      foreach (lines[i]) begin
+        int want = i % 6 == 3 || i % 6 == 4 ? 2 : 1;
+        int seen = u_dram.read_commands.exists(lines[i]) ? u_dram.read_commands[lines[i]] : 0;
+        if (seen != want)
+          tb_fail($sformatf("line %h read %0d times for one host read, expected %0d", lines[i], seen, want));
+      end
 
       // partial writes and merges over corrected and uncorrectable lines
       foreach (lines[i]) begin

@@ -97,6 +97,7 @@ module mdp_tb_dram
   longint      command_times[$];        // cycles of the timed commands
   bit          time_commands = 0;
   bit          time_writes = 0;         // time write commands, else read commands
+  int          read_commands [logic [31:0]];   // read commands per line
 
   // pairing
   bit          half_open = 0;
@@ -368,6 +369,7 @@ module mdp_tb_dram
         burst_t burst;
         read.addr = request.addr;
         read.tag = request.tag;
+        read_commands[request.addr]++;
         read.serial = request.serial;
         read_order.push_back(read);
         last_read_command = next;
