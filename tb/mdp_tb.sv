@@ -1888,6 +1888,27 @@ module mdp_tb;
           tb_fail($sformatf("line %h read %0d times for one host read, expected %0d", lines[i], seen, want));
       end
 
+      // two to four symbol errors in each codeword at r = 8, each corrected on its first read
+      begin
+        logic [31:0] multi[$];
+        /* verilator unroll_disable */
+        for (int i = 0; i < 36; i++)
+          multi.push_back(line_addr(0, 16'hB00 + i));
+        preload_lines(multi);
+        u_dram.read_commands.delete();
+        foreach (multi[i]) begin
+          board.corrupt(multi[i], board.error_pattern(2 + i % 3));
+          u_host.push_read(multi[i]);
+        end
+        wait_idle();
+        foreach (multi[i]) begin
+          expect_read(multi[i], 2'd1, "two to four symbol errors per codeword");
+          if (u_dram.read_commands[multi[i]] != 1)
+            tb_fail($sformatf("line %h with %0d symbol errors per codeword read %0d times", multi[i], 2 + i % 3,
+                              u_dram.read_commands[multi[i]]));
+        end
+      end
+
       // partial writes and merges over corrected and uncorrectable lines
       foreach (lines[i]) begin
         if (i % 6 == 4)
