@@ -137,7 +137,8 @@ Changes after layout
 
 These faults were found in simulation after the block had been laid out.
 The fixes of L1, L3 and L4 change the drain and write buffer schedule of
-the plan, and each fix has its bench case.
+the plan, and L5 adds state that survives ``mrst_n``. Each fix has its
+bench case.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,13 @@ the plan, and each fix has its bench case.
      - serious
      - Write registers for D3, so that a line starts while the one before it is in D2 or D3. A new merge's value is written with its line info. D0 goes ahead of the line info write and waits only for its own slot's entry. D3 goes ahead of the info write and of single beats while a line behind it needs the write registers, and ahead of a pair of beats once the next D0 waits for it. Merges and sweep steps now run at 3.99 cycles a line at 32 tracked lines (3.79 at 64). Partial writes run at 4.31 cycles a line at 32 and 4.04 at 64, so they still miss the stated 4
      - ``drain_rate``, fails
+   * - L5
+     - An ``mrst_n`` in mid-sweep cleared the sweep registers and ended the steps in flight, which are written out of pointer order, so nothing told which lines of the region had been rewritten, and the register map's restore left 47 to 54 of 240 lines poisoned or in the old layout
+     - serious
+     - The sweeper keeps a record through ``mrst_n`` (lowest unwritten offset, a mask of written steps in the 64 lines above it, region, both descriptors), cleared only by both resets together. SWEEP_CMD bit 1 resumes from the record and skips written lines. The pointer waits when it is 64 lines ahead of the lowest unwritten step
+     - ``sweep_reset``
+   * - L6
+     - SWEEP_STATUS showed done once the last step was allocated, before any step was written, so bit 2 could still change after done, and busy and done both read 0 for one cycle at the close
+     - minor
+     - A sweep ends when its window has closed and every step's burst has been sent. busy falls and done rises at the same edge
+     - ``sweep_done_retired``, ``sweep_status_close``

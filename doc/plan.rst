@@ -1102,7 +1102,12 @@ after the first synthesis to bring the cell count nearest 50,000. At one
 line per two cycles, 32 entries give each line a lifetime of 64 cycles
 from allocation to retirement. That covers the scheduler queue, the
 read latency of the bench's scheduler model, the decode and the response,
-and the bench's workload run holds the full rate of 2.0 cycles a line at 32.
+and the bench's workload run holds the full rate of 2.0 cycles a line at 32
+for reads and for full writes. A partial write, field merge or sweep step
+holds its slot through its read and its write, so at one line every 4
+cycles it has 128 cycles. Merges and sweep steps reach 3.98 cycles a line
+at 32, and partial writes only 4.24, because their lines wait for the
+drain's D0 while every slot stays held (bench at 0d3de59).
 
 The table gives the estimate made before the RTL. One tracked line was
 estimated at about 150 cells, so the range moves the count by about 2,500
