@@ -302,6 +302,26 @@ Stages not yet reached are left empty.
      - not routed
      - as run 021
      - 118,106 standard cells
+   * - 029 keep-out halo and unbounded hold repair (trial, old RTL)
+     - 8b4dcc7, then d698aa8's global route; empty build folder
+     - global route with its repairs
+     - -0.0565 without the halo
+     - -1.02
+     - SS +0.0123, FF +0.0027 at global route
+     - 0 without the halo (GRT-0228 with it)
+     - not routed
+     - 61.81% in the placer's count
+     - 96,569 synthesized
+   * - 030 mended RTL
+     - 0d3de59, empty build folder
+     - placement
+     - -0.1228
+     - -52.70
+     - not timed
+     - not routed
+     - not routed
+     - 56.78% at the floorplan, 65.25% in the placer's count
+     - 101,910 synthesized
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -382,6 +402,12 @@ more setup rounds in the global repair session, through the detailed
 route and sign-off. Run 028 is a trial of the kit update's ECO on run
 021's final database, beside it.
 
+Run 029 took run 027's RTL from an empty build folder to the global route
+with a routing halo round the keep-out, which was withdrawn, and then
+without it, to judge the chains stitched by clock leaf and the unbounded
+hold repair. Run 030 synthesized and placed the RTL mended for the design
+review's faults L1 to L6.
+
 The status of the block as the README told it up to run 021, with the
 open items of that time, is kept in "Davenport-MDP run history".
 
@@ -412,3 +438,5 @@ Records:
 * "Run 026: the flow at 225fdad from an empty build folder to the global route"
 * "Run 027: setup rounds at the global route, and a full pass to sign-off"
 * "Run 028: the kit update's ECO on run 021's final database (trial)"
+* "Run 029: a routing halo at the keep-out, and the hold repair unbounded (trial)"
+* "Run 030: the mended RTL, synthesis timing and placement"

@@ -1,0 +1,107 @@
+Run 030: the mended RTL, synthesis timing and placement
+=======================================================
+
+The RTL changed after run 027 for the faults of the design review's
+section "Changes after layout" (L1 to L6): beat pairing in the host write
+port, the register bridge after ``cfg_rst_n``, round-robin drain picks, a
+new drain and write buffer schedule, and the sweep record with its resume
+and the sweep's end. Run 030 judges what these changes cost before a full
+pass: the synthesized netlist timed with no wires after each merge, and a
+placement of 0d3de59 from an empty build folder in
+``/var/cache/mdp/s16/place`` at six threads. Nothing past placement was
+run on this RTL.
+
+Synthesis
+---------
+
+The probe times the synthesized netlist at SS with the func constraints
+and no parasitics, so only gate delays count. The RTL before the session
+(8b4dcc7) read +15.4 ps worst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - RTL
+     - Cells
+     - Worst
+     - Worst path, and what changed it
+   * - 8b4dcc7 (run 027's RTL)
+     - 96,569
+     - +15.4 ps
+     - ``read_awaited``; 885 endpoints within 150 ps of a miss
+   * - 82db903: beat pairing, bridge, first drain schedule
+     - 99,303
+     - -30.7 ps
+     - ``u_drain.unfed_slot``: the round-robin pick scanned the slots through a chain of 32 AO21 cells
+   * - 82db903 with the picks over a tree of 16086a5
+     - 99,463
+     - +14.2 ps
+     - the correction unit, as before
+   * - 0ee8c0e: sweep record and second drain schedule merged
+     - 101,386
+     - -44.6 ps
+     - ``info_head`` to ``u_wbuf_half0`` wd_in: the queued line info mask, decoded from the queue, lay on the drain's start
+   * - line info mask in flops (0d3de59)
+     - 101,910
+     - +18.7 ps
+     - ``u_drain.host_slot`` to ``u_wbuf_half0`` addr_in and wd_in; 1,040 endpoints within 150 ps
+
+Placement
+---------
+
+The placement of 0d3de59 reads -122.8 ps (TNS -52.70 ns) against -28.25 ps
+(TNS -0.26 ns) for run 029's placement of the old RTL. Of its 658 failing
+endpoints, 579 are data pins of the write buffer macros:
+
+::
+
+   failing endpoints 658
+   256 u_wbuf_half0.u_macro/wd_in[*]
+   256 u_wbuf_half1.u_macro/wd_in[*]
+   67 u_wbuf_meta.u_macro/wd_in[*]
+   9 read_awaited[*]$_SDFF_PN0_
+   6 u_wbuf_half0.u_macro/addr_in[*]
+
+The select of each 256-bit data mux comes from the write buffer's grants
+(the drain's D0 start, its D3 write, the beat writes and the line info
+write), which the new schedule computes from the host read slot, the
+drain's picks and the queue states in the same cycle. On the netlist the
+select reaches the mux at about 650 ps and then fans out to 256 bits at
+the macro's pins, so the wires of placement add about 140 ps. The picture
+below, drawn from ``4_place.odb`` by ``scripts/layout_image.tcl`` with
+``UNITS=1`` and reduced as the README's, colours the cells by unit. It shows the three write
+buffer macros on the west edge, with the drain's registers (red) spread
+from the centre to the north-east, so the select and much of the data
+cross half the block.
+
+.. image:: units_030_place.png
+
+The floorplan's utilization rose from 53.86% to 56.78% and the placer's from
+61.81% to 65.25%, and 444 nets cross the keep-out against 426.
+
+Next
+----
+
+The write buffer's data must be selected from registered state, with only
+the write enables taking the late grants: a write never shares a cycle
+with W1 or a D0 read, so the data can be chosen as if neither took the
+port. This is the first step of the next session, judged at placement,
+before the full pass.
+
+Mutants and coverage
+--------------------
+
+The bench run ``rmw,drain_rate`` fails on the partial write rate, and the
+sign-off command runs coverage and mutants only when every run passes.
+A probe in a clone at 771fb61 with that one run left out of ``design.json``
+(not committed) passed both: 99.69% of lines and 98.88% of branches, 26 of
+30 mutants over all modules and 18 of 20 in control logic. The survivors
+were 3 (``u_drain.unit_value[95]`` stuck at 0 in the metadata fix), 4
+(``u_read_path.retry_hold`` stuck at 1 in ``flushing``), 25 (the encoder's
+clock gate held open by ``test_enable``), 30 (a constant bit of
+``g_chien[1].slot_value``'s memory write), and 93 and 107 in control logic
+(``hold_blocked`` with the stage term stuck, and ``retry_hold``'s reset
+value inverted). Mutant 2 of the same draw (``margin[4]`` of the first
+Berlekamp-Massey unit stuck at 1) survived until the errors run read 36
+lines with two to four symbol errors per codeword (771fb61).

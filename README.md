@@ -20,26 +20,30 @@ The final database of run 027 (edf118e), drawn by `QT_QPA_PLATFORM=offscreen DB=
 
 ## Status
 
-The block is not signed off. The latest full pass is run 027, a release clone at edf118e whose build folder was taken from run 026 (same flow up to the clock tree, from an empty folder) through the global route with two added setup rounds, the detailed route, GDS and sign-off by `RECORD=1 make signoff`. The sign-off command ended with SIGNOFF FAIL only because five rows of `signoff/pending` no longer had a miss under them (shorts in routing and lvs, drc, ir and clock slew); those rows are removed at the commit that records the run, and the misses left are all pending: routing (6 router markers), slack, clocks (port skew) and electrical. `runs/signoff.csv` holds run 027's figures. The table's figures come from run 027 at edf118e unless the Run column names another run.
+The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. No layout of this RTL has been made yet. Its synthesis and placement are judged in run 030, and the next full pass from an empty build folder lays it out. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes. The bench figures come from the bench at 0d3de59 and later, which gives the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Read throughput, no correction | at most 2.0 cycles a line | 2.0 | 027, bench |
-| No-error read latency | at most 7 cycles | 5 | 027, bench |
-| Degraded rate, marked failed device | none (the planned 4 is withdrawn) | 7.24 cycles a line, about 7 by the specification's section "Degraded rate" | 027, bench |
+| Reads of distinct lines, no correction | at most 2.0 cycles a line | 2.000 (`bench_cycles_per_line` is the worse of reads and full writes) | bench at 0d3de59 |
+| Full writes of distinct lines | at most 2.0 cycles a line | 2.000, `host_wreq_ready` never low in steady state | bench at 0d3de59 |
+| Partial writes of distinct lines | one line every 4 cycles | 4.244 in the workload's stream, 4.31 in the drain_rate case, at 32 tracked lines | bench at 0d3de59, open |
+| Field merges, sweep steps | one line every 4 cycles | 3.984 and 3.984 (3.99 and 3.99 in the drain_rate case) | bench at 0d3de59 |
+| No-error read latency | at most 7 cycles | 5 | bench at 0d3de59 |
+| Degraded rate, marked failed device | none (the planned 4 is withdrawn) | 7.24 cycles a line, about 7 by the specification's section "Degraded rate" | bench at 0d3de59 |
+| A sweep step and the host read behind it | one turn of the slots, not the sweep's length (the bench's bounds at 32 tracked lines: 300 and 338 cycles) | worst step 207 cycles from read request to write command, worst host read 87 cycles to beat 0 | bench at 0d3de59 |
+| Coverage | at least 90% of lines and branches | blocked by the failing partial write run; with that run left out, 99.69% and 98.88% | probe at 771fb61, open |
+| Mutants caught | at least 85%, and 70% in control logic | blocked by the failing partial write run; with that run left out, 26 of 30 and 18 of 20 | probe at 771fb61, open |
+| Cell count | 184,000 in the locked limits, twice the corrected estimate of about 92,000 (the requirements say about 50,000) | 101,910 after synthesis of the mended RTL (96,569 before); 112,787 final in run 027 | 030 and 027 |
 | Clocks | mclk 0.937 ns in func, cfg_clk 10 ns, every clock 10 ns in shift, uncertainty 28 ps setup and 8 ps hold | as constrained, and the sdc check passes | 027 |
-| Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met | 027, open |
+| Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met; the mended RTL reads -122.8 ps at placement | 027 and 030, open |
 | Hold | no negative slack | -22.2 ps at FF on 123 endpoints, -14.9 ps at SS and -17.9 ps at TT on one, func and shift | 027, open |
 | Port budgets | DFI and scheduler 375 ps, clients 420 ps, host and others 470 ps, register port 5 ns, every port 3 ns in shift, with BUFx4 drivers and 10 fF loads | output setup and hold met, every port buffered | 018 |
-| Cell count | 184,000 in the locked limits, twice the corrected estimate of about 92,000 (the requirements say about 50,000) | 96,569 after synthesis, 112,787 final; the size check read 89,113 logic cells | 027 |
 | Static IR drop | at most 3% per rail at SS, 3 mW for each SRAM | VDD 1.85%, VSS 2.03% | 027 |
-| Power | none, measured at SS on the workload | 78.0 mW | 027 |
+| Power | none, measured at SS on the workload | 78.0 mW (on the old workload's traffic) | 027 |
 | Routing layers | signals up to M7, supply up to M9 | signal wires within M1 to M7 (floorplan check) | 018 |
-| Coverage | at least 90% of lines and branches | 99.67% and 98.82% | 013, passed again in 018, 021 and 027 |
-| Mutants caught | at least 85%, and 70% in control logic | 26 of 30, 19 of 20 | 013, passed again in 018, 021 and 027 |
-| Bench at gate level | every run passes | passes on the synthesized and the final netlist | 027 |
-| Netlist against synthesis and RTL | proved equal | equiv proved, rtl passes with 236 of 43,462 compare points resting on 20,000 random cycles | 027 |
-| Utilization | 54% at the start, at most 65% placed | 53.85% and 62.16% after layout | 027 |
+| Bench at gate level | every run passes | passed on the synthesized and the final netlist of the old RTL; blocked for the mended RTL by the failing partial write run | 027, open |
+| Netlist against synthesis and RTL | proved equal | equiv proved, rtl passes with 236 of 43,462 compare points resting on 20,000 random cycles (old RTL) | 027 |
+| Utilization | 54% at the start, at most 65% placed | 53.85% and 62.16% after layout (old RTL); 56.78% at the floorplan and 65.25% in the placer's count for the mended RTL | 027 and 030 |
 | Outline | 1.3:1, long side south | passes the floorplan check | 027 |
 | Outline area | at most 42,300 um2, the outline at RTL freeze | 42,230.2 um2 (234.144 x 180.36 um), fixed in the settings | 027 |
 | SLVT share | at most 25% of cells | 7.6% (8,603 of 112,787) | 027 |
@@ -51,35 +55,44 @@ The block is not signed off. The latest full pass is run 027, a release clone at
 | LVS, DRC | no marker | pass | 027 |
 | Clock tree, mclk, final | none | skew 141.0 ps at SS (insertion 503.1 to 644.1 ps), 99.5 ps at FF | 027 |
 
-Changes since run 027, each judged in its record:
+Changes to the flow since run 027, each judged in its record:
 
 | Change | Trial figures | Run |
 |---|---|---|
-| Scan chains stitched again by clock leaf after the tree (`flow/scan_reorder.tcl`), in the flow | the tree stage's hold repair met its margin (+10.0 ps) with 4,080 endpoints against 7,118; hold cells on shift paths 757 against 3,970; SI wire +2.5%; with the setup rounds, setup on the global routes -56.5 ps (run 027: -34.9 ps), hold +12.3 ps at SS and -18.5 ps at FF | 027 |
+| Scan chains stitched again by clock leaf after the tree (`flow/scan_reorder.tcl`), in the flow | after the tree, hold met at +14.2 ps (SS) and +5.9 ps (FF) with 308 hold buffers; on the global routes, setup -56.1 ps after the two setup rounds (run 027: -34.7 ps) | 029 |
+| Hold repair on the global routes without its bound of 1,000 iterations, in the flow | with the chains stitched by clock leaf, the repair met its margin with 2,067 buffers; on the global routes hold +12.3 ps (SS) and +2.7 ps (FF), setup -56.5 ps; the session took 79 minutes at six threads | 029 |
+| ECO guards compared in picoseconds (swap hold guard 10 ps, ECO round setup guard 60 ps, hold report 10 ps), in the flow | not yet run on a routed database | none |
+| Routing halo round the keep-out, withdrawn | setup on the repair session's routes -455.5 ps against -75.9 ps without it, and the incremental route stopped on GRT-0228 | 029 |
 | Kit update's ECO: extraction of the frozen routes, hold cells to BUFx4 in place with BUFx2 where needed, repair that keeps unchanged nets' wires, guides at a 0.10 adjustment | on run 021's final database: 11,630 banned instances replaced, 3.74% changed beyond them, setup -48.1 ps and hold -3.9 ps at FF on the repair's estimate, equiv and frozen pass; detailed route not finished | 028 |
 | ECO round on the routed database, scripted (`ECO_ROUND=1`), switched off | its route left 4,502 markers after its first pass, each further pass over an hour | 022 |
 | Data flow fences round the keep-out, scripted (`dataflow_fences`), switched off | nets across the keep-out from 426 to 0 at placement, but wirelength up by a third and the global route overflowed | 025 |
 
 Closed:
 
-- RTL frozen at b20e935, with bench, coverage, mutants, gatesim, equiv, rtl, structure and crossings passing (runs 013, 018, 021 and 027).
-- Throughput and latency goals met in the bench (run 027).
-- Static drop, drc, lvs and clock-pin slew pass at sign-off with the grid of run 024 and the clock tree of run 023 (run 027).
-- Placement, macros, grid, power, corners, parasitics, sdc, constrained and exceptions checks pass (run 027).
+- Reads and full writes of distinct lines at 2.0 cycles a line, read latency 5, and the goal `bench_cycles_per_line` at 2.0, each stream measured alone (bench at 0d3de59).
+- A sweep step and the host read behind it retire in a few hundred cycles during a sweep (design review L3).
+- The register bridge executes the transfer after a `cfg_rst_n` that abandoned an access (L2).
+- A sweep cut off by `mrst_n` is restored without a lost line by the register map's sequence (L5), and SWEEP_STATUS shows done only once every step of the sweep is written (L6).
+- The ECO stage's guards compare slack in one unit.
+- Static drop, drc, lvs and clock-pin slew pass at sign-off with the grid of run 024 and the clock tree of run 023 (run 027, old RTL).
+- Placement, macros, grid, power, corners, parasitics, sdc, constrained and exceptions checks pass (run 027, old RTL).
 - The cell count and the degraded rate are settled in the specification.
-- CI passes 10 of 10 steps on a clean clone at 06f62aa, with an empty HOME (function step 431 s, flow step 780 s); later commits change only documents and run records.
+- CI_LINE
 
 Open, each with its row in `signoff/pending`:
 
+- Partial writes of distinct lines at 4.24 cycles a line against 4 (`mdp:bench:run/test=rmw,drain_rate`, design review L4). The lines wait for the drain's D0 while every slot stays held.
+- Coverage and the mutant check cannot run while that bench run fails (`mdp:coverage:run`, `mdp:mutants:run`); gate-level simulation is blocked in the same way at sign-off. Probes with the run left out pass both.
+- A layout of the mended RTL: placement only so far (run 030). Until it is laid out, the equivalence, gate-level and every layout check stand on the old RTL.
 - Setup at SS on an input port's path into the drain's response count (`mdp:slack:setup/func/*`, run 027).
-- Hold at FF and SS after the bounded hold repair, with the ECO round switched off (`mdp:slack:hold/*`, run 027). The chains stitched by clock leaf (after run 027) take most hold cells off the shift paths.
+- Hold at FF and SS (`mdp:slack:hold/*`, run 027).
 - Clock port skew, and skew and insertion over the clock report's targets (`mdp:clocks:port_skew/*`, run 027).
 - Signal slew and capacitance (`mdp:electrical:*`, run 027), worst at the DFI input registers.
 - Six router markers on the keep-out's west edge (`mdp:routing:rules/*`, run 027).
 - The project's keep-out crossing count: 52 nets on the final database against 0 (run 027).
 - The ECO round's detailed route on the routed database (run 022), and the kit update's ECO route, final timing and ECO sign-off (run 028).
 
-The history of each item, the probes tried and the survivors of the mutant run are in "Davenport-MDP run history" under `runs/`, and each run has its record there, listed in "Davenport-MDP runs".
+The history of each item, the probes tried and the survivors of the mutant runs are in "Davenport-MDP run history" under `runs/`, and each run has its record there, listed in "Davenport-MDP runs".
 
 ## Tools
 
@@ -87,7 +100,7 @@ The project needs the `signoff` command, which is the project's sign-off (only S
 
 ## Build
 
-`make` builds the GDS. Each stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and runs again only when the content of its inputs changes. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route (at most 20 iterations), ECO, final and GDS. Detailed routing runs at 12 threads and peaked at 41.3 GB in run 027, so nothing heavy may run beside it on a 47 GB machine. A pass from empty takes about 4 hours (run 021).
+`make` builds the GDS. Each stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and runs again only when the content of its inputs changes. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route (at most 20 iterations), ECO, final and GDS. Detailed routing runs at 12 threads and peaked at 41.3 GB in run 027, so nothing heavy may run beside it on a 47 GB machine. A pass from empty takes about 4 hours (run 021), and the global route stage's hold repair, now unbounded, took 79 minutes with its setup repairs at six threads (run 029).
 
 The ECO round on the routed database runs with `ECO_ROUND=1` and is off by default (run 022). The kit update and its ECO are separate targets that start from a frozen final database without changing it: `make kit-update` writes the scaled extraction rules and checks the ban list, `make eco-kit` runs the whole ECO (extraction of the frozen routes with the kit's rules, replacements and repair in `eco-kit-repair`, guides and the incremental detailed route in `eco-kit-route`, fill and final timing in `eco-kit-final`), `make eco-checks` runs the ECO level's own checks, and `make handoff` writes the hand-off views of a build folder (GDS, LEF abstract, netlist, SPEF per corner, SDC of each mode, Liberty models at SS, TT and FF, each corner in a session of its own). None of their outputs is committed.
 
@@ -99,7 +112,7 @@ make test
 
 CI calls it through `.ci/run`, which installs what the steps use. It runs ten steps in two groups side by side and ends with a line `N passed, N failed`, failing unless all ten pass:
 
-- function group: `signoff lock`, `signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants` (the goals check stays out, because the outline's goal is measured only on a layout; the whole sign-off run judges every goal), `make ref-unit`, `make codec-unit`, `make tracker-unit` and `make xprop`;
+- function group: `signoff lock`, `signoff run signoff/mdp.toml --only lock,design,bench,coverage,mutants` (the goals check stays out, because the outline's goal is measured only on a layout; the whole sign-off run judges every goal), `make ref-unit`, `make codec-unit`, `make tracker-unit` and `make xprop`. While the partial write run fails, the bench, coverage and mutant checks read OPEN on their pending rows and the step passes;
 - flow group: `make flow-ci THREADS=8 FLOW_BUILD=build/ci/flow PLACE_MODE=ci` (placement without timing, in its own build folder), `signoff run signoff/mdp.toml --early build/ci/flow/4_place.odb`, `make check-floorplan` and `make scan-sim`.
 
 ## Sign-off
