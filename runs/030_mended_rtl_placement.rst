@@ -84,10 +84,13 @@ Next
 ----
 
 The write buffer's data must be selected from registered state, with only
-the write enables taking the late grants: a write never shares a cycle
-with W1 or a D0 read, so the data can be chosen as if neither took the
-port. This is the first step of the next session, judged at placement,
-before the full pass.
+the write enables taking the late grants. Choosing the data as if neither
+W1 nor D0 took the port was worked through and does not hold: a fold's
+value write may share a cycle with a host read's D0, which reads only the
+metadata row, while the beats and D3 are held off, so a select that
+ignores D0 would take the beat or D3 data. The grant of each writer can
+instead be decided a cycle ahead and registered. This is the first step of
+the next session, judged at placement, before the full pass.
 
 Mutants and coverage
 --------------------
