@@ -69,7 +69,7 @@ Changes to the flow since run 027, each judged in its record:
 
 Closed:
 
-- Reads and full writes of distinct lines at 2.0 cycles a line, read latency 5, and the goal `bench_cycles_per_line` at 2.0, each stream measured alone (bench at 0d3de59).
+- Reads and full writes of distinct lines at 2.0 cycles a line and read latency 5, each stream measured alone, so `bench_cycles_per_line`, the worse of the two, reads 2.0 (bench at 0d3de59). The read-modify-write streams are not all met (below).
 - A sweep step and the host read behind it retire in a few hundred cycles during a sweep (design review L3).
 - The register bridge executes the transfer after a `cfg_rst_n` that abandoned an access (L2).
 - A sweep cut off by `mrst_n` is restored without a lost line by the register map's sequence (L5), and SWEEP_STATUS shows done only once every step of the sweep is written (L6).
