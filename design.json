@@ -79,7 +79,7 @@
       "+test=ordering",
       "+test=sweep,fairness,sweep_status",
       "+test=marked",
-      "+test=errors",
+      "+test=errors,retry_stop",
       "+test=dfi,commands,collisions,write_rate",
       "+test=registers,bridge",
       "+test=resets,sweep_reset",

@@ -485,6 +485,31 @@ module mdp_tb;
       end
     end
 
+  // RETRY MONITOR
+  // Read requests with the first cycle of their offer, and read commands.
+  bit          retry_watch = 0;
+  longint      retry_offer_start = -1;
+  longint      retry_offers[$];
+  longint      retry_transfers[$];
+  logic [31:0] retry_lines[$];
+  longint      retry_commands[$];
+
+  always @(posedge mclk)
+    if (retry_watch) begin
+      if (sch_req_valid && retry_offer_start < 0)
+        retry_offer_start = cycle;
+      if (sch_req_valid && sch_req_ready) begin
+        if (!sch_req_write) begin
+          retry_offers.push_back(retry_offer_start);
+          retry_transfers.push_back(cycle);
+          retry_lines.push_back(sch_req_addr);
+        end
+        retry_offer_start = -1;
+      end
+      if (sch_cmd_valid && !sch_cmd_write)
+        retry_commands.push_back(cycle);
+    end
+
   // DRAIN WAIT
   // One process waits until every request has its outcome and then takes the
   // final orders, for every caller.
@@ -3748,6 +3773,90 @@ module mdp_tb;
       case_end();
     endtask
 
+    // RETRY READ STOP
+    // One line of a read stream fails its first attempt. From E5 of that attempt no new read
+    // may be offered until 64 cycles have passed without a read command, and the line is
+    // read again only after that.
+    static task automatic retry_stop_stream(string what, int base, bit incomplete);
+      logic [31:0] lines[$];
+      logic [31:0] bad;
+      int first = -1;
+      int second = -1;
+      int early = 0;
+      longint e0 = -1;
+      longint quiet_from;
+      bit moved;
+
+      /* verilator unroll_disable */
+      for (int i = 0; i < 40; i++)
+        lines.push_back(line_addr(0, base + i));
+      preload_lines(lines);
+      bad = lines[12];
+      if (incomplete)
+        u_dram.add_fault(bad, FAULT_DROP_SECOND, 0);
+      else
+        u_dram.add_flip(bad, board.uncorrectable_pattern(bad));
+
+      retry_offers.delete();
+      retry_transfers.delete();
+      retry_lines.delete();
+      retry_commands.delete();
+      retry_offer_start = -1;
+      retry_watch = 1;
+      foreach (lines[i])
+        u_host.push_read(lines[i]);
+      wait_idle();
+      retry_watch = 0;
+      expect_read(bad, 2'd0, what);
+
+      foreach (retry_lines[i])
+        if (retry_lines[i] == bad) begin
+          if (first < 0)
+            first = i;
+          else if (second < 0)
+            second = i;
+        end
+      foreach (board.read_req_time[k])
+        if (first >= 0 && board.read_req_time[k] == retry_transfers[first])
+          e0 = board.read_req_e0[k];
+      if (first < 0 || second < 0 || e0 < 0) begin
+        tb_fail($sformatf("%s: line %h requested %0d times, first E0 %0d", what, bad, second >= 0 ? 2 : first >= 0 ? 1 : 0,
+                          e0));
+        return;
+      end
+
+      // first cycle after E0 that follows 64 cycles without a read command
+      quiet_from = e0 + 1;
+      do begin
+        moved = 0;
+        foreach (retry_commands[i])
+          if (retry_commands[i] < quiet_from && retry_commands[i] >= quiet_from - 64) begin
+            quiet_from = retry_commands[i] + 65;
+            moved = 1;
+          end
+      end while (moved);
+
+      foreach (retry_offers[i])
+        if (retry_offers[i] > e0 + 6 && retry_offers[i] < quiet_from)
+          early++;
+      $display("retry_stop: %s, E0 at %0d, read commands quiet from E0+%0d, line read again from E0+%0d, %0d reads offered in between",
+               what, e0, quiet_from - e0, retry_offers[second] - e0, early);
+      if (retry_offers[second] < quiet_from)
+        tb_fail($sformatf("%s: line %h read again %0d cycles before 64 cycles without a read command had passed", what,
+                          bad, quiet_from - retry_offers[second]));
+      if (early != 0)
+        tb_fail($sformatf("%s: %0d read requests offered between E5 and the end of the retry wait", what, early));
+    endtask
+
+    static task automatic run_retry_stop();
+      case_begin("retry_stop");
+      plain_settings();
+      retry_stop_stream("uncorrectable first attempt", 16'h6100, 0);
+      retry_stop_stream("incomplete first burst", 16'h6200, 1);
+      check_counters("retry stop");
+      case_end();
+    endtask
+
   endclass
 
   // RUN SELECTION
@@ -3772,6 +3881,7 @@ module mdp_tb;
       "drain_rate": bench::run_drain_rate();
       "sweep_status": bench::run_sweep_status();
       "sweep_reset": bench::run_sweep_reset();
+      "retry_stop": bench::run_retry_stop();
       default:      tb_fail($sformatf("unknown +test=%s", test));
     endcase
   endtask
