@@ -108,3 +108,29 @@ clock gate held open by ``test_enable``), 30 (a constant bit of
 value inverted). Mutant 2 of the same draw (``margin[4]`` of the first
 Berlekamp-Massey unit stuck at 1) survived until the errors run read 36
 lines with two to four symbol errors per codeword (771fb61).
+
+The case ``retry_stop`` (4a352c1, in the errors run) checks the read
+retry's stop: no read request is offered from E5 of a failed first attempt
+until 64 cycles have passed without a read command, and the line is read
+again only after that. It catches 107, whose inverted next value toggles
+the stop, so the line was read again at E0+58 against E0+88 without the
+mutant. A second probe at 4a352c1, again without the failing run, caught
+26 of 30 and 19 of 20. The verdicts on the rest, reasoned on the RTL and
+not proved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Mutant
+     - Verdict
+   * - 93
+     - Caught by the partial write rate check (5.638 cycles a line with the mutant against 4.244), which counts only once that run passes
+   * - 3
+     - Reaches metadata byte 7 only through codeword 1's sixth corrected position, which needs r = 8 with a marked device, where that symbol is a check symbol and the metadata word is masked to 0
+   * - 4
+     - Starts the flush after 64 quiet cycles without a retry, when the read order FIFO is already empty, because read data returns within 56 cycles of its command by the scheduler contract
+   * - 25
+     - The encoder's stage registers load every cycle instead of only on a new message, and hold the same values, so only power changes
+   * - 30
+     - Slot 0 of codeword 1's search starts at 0x40 instead of 0, and the first root always overwrites slot 0 before it is used

@@ -32,7 +32,7 @@ The block is not signed off, and the RTL has changed since its last layout. Afte
 | Degraded rate, marked failed device | none (the planned 4 is withdrawn) | 7.24 cycles a line, about 7 by the specification's section "Degraded rate" | bench at 0d3de59 |
 | A sweep step and the host read behind it | one turn of the slots, not the sweep's length (the bench's bounds at 32 tracked lines: 300 and 338 cycles) | worst step 207 cycles from read request to write command, worst host read 87 cycles to beat 0 | bench at 0d3de59 |
 | Coverage | at least 90% of lines and branches | blocked by the failing partial write run; with that run left out, 99.69% and 98.88% | probe at 771fb61, open |
-| Mutants caught | at least 85%, and 70% in control logic | blocked by the failing partial write run; with that run left out, 26 of 30 and 18 of 20 | probe at 771fb61, open |
+| Mutants caught | at least 85%, and 70% in control logic | blocked by the failing partial write run; with that run left out, 26 of 30 and 19 of 20 | probe at 4a352c1, open |
 | Cell count | 184,000 in the locked limits, twice the corrected estimate of about 92,000 (the requirements say about 50,000) | 101,910 after synthesis of the mended RTL (96,569 before); 112,787 final in run 027 | 030 and 027 |
 | Clocks | mclk 0.937 ns in func, cfg_clk 10 ns, every clock 10 ns in shift, uncertainty 28 ps setup and 8 ps hold | as constrained, and the sdc check passes | 027 |
 | Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met; the mended RTL reads -122.8 ps at placement | 027 and 030, open |
