@@ -100,7 +100,7 @@ module tracker_tb #(
   logic [2:0]       sweep_desc = '0;
   logic [24:0]      sweep_offset = '0;
   logic             sweep_busy;
-  logic             sweep_close;
+  logic             sweep_done;
   logic             table_valid;
   logic             table_write;
   logic [7:0]       table_region;
@@ -163,17 +163,40 @@ module tracker_tb #(
     .desc_in_use     (desc_in_use)
   );
 
-  mdp_sweeper u_sweeper (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .start           (sweep_start),
-    .start_region    (sweep_region),
-    .start_desc      (sweep_desc),
-    .start_offset    (sweep_offset),
-    .busy            (sweep_busy),
-    .close           (sweep_close),
-    .sw_valid        (sw_valid),
-    .sw_ready        (sw_ready),
+  // A step counts as written one cycle after its write request is taken.
+  logic       write_sent = 1'b0;
+  logic [5:0] write_sent_slot = '0;
+
+  always_ff @(posedge clk) begin
+    write_sent <= issue_valid && issue_ready && issue_write;
+    write_sent_slot <= issue_slot;
+  end
+
+  mdp_sweeper #(.TRACKED_LINES(LINES)) u_sweeper (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .record_rst_n       (rst_n),
+    .start              (sweep_start),
+    .resume             (1'b0),
+    .start_region       (sweep_region),
+    .start_desc         (sweep_desc),
+    .start_offset       (sweep_offset),
+    .busy               (sweep_busy),
+    .done               (sweep_done),
+    .finish             (),
+    .sw_valid           (sw_valid),
+    .sw_ready           (sw_ready),
+    .step_slot          (alloc_slot),
+    .written            (write_sent),
+    .written_slot       (write_sent_slot),
+    .poisoned           (1'b0),
+    .record_interrupted (),
+    .record_region      (),
+    .record_old_desc    (),
+    .record_new_desc    (),
+    .record_low         (),
+    .record_retired     (),
+    .record_poisoned    (),
     .window_active   (window_active),
     .window_region   (window_region),
     .window_pointer  (window_pointer),
