@@ -71,6 +71,6 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_STAMPS)/place.sha
 # CHECKS
 check-floorplan: $(FLOW_BUILD)/4_place.odb
 	$(call flow_stage,check_floorplan,openroad -no_init -exit scripts/check_floorplan.tcl)
-	@grep -E '^(FAIL|NOTE)' $(FLOW_BUILD)/logs/check_floorplan.log || true
+	@grep -E '^(FAIL|OPEN|NOTE)' $(FLOW_BUILD)/logs/check_floorplan.log || true
 
 flow-ci: place check-floorplan

@@ -10,9 +10,32 @@ set final_utilization_max 0.65
 set aspect_tolerance 0.02
 set pad_size_max 1.0                        ;# longest shape a via stack may leave on M3 to M7
 
+# Rows of signoff/pending keyed floorplan:NAME list a known miss of this check. The item is
+# still judged and printed, as OPEN, and a row whose item passes fails the check.
+set open_rows {}
+set pending_file signoff/pending
+if {[info exists ::env(FLOORPLAN_PENDING)]} { set pending_file $::env(FLOORPLAN_PENDING) }
+set pending [open $pending_file]
+foreach row [split [read $pending] \n] {
+  if {[regexp {^floorplan:(\S+)\s+(.*)$} $row -> name reason]} { dict set open_rows $name $reason }
+}
+close $pending
+set opened 0
+
 set failures 0
 proc verdict {name ok detail} {
-  global failures
+  global failures open_rows opened
+  if {[dict exists $open_rows $name]} {
+    if {$ok} {
+      puts "FAIL $name: $detail, and signoff/pending still lists it"
+      incr failures
+    } else {
+      puts "OPEN $name: $detail (pending: [dict get $open_rows $name])"
+      incr opened
+    }
+    dict unset open_rows $name
+    return
+  }
   if {$ok} { puts "PASS $name: $detail" } else { puts "FAIL $name: $detail"; incr failures }
 }
 
@@ -495,8 +518,16 @@ if {![file exists $chain_report]} {
 verdict scan_chain_report [expr {![llength $report_faults]}] \
   "$chain_report matches the layout, [llength $report_faults] faults [lrange $report_faults 0 2]"
 
+foreach name [dict keys $open_rows] {
+  puts "FAIL $name: listed in signoff/pending, but this check has no such item"
+  incr failures
+}
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL ($failures)"
   exit 1
 }
-puts "FLOORPLAN CHECK PASS"
+if {$opened} {
+  puts "FLOORPLAN CHECK OPEN ($opened listed in signoff/pending)"
+} else {
+  puts "FLOORPLAN CHECK PASS"
+}
