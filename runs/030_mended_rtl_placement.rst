@@ -8,8 +8,7 @@ new drain and write buffer schedule, and the sweep record with its resume
 and the sweep's end. Run 030 judges what these changes cost before a full
 pass: the synthesized netlist timed with no wires after each merge, and a
 placement of 0d3de59 from an empty build folder in
-``/var/cache/mdp/s16/place`` at six threads. Nothing past placement was
-run on this RTL.
+``/var/cache/mdp/s16/place`` at six threads, then its clock tree stage.
 
 Synthesis
 ---------
@@ -79,6 +78,21 @@ cross half the block.
 
 The floorplan's utilization rose from 53.86% to 56.78% and the placer's from
 61.81% to 65.25%, and 444 nets cross the keep-out against 426.
+
+The same build folder was taken on through the clock tree stage at eight
+threads (its global route was still running at the landing and is not
+reported). The tree stage's repairs brought setup to -58.4 ps (TNS -14.53
+ns) against -37.4 ps (TNS -2.34 ns) for run 029's old RTL, and its hold
+repair stopped on RSZ-0064 with 4,983 endpoints found and 280 buffers,
+leaving -14.7 ps at SS and -21.2 ps at FF (run 029: met, with 4,080
+endpoints and 308 buffers).
+
+The project's floorplan check failed on this RTL in a clean-clone CI run
+at 7df2e2f (``FAIL start_utilization: 56.78% at the floorplan, target
+54%``), since the outline stays as fixed at RTL freeze. The miss is listed
+in ``signoff/pending`` as ``floorplan:start_utilization``, which the check
+now prints as OPEN (fe0cecb). The chains of the CI placement hold 969 or
+970 flops, against 895 or 896 before, and pass the scan checks.
 
 Next
 ----

@@ -314,10 +314,10 @@ Stages not yet reached are left empty.
      - 96,569 synthesized
    * - 030 mended RTL
      - 0d3de59, empty build folder
-     - placement
-     - -0.1228
-     - -52.70
-     - not timed
+     - placement, then the clock tree
+     - -0.1228 placed, -0.0584 after the tree
+     - -52.70 placed, -14.53 after the tree
+     - SS -0.0147, FF -0.0212 after the tree
      - not routed
      - not routed
      - 56.78% at the floorplan, 65.25% in the placer's count

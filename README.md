@@ -20,7 +20,7 @@ The final database of run 027 (edf118e), drawn by `QT_QPA_PLATFORM=offscreen DB=
 
 ## Status
 
-The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. No layout of this RTL has been made yet. Its synthesis and placement are judged in run 030, and the next full pass from an empty build folder lays it out. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes. The bench figures come from the bench at 0d3de59 and later, which gives the same figures.
+The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. No layout of this RTL has been made yet. Its synthesis, placement and clock tree are judged in run 030, and the next full pass from an empty build folder lays it out. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes. The bench figures come from the bench at 0d3de59 and later, which gives the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ The block is not signed off, and the RTL has changed since its last layout. Afte
 | Mutants caught | at least 85%, and 70% in control logic | blocked by the failing partial write run; with that run left out, 26 of 30 and 19 of 20 | probe at 4a352c1, open |
 | Cell count | 184,000 in the locked limits, twice the corrected estimate of about 92,000 (the requirements say about 50,000) | 101,910 after synthesis of the mended RTL (96,569 before); 112,787 final in run 027 | 030 and 027 |
 | Clocks | mclk 0.937 ns in func, cfg_clk 10 ns, every clock 10 ns in shift, uncertainty 28 ps setup and 8 ps hold | as constrained, and the sdc check passes | 027 |
-| Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met; the mended RTL reads -122.8 ps at placement | 027 and 030, open |
+| Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met; the mended RTL reads -122.8 ps at placement and -58.4 ps after the clock tree stage | 027 and 030, open |
 | Hold | no negative slack | -22.2 ps at FF on 123 endpoints, -14.9 ps at SS and -17.9 ps at TT on one, func and shift | 027, open |
 | Port budgets | DFI and scheduler 375 ps, clients 420 ps, host and others 470 ps, register port 5 ns, every port 3 ns in shift, with BUFx4 drivers and 10 fF loads | output setup and hold met, every port buffered | 018 |
 | Static IR drop | at most 3% per rail at SS, 3 mW for each SRAM | VDD 1.85%, VSS 2.03% | 027 |
@@ -43,11 +43,11 @@ The block is not signed off, and the RTL has changed since its last layout. Afte
 | Routing layers | signals up to M7, supply up to M9 | signal wires within M1 to M7 (floorplan check) | 018 |
 | Bench at gate level | every run passes | passed on the synthesized and the final netlist of the old RTL; blocked for the mended RTL by the failing partial write run | 027, open |
 | Netlist against synthesis and RTL | proved equal | equiv proved, rtl passes with 236 of 43,462 compare points resting on 20,000 random cycles (old RTL) | 027 |
-| Utilization | 54% at the start, at most 65% placed | 53.85% and 62.16% after layout (old RTL); 56.78% at the floorplan and 65.25% in the placer's count for the mended RTL | 027 and 030 |
+| Utilization | 54% at the start, at most 65% placed | 53.85% and 62.16% after layout (old RTL); the mended RTL starts at 56.78% in the same outline, and reads 57.29% placed in the floorplan check | 027 and 030, open |
 | Outline | 1.3:1, long side south | passes the floorplan check | 027 |
 | Outline area | at most 42,300 um2, the outline at RTL freeze | 42,230.2 um2 (234.144 x 180.36 um), fixed in the settings | 027 |
 | SLVT share | at most 25% of cells | 7.6% (8,603 of 112,787) | 027 |
-| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk, shift simulation passes | 027 |
+| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk, shift simulation passes; the mended RTL's CI placement has chains of 969 or 970 flops and passes the same checks | 027 and CI at fe0cecb |
 | Clock port skew, mclk | at most 46.85 ps from the mean | 83.4 ps at SS, 15 of 3,113 registers over | 027, open |
 | Clock slew | at most 60 ps at TT | 40.46 ps | 027 |
 | Signal slew and capacitance | per Liberty | 390 pins over slew at SS (worst `rd_half_data[13]` D 0.702 ns), 4 over capacitance | 027, open |
@@ -77,13 +77,14 @@ Closed:
 - Static drop, drc, lvs and clock-pin slew pass at sign-off with the grid of run 024 and the clock tree of run 023 (run 027, old RTL).
 - Placement, macros, grid, power, corners, parasitics, sdc, constrained and exceptions checks pass (run 027, old RTL).
 - The cell count and the degraded rate are settled in the specification.
-- CI_LINE
+- CI passes 10 of 10 steps on a clean clone at fe0cecb, with an empty HOME (function step 255 s, flow step 945 s); the floorplan step reads OPEN on its pending row, and later commits change only documents and run records.
 
 Open, each with its row in `signoff/pending`:
 
 - Partial writes of distinct lines at 4.24 cycles a line against 4 (`mdp:bench:run/test=rmw,drain_rate`, design review L4). The lines wait for the drain's D0 while every slot stays held.
 - Coverage and the mutant check cannot run while that bench run fails (`mdp:coverage:run`, `mdp:mutants:run`); gate-level simulation is blocked in the same way at sign-off. Probes with the run left out pass both.
-- A layout of the mended RTL: placement only so far (run 030). Until it is laid out, the equivalence, gate-level and every layout check stand on the old RTL.
+- The mended RTL starts at 56.78% utilization in the outline fixed at RTL freeze, against 54% (`floorplan:start_utilization`, read by the project's floorplan check, which prints it as OPEN).
+- A layout of the mended RTL: through the clock tree only so far (run 030), with the write buffer's data pins the worst paths at placement. Until it is laid out, the equivalence, gate-level and every layout check stand on the old RTL.
 - Setup at SS on an input port's path into the drain's response count (`mdp:slack:setup/func/*`, run 027).
 - Hold at FF and SS (`mdp:slack:hold/*`, run 027).
 - Clock port skew, and skew and insertion over the clock report's targets (`mdp:clocks:port_skew/*`, run 027).
