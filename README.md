@@ -20,7 +20,7 @@ The final database of run 027 (edf118e), drawn by `QT_QPA_PLATFORM=offscreen DB=
 
 ## Status
 
-The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. No layout of this RTL has been made yet. Its synthesis, placement and clock tree are judged in run 030, and the next full pass from an empty build folder lays it out. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes. The bench figures come from the bench at 0d3de59 and later, which gives the same figures.
+The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. No layout of this RTL has been made yet. Its synthesis, placement and clock tree are judged in run 030, and the next full pass from an empty build folder lays it out. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes, unless its Run column names run 030. The bench figures come from the bench at 0d3de59, and the CI run at fe0cecb printed the same (2.0, 2.0, 5, 7.24, partial writes 4.244).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
