@@ -80,8 +80,10 @@ The floorplan's utilization rose from 53.86% to 56.78% and the placer's from
 61.81% to 65.25%, and 444 nets cross the keep-out against 426.
 
 The same build folder was taken on through the clock tree stage at eight
-threads (its global route was still running at the landing and is not
-reported). The tree stage's repairs brought setup to -58.4 ps (TNS -14.53
+threads, and the first session of the global route read -678.8 ps (TNS
+-408.65 ns, no overflow) against -256.1 ps (TNS -113.80 ns) for run 029's
+old RTL; its repair session was still running at the landing and is not
+reported. The tree stage's repairs brought setup to -58.4 ps (TNS -14.53
 ns) against -37.4 ps (TNS -2.34 ns) for run 029's old RTL, and its hold
 repair stopped on RSZ-0064 with 4,983 endpoints found and 280 buffers,
 leaving -14.7 ps at SS and -21.2 ps at FF (run 029: met, with 4,080
