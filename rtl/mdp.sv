@@ -125,10 +125,15 @@ module mdp
     .rst_n_out (cfg_rst_sync_n)
   );
 
-  // The sweep record survives either reset alone and is cleared only when both are held
-  // together, as at power-up, so that a sweep cut off by mrst_n can be resumed.
-  logic cfg_rst_mclk_n;
-  logic record_rst_n;
+  // The sweep record survives either reset alone, so that a sweep cut off by mrst_n can be
+  // resumed. It is cleared only once both synchronized resets have been low at 45 edges in a
+  // row. Both synchronizers have two stages, so an overlap of the raw resets shorter than 43
+  // cycles keeps the record and one of 46 cycles or more, as at power-up, clears it.
+  localparam int RECORD_CLEAR_EDGES = 45;
+
+  logic                          cfg_rst_mclk_n;
+  logic [RECORD_CLEAR_EDGES-1:0] both_reset_run;  // thermometer of edges with both resets low
+  logic                          record_rst_n;
 
   mdp_reset_sync u_record_reset (
     .clk       (mclk),
@@ -137,7 +142,15 @@ module mdp
     .rst_n_out (cfg_rst_mclk_n)
   );
 
-  assign record_rst_n = rst_n || cfg_rst_mclk_n;
+  // A shift register rather than a count, so that it is known after 45 edges from any state.
+  always_ff @(posedge mclk) begin
+    if (mrst_sync_n || cfg_rst_mclk_n)
+      both_reset_run <= '0;
+    else
+      both_reset_run <= {both_reset_run[RECORD_CLEAR_EDGES-2:0], 1'b1};
+  end
+
+  assign record_rst_n = !both_reset_run[RECORD_CLEAR_EDGES-1];
 
   // REGION TABLE INITIALIZATION
   logic       active;                 // initialized; every port may work

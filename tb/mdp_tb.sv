@@ -3665,7 +3665,25 @@ module mdp_tb;
       ready_seen_after_release = 0;
     endtask
 
+    // cfg_rst_n for exactly its minimum length, falling just after a cfg_clk edge. With
+    // after > 0 it falls at the first cfg_clk edge after that many mclk cycles, otherwise at once.
+    static task automatic cfg_min_pulse(int after);
+      if (after > 0) begin
+        clocks(after);
+        @(posedge cfg_clk);
+      end
+      #0.1;
+      cfg_rst_n = 0;
+      u_regs.abandon();
+      repeat (CFG_RST_MIN) @(posedge cfg_clk);
+      #0.1;
+      cfg_rst_n = 1;
+    endtask
+
     // A sweep from r = 8 to r = 4 cut off by mrst_n, then the register map's restore.
+    // In the second round cfg_rst_n falls 10 cycles into mrst_n, and in the third with it,
+    // each for its minimum length. Neither overlap reaches 43 cycles, so the record is kept.
+    // Both resets held together for 48 cycles at the end clear it.
     static task automatic run_sweep_reset();
       ref_desc_t wide = make_desc(2, 0, 16, 16, 16, 32, 32);
       int regions [3] = '{30, 31, 32};
@@ -3702,7 +3720,16 @@ module mdp_tb;
         if (err)
           tb_fail($sformatf("sweep of region %0d refused", region));
         clocks(delay);
-        sweep_reset(MRST_MIN_CYCLES);
+        if (k == 0) begin
+          sweep_reset(MRST_MIN_CYCLES);
+        end else begin
+          if (k == 2)
+            @(posedge cfg_clk);
+          fork
+            sweep_reset(MRST_MIN_CYCLES);
+            cfg_min_pulse(k == 1 ? 10 : 0);
+          join
+        end
         wait_init();
 
         // restore: the record names the region and both descriptors
@@ -3770,6 +3797,24 @@ module mdp_tb;
         plain_settings();
       end
       check_counters("sweep reset");
+
+      // both resets held together for the minimum length of mrst_n, as at power-up
+      fork
+        sweep_reset(MRST_MIN_CYCLES);
+        begin
+          cfg_rst_n = 0;
+          u_regs.abandon();
+          clocks(MRST_MIN_CYCLES + 2);
+          cfg_rst_n = 1;
+        end
+      join
+      wait_init();
+      expect_reg(REG_SWEEP_RECORD, 32'h0, '1, "SWEEP_RECORD after both resets together");
+      expect_reg(REG_SWEEP_LOW, 32'h0, '1, "SWEEP_LOW after both resets together");
+      /* verilator unroll_disable */
+      for (int n = 0; n < 4; n++)
+        expect_reg(REG_SWEEP_RETIRED + 12'(4 * n), 32'h0, '1, "SWEEP_RETIRED after both resets together");
+      plain_settings();
       case_end();
     endtask
 
