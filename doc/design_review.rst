@@ -173,7 +173,7 @@ has its bench case.
    * - L5
      - An ``mrst_n`` in mid-sweep cleared the sweep registers and ended the steps in flight, which are written out of pointer order, so nothing told which lines of the region had been rewritten, and the register map's restore left 47 to 54 of 240 lines poisoned or in the old layout
      - serious
-     - The sweeper keeps a record through ``mrst_n`` (lowest unwritten offset, a mask of written steps in the 64 lines above it, region, both descriptors), cleared only by both resets together. SWEEP_CMD bit 1 resumes from the record and skips written lines. The pointer waits when it is 64 lines ahead of the lowest unwritten step
+     - The sweeper keeps a record through ``mrst_n`` (an offset L below which every step has been written, a mask of written steps in the 64 lines from L, region, both descriptors), cleared only by both resets held together for 46 cycles or more. SWEEP_CMD bit 1 resumes from the record and skips written lines. The pointer waits when it is 64 lines ahead of L
      - ``sweep_reset``
    * - L6
      - SWEEP_STATUS showed done once the last step was allocated, before any step was written, so bit 2 could still change after done, and busy and done both read 0 for one cycle at the close

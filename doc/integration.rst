@@ -167,8 +167,10 @@ must program them again before traffic resumes. With ``test_mode`` high
 the synchronizers are bypassed.
 
 At power-up both resets must be held together for at least 48 ``mclk``
-cycles with ``mclk`` running. That is the only event that clears the
-sweep record, which lets firmware finish a sweep cut off by ``mrst_n``.
+cycles with ``mclk`` running, which clears the sweep record. Only an
+overlap of 46 cycles or more clears it, and one shorter than 43 keeps it,
+so that firmware can finish a sweep cut off by ``mrst_n`` even when
+``cfg_rst_n`` falls during it.
 
 The 48 cycles cover the synchronizer, the reset distribution and the
 clock gates (7 cycles) and let a register bridge acknowledge sent just

@@ -539,13 +539,14 @@ next cycle when ``host_rrsp_ready`` is high.
 
 Let E0 be the cycle in which ``dfi_rddata_valid`` is high with the first
 half of the line's burst (beats 0 to 7), and E1 the cycle with the second
-half. When the syndromes are zero and the host port is free, beat 0 is
-offered in E5 and beat 1 in E6. The port is free when no response is
-offered in E4, or when beat 1 of the response offered transfers in E4.
-Behind the response on the port the block holds one spare response. A
-line whose port is not free, while the spare is empty, is loaded into the
-spare in E4 and offered in the cycle after the other response's beat 1
-transfers. The no-error latency of 5 cycles is planned, against a limit of 7. A read
+half. When the syndromes are zero, the spare is empty and the host port
+is free, beat 0 is offered in E5 and beat 1 in E6. The port is free when
+no response is offered in E4, or when beat 1 of the response offered
+transfers in E4. Behind the response on the port the block holds one spare
+response. A line whose port is not free, while the spare is empty, is
+loaded into the spare in E4 and offered in the cycle after the other
+response's beat 1 transfers. The spare also takes a buffered line while
+the port is busy. The no-error latency of 5 cycles is planned, against a limit of 7. A read
 that needs correction, a retry, or a host port blocked by
 ``host_rrsp_ready`` takes longer (see `Buffered reads`_).
 
@@ -586,9 +587,11 @@ Client updates
 
 A client update replaces one field of one line. The three ports share one
 client queue of 128 entries and enter it in acceptance order. A port's
-ready is low while the queue is full. Because the queue takes one update a
-cycle, a port's ready can also be low while updates from the other ports
-enter it. Each update is read back from the queue and becomes a field
+ready is low while the queue is full. Each port holds one accepted update
+until it enters the queue, and its ready is low meanwhile, so a port takes
+at most one update every 2 cycles. The queue takes one update a cycle,
+oldest first, and none in a cycle in which an update is read from it. Each
+update is read back from the queue and becomes a field
 merge: a DRAM read, correction, the new field value and a DRAM write. A
 later update to a line whose tail entry is a merge whose drain has not
 started is folded into that merge instead. A later value of one field
@@ -780,8 +783,8 @@ at once and no line is re-encoded. Lines below S are taken to be already in
 the new layout.
 
 Steps are written in the order in which the scheduler commands them, not
-in pointer order. The sweeper therefore keeps the lowest offset L whose
-step has not been written, and flags the written steps of the 64 lines
+in pointer order. The sweeper therefore keeps an offset L below which
+every step has been written, and flags the written steps of the 64 lines
 from L on. P runs at most 64 lines ahead of L. This sweep record is kept
 through ``mrst_n``, so that a sweep cut off by the reset can be resumed
 (see `Resets`_ and "Davenport-MDP register map", section "Sweep record").
@@ -835,9 +838,9 @@ reference model package holds the three patterns as ``REF_POISON_R8``,
 Buffered reads
 ~~~~~~~~~~~~~~
 
-A host read that needs correction, or whose line finds the host port busy
-and the spare response taken, is held in its slot of the read/merge buffer
-and sent later, corrected.
+A host read that needs correction, or whose line finds the spare response
+taken, is held in its slot of the read/merge buffer and sent later,
+corrected.
 Buffered host reads are sent in E0 order and ahead of field merges and
 partial writes. A line that arrives on the bypass path while a buffered one
 is waiting still leaves first when the port is free. To bound the wait, the
@@ -940,9 +943,12 @@ DRAM afterwards. The descriptors and region table return to their reset
 state, so firmware must program the layouts again before traffic resumes.
 
 The sweep record (SWEEP_RECORD, SWEEP_LOW and SWEEP_RETIRED_n) keeps its
-value through either reset alone. It is cleared only when both resets are
-held together for at least 48 ``mclk`` cycles with ``mclk`` running, as
-they must be at power-up. A sweep step counts as written in the record at
+value through either reset alone and through an overlap of the two shorter
+than 43 ``mclk`` cycles. Both resets held together for 46 ``mclk`` cycles
+or more with ``mclk`` running clear it, as at power-up, where they must be
+held together for at least 48. A sweep cut off by a reset that clears the
+record cannot be resumed, and its region then holds lines of both layouts.
+A sweep step counts as written in the record at
 the edge at which the second half of its burst has been on the DFI, so a
 step cut off by the reset is not flagged. Its line then holds the old
 layout, or is undefined when the reset cut its burst. The resumed sweep

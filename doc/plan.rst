@@ -118,9 +118,9 @@ The no-error latency is 5 cycles against the limit of 7. The two spare
 cycles are held for the syndrome trees and the crossbar and are used only
 when a timing report shows the need. A line takes the bypass only when it
 is a host read, its syndromes are zero, its burst is complete and does not
-match the poison burst, and the host port is free as defined in the
-interface, section "Host read", or its spare response register is empty.
-The spare takes the line while the port still offers another, so that the
+match the poison burst, and the spare response register is empty. The
+line is offered in E5 when the host port is free, and otherwise waits in
+the spare. The spare takes the line while the port still offers another, so that the
 load decision reads only registers and ``host_rrsp_ready`` steers the
 response registers alone. Every other line stays in its slot of the
 read/merge buffer and leaves through the drain.
@@ -365,15 +365,17 @@ request held longer looks up its descriptor again. The old and new
 descriptors stay in use until the last step retires.
 
 The sweep ends, and SWEEP_STATUS shows done, once the window has closed
-and the retired watermark L has reached 0x1000000. L is the lowest offset
-whose step has not had its burst sent in full. The sweeper keeps the
+and the retired watermark L has reached 0x1000000. Every step below L has
+had its burst sent in full. The sweeper keeps the
 offset modulo 64 of each slot that holds a step, carries it from W2 with
 the write to W6, and sets that line's flag in a 64-bit mask there. L moves
 up one line a cycle over set flags and clears them. P stalls while it is
 64 lines ahead of L. The region, the old and new descriptor, L, the mask
-and the poison flag form the sweep record, which only a power-up reset
-(``mrst_n`` and ``cfg_rst_n`` together, with ``cfg_rst_n`` synchronized
-into ``mclk`` by ``u_record_reset``) clears. A resume starts P at L and
+and the poison flag form the sweep record. It is cleared once the
+synchronized ``mrst_n`` and ``cfg_rst_n`` (the latter synchronized into
+``mclk`` by ``u_record_reset``) have both been low at 45 edges in a row,
+which an overlap of the raw resets of 46 cycles or more, as at power-up,
+always gives and one shorter than 43 never does. A resume starts P at L and
 moves P past flagged lines without a step.
 
 A descriptor is in use while a region table entry, a running sweep or a

@@ -25,7 +25,8 @@ Access rules
   bridge and leaves every register as it is. The sweep record
   (SWEEP_RECORD, SWEEP_LOW and SWEEP_RETIRED_n) is the exception: it keeps
   its value through either reset alone and takes its reset value only
-  when both resets are held together.
+  when both resets are held together for long enough ("Davenport-MDP
+  interface", section "Resets").
 * An access to REGION_DESC, DESC_COMMIT or SWEEP_CMD waits until the
   region table has been initialized after ``mrst_n`` (STATUS
   ``init_done``). Every other register answers during initialization.
@@ -158,7 +159,7 @@ Register summary
      - SWEEP_LOW
      - RO
      - 0
-     - Lowest offset of the recorded sweep whose step has not been written
+     - Offset below which every step of the recorded sweep has been written
    * - 0x070 + 4n
      - SWEEP_RETIRED_n
      - RO
@@ -413,7 +414,7 @@ Fields
      - 24:0
      - low
      - 0
-     - L, the lowest offset of the recorded sweep whose step has not been written. 0x1000000 once every step has been written
+     - L. Every step of the recorded sweep below L has been written, and SWEEP_RETIRED_n flag the written steps from L on. 0x1000000 once every step has been written
    * - SWEEP_RETIRED_n
      - 15:0
      - retired
@@ -555,7 +556,7 @@ Sweep record
 The sweep record lets a sweep cut off by ``mrst_n`` be finished
 afterwards. It is loaded when a sweep's window opens and holds the region,
 the old and new descriptor, the watermark L in SWEEP_LOW and the written
-steps above L in SWEEP_RETIRED_n. A step counts as written once its burst
+steps from L on in SWEEP_RETIRED_n. A step counts as written once its burst
 has been sent in full on the DFI. Because the scheduler may write steps in
 any order, single lines above L can be written before L. P runs at most 64
 lines ahead of L, so the step for line L + 64 waits until the step for L
@@ -757,7 +758,7 @@ Restore the layouts after a reset
    bit 1 is set, then read bit 2 as after any sweep. Traffic to R may
    start again.
 
-When bit ``interrupted`` is clear, a sweep that had not reported done
+When bit ``interrupted`` is clear after ``mrst_n`` alone, a sweep that had not reported done
 before the reset either ended, and SWEEP_RECORD then names its region and
 new descriptor, or its window had not opened, and it changed no line.
 

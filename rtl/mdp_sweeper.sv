@@ -182,8 +182,9 @@ module mdp_sweeper #(
   end
 
   // RETIRED WATERMARK
-  // L is the lowest offset whose step has not retired, and record_retired flags the
-  // retired lines of L to L + SPAN - 1 by offset modulo SPAN.
+  // Every step below L has retired, and record_retired flags the retired lines of L to
+  // L + SPAN - 1 by offset modulo SPAN. L moves up over flagged lines only while the
+  // pointer is ahead of it, so it can stay on a flagged line.
   logic [SPAN-1:0] retired_next;
 
   assign low_advance = ahead != '0 && record_retired[record_low[5:0]];
