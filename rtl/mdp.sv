@@ -127,11 +127,14 @@ module mdp
 
   // The sweep record survives either reset alone, so that a sweep cut off by mrst_n can be
   // resumed. It is cleared only once both synchronized resets have been low at 45 edges in a
-  // row. Both synchronizers have two stages, so an overlap of the raw resets shorter than 43
-  // cycles keeps the record and one of 46 cycles or more, as at power-up, clears it.
+  // row. Both synchronizers have two stages and are compared in one register, so an overlap of
+  // the raw resets shorter than 43 cycles keeps the record and one of 46 cycles or more, as at
+  // power-up, clears it. The register keeps the reset pins, which reach the compare directly
+  // under test_mode, off the thermometer's 45 flops.
   localparam int RECORD_CLEAR_EDGES = 45;
 
   logic                          cfg_rst_mclk_n;
+  logic                          both_reset_low;  // both synchronized resets low, a cycle late
   logic [RECORD_CLEAR_EDGES-1:0] both_reset_run;  // thermometer of edges with both resets low
   logic                          record_rst_n;
 
@@ -142,9 +145,13 @@ module mdp
     .rst_n_out (cfg_rst_mclk_n)
   );
 
+  always_ff @(posedge mclk) begin
+    both_reset_low <= !mrst_sync_n && !cfg_rst_mclk_n;
+  end
+
   // A shift register rather than a count, so that it is known after 45 edges from any state.
   always_ff @(posedge mclk) begin
-    if (mrst_sync_n || cfg_rst_mclk_n)
+    if (!both_reset_low)
       both_reset_run <= '0;
     else
       both_reset_run <= {both_reset_run[RECORD_CLEAR_EDGES-2:0], 1'b1};
