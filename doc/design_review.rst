@@ -138,8 +138,8 @@ Changes after layout
 These faults were found in simulation after the block had been laid out,
 and L7 in the timing of the mended RTL's placement. The fixes of L1, L3
 and L4 change the drain and write buffer schedule of the plan, L5 adds
-state that survives ``mrst_n``, and L7 adds a response register. Each fix
-has its bench case.
+state that survives ``mrst_n``, L7 adds a response register, and L8
+changes when the state of L5 is cleared. Each fix has its bench case.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +185,8 @@ has its bench case.
      - serious
      - A spare response register behind the port's registers takes a line while the port still offers another, so the port's free signal comes from a flop and ``host_rrsp_ready`` steers only the response registers. The no-error latency stays 5 cycles
      - every bench run, and an assertion that no line loads into a full spare
+   * - L8
+     - The sweep record was cleared in any cycle in which both synchronized resets were low. A ``cfg_rst_n`` of its minimum length 10 cycles into an ``mrst_n`` in mid-sweep cleared it, and the restore then took re-encoded lines for untouched ones: in the bench's case 96 of 240 lines were lost
+     - serious
+     - The record is cleared once both synchronized resets, compared in one register, have been low at 45 edges in a row. An overlap shorter than 43 cycles keeps it, and one of 46 cycles or more, as at power-up, clears it
+     - ``sweep_reset``

@@ -332,6 +332,16 @@ Stages not yet reached are left empty.
      - not routed
      - 58.83% at the floorplan, 60.55% placed (bf14647)
      - 105,878 synthesized (bf14647)
+   * - 032 sweep record's reset
+     - fb930e4, empty build folder; then efd10db in another
+     - the global route's repair session at fb930e4 (stopped in its hold repair)
+     - -0.0113 placed, -0.0247 after the tree, -0.0542 on the global routes after two setup rounds (fb930e4)
+     - -0.17, -1.25 and -10.89 (fb930e4)
+     - after the tree: SS +0.0162, FF +0.0029 (2,518 buffers); global routes before the hold repair: SS -0.0804, FF -0.0881 (fb930e4)
+     - 0 (fb930e4)
+     - not routed
+     - 59.02% at the floorplan, 60.10% placed (fb930e4)
+     - 106,278 synthesized (fb930e4), 105,913 (efd10db)
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -418,7 +428,10 @@ without it, to judge the chains stitched by clock leaf and the unbounded
 hold repair. Run 030 synthesized and placed the RTL mended for the design
 review's faults L1 to L6. Run 031 placed the RTL after the write buffer's
 data were selected ahead of the D0 start and after the spare response
-register, in build folders of their own.
+register, in build folders of their own. Run 032 took the RTL with the
+sweep record's new reset (fb930e4) from an empty build folder into the
+global route's repair session, and the RTL with its compare registered
+(efd10db) from another empty build folder on from there.
 
 The status of the block as the README told it up to run 021, with the
 open items of that time, is kept in "Davenport-MDP run history".
@@ -453,3 +466,4 @@ Records:
 * "Run 029: a routing halo at the keep-out, and the hold repair unbounded (trial)"
 * "Run 030: the mended RTL, synthesis timing and placement"
 * "Run 031: write buffer data ahead of the D0 start, and the third partial write schedule"
+* "Run 032: the sweep record's reset, and a pass to the global routes"
