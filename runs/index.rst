@@ -334,13 +334,13 @@ Stages not yet reached are left empty.
      - 105,878 synthesized (bf14647)
    * - 032 sweep record's reset
      - fb930e4, empty build folder; then efd10db in another
-     - the global route's repair session at fb930e4 (stopped in its hold repair)
-     - -0.0113 placed, -0.0247 after the tree, -0.0542 on the global routes after two setup rounds (fb930e4)
-     - -0.17, -1.25 and -10.89 (fb930e4)
-     - after the tree: SS +0.0162, FF +0.0029 (2,518 buffers); global routes before the hold repair: SS -0.0804, FF -0.0881 (fb930e4)
+     - the global route stage at fb930e4; the clock tree stage at efd10db
+     - -0.0113 placed, -0.0247 after the tree, -0.0542 on the global routes after two setup rounds and -0.2443 after the hold repair (fb930e4); -0.0103 placed, -0.0257 after the tree (efd10db)
+     - -0.17, -1.25, -10.89 and -133.75 (fb930e4); -0.47 and -0.08 (efd10db)
+     - after the tree: SS +0.0162, FF +0.0029 (2,518 buffers); global routes before the hold repair SS -0.0804, FF -0.0881, after it (855 buffers) SS +0.0016, FF -0.0168 (fb930e4); after the tree SS +0.0194, FF +0.0072 (2,739 buffers, efd10db)
      - 0 (fb930e4)
      - not routed
-     - 59.02% at the floorplan, 60.10% placed (fb930e4)
+     - 59.02% at the floorplan, 60.10% placed (fb930e4); 58.89%, 60.00% (efd10db)
      - 106,278 synthesized (fb930e4), 105,913 (efd10db)
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the

@@ -20,7 +20,7 @@ The final database of run 027 (edf118e), drawn by `QT_QPA_PLATFORM=offscreen DB=
 
 ## Status
 
-The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. Run 031 then changed it for timing with the behaviour kept cycle for cycle (the write buffer's data selected ahead of the drain's D0 start, drain start terms from registers, FIFO fill levels), added a spare response register so that `host_rrsp_ready` no longer reaches the drain (L7), and merged a third attempt at the partial write rate (4.031 cycles a line against 4). The sweep record is now cleared only once both resets have been held together for 45 cycles, so that a `cfg_rst_n` during an `mrst_n` keeps it (L8; 9c6a542, with the compare registered in efd10db). No layout of the current RTL has been routed: run 032 took fb930e4 through the global route stage and its repairs, and efd10db from an empty build folder as far as the stage named in the table. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes, unless its Run column names run 031 or 032. The bench figures come from the bench at efd10db.
+The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. Run 031 then changed it for timing with the behaviour kept cycle for cycle (the write buffer's data selected ahead of the drain's D0 start, drain start terms from registers, FIFO fill levels), added a spare response register so that `host_rrsp_ready` no longer reaches the drain (L7), and merged a third attempt at the partial write rate (4.031 cycles a line against 4). The sweep record is now cleared only once both resets have been held together for 45 cycles, so that a `cfg_rst_n` during an `mrst_n` keeps it (L8; 9c6a542, with the compare registered in efd10db). No layout of the current RTL has been routed: run 032 took fb930e4 through the global route stage and its repairs, and efd10db from an empty build folder through the clock tree stage. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes, unless its Run column names run 031 or 032. The bench figures come from the bench at efd10db.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,19 +35,19 @@ The block is not signed off, and the RTL has changed since its last layout. Afte
 | Mutants caught | at least 85%, and 70% in control logic | blocked by the failing partial write run; with that run left out, 26 of 30 and 19 of 20 | probe at 4a352c1, open |
 | Cell count | 184,000 in the locked limits, twice the corrected estimate of about 92,000 (the requirements say about 50,000) | 105,913 after synthesis of the current RTL (efd10db; 106,278 at fb930e4, 96,569 before the mends); 112,787 final in run 027 | 032 and 027 |
 | Clocks | mclk 0.937 ns in func, cfg_clk 10 ns, every clock 10 ns in shift, uncertainty 28 ps setup and 8 ps hold | as constrained, and the sdc check passes | 027 |
-| Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met; the RTL of fb930e4 reads -11.3 ps at placement (TNS -0.17 ns), -24.7 ps after the clock tree stage (TNS -1.25 ns), and -54.2 ps on the global routes after both setup rounds (TNS -10.9 ns, before the hold repair), in the flow's view with the test controls free | 027 and 032, open |
-| Hold | no negative slack | -22.2 ps at FF on 123 endpoints, -14.9 ps at SS and -17.9 ps at TT on one, func and shift; the RTL of fb930e4 met hold after the tree (SS +16.2 ps, FF +2.9 ps, 2,518 buffers) and read -80.4 ps (SS) and -88.1 ps (FF) on the global routes before the hold repair | 027 and 032, open |
+| Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met; the current RTL (efd10db) reads -10.3 ps at placement (TNS -0.47 ns) and -25.7 ps after the clock tree stage (TNS -0.08 ns); the RTL of fb930e4 read -11.3 ps at placement, -24.7 ps after the tree, -54.2 ps on the global routes after both setup rounds (TNS -10.9 ns), and -244.3 ps (TNS -133.7 ns) after the hold repair there, in the flow's view with the test controls free; long clock wires on the global routes (run 032's record) are the lead cause | 027 and 032, open |
+| Hold | no negative slack | -22.2 ps at FF on 123 endpoints, -14.9 ps at SS and -17.9 ps at TT on one, func and shift; the current RTL met hold after the tree (SS +19.4 ps, FF +7.2 ps, 2,739 buffers); the RTL of fb930e4 read -80.4 ps (SS) and -88.1 ps (FF) on the global routes before the hold repair and +1.6 ps and -16.8 ps after it (855 buffers) | 027 and 032, open |
 | Port budgets | DFI and scheduler 375 ps, clients 420 ps, host and others 470 ps, register port 5 ns, every port 3 ns in shift, with BUFx4 drivers and 10 fF loads | output setup and hold met, every port buffered | 018 |
 | Static IR drop | at most 3% per rail at SS, 3 mW for each SRAM | VDD 1.85%, VSS 2.03% | 027 |
 | Power | none, measured at SS on the workload | 78.0 mW (on the old workload's traffic) | 027 |
 | Routing layers | signals up to M7, supply up to M9 | signal wires within M1 to M7 (floorplan check) | 018 |
 | Bench at gate level | every run passes | passed on the synthesized and the final netlist of the old RTL; blocked for the mended RTL by the failing partial write run | 027, open |
 | Netlist against synthesis and RTL | proved equal | equiv proved, rtl passes with 236 of 43,462 compare points resting on 20,000 random cycles (old RTL) | 027 |
-| Utilization | 54% at the start, at most 65% placed | 53.85% and 62.16% after layout (old RTL); the RTL of fb930e4 starts at 59.02% in the same outline, and reads 60.10% placed in the floorplan check | 027 and 032, open |
+| Utilization | 54% at the start, at most 65% placed | 53.85% and 62.16% after layout (old RTL); the current RTL (efd10db) starts at 58.89% in the same outline, and reads 60.00% placed in the floorplan check | 027 and 032, open |
 | Outline | 1.3:1, long side south | passes the floorplan check | 027 |
 | Outline area | at most 42,300 um2, the outline at RTL freeze | 42,230.2 um2 (234.144 x 180.36 um), fixed in the settings | 027 |
 | SLVT share | at most 25% of cells | 7.6% (8,603 of 112,787) | 027 |
-| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk, shift simulation passes; the placement of fb930e4 has 15 chains of 1,020 flops and one of 84 and passes the floorplan check's chain items | 027 and 032 |
+| Scan | 16 chains, no chain mixing clocks | 15 mclk chains of 895 or 896 flops and one of 84 on cfg_clk, shift simulation passes; the placement of efd10db has 14 chains of 1,020 flops, one of 1,021 and one of 84, and passes the floorplan check's chain items | 027 and 032 |
 | Clock port skew, mclk | at most 46.85 ps from the mean | 83.4 ps at SS, 15 of 3,113 registers over | 027, open |
 | Clock slew | at most 60 ps at TT | 40.46 ps | 027 |
 | Signal slew and capacitance | per Liberty | 390 pins over slew at SS (worst `rd_half_data[13]` D 0.702 ns), 4 over capacitance | 027, open |
@@ -80,14 +80,14 @@ Closed:
 - Static drop, drc, lvs and clock-pin slew pass at sign-off with the grid of run 024 and the clock tree of run 023 (run 027, old RTL).
 - Placement, macros, grid, power, corners, parasitics, sdc, constrained and exceptions checks pass (run 027, old RTL).
 - The cell count and the degraded rate are settled in the specification.
-- CI passes 10 of 10 steps on a clean clone at fb930e4, with an empty HOME (function step 368 s, flow step 1,251 s, about 28 minutes in all); the floorplan step reads OPEN on its pending row.
+- CI passes 10 of 10 steps on a clean clone at f2ac469, with an empty HOME (function step 352 s, flow step 1,140 s, about 26 minutes in all); the floorplan step reads OPEN on its pending row, and later commits change only documents and run records.
 
 Open, each with its row in `signoff/pending`:
 
 - Partial writes of distinct lines at 4.031 cycles a line against 4 (`mdp:bench:run/test=rmw,drain_rate`, design review L4), after three attempts at the schedule (runs 030 and 031). At 4 cycles a line the write buffer is busy in every cycle, and the cycles still lost lie at the ends of the measured window, where every slot is held by a line waiting for D0. At 64 tracked lines partial writes pass (3.780) and sweep steps miss (4.409), which the bench does not run.
 - Coverage and the mutant check cannot run while that bench run fails (`mdp:coverage:run`, `mdp:mutants:run`); gate-level simulation is blocked in the same way at sign-off. Probes with the run left out pass both.
 - The current RTL starts at 58.83% utilization in the outline fixed at RTL freeze, against 54% (`floorplan:start_utilization`, read by the project's floorplan check, which prints it as OPEN).
-- A layout of the current RTL: run 032 took fb930e4 through the global route stage, and efd10db from an empty build folder as far as its record says. Neither has been routed in detail or judged by the sign-off command, so the equivalence, gate-level and every layout check stand on the old RTL.
+- A layout of the current RTL: run 032 took fb930e4 through the global route stage, and efd10db from an empty build folder through the clock tree stage. On fb930e4's global routes a few clock wires ran far longer than the tree stage had estimated (one register clocked 834 ps after the edge against 504 to 589 ps at the tree stage), and the hold repair there took setup from -54.2 to -244.3 ps, so the next pass has to mend the clock wires before its detailed route. Neither has been routed in detail or judged by the sign-off command, so the equivalence, gate-level and every layout check stand on the old RTL.
 - Setup at SS on an input port's path into the drain's response count (`mdp:slack:setup/func/*`, run 027). The spare response register of run 031 takes `host_rrsp_ready` off those paths; it is judged on the global routes of fb930e4 only (run 032).
 - Hold at FF and SS (`mdp:slack:hold/*`, run 027).
 - Clock port skew, and skew and insertion over the clock report's targets (`mdp:clocks:port_skew/*`, run 027).
@@ -104,7 +104,7 @@ The project needs the `signoff` command, which is the project's sign-off (only S
 
 ## Build
 
-`make` builds the GDS. Each stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and runs again only when the content of its inputs changes. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route (at most 20 iterations), ECO, final and GDS. Detailed routing runs at 12 threads and peaked at 41.3 GB in run 027, so nothing heavy may run beside it on a 47 GB machine. A pass from empty takes about 4 hours (run 021), and the global route stage's hold repair, now unbounded, took 79 minutes with its setup repairs at six threads (run 029).
+`make` builds the GDS. Each stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and runs again only when the content of its inputs changes. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route (at most 20 iterations), ECO, final and GDS. Detailed routing runs at 12 threads and peaked at 41.3 GB in run 027, so nothing heavy may run beside it on a 47 GB machine. A pass from empty takes about 4 hours (run 021), and the global route stage's hold repair, now unbounded, took 79 minutes with its setup repairs at six threads (run 029). In run 032 the same session took 170 minutes: 52 for its first repair, 34 for the two setup rounds and 73 for the hold repair, which cost 190 ps of setup.
 
 The ECO round on the routed database runs with `ECO_ROUND=1` and is off by default (run 022). The kit update and its ECO are separate targets that start from a frozen final database without changing it: `make kit-update` writes the scaled extraction rules and checks the ban list, `make eco-kit` runs the whole ECO (extraction of the frozen routes with the kit's rules, replacements and repair in `eco-kit-repair`, guides and the incremental detailed route in `eco-kit-route`, fill and final timing in `eco-kit-final`), `make eco-checks` runs the ECO level's own checks, and `make handoff` writes the hand-off views of a build folder (GDS, LEF abstract, netlist, SPEF per corner, SDC of each mode, Liberty models at SS, TT and FF, each corner in a session of its own). None of their outputs is committed.
 
