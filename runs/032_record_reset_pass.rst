@@ -147,10 +147,16 @@ ps behind ``delaybuf_1_mclk`` for an 18.8 fF load, and ``clock_split_529``,
 ``clkbuf_3_5__f_u_codec.u_encoder.stage_clk`` for a 0.7 fF load. Both
 delays lie in the wires into those buffers, which the clock tree stage's
 estimate (M5 resistance) put far shorter. The encoder's twin gate branch,
-which clocks ``burst[174]``, arrived at 529.9 ps. So the hold misses on
-the global routes come from long clock wires to a few buffers rather than
-from the data paths, and the next pass has to find why those wires are
-long before it repairs hold.
+which clocks ``burst[174]``, arrived at 529.9 ps. The cells' places in the
+balanced database show both wires running round the keep-out, which spans
+(87.8, 0) to (146.3, 58.5) um: ``delaybuf_1_mclk`` stands at (86.3, 35.6)
+west of it and ``delaybuf_0_mclk`` at (112.1, 58.9) above it, and the
+encoder's leaf driver stands at (146.7, 40.2) east of it, with three of its
+split buffers beside it and ``clock_split_529`` at (123.0, 59.1) above it.
+So the hold misses on the global routes come from clock wires round the
+keep-out's north corners rather than from the data paths, and the next
+pass has to keep the tree's nets off those corners, or estimate them as
+routed, before it repairs hold.
 
 .. image:: units_032_place.png
 
