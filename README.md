@@ -86,7 +86,7 @@ Open, each with its row in `signoff/pending`:
 
 - Partial writes of distinct lines at 4.031 cycles a line against 4 (`mdp:bench:run/test=rmw,drain_rate`, design review L4), after three attempts at the schedule (runs 030 and 031). At 4 cycles a line the write buffer is busy in every cycle, and the cycles still lost lie at the ends of the measured window, where every slot is held by a line waiting for D0. At 64 tracked lines partial writes pass (3.780) and sweep steps miss (4.409), which the bench does not run.
 - Coverage and the mutant check cannot run while that bench run fails (`mdp:coverage:run`, `mdp:mutants:run`); gate-level simulation is blocked in the same way at sign-off. Probes with the run left out pass both.
-- The current RTL starts at 58.83% utilization in the outline fixed at RTL freeze, against 54% (`floorplan:start_utilization`, read by the project's floorplan check, which prints it as OPEN).
+- The current RTL starts at 58.89% utilization in the outline fixed at RTL freeze, against 54% (`floorplan:start_utilization`, read by the project's floorplan check, which prints it as OPEN).
 - A layout of the current RTL: run 032 took fb930e4 through the global route stage, and efd10db from an empty build folder through the clock tree stage. On fb930e4's global routes a few clock wires ran far longer than the tree stage had estimated (one register clocked 834 ps after the edge against 504 to 589 ps at the tree stage), and the hold repair there took setup from -54.2 to -244.3 ps, so the next pass has to mend the clock wires before its detailed route. Neither has been routed in detail or judged by the sign-off command, so the equivalence, gate-level and every layout check stand on the old RTL.
 - Setup at SS on an input port's path into the drain's response count (`mdp:slack:setup/func/*`, run 027). The spare response register of run 031 takes `host_rrsp_ready` off those paths; it is judged on the global routes of fb930e4 only (run 032).
 - Hold at FF and SS (`mdp:slack:hold/*`, run 027).
