@@ -158,6 +158,18 @@ keep-out's north corners rather than from the data paths, and the next
 pass has to keep the tree's nets off those corners, or estimate them as
 routed, before it repairs hold.
 
+A count over the databases' clock nets, by the sides of the keep-out on
+which their pins stand (west, east, or north above it), found 15 nets with
+pins on two sides in fb930e4's balanced database and 8 in efd10db's clock
+tree database. In efd10db they are the tree's nets ``clknet_1_1_0_mclk``
+(183.0 um half-perimeter) and ``mclk_trunk_net_4`` (119.2 um), the delay
+chain nets ``delaynet_0_mclk``, ``delaynet_1_mclk`` and
+``delaynet_30_mclk`` (41.7 to 94.2 um), the encoder's leaf
+``clknet_3_5__leaf_u_codec.u_encoder.stage_clk`` (48.0 um), a register
+leaf and one of the drain's hold register leaves. In fb930e4 the drain's
+entry clock nets at the keep-out's north-east corner were among them as
+well. The script is a probe and is not committed.
+
 .. image:: units_032_place.png
 
 The picture is drawn from ``4_place.odb`` of fb930e4 as the README's,
