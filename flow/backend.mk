@@ -8,7 +8,7 @@ final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 # CLOCK TREE
-$(eval $(call content_stamp,cts,flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC)))
+$(eval $(call content_stamp,cts,flow/cts.tcl flow/keepout_bridges.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC)))
 $(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/4_place.odb $(FLOW_STAMPS)/cts.sha
 	$(call flow_stage,5_1_cts,openroad -no_init -exit flow/cts.tcl)
 	$(call flow_stage,5_1_clocks,env CLOCK_STAGE=5_1_cts CLOCK_REPORT_ONLY=1 openroad -no_init -exit scripts/clock_report.tcl)

@@ -9,6 +9,10 @@
 # parasitics loaded, and lengthens the gate tree's delay chain while that brings the two closer at
 # SS and at FF. On run 012's global routes eight buffers took the setup miss at SS from -180.6 to
 # -83.0 ps and the hold miss at FF from -111.4 to -61.9 ps (TNS -171.5 to -16.8 ns).
+# Since the tree stage sets the register root's delay buffers on their loads at the centre, the
+# register root can arrive first: on run 033's global routes it led the gate root by 32.4 ps at SS
+# and 19.9 ps at FF. When both gaps are negative, the step lengthens instead a chain of its own,
+# mclk_regs_delay_*, between the trunk and the register root, at the root's place.
 
 set balance_tolerance 5e-12    ;# s, both gaps within it end the step
 set balance_max_buffers 16
@@ -74,11 +78,15 @@ proc balance_gate_tree {} {
   if {[llength $register_roots] != 1} {
     error "clock balance: expected one register root on [$trunk_net getName], found [llength $register_roots]"
   }
-  set register_root [get_pins [[[lindex $register_roots 0] getInst] getName]/Y]
+  set root_inst [[lindex $register_roots 0] getInst]
+  set register_root [get_pins [$root_inst getName]/Y]
   set register_sinks [clock_sinks $register_root 0]
 
   set master [$first getMaster]
   lassign [$first getLocation] x y
+  lassign [$root_inst getLocation] root_x root_y
+  set register_delays 0
+  set direction ""
   set lines {}
   for {set added 0} {1} {incr added} {
     set last [$block findInst [lindex $chain end]]
@@ -90,8 +98,8 @@ proc balance_gate_tree {} {
     foreach scene {slow fast} {
       lappend gaps [expr {[mean_arrival $scene $register_sinks $balance_sample] - [mean_arrival $scene $gate_sinks $balance_sample]}]
     }
-    lappend lines [format "clock balance: %2d buffers in the gate chain, register root later by %.1f ps at SS and %.1f ps at FF (%d and %d sinks)" \
-      [llength $chain] [expr {[lindex $gaps 0] * 1e12}] [expr {[lindex $gaps 1] * 1e12}] [llength $register_sinks] [llength $gate_sinks]]
+    lappend lines [format "clock balance: %2d buffers in the gate chain and %d ahead of the register root, register root later by %.1f ps at SS and %.1f ps at FF (%d and %d sinks)" \
+      [llength $chain] $register_delays [expr {[lindex $gaps 0] * 1e12}] [expr {[lindex $gaps 1] * 1e12}] [llength $register_sinks] [llength $gate_sinks]]
     puts [lindex $lines end]
 
     # SS and FF move by different amounts for each buffer (14 and 9 ps on run 012's global routes),
@@ -100,12 +108,36 @@ proc balance_gate_tree {} {
     set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
     if {$worst <= $balance_tolerance || $added >= $balance_max_buffers} break
     if {$added == 0} {
-      if {[tcl::mathfunc::min {*}$gaps] <= 0} break
+      if {[tcl::mathfunc::min {*}$gaps] > 0} {
+        set direction gate
+      } elseif {[tcl::mathfunc::max {*}$gaps] < 0} {
+        set direction register
+      } else {
+        break
+      }
     } else {
       set predicted [tcl::mathfunc::max {*}[lmap gap $gaps previous $previous_gaps {expr {abs(2 * $gap - $previous)}}]]
       if {$predicted >= $worst} break
     }
     set previous_gaps $gaps
+
+    # One more buffer between the trunk and the register root's chain, at the root's place.
+    if {$direction eq "register"} {
+      set pins [lmap pin [$trunk_net getITerms] { expr {[$pin isInputSignal] && [$pin getInst] ne $first ? $pin : [continue]} }]
+      set buffer [odb::dbInst_create $block $master mclk_regs_delay_$register_delays]
+      $buffer setLocation $root_x $root_y
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block mclk_regs_delay_net_$register_delays]
+      $new_net setSigType CLOCK
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $new_net
+      }
+      [$buffer findITerm A] connect $trunk_net
+      [$buffer findITerm Y] connect $new_net
+      incr register_delays
+      continue
+    }
 
     # One more buffer behind the chain's last, at the chain's place; legalisation moves it.
     set net [[$last findITerm Y] getNet]

@@ -175,6 +175,33 @@ for {set delay 0} {$delay < $gate_delays} {incr delay} {
 }
 $gate_root connect $driver_net
 
+# DELAY BUFFERS AT THEIR LOADS
+# The tree builder balances the trees' latencies with delaybuf_* buffers, placed on the way from
+# where it first rooted each tree, near the mclk pin. Once the trunk ends at the centre, the
+# register root's chain of five ran from the centre south to the pin and north again: on run 032's
+# tree (efd10db) they stood between (86, 17) and (112, 80) um, and on a global route of that tree
+# the register tree's sinks were clocked about 110 ps later than on the placement estimate at SS,
+# the gate tree's about 60 ps (the trunk's last net carried the loop's first wire). A delay buffer
+# with one load therefore stands on that load, the last of a chain first, so that a chain adds its
+# delay where the delay is used and no wire of its own.
+set moved_delays 0
+for {set pass 0} {$pass < 64} {incr pass} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set loads [lmap pin [[[$inst findITerm Y] getNet] getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+    if {[llength $loads] != 1} continue
+    set location [[[lindex $loads 0] getInst] getLocation]
+    if {$location eq [$inst getLocation]} continue
+    $inst setLocation {*}$location
+    incr changed
+  }
+  incr moved_delays $changed
+  if {!$changed} break
+}
+if {$changed} { error "cts: delay buffers still moving after $pass passes" }
+puts "cts: $moved_delays moves put delay buffers on their single loads"
+
 # SRAM CLOCK PINS ON
 # A leaf that also drives an SRAM's 25 fF clock pin runs 30 to 75 ps late. Each SRAM therefore
 # gets a buffer of its own, in front of its clock pin, on the net that feeds its nearest leaf of
@@ -293,8 +320,21 @@ foreach entry $wide_nets {
 }
 puts [format "cts: %d clock nets wider than %.0f um split, %d buffers added" [llength $wide_nets] $split_span $index]
 
+# BRIDGES ROUND THE KEEP-OUT (see flow/keepout_bridges.tcl)
+# Clock nets, once the tree's buffers stand where they stay. The bridge buffer's delay then counts
+# in the tree's balance and hold repair below, as the detour's delay would on the routes. The tree
+# builder leaves some buffers inside the keep-out until legalisation, and there they would count
+# on neither side, so the cells are legalised first. In run 033's first pass the delay buffer that
+# drives the encoder's stage gate across the keep-out stood inside it, its net was not bridged,
+# and on a global route it took 96 ps more than on the estimate.
+detailed_placement
+source flow/keepout_bridges.tcl
+set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+puts "cts: [bridge_keepout_nets $clock_nets $trunk_buffer clock_bridge] clock nets bridged round the keep-out"
+
 # KEEP-OUT CROSSINGS
-# Clock nets with their driver or sinks low on both sides of the keep-out, for the record.
+# Clock nets with their driver or sinks beside the keep-out on both sides, below its top, for the
+# record. The bridges above leave none; a later step that moves registers could make one.
 set crossings {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -302,8 +342,8 @@ foreach net [$block getNets] {
   set low_east 0
   foreach pin [$net getITerms] {
     lassign [[$pin getInst] getLocation] x y
-    if {$y < $low_band && $x < [$keepout xMin]} { set low_west 1 }
-    if {$y < $low_band && $x > [$keepout xMax]} { set low_east 1 }
+    if {$y < [$keepout yMax] && $x < [$keepout xMin]} { set low_west 1 }
+    if {$y < [$keepout yMax] && $x > [$keepout xMax]} { set low_east 1 }
   }
   if {$low_west && $low_east} { lappend crossings [$net getName] }
 }

@@ -30,6 +30,25 @@ split_tie_nets
 buffer_bare_ports
 if {$dataflow_fences} { split_pocket_nets }
 
+# BRIDGES ROUND THE KEEP-OUT (see flow/keepout_bridges.tcl)
+# Signal nets only, ahead of the repairs. Clock nets are bridged after the tree is built, and a
+# port's net ends at its port buffer. In run 033's first pass, 393 nets were bridged and 176 still
+# crossed after placement: register outputs whose loads include the next flop's scan input, which
+# that pass left out whole, and nets with a pin inside the keep-out until legalisation.
+source flow/keepout_bridges.tcl
+set bridge_buffer BUFx4f_ASAP7_75t_L
+proc bridge_candidate {net} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} { return 0 }
+  foreach pin [$net getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {[$pin isInputSignal] && $name in {CLK clk}} { return 0 }
+    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+set bridge_nets [lmap net [[ord::get_db_block] getNets] { expr {[bridge_candidate $net] ? $net : [continue]} }]
+puts "place: [bridge_keepout_nets $bridge_nets $bridge_buffer keepout_bridge] signal nets bridged round the keep-out"
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 if {$place_mode eq "release"} {
