@@ -83,8 +83,13 @@ if {$twins} { detailed_placement }
 set gates_before [expr {$gates_before + $twins}]
 
 # CLOCK TREES
+# No non-default rules: the tree builder's default gave 205 clock nets a rule of double spacing,
+# and the global router's accounting of such nets when it rips them up lets an edge's usage wrap
+# below zero. Both repair sessions of run 033 stopped on it in their incremental routes with
+# GRT-0228, an edge's usage read as 65535: build/flow_f in its first setup round and build/flow_g
+# in its first repair.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
-  -sink_clustering_enable
+  -sink_clustering_enable -apply_ndr none
 
 # MCLK TRUNK
 # The tree builder roots the register tree and the clock gate tree near the middle of their
