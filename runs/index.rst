@@ -342,6 +342,16 @@ Stages not yet reached are left empty.
      - not routed
      - 59.02% at the floorplan, 60.10% placed (fb930e4); 58.89%, 60.00% (efd10db)
      - 106,278 synthesized (fb930e4), 105,913 (efd10db)
+   * - 033 delay buffers and bridges round the keep-out
+     - efd10db with the flow of de71d1e and 2d15e6f, from efd10db's power grid
+     - the global route stage's first session (three passes, ``build/flow_e`` to ``build/flow_g``); their repair sessions stopped on GRT-0228
+     - -0.0103 placed, -0.0001 after the tree, -0.2841 on fresh global routes (flow_g; flow_e -0.5258, flow_f -0.4710)
+     - -0.47, -0.0001 and -74.50 (flow_g)
+     - after the tree FF -0.0166 (138 buffers, RSZ-0064); fresh global routes SS -0.0198, FF -0.0349 (flow_g)
+     - 0 (flow_g)
+     - not routed
+     - 58.89% at the floorplan (efd10db)
+     - 105,913 synthesized
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -431,7 +441,10 @@ data were selected ahead of the D0 start and after the spare response
 register, in build folders of their own. Run 032 took the RTL with the
 sweep record's new reset (fb930e4) from an empty build folder into the
 global route's repair session, and the RTL with its compare registered
-(efd10db) from another empty build folder on from there.
+(efd10db) from another empty build folder on from there. Run 033 took
+efd10db's power grid database through placement, the clock tree and the
+global route's first session three times, to judge the mended tree stage
+and the bridges round the keep-out.
 
 The status of the block as the README told it up to run 021, with the
 open items of that time, is kept in "Davenport-MDP run history".
@@ -467,3 +480,4 @@ Records:
 * "Run 030: the mended RTL, synthesis timing and placement"
 * "Run 031: write buffer data ahead of the D0 start, and the third partial write schedule"
 * "Run 032: the sweep record's reset, and a pass to the global routes"
+* "Run 033: the clock tree's delay buffers, and bridges round the keep-out"
