@@ -222,12 +222,23 @@ where the earlier sessions stopped. Setup at SS, as the session wrote it:
    * - Second setup round
      - -64.9 ps (-2.96 ns)
      - -66.1 ps, -87.3 ps (-5.69 ns)
+   * - Hold repair, after its incremental route (end of the stage)
+     - -92.4 ps (-6.52 ns)
+     - +23.8 ps, -1.8 ps (-0.0035 ns)
 
 Run 032's session on fb930e4 read -54.2 ps (TNS -10.9 ns) after its two
-rounds. The hold repair then found 1,290 endpoints; at its 1,030th
-iteration it had added 1,203 buffers and stood at -14.5 ps on
-``u_wbuf_half1.u_macro/wd_in[157]`` (TNS -0.59 ns), where this record was
-written. Its end, and the setup it costs, are not recorded here.
+rounds and -244.3 ps (TNS -133.7 ns) after its hold repair. This hold
+repair found 1,290 endpoints and added 1,626 buffers. For more than 1,000
+of its iterations it stood at -14.5 ps on
+``u_wbuf_half1.u_macro/wd_in[157]``; on the tree stage's estimate a hold
+buffer already stands after the launching flop there, and the AOI gate in
+front of the SRAM pin is shared with a path of 57.6 ps setup slack. It then
+moved on. It cost 27.5 ps of setup, against 190 ps in run 032. The
+whole session took 4,511 s (75 minutes) against run 032's 170 minutes, and
+the upper layers kept 37.1% of the guide area. The stage's keep-out count
+reads 120 nets with pins low on both sides, clock nets included.
+``build/flow_g/5_2_global_route.odb`` is the database that the next pass
+routes in detail.
 
 Where the routes still part from the estimate
 ---------------------------------------------
@@ -259,6 +270,12 @@ global placement (``build/flow_h``, at six threads, not committed):
 The worst path improved, but the total and hold were far worse, so the band
 was withdrawn. The trial ran at six threads against the pass's eight, so its
 figures compare only roughly.
+
+The picture ``runs/units_033_cts.png`` is ``build/flow_g``'s tree database of
+de71d1e (the mended placement and tree, with the rules), drawn by
+``scripts/layout_image.tcl`` with ``UNITS=1`` and reduced as the README's
+picture. The encoder stands west of the keep-out and low, the drain and the
+host read path in the band above it.
 
 What was not run
 ----------------

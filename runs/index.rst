@@ -344,10 +344,10 @@ Stages not yet reached are left empty.
      - 106,278 synthesized (fb930e4), 105,913 (efd10db)
    * - 033 delay buffers and bridges round the keep-out
      - efd10db with the flow of de71d1e and 2d15e6f, from efd10db's power grid
-     - the global route stage's first session (three passes, ``build/flow_e`` to ``build/flow_g``); their repair sessions stopped on GRT-0228
-     - -0.0103 placed, -0.0001 after the tree, -0.2841 on fresh global routes (flow_g; flow_e -0.5258, flow_f -0.4710)
-     - -0.47, -0.0001 and -74.50 (flow_g)
-     - after the tree FF -0.0166 (138 buffers, RSZ-0064); fresh global routes SS -0.0198, FF -0.0349 (flow_g)
+     - the global route stage with its repairs (``build/flow_g`` at 2d15e6f); three earlier passes to the first session, whose repair sessions stopped on GRT-0228
+     - -0.0103 placed, -0.0001 after the tree, -0.3018 on fresh global routes, -0.0649 after the setup rounds, -0.0924 at the stage's end (flow_g at 2d15e6f; at de71d1e -0.2841 on fresh routes, flow_e -0.5258, flow_f -0.4710)
+     - -0.47, -0.0001, -93.01, -2.96 and -6.52 (flow_g at 2d15e6f)
+     - after the tree FF -0.0166 (138 buffers, RSZ-0064); fresh global routes SS -0.0617, FF -0.0805; at the stage's end SS +0.0238, FF -0.0018 (1,626 buffers)
      - 0 (flow_g)
      - not routed
      - 58.89% at the floorplan (efd10db)

@@ -20,7 +20,7 @@ The final database of run 027 (edf118e), drawn by `QT_QPA_PLATFORM=offscreen DB=
 
 ## Status
 
-The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. Run 031 then changed it for timing with the behaviour kept cycle for cycle (the write buffer's data selected ahead of the drain's D0 start, drain start terms from registers, FIFO fill levels), added a spare response register so that `host_rrsp_ready` no longer reaches the drain (L7), and merged a third attempt at the partial write rate (4.031 cycles a line against 4). The sweep record is now cleared only once both resets have been held together for 45 cycles, so that a `cfg_rst_n` during an `mrst_n` keeps it (L8; 9c6a542, with the compare registered in efd10db). No layout of the current RTL has been routed: run 032 took fb930e4 through the global route stage and its repairs, and efd10db from an empty build folder through the clock tree stage. Run 033 found why efd10db's global routes read -591.5 ps against -25.7 ps after the tree, mended the tree and placement stages for it (delay buffers on their loads, bridges round the keep-out, a two-way clock balance, no non-default rules on clock nets; de71d1e and 2d15e6f), and took efd10db from its power grid through the global route stage again: -301.8 ps on fresh routes (-284.1 ps with the tree builder's non-default rules, whose repair sessions stopped on a router fault), -64.9 ps after the repairs' two setup rounds (TNS -2.96 ns). Its hold repair was still running when these figures were written. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes, unless its Run column names run 031, 032 or 033. The bench figures come from the bench at efd10db.
+The block is not signed off, and the RTL has changed since its last layout. After run 027 the RTL was mended for the faults in the design review's section "Changes after layout" (L1 to L6): full writes at one line every 2 cycles, the register bridge after a `cfg_rst_n`, round-robin drain picks, a drain and write buffer schedule for read-modify-write streams, a sweep record that survives `mrst_n` with a resume command, and the sweep's end. Run 031 then changed it for timing with the behaviour kept cycle for cycle (the write buffer's data selected ahead of the drain's D0 start, drain start terms from registers, FIFO fill levels), added a spare response register so that `host_rrsp_ready` no longer reaches the drain (L7), and merged a third attempt at the partial write rate (4.031 cycles a line against 4). The sweep record is now cleared only once both resets have been held together for 45 cycles, so that a `cfg_rst_n` during an `mrst_n` keeps it (L8; 9c6a542, with the compare registered in efd10db). No layout of the current RTL has been routed: run 032 took fb930e4 through the global route stage and its repairs, and efd10db from an empty build folder through the clock tree stage. Run 033 found why efd10db's global routes read -591.5 ps against -25.7 ps after the tree, mended the tree and placement stages for it (delay buffers on their loads, bridges round the keep-out, a two-way clock balance, no non-default rules on clock nets; de71d1e and 2d15e6f), and took efd10db from its power grid through the global route stage again: -301.8 ps on fresh routes (-284.1 ps with the tree builder's non-default rules, whose repair sessions stopped on a router fault), -64.9 ps after the repairs' two setup rounds (TNS -2.96 ns), and -92.4 ps (TNS -6.52 ns) with hold at SS +23.8 ps and at FF -1.8 ps (TNS -3.5 ps) at the stage's end, after 1,626 hold buffers (`build/flow_g`, 2d15e6f). No detailed route has been run on it. Every layout figure in the table below comes from run 027 at edf118e, on the RTL before these changes, unless its Run column names run 031, 032 or 033. The bench figures come from the bench at efd10db.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,8 +35,8 @@ The block is not signed off, and the RTL has changed since its last layout. Afte
 | Mutants caught | at least 85%, and 70% in control logic | blocked by the failing partial write run; with that run left out, 26 of 30 and 19 of 20 | probe at 4a352c1, open |
 | Cell count | 184,000 in the locked limits, twice the corrected estimate of about 92,000 (the requirements say about 50,000) | 105,913 after synthesis of the current RTL (efd10db; 106,278 at fb930e4, 96,569 before the mends); 112,787 final in run 027 | 032 and 027 |
 | Clocks | mclk 0.937 ns in func, cfg_clk 10 ns, every clock 10 ns in shift, uncertainty 28 ps setup and 8 ps hold | as constrained, and the sdc check passes | 027 |
-| Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met; the current RTL (efd10db) reads -10.3 ps at placement (TNS -0.47 ns) and -25.7 ps after the clock tree stage (TNS -0.08 ns); the RTL of fb930e4 read -11.3 ps at placement, -24.7 ps after the tree, -54.2 ps on the global routes after both setup rounds (TNS -10.9 ns), and -244.3 ps (TNS -133.7 ns) after the hold repair there, in the flow's view with the test controls free. With run 033's mends efd10db reads -0.1 ps after the tree, -301.8 ps on fresh global routes (TNS -93.0 ns, against -591.5 ps and -98.9 ns in run 032) and -64.9 ps after the two setup rounds (TNS -2.96 ns, against run 032's -54.2 ps and -10.9 ns on fb930e4); the hold repair that follows had not ended | 027, 032 and 033, open |
-| Hold | no negative slack | -22.2 ps at FF on 123 endpoints, -14.9 ps at SS and -17.9 ps at TT on one, func and shift; the current RTL met hold after the tree (SS +19.4 ps, FF +7.2 ps, 2,739 buffers); the RTL of fb930e4 read -80.4 ps (SS) and -88.1 ps (FF) on the global routes before the hold repair and +1.6 ps and -16.8 ps after it (855 buffers). With run 033's mends the tree stage's hold repair stops on RSZ-0064 at -16.6 ps (FF) after 138 buffers, and fresh global routes read -61.7 ps (SS) and -80.5 ps (FF) (-19.8 and -34.9 ps with the tree builder's non-default rules), against -40.3 and -63.1 ps in run 032; after the setup rounds -66.1 and -87.3 ps on 1,290 endpoints, and the hold repair stood at -14.5 ps (TNS -0.59 ns at FF) after 1,231 buffers when these figures were written | 027, 032 and 033, open |
+| Setup | no negative slack | func at SS -52.6 ps on 48 endpoints (TNS -0.52 ns), worst `host_rrsp_ready` to `u_drain.host_count[6]`, shift met; the current RTL (efd10db) reads -10.3 ps at placement (TNS -0.47 ns) and -25.7 ps after the clock tree stage (TNS -0.08 ns); the RTL of fb930e4 read -11.3 ps at placement, -24.7 ps after the tree, -54.2 ps on the global routes after both setup rounds (TNS -10.9 ns), and -244.3 ps (TNS -133.7 ns) after the hold repair there, in the flow's view with the test controls free. With run 033's mends efd10db reads -0.1 ps after the tree, -301.8 ps on fresh global routes (TNS -93.0 ns, against -591.5 ps and -98.9 ns in run 032) -64.9 ps after the two setup rounds (TNS -2.96 ns, against run 032's -54.2 ps and -10.9 ns on fb930e4), and -92.4 ps (TNS -6.52 ns) after the hold repair, against run 032's -244.3 ps (TNS -133.7 ns) | 027, 032 and 033, open |
+| Hold | no negative slack | -22.2 ps at FF on 123 endpoints, -14.9 ps at SS and -17.9 ps at TT on one, func and shift; the current RTL met hold after the tree (SS +19.4 ps, FF +7.2 ps, 2,739 buffers); the RTL of fb930e4 read -80.4 ps (SS) and -88.1 ps (FF) on the global routes before the hold repair and +1.6 ps and -16.8 ps after it (855 buffers). With run 033's mends the tree stage's hold repair stops on RSZ-0064 at -16.6 ps (FF) after 138 buffers, and fresh global routes read -61.7 ps (SS) and -80.5 ps (FF) (-19.8 and -34.9 ps with the tree builder's non-default rules), against -40.3 and -63.1 ps in run 032; after the setup rounds -66.1 and -87.3 ps on 1,290 endpoints, and after the hold repair (1,626 buffers, 75 minutes for the whole repair session) +23.8 ps at SS and -1.8 ps at FF (TNS -3.5 ps) | 027, 032 and 033, open |
 | Port budgets | DFI and scheduler 375 ps, clients 420 ps, host and others 470 ps, register port 5 ns, every port 3 ns in shift, with BUFx4 drivers and 10 fF loads | output setup and hold met, every port buffered | 018 |
 | Static IR drop | at most 3% per rail at SS, 3 mW for each SRAM | VDD 1.85%, VSS 2.03% | 027 |
 | Power | none, measured at SS on the workload | 78.0 mW (on the old workload's traffic) | 027 |
@@ -92,8 +92,8 @@ Open, each with its row in `signoff/pending`:
 - Partial writes of distinct lines at 4.031 cycles a line against 4 (`mdp:bench:run/test=rmw,drain_rate`, design review L4), after three attempts at the schedule (runs 030 and 031). At 4 cycles a line the write buffer is busy in every cycle, and the cycles still lost lie at the ends of the measured window, where every slot is held by a line waiting for D0. At 64 tracked lines partial writes pass (3.780) and sweep steps miss (4.409), which the bench does not run.
 - Coverage and the mutant check cannot run while that bench run fails (`mdp:coverage:run`, `mdp:mutants:run`); gate-level simulation is blocked in the same way at sign-off. Probes with the run left out pass both.
 - The current RTL starts at 58.89% utilization in the outline fixed at RTL freeze, against 54% (`floorplan:start_utilization`, read by the project's floorplan check, which prints it as OPEN).
-- A layout of the current RTL: run 032 took fb930e4 through the global route stage, and efd10db from an empty build folder through the clock tree stage. Run 033 found the cause of the gap between the tree stage's estimate and the global routes (a loop of the register root's delay buffers to the mclk pin and back, and nets across the keep-out that the estimate took straight through it), mended both stages, and took efd10db through the global route stage's setup rounds again (-64.9 ps, TNS -2.96 ns); its hold repair had not ended when this was written. Setup on fresh routes is still far from met (-301.8 ps): the worst paths run from the encoder to `dfi_wrdata` on long wires that the router detours round congestion above and beside the keep-out, and the global route stage's repairs have yet to run to the end on the mended layout. Nothing of the current RTL has been routed in detail or judged by the sign-off command, so the equivalence, gate-level and every layout check stand on the old RTL.
-  Two faults of the flow stand in that pass's way. The global router's incremental routes stopped on GRT-0228 (an edge's usage read as 65535) in both repair sessions of run 033 that ran with the tree builder's non-default rules, as in run 029; the tree is now built without them, and the session without them passed its setup rounds, though hold on fresh routes is 45.6 ps worse at FF without them, which has not been traced. The tree stage's hold repair stops on RSZ-0064 after 138 buffers with -16.6 ps left at FF on the write buffer's inputs; the global route stage's hold repair takes it up, and was itself held at -14.5 ps on a write buffer input when these figures were written.
+- A layout of the current RTL: run 032 took fb930e4 through the global route stage, and efd10db from an empty build folder through the clock tree stage. Run 033 found the cause of the gap between the tree stage's estimate and the global routes (a loop of the register root's delay buffers to the mclk pin and back, and nets across the keep-out that the estimate took straight through it), mended both stages, and took efd10db through the whole global route stage again: setup -92.4 ps (TNS -6.52 ns), hold -1.8 ps at FF (TNS -3.5 ps), against run 032's -244.3 ps and -16.8 ps. Setup on fresh routes is still far from met (-301.8 ps): the worst paths run from the encoder to `dfi_wrdata` on long wires that the router detours round congestion above and beside the keep-out, and the global route stage's repairs have yet to run to the end on the mended layout. Nothing of the current RTL has been routed in detail or judged by the sign-off command, so the equivalence, gate-level and every layout check stand on the old RTL.
+  Two faults of the flow stand in that pass's way. The global router's incremental routes stopped on GRT-0228 (an edge's usage read as 65535) in both repair sessions of run 033 that ran with the tree builder's non-default rules, as in run 029; the tree is now built without them, and the session without them passed its setup rounds, though hold on fresh routes is 45.6 ps worse at FF without them, which has not been traced. The tree stage's hold repair stops on RSZ-0064 after 138 buffers with -16.6 ps left at FF on the write buffer's inputs; the global route stage's hold repair takes it up, and left -1.8 ps at FF.
 - Setup at SS on an input port's path into the drain's response count (`mdp:slack:setup/func/*`, run 027). The spare response register of run 031 takes `host_rrsp_ready` off those paths; it is judged on the global routes of fb930e4 only (run 032).
 - Hold at FF and SS (`mdp:slack:hold/*`, run 027).
 - Clock port skew, and skew and insertion over the clock report's targets (`mdp:clocks:port_skew/*`, run 027).
