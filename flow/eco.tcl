@@ -2,10 +2,11 @@ source flow/setup.tcl
 source flow/slack.tcl
 
 # ROUND SWITCH
-# ECO_ROUND=0, the default of flow/backend.mk, passes the routed database on as it is. The
-# threshold swap that follows (flow/eco_swap.tcl) then times it on the parasitics extracted from
-# the routed database, and every setup and hold miss of the routes stands open.
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+# ECO_ROUND=1, the default of flow/backend.mk, repairs the routed database here and routes it
+# again (flow/eco_route.tcl). ECO_ROUND=0 passes the routed database on as it is; the threshold
+# swap that follows (flow/eco_swap.tcl) then times it on the parasitics extracted from the routed
+# database, and every setup and hold miss of the routes stands open.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set parasitics [open $build_dir/5_3_eco.parasitics w]
 puts $parasitics [expr {$eco_round ? "5_3_eco.spef" : "5_2_route.spef"}]
 close $parasitics
@@ -59,10 +60,13 @@ set cells_before [cell_state $block]
 # (no global route to a pin), since the router started from the routed database holds no routes.
 # The incremental global route session collects the changed nets and gives them guides at its end.
 # The clock tree is left alone: it was balanced on the global routes.
+# The setup repair aims 20 ps above zero, since the whole block is routed again after it and
+# the changed nets are timed here on the placement estimate.
+set setup_margin 20                        ;# ps
 global_route -start_incremental
 est::set_parasitics_src placement
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # The hold repair runs until every endpoint meets the margin at both corners or no move is left.
 set hold_margin 10                         ;# ps
