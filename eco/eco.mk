@@ -2,8 +2,8 @@ FLOW_BUILD ?= build/flow
 KIT_DIR := $(FLOW_BUILD)/kit
 ECO_DIR := $(FLOW_BUILD)/eco
 ECO_FROZEN ?= $(FLOW_BUILD)/6_final.odb
-ECO_ROUND ?=
-export ECO_ROUND ECO_FROZEN
+KIT_REPAIR_TCL ?=
+export KIT_REPAIR_TCL ECO_FROZEN
 
 .PHONY: kit-update eco-kit eco-kit-repair eco-kit-route eco-kit-final eco-checks eco-frozen handoff
 

@@ -257,13 +257,13 @@ global_connect
 write_slack_report $build_dir/reports/7_2_replaced_slack.txt
 
 # REPAIR
-# ECO_ROUND names a Tcl file that repairs the loaded design and leaves it in memory (the shared
+# KIT_REPAIR_TCL names a Tcl file that repairs the loaded design and leaves it in memory (the shared
 # ECO round, once it can run on its own). Only sizes and buffers change here: pin swaps and gate
 # clones change connections that the change count does not see, and buffer removal would take out
 # frozen cells.
 set hold_buffer_percent 3.5                ;# of the instances, within the 5% of changed cells
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
-  source $::env(ECO_ROUND)
+if {[info exists ::env(KIT_REPAIR_TCL)] && $::env(KIT_REPAIR_TCL) ne ""} {
+  source $::env(KIT_REPAIR_TCL)
 } else {
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
