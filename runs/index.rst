@@ -352,6 +352,16 @@ Stages not yet reached are left empty.
      - not routed
      - 58.89% at the floorplan (efd10db)
      - 105,913 synthesized
+   * - 034 detailed route and sign-off
+     - efd10db with the flow of c46cf03, from run 033's global route database (``build/flow``)
+     - GDS and sign-off (SIGNOFF FAIL: gatesim, routing, lvs), ECO round off; the round's repair beside it (``build/flow_eco_b``), its route not finished
+     - -0.1336 on the extracted routes, -0.0997 after the threshold swap, -0.0953 at sign-off; the round's repair -0.0501 on its estimate
+     - -25.32, -3.78 and -3.54
+     - FF -0.0055 at sign-off (one scan path); SS met
+     - 0
+     - 40 router markers (10 shorts), LVS 7 shorts, DRC pass
+     - 65.82% placed on the final database
+     - 119,308 final
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -444,7 +454,9 @@ global route's repair session, and the RTL with its compare registered
 (efd10db) from another empty build folder on from there. Run 033 took
 efd10db's power grid database through placement, the clock tree and the
 global route's first session three times, to judge the mended tree stage
-and the bridges round the keep-out.
+and the bridges round the keep-out. Run 034 took run 033's global route
+database through the detailed route to GDS and the sign-off command, with a
+trial of the ECO round's repair on its routes beside it.
 
 The status of the block as the README told it up to run 021, with the
 open items of that time, is kept in "Davenport-MDP run history".
@@ -481,3 +493,4 @@ Records:
 * "Run 031: write buffer data ahead of the D0 start, and the third partial write schedule"
 * "Run 032: the sweep record's reset, and a pass to the global routes"
 * "Run 033: the clock tree's delay buffers, and bridges round the keep-out"
+* "Run 034: efd10db routed in detail, the first sign-off of the mended RTL"

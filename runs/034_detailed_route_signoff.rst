@@ -1,0 +1,151 @@
+Run 034: efd10db routed in detail, the first sign-off of the mended RTL
+=======================================================================
+
+Run 034 took run 033's global route database of efd10db (``build/flow`` at
+2d15e6f) through the detailed route, the ECO stage with its round off, the
+final stage and the GDS, and then ran ``RECORD=1 make signoff THREADS=8``
+at c46cf03. It is the first layout of the mended RTL to reach the sign-off
+command. A trial of the ECO round on its routes ran beside it in a build
+folder of its own (``build/flow_eco_b``).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Detailed route
+     - 80 min at 12 threads, peak 20.3 GB (run 027: 2 h 13 min, 41.3 GB)
+     - 21 iterations: 71,585, 19,179, 16,705, 2,054 and 746 markers after
+       iterations 0 to 4, 40 after iteration 20, all within 1 um of the
+       keep-out's north-west corner (x 87.1 to 88.2 um, y 58.0 to 60.0 um)
+       but three on its west edge; 1,626,018 vias
+   * - ECO, round off
+     - 12 min
+     - extracted routes: setup at SS -133.6 ps (TNS -25.32 ns, 1,214
+       endpoints), hold at FF -8.1 ps (3 endpoints), 1,087 slew misses;
+       the threshold swap gave 4,696 LVT cells their SLVT twins, setup
+       -99.7 ps (TNS -3.78 ns), hold at FF -5.5 ps
+   * - Final, GDS
+     - 8 min
+     - setup at SS -97.1 ps (TNS -3.64 ns), hold at FF -5.5 ps; 119,308
+       cells, 11,906 SLVT (10.0%)
+
+Setup fell from -92.4 ps at the end of the global route stage to -133.6 ps
+on the extracted routes, as in run 027 (-34.9 ps to -107.2 ps). The worst
+paths after extraction are input ports whose hold cell sits between the
+port and its port buffer and drives the wire to it:
+
+.. code-block:: text
+
+   Startpoint: host_wreq_data[243] (input port clocked by mclk)
+   Endpoint: u_host_write.beats[563]$_DFF_P_
+    470.0  994.1 ^ input external delay
+     10.5 1004.6 ^ host_wreq_data[243] (in)
+    237.8 1242.4 ^ hold18535/Y (HB4xp67_ASAP7_75t_L)      25.7 fF, slew 501.7 ps
+    178.2 1420.6 ^ port_buffer_1149/Y (BUFx2_ASAP7_75t_L)
+     35.3 1455.9 ^ u_host_write.beats[563]$_DFF_P_/D
+           -133.6   slack (VIOLATED)
+
+The 1,214 failing endpoints spread over the tracker's entry state, the
+descriptors, the drain's beat registers and the write buffer's data inputs,
+from ``u_tracker.address_column``, ``u_tracker.g_entry[*].use_bits`` and
+``u_drain.d1_entry`` most of all.
+
+Router markers at the keep-out's corner
+---------------------------------------
+
+The markers that the router leaves are where the keep-out's west edge meets
+its top. Nets from the west side to the logic above the keep-out all turn
+there, and 197 cells stand within 3 um of the corner, among them the west
+bridges of run 033 (57 of the 449). The router packs the turning wires
+against the keep-out's obstruction on M2 to M7. Sign-off reads 10 of the 40
+markers as shorts, and its LVS reads 7 shorts among the same nets.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL mdp (not signed off): 19 passed; failed: gatesim, routing, lvs;
+   open: bench, coverage, mutants, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 027 (edf118e)
+     - Run 034 (efd10db)
+   * - Setup at SS
+     - -52.6 ps, 48 endpoints, TNS -0.52 ns
+     - -95.3 ps, 195 of 32,531 endpoints, TNS -3.54 ns; TT -3.3 ps on one
+       scan input path
+   * - Hold at FF
+     - -22.2 ps, 123 endpoints
+     - -5.5 ps, one scan path (``u_tracker.address_column[510]`` QN to
+       ``[124]`` SI)
+   * - Port skew, mclk at SS
+     - 15 registers over, 83.4 ps
+     - 68 of 2,643 over, 159.4 ps (``u_codec.u_encoder.held_msg[143]``)
+   * - Slew at SS
+     - 390 pins over
+     - 1,050 pins over, worst ``keepout_bridge_303/A`` 874.5 ps
+   * - Capacitance
+     - 4 pins over
+     - 2 pins over, ``hold18535/Y`` 25.67 fF
+   * - Routing
+     - 6 markers, no short
+     - 30 markers and 10 shorts at the keep-out's north-west corner
+   * - LVS
+     - pass
+     - 7 shorts, the routing's
+   * - Gate-level bench
+     - pass (old RTL)
+     - synthesized and final netlists fail ``test=resets,sweep_reset``
+       (``test_mode_reset``: ``reg_irq`` does not return after
+       ``cfg_rst_n`` alone with ``test_mode`` high, and every later
+       register read times out) and ``test=rmw,drain_rate`` (the partial
+       write rate, as at RTL); the other 20 runs pass
+   * - DRC, IR drop, power, equiv, rtl, macros, grid
+     - pass
+     - pass; power 78.5 mW
+
+The project's own steps of ``make signoff``: xprop and the scan shift
+simulation pass. The floorplan check fails on placed utilization, 65.82%
+against at most 65%. The keep-out crossing count is 120 nets against 0. The
+clock report misses 6 of 11 targets: insertion 688.9 ps at SS against 580,
+skew 215.9 ps at SS and 180.0 ps at FF against 93.7, and 64 port registers
+off the mean at each corner. The kit update's ECO stopped in its repair
+session, whose hook read the flow's ``ECO_ROUND=0`` as a file to source;
+the hook is now ``KIT_REPAIR_TCL`` (c69f5ed). Its extraction under the
+kit's rules had read setup -139.5 ps and hold -8.2 ps at FF.
+
+The gate-level failure of ``test_mode_reset`` is new with the mended RTL
+and has not been traced. The equivalence and rtl checks compare with
+``test_mode`` held at 0, so they do not cover it.
+
+ECO round with a full route (trial)
+-----------------------------------
+
+The round's repair session (``flow/eco.tcl``, 4 threads) ran on the
+extracted routes with a setup margin of 0 and of 20 ps. The first was ended
+by the kernel's out-of-memory killer while sign-off ran beside it; its
+repair had reached the same point as the second:
+
+.. code-block:: text
+
+   extracted routes   slow max worst -133.6 ps total -25321.9 ps
+   margin 0           slow max worst  -50.3 ps total   -977.1 ps   fast min -8.1 ps
+   margin 20 ps       slow max worst  -50.1 ps total  -1616.3 ps   fast min -8.1 ps
+   eco: 1146 cells new, resized or moved, 2441 nets changed, 1860 routed nets unrouted
+
+Both stopped on ``u_drain.other_queued`` (RSZ-0062), and the hold repair
+left one scan input at -8.1 ps (RSZ-0064). The incremental global route
+kept every net guided and gave the upper layers more guides than the route
+stage had (M5 52,393 against 43,625). The round's route now destroys every
+wire and routes the whole block again from the guides (36b7a79), since the
+router's memory on a routed database follows the die and not the change
+(run 022).
