@@ -169,13 +169,30 @@ module mdp_tb;
   logic         reg_err;
   logic         reg_irq;
 
+  // Pins driven from the class
+  // Verilator 5.046 does not re-evaluate continuous logic when a class task writes one of its
+  // inputs, only when another input changes. A netlist gate fed by these pins alone then keeps its
+  // time-zero value, so the pins are copied through event controls.
+  logic         dut_mrst_n = 0;
+  logic         dut_cfg_rst_n = 0;
+  logic         dut_test_mode = 0;
+
+  always @(mrst_n)
+    dut_mrst_n <= mrst_n;
+
+  always @(cfg_rst_n)
+    dut_cfg_rst_n <= cfg_rst_n;
+
+  always @(test_mode)
+    dut_test_mode <= test_mode;
+
   mdp dut (
     .mclk             (mclk),
-    .mrst_n           (mrst_n),
+    .mrst_n           (dut_mrst_n),
     .cfg_clk          (cfg_clk),
-    .cfg_rst_n        (cfg_rst_n),
+    .cfg_rst_n        (dut_cfg_rst_n),
     .scan_en          (scan_en),
-    .test_mode        (test_mode),
+    .test_mode        (dut_test_mode),
     .scan_in          (scan_in),
     .scan_out         (scan_out),
     .dfi_rddata       (dfi_rddata),
