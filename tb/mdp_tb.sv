@@ -170,9 +170,9 @@ module mdp_tb;
   logic         reg_irq;
 
   // Pins driven from the class
-  // Verilator 5.046 does not re-evaluate continuous logic when a class task writes one of its
-  // inputs, only when another input changes. A netlist gate fed by these pins alone then keeps its
-  // time-zero value, so the pins are copied through event controls.
+  // A class task's write to one of these pins does not make Verilator 5.046 evaluate the logic
+  // that they feed again, only a change of another input does. A netlist gate fed by these pins
+  // alone then keeps its time-zero value, so the pins are copied through event controls.
   logic         dut_mrst_n = 0;
   logic         dut_cfg_rst_n = 0;
   logic         dut_test_mode = 0;
