@@ -108,7 +108,8 @@ Sign-off
        (``test_mode_reset``: ``reg_irq`` does not return after
        ``cfg_rst_n`` alone with ``test_mode`` high, and every later
        register read times out) and ``test=rmw,drain_rate`` (the partial
-       write rate, as at RTL); the other 20 runs pass
+       write rate, as at RTL); the other 20 runs pass. With the bench of
+       f47f7e4 only ``test=rmw,drain_rate`` fails (below)
    * - DRC, IR drop, power, equiv, rtl, macros, grid
      - pass
      - pass; power 78.5 mW
@@ -123,9 +124,39 @@ session, whose hook read the flow's ``ECO_ROUND=0`` as a file to source;
 the hook is now ``KIT_REPAIR_TCL`` (c69f5ed). Its extraction under the
 kit's rules had read setup -139.5 ps and hold -8.2 ps at FF.
 
-The gate-level failure of ``test_mode_reset`` is new with the mended RTL
-and has not been traced. The equivalence and rtl checks compare with
-``test_mode`` held at 0, so they do not cover it.
+Gate-level ``test_mode_reset``
+------------------------------
+
+The gate-level failure of ``test_mode_reset`` came from the simulation. The
+netlist builds the bypass of the ``cfg_rst_n`` synchronizer as NAND2
+``_142888_`` (``cfg_rst_n``, ``test_mode``) into OA21 ``_142889_``, which is
+``test_mode ? cfg_rst_n : stage2``. The bench's class tasks write
+``mrst_n``, ``cfg_rst_n`` and ``test_mode``, and Verilator 5.046 evaluates
+the logic behind such a write only when another input of it changes. The
+NAND2 has no other input, so it kept its time-zero value, and with
+``test_mode`` high it held the bridge's ``cfg_clk`` side in reset. A probe
+of the reset and bridge nets at both levels put the first difference at the
+rise of ``test_mode`` (cycle 16256). The RTL model had a milder form: its
+bypass followed ``cfg_rst_n`` only at the next ``cfg_clk`` edge.
+
+The bench now copies the three pins through event controls (4e9292b and
+f47f7e4, no check changed). ``signoff run --only bench,gatesim`` on run
+034's netlists then read:
+
+.. code-block:: text
+
+   OPEN  bench        15 of 16 items passed
+   OPEN  gatesim      22 of 24 items passed
+         fail synth/test=rmw,drain_rate ... partial write stream at 4.031 cycles per line
+         fail final/test=rmw,drain_rate ... partial write stream at 4.031 cycles per line
+
+The equivalence and rtl checks compare with ``test_mode`` held at 0, so the
+test-mode bypass is covered by this bench case alone.
+
+With the same bench on the RTL before 9c6a542 (the sweep record cleared by
+any overlap of the two resets), ``test=resets,sweep_reset`` still fails:
+``ERROR cycle 52796 [sweep_reset] SWEEP_RECORD 0x0 after mrst_n in a sweep
+of region 31 from 0 to 1``.
 
 ECO round with a full route (trial)
 -----------------------------------

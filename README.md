@@ -27,7 +27,7 @@ SIGNOFF FAIL mdp (not signed off): 19 passed; failed: gatesim, routing, lvs;
 open: bench, coverage, mutants, slack, clocks, electrical
 ```
 
-The failures are 40 router markers at the keep-out's north-west corner, 10 of them shorts, which LVS reads as 7 shorts, and a gate-level failure of the bench's `test_mode_reset` case on the synthesized and the final netlist. The flow has changed since run 034: the ECO round on the routed database is on by default and routes the whole block again from its guides (36b7a79), and its trial on run 034's routes has not reached the end of its route. Figures in the table come from run 034 unless the Run column names another; the bench figures come from the bench at efd10db.
+The failures are 40 router markers at the keep-out's north-west corner, 10 of them shorts, which LVS reads as 7 shorts, and a gate-level failure of the bench's `test_mode_reset` case. That failure came from the simulator, not the netlist, and the bench now passes it on both netlists (4e9292b and f47f7e4). The flow has changed since run 034: the ECO round on the routed database is on by default and routes the whole block again from its guides (36b7a79), and its trial on run 034's routes has not reached the end of its route. Figures in the table come from run 034 unless the Run column names another; the bench figures come from the bench at efd10db.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ The failures are 40 router markers at the keep-out's north-west corner, 10 of th
 | Static IR drop | at most 3% per rail at SS, 3 mW for each SRAM | VDD 2.19%, VSS 2.02% | 034 |
 | Power | none, measured at SS on the workload | 78.5 mW, 54.8 mW of it in the SRAMs | 034 |
 | Routing layers | signals up to M7, supply up to M9 | signal wires within M1 to M7 (floorplan check) | 034 |
-| Bench at gate level | every run passes | 20 of 24 runs pass on the synthesized and the final netlist; `test=rmw,drain_rate` fails on the partial write rate, as at RTL, and `test=resets,sweep_reset` fails in the `test_mode_reset` case (`reg_irq` does not return after `cfg_rst_n` alone with `test_mode` high, and every later register read times out), which passes at RTL | 034, open |
+| Bench at gate level | every run passes | 22 of 24 runs pass on run 034's synthesized and final netlists; `test=rmw,drain_rate` fails on the partial write rate, as at RTL (`signoff run --only bench,gatesim` at f47f7e4; the full sign-off run at c46cf03 also failed `test=resets,sweep_reset`, whose cause was in the simulation) | 034, open |
 | Netlist against synthesis and RTL | proved equal | equiv proved, rtl passes with 213 of 49,070 compare points resting on 20,000 random cycles; both compare with `scan_en` and `test_mode` at 0 | 034 |
 | Utilization | 54% at the start, at most 65% placed | 58.89% at the floorplan in the outline fixed at RTL freeze, 65.82% on the final database (the floorplan check fails on it) | 034, open |
 | Outline | 1.3:1, long side south | passes the floorplan check | 034 |
@@ -86,18 +86,18 @@ Closed:
 - A sweep step and the host read behind it retire in a few hundred cycles during a sweep (design review L3).
 - The register bridge executes the transfer after a `cfg_rst_n` that abandoned an access (L2).
 - A sweep cut off by `mrst_n` is restored without a lost line by the register map's sequence (L5), and SWEEP_STATUS shows done only once every step of the sweep is written (L6).
-- The sweep record survives an overlap of the two resets shorter than 43 cycles and is cleared by one of 46 cycles or more. The bench's sweep_reset case drops `cfg_rst_n` 10 cycles into an `mrst_n` and with it, each for 4 `cfg_clk` cycles, and restores every line; both resets held together for 48 cycles clear SWEEP_RECORD, SWEEP_LOW and SWEEP_RETIRED_n (bench at efd10db). The case fails on the RTL before 9c6a542. It has not yet passed at gate level, since the same bench run stops earlier in `test_mode_reset` (below).
+- The sweep record survives an overlap of the two resets shorter than 43 cycles and is cleared by one of 46 cycles or more. The bench's sweep_reset case drops `cfg_rst_n` 10 cycles into an `mrst_n` and with it, each for 4 `cfg_clk` cycles, and restores every line; both resets held together for 48 cycles clear SWEEP_RECORD, SWEEP_LOW and SWEEP_RETIRED_n (bench at efd10db). The case fails on the RTL before 9c6a542. It passes at gate level on run 034's netlists with the bench of f47f7e4.
 - The interface, register map and specification describe the spare response in the bypass rule, one update every 2 cycles at each client port, SWEEP_LOW as an offset below which every step has been written, and what each reset does to the sweep record.
 - The current RTL's layout passes the sign-off command's lock, size, structure, placement, design, grid, equiv, crossings, macros, drc, power, parasitics, corners, ir, rtl, exceptions, constrained, sdc and goals checks (run 034).
 - The cell count and the degraded rate are settled in the specification.
 - The kit update's ECO no longer reads the flow's round switch as its repair hook (c69f5ed).
+- The bench's `test_mode_reset` case passes at gate level. It had failed on both netlists because the class tasks that drive `mrst_n`, `cfg_rst_n` and `test_mode` did not make Verilator evaluate the gates fed by those pins alone, so the bypass of the `cfg_rst_n` synchronizer kept its time-zero value. The bench now copies the three pins through event controls (4e9292b, f47f7e4). The equivalence and rtl checks hold `test_mode` at 0, so the test-mode bypass is covered by this case alone.
 - CI passes 10 of 10 steps on a clean clone at de71d1e, with an empty HOME (function step 262 s, flow step 848 s, about 20 minutes in all); the floorplan step reads OPEN on its pending row. Later commits change the clock tree, ECO and kit ECO stages, which CI does not run, pending rows, documents and run records.
 
 Open, each with its row in `signoff/pending` unless named otherwise:
 
 - Partial writes of distinct lines at 4.031 cycles a line against 4 (`mdp:bench:run/test=rmw,drain_rate`, design review L4), after three attempts at the schedule (runs 030 and 031). At 4 cycles a line the write buffer is busy in every cycle, and the cycles still lost lie at the ends of the measured window, where every slot is held by a line waiting for D0. At 64 tracked lines partial writes pass (3.780) and sweep steps miss (4.409), which the bench does not run. The gate-level runs of the same case fail alike (`mdp:gatesim:*/test=rmw,drain_rate`).
 - Coverage and the mutant check cannot run while that bench run fails (`mdp:coverage:run`, `mdp:mutants:run`). Probes with the run left out pass both.
-- The bench's `test_mode_reset` case fails at gate level on the synthesized and the final netlist of efd10db and passes at RTL (run 034). With `test_mode` high, `reg_irq` does not return after `cfg_rst_n` alone and every later register read times out. The equivalence and rtl checks hold `test_mode` at 0, so they do not cover it. It has no pending row and fails the gatesim check. Its cause is being traced.
 - Setup at SS, -95.3 ps on 195 endpoints (`mdp:slack:setup/func/*`, run 034). The routes read 41 ps worse when extracted than at the end of the global route stage (72 ps in run 027), and the worst paths are input ports whose hold cell drives the wire to the port buffer. The ECO round now repairs on the extracted routes and routes the block again, which has not run to the end.
 - Hold, -5.5 ps at FF on one scan path (`mdp:slack:hold/*`, run 034).
 - Clock port skew, 68 mclk port registers over (`mdp:clocks:port_skew/*`), and the clock report's targets, 6 of 11 missed: insertion 688.9 ps at SS against 580 and skew 215.9 ps at SS against 93.7 (run 034; the clock report has no pending row).
