@@ -106,42 +106,16 @@ write_slack_report $build_dir/reports/5_3_round_repaired_slack.txt
 
 # LEGALIZATION
 # Cells that kept their master and place are locked, so that only new and resized cells move.
-# The nets from the west side to the logic above the keep-out all turn at its north-west corner,
-# and in run 034 every router marker but three lay within 1 um of it, ten of them M2 shorts among
-# the pins of the cells there. Cells within corner_clearance of the corner are therefore moved
-# out under a placement blockage that is removed again after legalisation, since the sign-off
-# scripts take the keep-out as the only blockage. The row end caps there are fixed and stay.
-set corner_clearance 2.0                   ;# um
-set dbu [$block getDbUnitsPerMicron]
-set keepout [[lindex [$block getBlockages] 0] getBBox]
-set reach [expr {round($corner_clearance * $dbu)}]
-set corner_box [list [expr {[$keepout xMin] - $reach}] [expr {[$keepout yMax] - $reach}] \
-  [expr {[$keepout xMin] + $reach}] [expr {[$keepout yMax] + $reach}]]
-proc overlaps {inst box} {
-  set cell [$inst getBBox]
-  lassign $box x1 y1 x2 y2
-  expr {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2}
-}
-set corner_blockage [odb::dbBlockage_create $block {*}$corner_box]
-set cleared 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[overlaps $inst $corner_box]} { incr cleared; continue }
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-set left 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [overlaps $inst $corner_box]} { incr left }
-}
-odb::dbBlockage_destroy $corner_blockage
-puts "eco: $cleared cells moved out of the keep-out's north-west corner, $left left there"
-if {$left} { error "eco: $left cells still within $corner_clearance um of the keep-out's north-west corner" }
 check_placement -verbose -report_file_name $build_dir/reports/5_3_check_placement.txt
 
 # NETS TO ROUTE AGAIN
