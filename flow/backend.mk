@@ -33,10 +33,13 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_global_route.odb $(FLOW_STAMPS)/r
 
 # ECO ON THE DETAILED ROUTES
 # The routed database is extracted and timed in a session that saves no database. With the round
-# on (ECO_ROUND=1, the default), the repair session works on those parasitics, the route session
-# routes the whole block again from its guides, and the result is extracted again for the
-# threshold swap. ECO_ROUND=0 passes the routes on as they are.
-ECO_ROUND ?= 1
+# on (ECO_ROUND=1), the repair session works on those parasitics, the route session routes the
+# whole block again from its guides, and the result is extracted again for the threshold swap.
+# ECO_ROUND=0 passes the routes on as they are. The round is off by default: on run 034's routes
+# it left 5 router markers, but setup at SS fell to -745.4 ps, since nets that its repair changed
+# round the keep-out were timed on the placement estimate and carried up to 541 ps of wire delay
+# on their new routes.
+ECO_ROUND ?= 0
 export ECO_ROUND
 $(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_time.tcl flow/eco_swap.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC),eco round $(ECO_ROUND)))
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha

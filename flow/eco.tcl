@@ -2,11 +2,11 @@ source flow/setup.tcl
 source flow/slack.tcl
 
 # ROUND SWITCH
-# ECO_ROUND=1, the default of flow/backend.mk, repairs the routed database here and routes it
-# again (flow/eco_route.tcl). ECO_ROUND=0 passes the routed database on as it is; the threshold
-# swap that follows (flow/eco_swap.tcl) then times it on the parasitics extracted from the routed
-# database, and every setup and hold miss of the routes stands open.
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+# ECO_ROUND=1 repairs the routed database here and routes it again (flow/eco_route.tcl).
+# ECO_ROUND=0, the default of flow/backend.mk, passes the routed database on as it is; the
+# threshold swap that follows (flow/eco_swap.tcl) then times it on the parasitics extracted from
+# the routed database, and every setup and hold miss of the routes stands open.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
 set parasitics [open $build_dir/5_3_eco.parasitics w]
 puts $parasitics [expr {$eco_round ? "5_3_eco.spef" : "5_2_route.spef"}]
 close $parasitics
