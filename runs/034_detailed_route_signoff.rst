@@ -176,7 +176,38 @@ repair had reached the same point as the second:
 Both stopped on ``u_drain.other_queued`` (RSZ-0062), and the hold repair
 left one scan input at -8.1 ps (RSZ-0064). The incremental global route
 kept every net guided and gave the upper layers more guides than the route
-stage had (M5 52,393 against 43,625). The round's route now destroys every
-wire and routes the whole block again from the guides (36b7a79), since the
-router's memory on a routed database follows the die and not the change
-(run 022).
+stage had (M5 52,393 against 43,625).
+
+The round's route then destroyed every wire and routed the whole block again
+from the guides (36b7a79), since the router's memory on a routed database
+follows the die and not the change (run 022). Its first start was ended by
+the out-of-memory killer at its second iteration, while sign-off held about
+25 GB beside it. Started again, with a CI run beside it for its first half
+hour, it took 64 minutes at 12 threads and peaked at 21.6
+GB, and left 5 markers, all M2 spacing to the keep-out's obstruction on its
+west edge (x 87.79 um); none was at the north-west corner. The timing of its
+extracted routes was far worse than before the round:
+
+.. code-block:: text
+
+   slow max worst -745.4 ps total -84836.5 ps      1,238 endpoints
+   fast max worst -431.6 ps total -14250.0 ps         98 endpoints
+   fast min worst  -10.7 ps                           one endpoint
+   eco swap: pass 1, 5470 LVT cells on failing paths, 5410 swapped; setup at SS -642.7 ps
+
+   Startpoint: u_codec.u_encoder.held_r[0]$_DFF_P_
+   Endpoint: dfi_wrdata[39]$_DFF_P_
+     2   80.0   35.4   41.7  795.1 v _107137_/Y (AND2x6_ASAP7_75t_L)
+     4   14.8   70.2  495.2 1290.3 v keepout_bridge_89/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+     1   87.7   24.2   42.5 1554.4 v wire23122/Y (BUFx12_ASAP7_75t_L)
+     1   14.7   74.9  541.0 2095.4 v keepout_bridge_235/Y (BUFx4f_ASAP7_75t_L)
+                            -745.4   slack (VIOLATED)
+
+Both long stages are nets that the repair changed, so they lost their wires
+and were timed in the repair on the placement estimate. Each runs from west
+of the keep-out to a bridge at its north-east corner, about 106 um round it
+(``_046979_`` from x 84.5 um, y 13.9 um to x 147.4 um, y 57.6 um). On their
+new routes they carried 495 and 541 ps. The round is therefore off by default
+again (b8ad902). A round that times the nets it changes on their routes, or
+keeps the wires of nets it does not change, is still to be found.

@@ -354,12 +354,12 @@ Stages not yet reached are left empty.
      - 105,913 synthesized
    * - 034 detailed route and sign-off
      - efd10db with the flow of c46cf03, from run 033's global route database (``build/flow``)
-     - GDS and sign-off (SIGNOFF FAIL: gatesim, routing, lvs), ECO round off; the round's repair beside it (``build/flow_eco_b``), its route not finished
-     - -0.1336 on the extracted routes, -0.0997 after the threshold swap, -0.0953 at sign-off; the round's repair -0.0501 on its estimate
+     - GDS and sign-off (SIGNOFF FAIL: gatesim, routing, lvs), ECO round off; the round's trial through its route and timing (``build/flow_eco_b``)
+     - -0.1336 on the extracted routes, -0.0997 after the threshold swap, -0.0953 at sign-off; the round's trial -0.0501 on its repair's estimate and -0.7454 on its routes
      - -25.32, -3.78 and -3.54
      - FF -0.0055 at sign-off (one scan path); SS met
      - 0
-     - 40 router markers (10 shorts), LVS 7 shorts, DRC pass
+     - 40 router markers (10 shorts), LVS 7 shorts, DRC pass; the round's trial 5 markers
      - 65.82% placed on the final database
      - 119,308 final
 
@@ -455,8 +455,8 @@ global route's repair session, and the RTL with its compare registered
 efd10db's power grid database through placement, the clock tree and the
 global route's first session three times, to judge the mended tree stage
 and the bridges round the keep-out. Run 034 took run 033's global route
-database through the detailed route to GDS and the sign-off command, with a
-trial of the ECO round's repair on its routes beside it.
+database through the detailed route to GDS and the sign-off command, and
+tried the ECO round with a route of the whole block on its routes.
 
 The status of the block as the README told it up to run 021, with the
 open items of that time, is kept in "Davenport-MDP run history".

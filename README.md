@@ -27,7 +27,7 @@ SIGNOFF FAIL mdp (not signed off): 19 passed; failed: gatesim, routing, lvs;
 open: bench, coverage, mutants, slack, clocks, electrical
 ```
 
-The failures are 40 router markers at the keep-out's north-west corner, 10 of them shorts, which LVS reads as 7 shorts, and a gate-level failure of the bench's `test_mode_reset` case. That failure came from the simulator, not the netlist, and the bench now passes it on both netlists (4e9292b and f47f7e4). The flow has changed since run 034: the ECO round on the routed database is on by default and routes the whole block again from its guides (36b7a79), and its trial on run 034's routes has not reached the end of its route. Figures in the table come from run 034 unless the Run column names another; the bench figures come from the bench at efd10db.
+The failures are 40 router markers at the keep-out's north-west corner, 10 of them shorts, which LVS reads as 7 shorts, and a gate-level failure of the bench's `test_mode_reset` case. That failure came from the simulator, not the netlist, and the bench now passes it on both netlists (4e9292b and f47f7e4). The ECO round on the routed database now routes the whole block again from its guides (36b7a79). Its trial on run 034's routes cleared the corner's markers (5 left, on the keep-out's west edge) but took setup at SS to -745.4 ps, so the round stays off by default (b8ad902) and `make` builds run 034's layout. Figures in the table come from run 034 unless the Run column names another; the bench figures come from the bench at efd10db.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ The failures are 40 router markers at the keep-out's north-west corner, 10 of th
 | Mutants caught | at least 85%, and 70% in control logic | blocked by the failing partial write run; with that run left out, 26 of 30 and 19 of 20 | probe at 4a352c1, open |
 | Cell count | 184,000 in the locked limits, twice the corrected estimate of about 92,000 (the requirements say about 50,000) | 105,913 after synthesis of the current RTL (efd10db), 119,308 final | 034 |
 | Clocks | mclk 0.937 ns in func, cfg_clk 10 ns, every clock 10 ns in shift, uncertainty 28 ps setup and 8 ps hold | as constrained, and the sdc check passes | 034 |
-| Setup | no negative slack | func at SS -95.3 ps on 195 of 32,531 endpoints (TNS -3.54 ns), worst `host_wreq_data[243]` to `u_host_write.beats[563]` through a hold cell between the port and its port buffer that drives 25.7 fF; -3.3 ps at TT on one scan input path. The extracted routes read -133.6 ps before the threshold swap, against -92.4 ps at the end of the global route stage (run 033). The ECO round's repair took the extracted routes to -50.1 ps on its own estimate (trial beside run 034, route not finished) | 034, open |
+| Setup | no negative slack | func at SS -95.3 ps on 195 of 32,531 endpoints (TNS -3.54 ns), worst `host_wreq_data[243]` to `u_host_write.beats[563]` through a hold cell between the port and its port buffer that drives 25.7 fF; -3.3 ps at TT on one scan input path. The extracted routes read -133.6 ps before the threshold swap, against -92.4 ps at the end of the global route stage (run 033). The ECO round's repair reached -50.1 ps on its own estimate, and -745.4 ps once the block was routed again (trial) | 034, open |
 | Hold | no negative slack | -5.5 ps at FF on one scan path (`u_tracker.address_column[510]` QN to `[124]` SI), func and shift; met at SS and TT | 034, open |
 | Port budgets | DFI and scheduler 375 ps, clients 420 ps, host and others 470 ps, register port 5 ns, every port 3 ns in shift, with BUFx4 drivers and 10 fF loads | output setup and hold met, every port buffered | 018 |
 | Static IR drop | at most 3% per rail at SS, 3 mW for each SRAM | VDD 2.19%, VSS 2.02% | 034 |
@@ -74,10 +74,10 @@ Changes to the flow since run 027, each judged in its record:
 | Legalisation after placement with a reach of 60 um (`flow/place.tcl`), in the flow | the CI placement of 51a8455 stopped on DPL-0036 with one flop left near the keep-out's centre; with the reach it passed, and the release placement read -18.1 ps | 031 |
 | Scan chains stitched again by clock leaf after the tree (`flow/scan_reorder.tcl`), in the flow | after the tree, hold met at +14.2 ps (SS) and +5.9 ps (FF) with 308 hold buffers; on the global routes, setup -56.1 ps after the two setup rounds (run 027: -34.7 ps) | 029 |
 | Hold repair on the global routes without its bound of 1,000 iterations, in the flow | with the chains stitched by clock leaf, the repair met its margin with 2,067 buffers; on the global routes hold +12.3 ps (SS) and +2.7 ps (FF), setup -56.5 ps; the session took 79 minutes at six threads | 029 |
-| ECO guards compared in picoseconds (swap hold guard 10 ps, ECO round setup guard 60 ps, hold report 10 ps), in the flow | the round's repair ran on run 034's routes; the swap (round off) gave 4,696 cells their SLVT twins, setup -133.6 to -99.7 ps | 034 |
+| ECO guards compared in picoseconds (swap hold guard 10 ps, ECO round setup guard 60 ps, hold report 10 ps), in the flow | the swap on run 034's routes (round off) gave 4,696 cells their SLVT twins, setup -133.6 to -99.7 ps | 034 |
 | Routing halo round the keep-out, withdrawn | setup on the repair session's routes -455.5 ps against -75.9 ps without it, and the incremental route stopped on GRT-0228 | 029 |
 | Kit update's ECO: extraction of the frozen routes, hold cells to BUFx4 in place with BUFx2 where needed, repair that keeps unchanged nets' wires, guides at a 0.10 adjustment | on run 021's final database: 11,630 banned instances replaced, 3.74% changed beyond them, setup -48.1 ps and hold -3.9 ps at FF on the repair's estimate, equiv and frozen pass; detailed route not finished | 028 |
-| ECO round on the routed database, on by default (`ECO_ROUND=1`): repair on the extracted routes with a 20 ps setup margin, then the whole block routed again from its guides (`flow/eco.tcl`, `flow/eco_route.tcl`; 36b7a79) | on run 034's routes the repair took setup at SS from -133.6 ps to -50.1 ps on its own estimate, with 1,146 cells new, resized or moved; its route has not run to the end (one trial was ended by the out-of-memory killer while sign-off ran beside it). The route of the changed nets alone left 4,502 markers after its first pass in run 022 | 022 and 034 |
+| ECO round on the routed database, switched off (`ECO_ROUND=1`): repair on the extracted routes with a 20 ps setup margin, then the whole block routed again from its guides (`flow/eco.tcl`, `flow/eco_route.tcl`; 36b7a79, off again in b8ad902) | on run 034's routes the repair took setup at SS from -133.6 ps to -50.1 ps on its own estimate, with 1,146 cells new, resized or moved; the route took 64 minutes and left 5 markers against 40, but the extracted routes read -745.4 ps at SS (TNS -84.84 ns) and -431.6 ps at FF. The route of the changed nets alone had left 4,502 markers after its first pass in run 022 | 022 and 034 |
 | Data flow fences round the keep-out, scripted (`dataflow_fences`), switched off | nets across the keep-out from 426 to 0 at placement, but wirelength up by a third and the global route overflowed | 025 |
 
 Closed:
@@ -98,7 +98,7 @@ Open, each with its row in `signoff/pending` unless named otherwise:
 
 - Partial writes of distinct lines at 4.031 cycles a line against 4 (`mdp:bench:run/test=rmw,drain_rate`, design review L4), after three attempts at the schedule (runs 030 and 031). At 4 cycles a line the write buffer is busy in every cycle, and the cycles still lost lie at the ends of the measured window, where every slot is held by a line waiting for D0. At 64 tracked lines partial writes pass (3.780) and sweep steps miss (4.409), which the bench does not run. The gate-level runs of the same case fail alike (`mdp:gatesim:*/test=rmw,drain_rate`).
 - Coverage and the mutant check cannot run while that bench run fails (`mdp:coverage:run`, `mdp:mutants:run`). Probes with the run left out pass both.
-- Setup at SS, -95.3 ps on 195 endpoints (`mdp:slack:setup/func/*`, run 034). The routes read 41 ps worse when extracted than at the end of the global route stage (72 ps in run 027), and the worst paths are input ports whose hold cell drives the wire to the port buffer. The ECO round now repairs on the extracted routes and routes the block again, which has not run to the end.
+- Setup at SS, -95.3 ps on 195 endpoints (`mdp:slack:setup/func/*`, run 034). The routes read 41 ps worse when extracted than at the end of the global route stage (72 ps in run 027), and the worst paths are input ports whose hold cell drives the wire to the port buffer. The ECO round's trial repaired on the extracted routes and routed the block again, and read -745.4 ps: nets that its repair changed round the keep-out, timed on the placement estimate, carried up to 541 ps of wire delay on their new routes.
 - Hold, -5.5 ps at FF on one scan path (`mdp:slack:hold/*`, run 034).
 - Clock port skew, 68 mclk port registers over (`mdp:clocks:port_skew/*`), and the clock report's targets, 6 of 11 missed: insertion 688.9 ps at SS against 580 and skew 215.9 ps at SS against 93.7 (run 034; the clock report has no pending row).
 - Signal slew, 1,050 pins over at SS, worst at the keep-out bridges' inputs, and capacitance, 2 hold cells at input ports (`mdp:electrical:*`, run 034).
@@ -117,7 +117,7 @@ The project needs the `signoff` command, which is the project's sign-off (only S
 
 `make` builds the GDS. Each stage saves its database under `build/flow` (`FLOW_BUILD` selects another folder, `THREADS` the thread count) and runs again only when the content of its inputs changes. The stages are synthesis, floorplan, power grid, placement, clock tree, global route with its repairs, detailed route (at most 20 iterations), ECO, final and GDS. Detailed routing runs at 12 threads. It took 80 minutes and peaked at 20.3 GB in run 034, and must not share the machine with a sign-off run, whose tools together held over 25 GB at times in that run. The global route stage's repair session took 75 minutes (run 033).
 
-The ECO stage extracts the routed database and, with the round on (`ECO_ROUND=1`, the default), repairs it on those parasitics, routes the whole block again from its guides (about as long as the detailed route stage) and extracts it again for the threshold swap, which gives LVT cells on failing paths their SLVT twins without touching a wire. `ECO_ROUND=0` passes the routes on as they are (run 034). The kit update and its ECO are separate targets that start from a frozen final database without changing it: `make kit-update` writes the scaled extraction rules and checks the ban list, `make eco-kit` runs the whole ECO (extraction of the frozen routes with the kit's rules, replacements and repair in `eco-kit-repair`, guides and the incremental detailed route in `eco-kit-route`, fill and final timing in `eco-kit-final`), `make eco-checks` runs the ECO level's own checks, and `make handoff` writes the hand-off views of a build folder (GDS, LEF abstract, netlist, SPEF per corner, SDC of each mode, Liberty models at SS, TT and FF, each corner in a session of its own). None of their outputs is committed.
+The ECO stage extracts the routed database and gives LVT cells on failing paths their SLVT twins without touching a wire (the threshold swap). With `ECO_ROUND=1` it first repairs the routed database on the extracted parasitics and routes the whole block again from its guides (64 minutes at 12 threads in run 034's trial). The round is off by default, since that trial ended at -745.4 ps of setup. The kit update and its ECO are separate targets that start from a frozen final database without changing it: `make kit-update` writes the scaled extraction rules and checks the ban list, `make eco-kit` runs the whole ECO (extraction of the frozen routes with the kit's rules, replacements and repair in `eco-kit-repair`, guides and the incremental detailed route in `eco-kit-route`, fill and final timing in `eco-kit-final`), `make eco-checks` runs the ECO level's own checks, and `make handoff` writes the hand-off views of a build folder (GDS, LEF abstract, netlist, SPEF per corner, SDC of each mode, Liberty models at SS, TT and FF, each corner in a session of its own). None of their outputs is committed.
 
 ## Test
 
