@@ -92,7 +92,7 @@ Closed:
 - The cell count and the degraded rate are settled in the specification.
 - The kit update's ECO no longer reads the flow's round switch as its repair hook (c69f5ed).
 - The bench's `test_mode_reset` case passes at gate level. It had failed on both netlists because the class tasks that drive `mrst_n`, `cfg_rst_n` and `test_mode` did not make Verilator evaluate the gates fed by those pins alone, so the bypass of the `cfg_rst_n` synchronizer kept its time-zero value. The bench now copies the three pins through event controls (4e9292b, f47f7e4). The equivalence and rtl checks hold `test_mode` at 0, so the test-mode bypass is covered by this case alone.
-- CI passes 10 of 10 steps on a clean clone at d40efe4, with an empty HOME (function step 272 s, flow step 1,035 s, about 27 minutes in all beside a detailed route); the floorplan step reads OPEN on its pending row. Later commits change only the ECO stage, which CI does not run, and documents.
+- CI passes 10 of 10 steps on a clean clone at d40efe4, with an empty HOME (function step 272 s, flow step 1,035 s, about 27 minutes in all beside a detailed route); the floorplan step reads OPEN on its pending row. Later commits change only the ECO stage, which CI does not run, pending rows of checks that CI does not run, and documents.
 
 Open, each with its row in `signoff/pending` unless named otherwise:
 
