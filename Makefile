@@ -20,6 +20,7 @@ include tests/xprop/xprop.mk
 include tests/scan/scan.mk
 include eco/eco.mk
 include tests/drc/drc.mk
+include tests/rate/rate.mk
 
 # SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command and the project's own scripts.

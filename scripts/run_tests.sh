@@ -45,6 +45,7 @@ function_steps() {
   step tracker_unit make --no-print-directory tracker-unit
   step xprop make --no-print-directory xprop
   step short_edges_test make --no-print-directory short-edges-test
+  step rate_64 make --no-print-directory rate-64
 }
 
 # FLOW TO PLACEMENT
@@ -67,4 +68,4 @@ failures=$(grep -c '^FAIL' "$results")
 passes=$(grep -c '^PASS' "$results")
 echo "steps failed: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passes passed, $failures failed"
-[ "$failures" -eq 0 ] && [ "$passes" -eq 11 ]
+[ "$failures" -eq 0 ] && [ "$passes" -eq 12 ]

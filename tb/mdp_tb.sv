@@ -50,6 +50,11 @@ module mdp_tb;
   localparam int INIT_CYCLES       = 272;
   localparam int END_OFFSET        = 32'h100_0000;
 
+  // The sign-off bench builds the default of 32 tracked lines. The rate runs at 64 build a copy
+  // of the top with that default and say so with +tracked_lines=64.
+  int built_lines = 32;
+  initial void'($value$plusargs("tracked_lines=%d", built_lines));
+
   // CLOCKS AND RESETS
   real         period_ns = 0.937;
   real         cfg_period_ns = 10.0;
@@ -642,8 +647,8 @@ module mdp_tb;
         logic [31:0] params;
         read_ok(REG_PARAMS, params);
         u_dram.tracked_lines = int'(params[7:0]);
-        if (params[7:0] != 8'd32)
-          tb_fail($sformatf("PARAMS reads TRACKED_LINES = %0d, the default is 32", params[7:0]));
+        if (params[7:0] != 8'(built_lines))
+          tb_fail($sformatf("PARAMS reads TRACKED_LINES = %0d, the build has %0d", params[7:0], built_lines));
       end
     endtask
 
@@ -3483,7 +3488,7 @@ module mdp_tb;
       u_dram.latency_max = 20;
       /* verilator unroll_disable */
       for (int i = 0; i < 200; i++)
-        lines.push_back(line_addr(1, 16'h4000 + i));
+        lines.push_back(line_addr(1, 16'h4000 + 3 * i));
       /* verilator unroll_disable */
       for (int i = 0; i < 200; i++)
         swept.push_back(line_addr(2, END_OFFSET - 200 + i));
