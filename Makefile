@@ -21,6 +21,7 @@ include tests/scan/scan.mk
 include eco/eco.mk
 include tests/drc/drc.mk
 include tests/rate/rate.mk
+include tests/swap/swap.mk
 
 # SIGN-OFF
 # From a clean checkout to GDS, then the sign-off command and the project's own scripts.

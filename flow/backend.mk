@@ -41,7 +41,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_global_route.odb $(FLOW_STAMPS)/r
 # on their new routes.
 ECO_ROUND ?= 0
 export ECO_ROUND
-$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_time.tcl flow/eco_swap.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC),eco round $(ECO_ROUND)))
+$(eval $(call content_stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/eco_time.tcl flow/eco_swap.tcl flow/eco_swap_pick.tcl flow/slack.tcl $(FLOW_COMMON) $(FLOW_SDC),eco round $(ECO_ROUND)))
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
 	$(call flow_stage,5_3_eco_time_route,env ECO_TIME_STAGE=5_2_route openroad -no_init -exit flow/eco_time.tcl)
 	$(call flow_stage,5_3_eco,openroad -no_init -exit flow/eco.tcl)

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/slack.tcl
+source flow/eco_swap_pick.tcl
 
 # THRESHOLD SWAP ON THE ROUTES
 # After the ECO round (flow/eco.tcl), this session repairs the setup left on the detailed routes
@@ -11,11 +12,11 @@ source flow/slack.tcl
 # strips their detailed wires. Here the swap is `replace_cell` alone, and no router runs.
 #
 # The session reads the database that the ECO stage passed on and the parasitics extracted from
-# it (named in 5_3_eco.parasitics), and writes the stage's database again. A cell is left as it is when any of its
-# outputs has less than swap_hold_guard of hold slack, since the faster twin takes hold margin.
+# it (named in 5_3_eco.parasitics), and writes the stage's database again. The picks are made in
+# flow/eco_swap_pick.tcl, which leaves out clock cells and cells with little hold slack.
 # The swap stops when setup is met, after swap_passes passes, or when a pass finds nothing to
 # swap. A pass that leaves setup at SS worse than before it (worst slack by more than 0.5 ps, or
-# the total) is undone and ends the swap: in run 018 the second pass of 82 cells took the worst
+# the total), or that makes or deepens a hold miss at either corner, is undone and ends the swap: in run 018 the second pass of 82 cells took the worst
 # slack from -71.8 to -81.2 ps and the total from -9.70 to -11.54 ns, since each twin loads its
 # driver more. Any change of cell count, location, orientation, outline or pins, any change of the
 # wiring, any hold miss made or deepened by more than 0.5 ps, and any rise in the count of endpoints
@@ -63,16 +64,6 @@ proc wiring {block} {
   }
   list $nets $steps
 }
-# The SLVT twin of a cell's master, or "" where the master is not LVT or the twin is barred.
-proc slvt_twin {inst} {
-  global dont_use_cells
-  set master [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} { return "" }
-  foreach pattern $dont_use_cells { if {[string match $pattern $twin]} { return "" } }
-  set cells [get_lib_cells -quiet */$twin]
-  if {![llength $cells]} { return "" }
-  return [get_full_name [lindex $cells 0]]
-}
 proc scene_slack {scene delay} { sta::worst_slack_scene [sta::find_scene $scene] $delay }
 
 write_slack_report $build_dir/reports/5_3_swap_before_slack.txt
@@ -95,23 +86,9 @@ set swapped 0
 for {set pass 1} {$pass <= $swap_passes && [scene_slack slow max] < 0} {incr pass} {
   set wns_before [scene_slack slow max]
   set tns_before [scene_tns slow]
-  set chosen {}
-  set failing 0
-  foreach inst [$block getInsts] {
-    set twin [slvt_twin $inst]
-    if {$twin eq ""} continue
-    set cell [get_cells [$inst getName]]
-    set fails 0
-    set holds 1
-    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
-      set setup [get_property $pin slack_max]
-      set hold [get_property $pin slack_min]
-      if {$setup ne "" && $setup < 0} { set fails 1 }
-      if {$hold ne "" && $hold < $swap_hold_guard} { set holds 0 }
-    }
-    incr failing $fails
-    if {$fails && $holds} { dict set chosen [$inst getName] $twin }
-  }
+  set hold_pass [list [scene_slack slow min] [scene_slack fast min]]
+  set misses_pass [list [hold_misses slow] [hold_misses fast]]
+  lassign [swap_picks $block $swap_hold_guard] chosen failing
   set originals {}
   dict for {name twin} $chosen {
     dict set originals $name [get_full_name [get_lib_cells -of_objects [get_cells $name]]]
@@ -121,11 +98,15 @@ for {set pass 1} {$pass <= $swap_passes && [scene_slack slow max] < 0} {incr pas
   puts [format "eco swap: pass %d, %d LVT cells on failing paths, %d swapped; setup at SS %.1f ps, TNS %.1f ps" \
     $pass $failing [dict size $chosen] [expr {[scene_slack slow max] * 1e12}] [expr {[scene_tns slow] * 1e12}]]
   if {![dict size $chosen]} break
-  if {[scene_slack slow max] < $wns_before - 0.5e-12 || [scene_tns slow] < $tns_before} {
+  set hold_worse 0
+  foreach scene {slow fast} before $hold_pass misses $misses_pass {
+    if {[scene_slack $scene min] < min($before, 0.0) - 0.5e-12 || [hold_misses $scene] > $misses} { set hold_worse 1 }
+  }
+  if {[scene_slack slow max] < $wns_before - 0.5e-12 || [scene_tns slow] < $tns_before || $hold_worse} {
     dict for {name original} $originals { replace_cell $name $original }
     incr swapped -[dict size $originals]
-    puts [format "eco swap: pass %d undone, setup at SS back to %.1f ps, TNS %.1f ps" \
-      $pass [expr {[scene_slack slow max] * 1e12}] [expr {[scene_tns slow] * 1e12}]]
+    puts [format "eco swap: pass %d undone, setup at SS back to %.1f ps, TNS %.1f ps, hold %s" \
+      $pass [expr {[scene_slack slow max] * 1e12}] [expr {[scene_tns slow] * 1e12}] [expr {$hold_worse ? "worse" : "kept"}]]
     break
   }
 }

@@ -46,6 +46,7 @@ function_steps() {
   step xprop make --no-print-directory xprop
   step short_edges_test make --no-print-directory short-edges-test
   step rate_64 make --no-print-directory rate-64
+  step swap_test make --no-print-directory swap-test
 }
 
 # FLOW TO PLACEMENT
@@ -68,4 +69,4 @@ failures=$(grep -c '^FAIL' "$results")
 passes=$(grep -c '^PASS' "$results")
 echo "steps failed: $(grep '^FAIL' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passes passed, $failures failed"
-[ "$failures" -eq 0 ] && [ "$passes" -eq 12 ]
+[ "$failures" -eq 0 ] && [ "$passes" -eq 13 ]
