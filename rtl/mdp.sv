@@ -1348,11 +1348,13 @@ module mdp
   // Normally the info write and the beats go ahead of D3, because a partial write whose
   // beats wait holds back its allocation and read request. While a line in D1 or D2
   // waits for the write registers, D3 goes ahead of the info write and of a single beat,
-  // and once the line in D2 holds back the next D0 it also passes a pair of beats. A
-  // full info queue always goes before D3. A beat 0 without its beat 1 waits for D3.
-  logic drain_meta;
-  logic drain_half;
-  logic info_due_open;
+  // and once the line in D2 has held back the next D0 for two cycles it also passes a
+  // pair of beats. A full info queue always goes before D3. A beat 0 without its beat 1
+  // waits for D3.
+  logic       drain_meta;
+  logic       drain_half;
+  logic       info_due_open;
+  logic [1:0] hold_wait;                  // cycles the next D0 has waited for D3
 
   assign info_grant = !w1;
   assign info_first = info_count == 2'd2 || !write_blocking;
@@ -1364,12 +1366,23 @@ module mdp
   assign drain_meta = drain_wbuf_read || drain_wbuf_write;
   assign drain_half = drain_wbuf_read_data || drain_wbuf_write;
   assign info_value_write = info_write && info_merge;
-  assign pair_first = beat_pair && !hold_blocked;
+  assign pair_first = beat_pair && !(hold_blocked && hold_wait == 2'd2);
   assign write_claim = write_blocking && !w1 && !info_request && !pair_first && info_count != 2'd2;
   assign half0_free = !w1 && !(info_due_open && info_first && info_merge) && !write_claim;
   assign half1_free = !w1 && !info_request && !(info_due_open && info_first) && !write_claim;
   assign value_half0_free = !w1 && !drain_half && !beat0_write && info_count == '0;
   assign fetch_free = !w1 && !info_request && !info_write && !drain_meta && !beat1_write;
+
+  // D3 behind beat pairs
+  // A blocked D3 that passed the pairs at once let the drain outrun a stream of partial
+  // writes, until the tracker ran low and DRAM command slots went unused. The two cycles
+  // still bound the drain's wait behind a stream of full writes.
+  always_ff @(posedge mclk) begin
+    if (!rst_n || !hold_blocked || drain_wbuf_write)
+      hold_wait <= '0;
+    else if (hold_wait != 2'd2)
+      hold_wait <= hold_wait + 2'd1;
+  end
 
   // Line info row of the queue's head
   function automatic wbuf_meta_t info_meta_row();
