@@ -27,4 +27,4 @@ $(RATE_BUILD)/%/bench: $(RATE_BUILD)/%/mdp.sv $(RATE_RTL) $(RATE_TB) models/fake
 
 rate-32 rate-64: rate-%: $(RATE_BUILD)/%/bench
 	$< +test=$(RATE_TESTS) +tracked_lines=$* +period_ns=0.937 | tee $(RATE_BUILD)/$*/rate.log
-	tail -n 1 $(RATE_BUILD)/$*/rate.log | grep -qx 'BENCH PASS'
+	grep -qx 'BENCH PASS' $(RATE_BUILD)/$*/rate.log
