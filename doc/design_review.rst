@@ -136,8 +136,8 @@ Changes after layout
 --------------------
 
 These faults were found in simulation after the block had been laid out,
-and L7 in the timing of the mended RTL's placement. The fixes of L1, L3
-and L4 change the drain and write buffer schedule of the plan, L5 adds
+and L7 in the timing of the mended RTL's placement. The fixes of L1, L3,
+L4 and L9 change the drain and write buffer schedule of the plan, L5 adds
 state that survives ``mrst_n``, L7 adds a response register, and L8
 changes when the state of L5 is cleared. Each fix has its bench case.
 
@@ -190,3 +190,8 @@ changes when the state of L5 is cleared. Each fix has its bench case.
      - serious
      - The record is cleared once both synchronized resets, compared in one register, have been low at 45 edges in a row. An overlap shorter than 43 cycles keeps it, and one of 46 cycles or more, as at power-up, clears it
      - ``sweep_reset``
+   * - L9
+     - Partial writes still ran at 4.03 cycles a line at 32 tracked lines (4.031 in the workload's stream). After the first 31 lines, D3 passed the beat pairs whenever the next D0 waited, so the drain wrote lines faster than new ones came in. Each write took a DRAM command slot and a W1 cycle, fewer reads were requested, and the tracker fell from 31 lines to 19 and rose again. In drain_rate's window the command stream left 4 slots unused and the write buffer was idle in 6 cycles
+     - serious
+     - A pair of beats goes ahead of a blocked D3 until the next D0 has waited two cycles for it. The tracker stays at 29 to 30 lines and the command stream has no gap until the reads end. Partial writes run at 3.97 cycles a line at 32 (3.953 in the workload's stream) and 3.77 at 64 (3.701)
+     - ``drain_rate``

@@ -603,8 +603,10 @@ behind them:
   info write and of a single beat, so that the hold registers are free for
   the next D0. A full info queue still goes first, since it stops
   allocation.
-* Once the line in D2 holds back the next D0, D3 also passes a pair of
-  beats.
+* Once the line in D2 has held back the next D0 for two cycles, D3 also
+  passes a pair of beats. Until then the pair goes first, so that the drain
+  cannot write lines faster than a stream of partial writes brings them in.
+  The two cycles bound the drain's wait behind a stream of full writes.
 * A beat 0 whose beat 1 is not yet in the FIFO waits while D3 holds a line.
   Written alone it would cost the port a second cycle for beat 1.
 
@@ -619,14 +621,20 @@ miss the E2 and E3 cycles of the read/merge buffer, so every idle cycle of
 the port is lost rate. The bench's scheduler model issues one command every
 2 cycles, so the line's read and write also fill every command slot.
 
-Merges and sweep steps reach this rate at 32 tracked lines. Partial writes
-reach 4.03 cycles a line at 32 and 3.78 to 3.86 at 64. In drain_rate's
-measured window at 32 the port is idle in 6 of 640 cycles and one line has
-its beats written singly. The rest of the loss is at the ends of the
-window, where the command stream leaves a slot unused: 4 times at the start
-of drain_rate's window, and 12 cycles at the start and at the stream's end
-in the workload's partial write stream. All slots are then held by lines
-waiting for D0, so no read request is ready while the drain catches up.
+Neither the port nor the command stream has a spare cycle, so the stream
+keeps its rate only while lines enter as fast as the drain writes them.
+A pair of beats is the only port cycle that brings a new line in, and
+every line that the drain writes takes a command slot and a W1 cycle. If
+D3 passed the pairs as soon as the next D0 waited, the drain would write
+lines faster than they came in, the tracker would run low, and the command
+stream would be left without a request. With the pairs ahead, the number
+of tracked lines stays at the slot limit and the command stream is full
+until the last reads have been sent.
+
+The bench's drain_rate case measures 3.97, 3.99 and 3.99 cycles a line for
+partial writes, merges and sweep steps at 32 tracked lines, and the
+workload's streams 3.953, 3.984 and 3.984. At 64 partial writes and merges
+run at 3.77 and 3.79 (3.701 and 3.732 in the workload's streams).
 
 On the read/merge buffer the E2 and E3 accesses have fixed priority
 because DFI data cannot be stopped. A read stream at full rate therefore
@@ -1125,9 +1133,8 @@ read latency of the bench's scheduler model, the decode and the response,
 and the bench's workload run holds the full rate of 2.0 cycles a line at 32
 for reads and for full writes. A partial write, field merge or sweep step
 holds its slot through its read and its write, so at one line every 4
-cycles it has 128 cycles. Merges and sweep steps reach 3.98 cycles a line
-at 32, and partial writes 4.03, because their lines wait for the drain's
-D0 while every slot stays held (bench at 313248b).
+cycles it has 128 cycles. Partial writes, merges and sweep steps reach 3.95 to
+3.98 cycles a line at 32 in the bench's workload run.
 
 The table gives the estimate made before the RTL. One tracked line was
 estimated at about 150 cells, so the range moves the count by about 2,500
