@@ -3711,6 +3711,28 @@ module mdp_tb;
       int regions [3] = '{30, 31, 32};
 
       case_begin("sweep_reset");
+
+      // The resets case cuts off a sweep on purpose, and whether one of its random resets
+      // later clears the record depends on the draws. A record still interrupted refuses the
+      // sweeps below, so both resets are first held together as at power-up.
+      begin
+        logic [31:0] left;
+        read_ok(REG_SWEEP_RECORD, left);
+        if (left[16]) begin
+          fork
+            mclk_reset(MRST_MIN_CYCLES);
+            begin
+              cfg_rst_n = 0;
+              u_regs.abandon();
+              clocks(MRST_MIN_CYCLES + 2);
+              cfg_rst_n = 1;
+            end
+          join
+          wait_init();
+          expect_reg(REG_SWEEP_RECORD, 32'h0, '1, "SWEEP_RECORD after both resets together, before the case");
+        end
+      end
+
       foreach (regions[k]) begin
         int region = regions[k];
         logic [31:0] lines[$];
