@@ -137,7 +137,7 @@ Changes after layout
 
 These faults were found in simulation after the block had been laid out,
 and L7 in the timing of the mended RTL's placement. The fixes of L1, L3,
-L4 and L9 change the drain and write buffer schedule of the plan, L5 adds
+L4, L9 and L10 change the drain and write buffer schedule of the plan, L5 adds
 state that survives ``mrst_n``, L7 adds a response register, and L8
 changes when the state of L5 is cleared. Each fix has its bench case.
 
@@ -169,7 +169,7 @@ changes when the state of L5 is cleared. Each fix has its bench case.
      - A line other than a host read ran D0 to D3 alone, its D0 was refused in most cycles of a read-modify-write stream, and each new merge stopped allocation until its value was written. Partial writes, merges and sweep steps ran at 4.42, 6.04 and 6.07 cycles a line against the stated 4
      - serious
      - Write registers for D3, so that a line starts while the one before it is in D2 or D3. A new merge's value is written with its line info. D0 goes ahead of the line info write and waits only for its own slot's entry. D3 goes ahead of the info write and of single beats while a line behind it needs the write registers, and ahead of a pair of beats once the next D0 waits for it. A beat 0 whose beat 1 has not arrived waits for D3. A partial write may start D0 while the partial write ahead of it is in D1, when D2 and the write registers are empty. Merges and sweep steps now run at 3.99 cycles a line at 32 tracked lines. At 64, merges run at 3.79 and sweep steps at 4.21 (4.41 in the workload's stream). Partial writes run at 4.03 cycles a line at 32 and 3.86 at 64 (4.031 and 3.780 in the workload's stream), so at 32 they still miss the stated 4
-     - ``drain_rate``, fails
+     - ``drain_rate``
    * - L5
      - An ``mrst_n`` in mid-sweep cleared the sweep registers and ended the steps in flight, which are written out of pointer order, so nothing told which lines of the region had been rewritten, and the register map's restore left 47 to 54 of 240 lines poisoned or in the old layout
      - serious
@@ -195,3 +195,8 @@ changes when the state of L5 is cleared. Each fix has its bench case.
      - serious
      - A pair of beats goes ahead of a blocked D3 until the next D0 has waited two cycles for it. The tracker stays at 29 to 30 lines and the command stream has no gap until the reads end. Partial writes run at 3.97 cycles a line at 32 (3.953 in the workload's stream) and 3.77 at 64 (3.701)
      - ``drain_rate``
+   * - L10
+     - Sweep steps ran at 4.26 cycles a line at 64 tracked lines in drain_rate (4.409 in the workload's stream). The tracker reserved the lowest free slot and the drain went round robin from the slot taken last, so a step could wait a whole turn of the slots behind later steps. In the workload's stream the first 63 steps became ready together, the drain began at slot 7 and the step at L in slot 42 was written after 35 others. With 64 tracked lines every slot then held a step, P stood 64 lines ahead of L, and the sweeper allocated nothing for about 100 cycles
+     - serious
+     - The tracker reserves free slots round robin from the slot after the one reserved last, and while no line is tracked the drain's round robin waits at the slot before the next reservation. At 64 sweep steps run at 3.86 cycles a line (3.772 in the workload's stream), and at 32 at 3.99 (3.984)
+     - ``drain_rate`` and the workload's ``rmw`` streams at 64 tracked lines (``make rate-64``)

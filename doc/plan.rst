@@ -135,6 +135,15 @@ their correction result is in the table or they need none. A ready line
 therefore waits for at most TRACKED_LINES - 1 others, and a stream of lines
 in low slots cannot hold back a line in a high one.
 
+The tracker also reserves free slots round robin, from the slot after the
+one reserved last, and while no line is tracked the drain's round robin
+waits at the slot before the next reservation. The lines of a stream
+therefore leave about in the order in which they were allocated, even when
+a burst of them becomes ready at once. This matters for sweep steps at 64
+tracked lines, where P may run only 64 lines ahead of L: a step at L that
+the drain left for a whole turn of the slots would stop the sweeper once
+every slot had held a step.
+
 D0 never starts while E2 or E3 uses the read/merge buffer or while W1 or a
 host read's line info read holds the write buffer. It goes ahead of the
 line info write, the host beats and D3. It normally starts at most every
@@ -634,7 +643,8 @@ until the last reads have been sent.
 The bench's drain_rate case measures 3.97, 3.99 and 3.99 cycles a line for
 partial writes, merges and sweep steps at 32 tracked lines, and the
 workload's streams 3.953, 3.984 and 3.984. At 64 partial writes and merges
-run at 3.77 and 3.79 (3.701 and 3.732 in the workload's streams).
+run at 3.77 and 3.79 (3.701 and 3.732 in the workload's streams), and
+sweep steps at 3.86 (3.772).
 
 On the read/merge buffer the E2 and E3 accesses have fixed priority
 because DFI data cannot be stopped. A read stream at full rate therefore
@@ -1134,7 +1144,7 @@ and the bench's workload run holds the full rate of 2.0 cycles a line at 32
 for reads and for full writes. A partial write, field merge or sweep step
 holds its slot through its read and its write, so at one line every 4
 cycles it has 128 cycles. Partial writes, merges and sweep steps reach 3.95 to
-3.98 cycles a line at 32 in the bench's workload run.
+3.98 cycles a line at 32 in the bench's workload run, and 3.70 to 3.77 at 64.
 
 The table gives the estimate made before the RTL. One tracked line was
 estimated at about 150 cells, so the range moves the count by about 2,500

@@ -560,8 +560,9 @@ steps from L on in SWEEP_RETIRED_n. A step counts as written once its burst
 has been sent in full on the DFI. Because the scheduler may write steps in
 any order, single lines above L can be written before L. P runs at most 64
 lines ahead of L, so the step for line L + 64 waits until the step for L
-has been written. That wait costs sweep rate only when one step is held
-much longer than the steps allocated after it.
+has been written. Slots are taken and drained in the same rotating order, so
+that wait costs sweep rate only when the scheduler holds one step much
+longer than the steps allocated after it.
 
 When ``mrst_n`` falls in mid-sweep, SWEEP_RECORD bit ``interrupted`` is set
 after the reset. Every line below L and every line flagged in

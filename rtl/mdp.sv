@@ -234,6 +234,8 @@ module mdp
   logic [N-1:0]    write_ready;
   logic [N-1:0]    drain_offer;
   logic            drain_take;
+  logic            lines_none;
+  logic [5:0]      reserved_slot;
   logic            read_hold;
   logic            sent;
   logic [5:0]      sent_slot;
@@ -867,6 +869,8 @@ module mdp
     .alloc_valid     (alloc_valid),
     .alloc_source    (alloc_source),
     .alloc_slot      (alloc_slot),
+    .lines_none      (lines_none),
+    .reserved_slot   (reserved_slot),
     .alloc_desc      (alloc_desc),
     .fold_valid      (fold_valid),
     .fold_slot       (fold_slot),
@@ -1193,6 +1197,8 @@ module mdp
     .retire_offer        (drain_retire_offer),
     .retry               (drain_retry),
     .retry_any           (drain_retry_any),
+    .lines_none          (lines_none),
+    .reserved_slot       (reserved_slot),
     .drain_offer         (drain_offer),
     .drain_take          (drain_take),
     .host_waiting        (host_waiting),

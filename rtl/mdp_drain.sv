@@ -87,6 +87,8 @@ module mdp_drain
   output logic [TRACKED_LINES-1:0] retire_offer,       // retires if the port is free
   output logic [TRACKED_LINES-1:0] retry,
   output logic                     retry_any,
+  input  logic                     lines_none,
+  input  logic [5:0]               reserved_slot,
   output logic [TRACKED_LINES-1:0] drain_offer,        // the merge that starts with drain_take
   output logic                     drain_take,
   output logic                     host_waiting,
@@ -556,6 +558,8 @@ module mdp_drain
     return (info_queued[slot] || info_pushed[slot]) && !(info_written && info_written_slot == slot);
   endfunction
 
+  // While no line is tracked, the round robin waits just ahead of the next allocation, so
+  // that a burst of sweep steps that all become ready at once leaves in pointer order.
   assign other_pick = rotate_pick(other_candidates, other_last);
   assign other_pick_passed = rotate_pick(other_passed, other_slot);
 
@@ -564,6 +568,8 @@ module mdp_drain
       other_last <= '0;
     else if (drain_take)
       other_last <= other_slot;
+    else if (lines_none)
+      other_last <= reserved_slot - 6'd1;
     other_slot <= drain_take ? other_pick_passed : other_pick;
     other_queued <= drain_take ? queued_at(other_pick_passed) : queued_at(other_pick);
     other_partial <= drain_take ? partial[other_pick_passed] : partial[other_pick];

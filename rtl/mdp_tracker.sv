@@ -53,6 +53,8 @@ module mdp_tracker #(
   output logic                     fold_valid,
   output logic [5:0]               fold_slot,
   output logic                     field_drop,
+  output logic                     lines_none,    // no line tracked, from a flop
+  output logic [5:0]               reserved_slot, // slot of the next allocation other than a host write
 
   // SCHEDULER REQUESTS
   output logic                     issue_valid,
@@ -177,6 +179,8 @@ module mdp_tracker #(
 
   // Yosys takes next_slot for a state machine and stalls extracting it.
   (* fsm_encoding = "none" *) logic [5:0] next_slot;
+
+  assign reserved_slot = next_slot;
 
   // RELEASE
   logic         release_valid;
@@ -414,7 +418,17 @@ module mdp_tracker #(
   assign free = ~entry_valid & ~entry_held & ~entry_due
                 & ~(next_slot_valid ? decode(next_slot) : '0)
                 & ~(hw_slot_valid ? decode(hw_slot) : '0);
-  assign free_first = free & ~below(free);
+  // Slots are reserved round robin, from the one after the slot reserved last. The drain
+  // also takes lines round robin, so the lines of a stream leave about in the order in which
+  // they came, and a sweep step is not held a whole turn of the slots behind later steps.
+  logic [N-1:0] free_after;             // slots above the one reserved last
+  logic [N-1:0] free_above;
+  logic [N-1:0] free_beyond;            // slots above the pick
+  logic         free_taken;
+
+  assign free_above = free & free_after;
+  assign free_beyond = free_above != '0 ? below(free_above) : below(free);
+  assign free_first = (free_above != '0 ? free_above : free) & ~free_beyond;
   assign free_any = |free;
   assign free_slot = encode(free_first);
 
@@ -431,16 +445,21 @@ module mdp_tracker #(
     end
   end
 
+  assign free_taken = free_any && (hw_need || next_need);
+
   assign next_hw = load ? pick == HOST_WRITE : request_valid && !placed && request_source == HOST_WRITE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hw_slot_valid <= 1'b0;
       next_slot_valid <= 1'b0;
+      free_after <= '0;
       slot_ready <= 1'b0;
     end else begin
       if (hw_need)
         hw_slot_valid <= free_any;
+      if (free_taken)
+        free_after <= free_beyond;
       next_slot_valid <= next_slot_valid_new;
       if (load && pick == HOST_WRITE)
         slot_ready <= 1'b1;
@@ -590,6 +609,7 @@ module mdp_tracker #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      lines_none <= 1'b1;
       entry_tail <= '0;
       entry_open <= '0;
       entry_waiting <= '0;
@@ -599,6 +619,7 @@ module mdp_tracker #(
       write_pending <= '0;
     end else begin
       entry_valid <= (entry_valid & ~retire_all) | alloc_here;
+      lines_none <= entry_valid == '0 && !alloc;
       entry_tail <= (entry_tail & ~retire_all & ~tail_link) | alloc_here;
       entry_open <= (entry_open & ~retire_all & ~drain_all) | (request_merge ? alloc_here : '0);
       entry_waiting <= (entry_waiting & ~release_match) | (any_tail ? alloc_here : '0);

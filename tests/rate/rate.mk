@@ -5,7 +5,7 @@ RATE_BUILD ?= build/rate
 RATE_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 RATE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RATE_TB = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-RATE_TESTS ?= drain_rate
+RATE_TESTS ?= rmw,drain_rate
 
 .PHONY: rate rate-32 rate-64
 
