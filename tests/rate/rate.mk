@@ -16,11 +16,18 @@ $(RATE_BUILD)/%/mdp.sv: rtl/mdp.sv
 	sed 's/parameter int TRACKED_LINES = 32$$/parameter int TRACKED_LINES = $*/' $< > $@
 	grep -q 'parameter int TRACKED_LINES = $*$$' $@
 
-$(RATE_BUILD)/%/bench: $(RATE_BUILD)/%/mdp.sv $(RATE_RTL) $(RATE_TB) models/fakeram7_64x256.v models/fakeram7_128x64.v \
+# The kit's 256x32 and 256x128 models OR each write into the stored word. The copies store the
+# written word, as the sign-off simulation does, or the region table keeps stale descriptors.
+$(RATE_BUILD)/kit/%.v: $(RATE_KIT)/%.v
+	mkdir -p $(@D)
+	sed -e 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' -e '/^ *specify/,/^ *endspecify/d' $< > $@
+	grep -q '<= wd_in;' $@
+
+$(RATE_BUILD)/%/bench: $(RATE_BUILD)/%/mdp.sv $(RATE_BUILD)/kit/fakeram7_256x32.v $(RATE_BUILD)/kit/fakeram_256x128.v $(RATE_RTL) $(RATE_TB) models/fakeram7_64x256.v models/fakeram7_128x64.v \
     tests/xprop/icg_model.v
 	verilator --binary --timing --timescale 1ns/1ps -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module mdp_tb --Mdir $(@D)/obj -o bench \
-	  models/fakeram7_64x256.v models/fakeram7_128x64.v $(RATE_KIT)/fakeram7_256x32.v $(RATE_KIT)/fakeram_256x128.v \
+	  models/fakeram7_64x256.v models/fakeram7_128x64.v $(RATE_BUILD)/kit/fakeram7_256x32.v $(RATE_BUILD)/kit/fakeram_256x128.v \
 	  tests/xprop/icg_model.v $(filter-out rtl/mdp.sv,$(RATE_RTL)) $(@D)/mdp.sv $(RATE_TB) \
 	  > $(@D)/verilator.log 2>&1 || (tail -n 30 $(@D)/verilator.log; false)
 	cp $(@D)/obj/bench $@
