@@ -372,6 +372,16 @@ Stages not yet reached are left empty.
      - 12 router markers (3 shorts), LVS 1 short, short-edge deck no marker on the whole GDS
      - not measured
      - not counted
+   * - 036 read-modify-write rate mends
+     - a5fd201 with the flow of 8848144, at 4e0556e, from an empty build folder (``build/flow``)
+     - global route; the repair session stopped on GRT-0228 in its second setup round
+     - -0.0126 placed, -0.0065 after the tree, -0.1946 on the fresh global routes, -0.0879 after the first setup round
+     - -0.18 placed, -69.1 on the fresh global routes, -26.7 after the first setup round
+     - FF +0.0059 after the tree, -0.0463 on the fresh global routes
+     - 0 on the fresh routes
+     - not routed
+     - not measured
+     - 106,338 after synthesis
 
 Run 003 is the CI flow on a clean clone after the drain was made to yield the
 host response port to the bypass. Its worst slack moved by 41 ps against run
@@ -507,3 +517,4 @@ Records:
 * "Run 033: the clock tree's delay buffers, and bridges round the keep-out"
 * "Run 034: efd10db routed in detail, the first sign-off of the mended RTL"
 * "Run 035: a clearance at the keep-out's north corners"
+* "Run 036: the read-modify-write rate mends, laid out from an empty build folder"
