@@ -31,7 +31,7 @@ The failures are 40 router markers at the keep-out's north-west corner, 10 of th
 
 Run 035 rebuilt efd10db from an empty build folder at 9e4dbe1, with no cell within 2 um of the keep-out's north corners (`flow/corner_clearance.tcl`), after the GDS of 19c3e98 was found to break M1.S.1 and M3.S.1 at the north-west corner while the sign-off command's DRC passed it. The command's deck judges M1.S.1 to M3.S.1 only where neither edge of a gap is 36 nm or shorter, and it reads a fifth of the die's 10 um windows. The own deck `signoff/decks/short_edges.drc` measures every gap on M1 to M3, M8 and M9 at any edge length. It runs inside the command's drc check and, through `make short-edges`, on the whole final GDS, where it finds no marker. Run 035 left 12 router markers against 40, and 3 of them are M2 shorts at the same corner, which LVS reads as 1 short. Only the layout checks of the command (placement, routing, lvs, drc, and drc again with `--seed 2`) have judged run 035.
 
-The RTL was then mended again (a5fd201, design review L9 and L10), so that partial writes, field merges and sweep steps run at one line every 4 cycles at 32 and at 64 tracked lines. A pair of host beats now goes ahead of a blocked D3 until the next D0 has waited two cycles for it, and the tracker reserves slots in the same rotating order in which the drain takes them. The threshold swap of the ECO stage no longer picks clock cells, whose faster twins had made hold misses at FF in a clean build of 7fc897c, and it undoes a pass that costs hold. Run 036 lays out a5fd201 from an empty build folder, and stopped in the global route stage's repair session: its first setup round read -87.9 ps at SS, and the incremental route of its second round stopped on GRT-0228 (a usage of 65534 on one edge). The detailed route, the ECO stage with the mended swap and the GDS of a5fd201 have not run, so the layout rows describe runs 034 and 035 of efd10db, which `make` no longer builds.
+The RTL was then mended again (a5fd201, design review L9 and L10), so that partial writes, field merges and sweep steps run at one line every 4 cycles at 32 and at 64 tracked lines. A pair of host beats now goes ahead of a blocked D3 until the next D0 has waited two cycles for it, and the tracker reserves slots in the same rotating order in which the drain takes them. The threshold swap of the ECO stage no longer picks clock cells, whose faster twins had made hold misses at FF in a clean build of 7fc897c, and it undoes a pass that costs hold. Run 036 laid out a5fd201 from an empty build folder and stopped in the global route stage's repair session: its first setup round read -87.9 ps at SS, and the incremental route of its second round stopped on GRT-0228 (a usage of 65534 on one edge). The detailed route, the ECO stage with the mended swap and the GDS of a5fd201 have not run, so the layout rows describe runs 034 and 035 of efd10db, which `make` no longer builds.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
